@@ -1,0 +1,83 @@
+{
+  "top": "bank",
+  "files": [
+    "rtl/compactor_pkg.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/buffer_select.sv",
+    "rtl/offset_table.sv",
+    "rtl/digit_histogram.sv",
+    "rtl/scatter_queue.sv",
+    "rtl/receive_queue.sv",
+    "rtl/through_stage.sv",
+    "rtl/bank_control.sv",
+    "rtl/bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "compactor_tb",
+    "files": [
+      "rtl/lane_buffer.sv",
+      "rtl/crossbar_allocator.sv",
+      "rtl/crossbar.sv",
+      "rtl/drain_unit.sv",
+      "rtl/nibble_packer.sv",
+      "rtl/size_list.sv",
+      "rtl/delta_coder.sv",
+      "rtl/axi_write_master.sv",
+      "rtl/fill_distributor.sv",
+      "rtl/prefix_sum.sv",
+      "rtl/chunk_sequencer.sv",
+      "rtl/lite_registers.sv",
+      "rtl/clock_gate.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/compactor.sv",
+      "tb/chunk_reference.sv",
+      "tb/scene_generator.sv",
+      "tb/axi_slave_model.sv",
+      "tb/axi_monitor.sv",
+      "tb/lite_monitor.sv",
+      "tb/bench_report.sv",
+      "tb/compactor_tb.sv"
+    ],
+    "inc": [],
+    "data": null,
+    "instance": "dut.bank_0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/reference.py",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bank/config.mk",
+    "sdc": [
+      "constraints/bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,335 @@
+.. ===========================================================================
+.. specification.rst : the compactor's design, floorplan and clocking
+.. ===========================================================================
+
+=======================================
+Osuna-PBC compactor: specification
+=======================================
+
+1. Design
+=========
+
+The compactor takes pairs of a 12-bit bin and a 20-bit primitive ID from
+the binning unit, two per cycle, groups them into chunks of up to 4,096
+pairs, sorts each chunk stably by bin and writes every bin's primitive
+IDs as a coded byte stream with a size list. The ports, registers and
+output format are given in the interface document. This document gives
+the design that implements them.
+
+The design has two levels. The partition ``bank`` is hardened once and
+placed eight times (``bank_0`` to ``bank_7``). The top level
+``compactor`` holds the crossbar spine and every unit that sees the whole
+chunk.
+
+2. Chunk processing
+===================
+
+2.1 Positions and buffers
+-------------------------
+
+A chunk position ``p`` (0 to 4,095) lives in bank ``p[11:9]`` at word
+``p[8:0]``. Each bank holds two 512-pair buffers: A in SRAMs 0 and 1 and B
+in SRAMs 2 and 3, with even words in the first SRAM of a buffer and odd
+words in the second, at SRAM address ``word[8:1]``. A bank therefore reads
+or writes two pairs a cycle, one in each SRAM of a buffer.
+
+2.2 Steps
+---------
+
+A chunk goes through these steps.
+
+1. Fill: pair ``i`` is written to position ``i`` through the delivery
+   lanes, while the previous chunk drains from the other buffer. The
+   histogram of digit 0 is counted on these writes.
+2. For each pass ``k`` (0 to ``PASS_COUNT - 1``): the prefix step reads
+   every bank's histogram, computes the offsets and loads every bank's
+   offset table. Then every bank reads its pairs and sends each one to
+   the position that its digit's running offset gives. The receiving
+   banks write them into the other buffer and count the histogram of
+   digit ``k + 1``.
+3. Drain: the pairs are read in position order, two a cycle, and coded.
+
+Digit ``k`` is ``bin[k * RADIX_BITS +: RADIX_BITS]``, with bits above bit
+11 read as zero.
+
+2.3 Buffer roles
+----------------
+
+The fill writes buffer ``F``, and the passes alternate, so with two passes
+the chunk ends in ``F`` again. The next chunk fills the other buffer,
+which the last pass has just read. A buffer becomes free for writes only
+after the drain of the chunk that it holds has issued its last read, and
+the chunk sequencer keeps this state for both buffers. The first pass of
+a chunk waits until its write buffer is free.
+
+2.4 Stability
+-------------
+
+The offsets give each digit's positions to the banks in bank order, and
+each bank assigns its own positions in word order, so every pass is
+stable. Even banks read their words upwards from word 0 with offsets that
+count up from the first position of the digit in that bank. Odd banks
+read downwards from their last word with offsets that count down from the
+last position of the digit in that bank. The result is the same, but
+banks that hold runs of equal digits then start at opposite ends of the
+destination range, which halves the demand on any one destination bank
+when the input is already in bin or mesh order.
+
+3. Partition interface
+======================
+
+3.1 Ports
+---------
+
+The bank's ports are listed below. Lane ``l`` of a packed lane bus is at
+bits ``[W*l + W-1 : W*l]``, where ``W`` is the lane width.
+
+.. table:: Bank ports
+
+   ========================== ===== ==================================================
+   Port                       Dir   Function
+   ========================== ===== ==================================================
+   ``clk``                    in    core clock
+   ``rst_n``                  in    synchronous core reset from the top, active low
+   ``bank_index[2:0]``        in    tied by the top; bit 0 selects descending reads
+   ``scan_en``                in    scan shift enable
+   ``scan_in[3:0]``           in    scan chain inputs
+   ``scan_out[3:0]``          out   scan chain outputs
+   ``control_valid``          in    command strobe, one cycle
+   ``control_opcode[2:0]``    in    FILL 1, READOUT 2, LOAD 3, PASS 4
+   ``control_argument[3:0]``  in    [0] buffer, [2:1] pass index
+   ``control_busy``           out   work or writes outstanding
+   ``request_valid[1:0]``     out   request lane valid
+   ``request_data[87:0]``     out   two lanes of 44 bits
+   ``request_credit[1:0]``    in    one pulse for each lane-buffer entry freed
+   ``readout_valid``          out   histogram beat on ``request_data``
+   ``deliver_valid[3:0]``     in    delivery lane valid
+   ``deliver_data[163:0]``    in    four lanes of 41 bits
+   ``drain_valid``            in    drain read command
+   ``drain_buffer``           in    buffer to read, 0 for A
+   ``drain_address[7:0]``     in    SRAM address: words ``2a`` and ``2a + 1``
+   ``drain_return_valid``     out   drain data valid
+   ``drain_return_data[63:0]`` out  word ``2a`` in [31:0], word ``2a + 1`` in [63:32]
+   ``through_in[271:0]``      in    through bus, north edge
+   ``through_out[271:0]``     out   through bus, south edge
+   ========================== ===== ==================================================
+
+Every output is a register output. Every input is registered once at the
+partition edge before use, except ``rst_n``, ``bank_index``, ``scan_en``
+and ``scan_in``.
+
+3.2 Lane formats
+----------------
+
+The lane words are listed below.
+
+.. table:: Lane words
+
+   ============== ========= =================================================
+   Lane           Bits      Contents
+   ============== ========= =================================================
+   request        [43:12]   pair
+   request        [11:9]    destination bank
+   request        [8:0]     destination word
+   readout        [29:0]    three 10-bit counts, digit ``6j + 3l + i`` at [10i+9:10i]
+   readout        [43:40]   beat index ``j``
+   deliver        [40:9]    pair
+   deliver        [8:0]     destination word
+   load           [35:0]    three 12-bit offsets, digit ``6j + 3l + i`` at [12i+11:12i]
+   load           [39:36]   beat index ``j``
+   ============== ========= =================================================
+
+Delivery lanes 0 and 1 carry even destination words and feed the even
+receive queue, and lanes 2 and 3 carry odd words and feed the odd queue.
+Each receive queue therefore takes up to two pairs a cycle and writes its
+SRAM once a cycle. Load beats use delivery lanes 0 and 1 as load lanes 0
+and 1. The fill sends position ``p`` on delivery lane ``2 * p[0]`` of bank
+``p[11:9]``.
+
+3.3 Commands
+------------
+
+The top sends every command to all eight banks in the same cycle. The
+commands are listed below.
+
+.. table:: Bank commands
+
+   ========= ==========================================================================
+   Command   Action
+   ========= ==========================================================================
+   FILL      argument[0] is the write buffer. Clears the histogram and the write count.
+             Deliveries are written to the write buffer and counted in digit 0.
+   READOUT   Sends the histogram as ``TABLE_BEATS`` beats on the request lanes, one a
+             cycle with ``readout_valid`` high, starting two cycles after the command
+             reaches the bank's input.
+   LOAD      Takes the next ``TABLE_BEATS`` delivery beats as offset-table entries.
+   PASS      argument[0] is the read buffer, argument[2:1] the pass index. Latches the
+             write count as the read count, clears the histogram and the write count,
+             then reads the read buffer and scatters every pair. Deliveries are written
+             to the other buffer and counted in the next pass's digit.
+   ========= ==========================================================================
+
+``control_busy`` is high from the cycle after a PASS command until the
+bank has sent its last pair on a request lane, and whenever a delivery is
+held in the bank's delivery register or receive queues. The top ends a
+pass when every pair has left the crossbar, and then every bank has shown
+``control_busy`` low for two cycles.
+
+3.4 Scatter flow control
+------------------------
+
+Each request lane has 8 credits, one for each entry of its lane buffer at
+the crossbar. A bank sends an entry only with a credit, and gets it back
+by a ``request_credit`` pulse when the crossbar takes that entry. The
+delivery lanes have no ready: the crossbar keeps an exact count of each
+receive queue and grants only entries that fit.
+
+3.5 Drain
+---------
+
+A drain command at the bank's input in cycle ``c`` returns its two words
+at the bank's output in cycle ``c + 4``: the input register, the SRAM
+read, the read-data register and the drain lane register. Commands may
+come in every cycle, and the SRAMs that they read are never written at
+the same time.
+
+4. Latency
+==========
+
+A scatter write reaches the farthest bank's SRAM at most 8 cycles after
+its source read, with no contention. The register stages are listed below.
+
+.. table:: Scatter stages
+
+   ====== ============================================== ===============
+   Edge   Stage                                          Level
+   ====== ============================================== ===============
+   0      source SRAM read                               source bank
+   1      read-data register                             source bank
+   2      offset assigned, scatter queue                 source bank
+   3      request lane register at the partition edge    source bank
+   4      lane buffer at the crossbar                    top
+   5      lane output register, after allocation         top
+   6      crossbar output register                       top
+   7      delivery register at the partition edge        destination bank
+   8      SRAM write, from the receive queue or bypass   destination bank
+   ====== ============================================== ===============
+
+A drain read returns to the top within 6 cycles of its command: the
+drain unit's command register, the bank's input register, the SRAM read,
+the read-data register, the drain lane register and the drain unit's
+input register.
+
+5. Crossbar
+===========
+
+The crossbar has 16 lane buffers of 8 entries, one for each request
+lane, and 32 delivery ports, two for each receive queue. Port ``j`` of
+the queue for bank ``k`` and parity ``p`` drives delivery lane
+``2p + j`` of bank ``k`` and serves lane ``j`` of every source bank, so
+the lanes form two planes of eight.
+
+In each cycle the allocator matches lane buffers to delivery ports. Each
+port grants one lane of its plane among those that hold an eligible
+entry for its queue, and each lane accepts at most one grant, with
+round-robin priorities that move only past an accepted grant. The
+accepted lane then sends its oldest entry for that queue. An entry is
+eligible only while its queue's count is at most ``RECEIVE_DEPTH - 2``.
+The count of a queue rises with each grant for it and falls by one in
+every cycle in which it is not zero, which mirrors the queue's own
+occupancy a fixed number of cycles later, so no queue can overflow.
+
+Sixteen lanes that each send at most one pair a cycle can be matched in
+full only rarely. The cycle model gives 2,740 to 2,755 cycles a chunk on
+the reference scene with this allocator, against 2,909 to 2,954 with the
+plan's eight destination banks of two ports each (model figures,
+section 2).
+
+6. Clocks and resets
+====================
+
+The core clock ``clk`` runs at 1.0 GHz. ``lite_clk`` is ``clk`` through a
+clock gate whose enable is ``clk_lite_en``, a generated clock of 2.0 ns
+with the edges 1, 2 and 5 of ``clk``, so it is synchronous, and paths
+between the two clocks are timed as single-cycle paths of ``clk``. Each
+reset pin feeds the D input of a two-flop synchronizer in its own
+domain, so that both assertion and release are synchronous, and every
+other register has a synchronous reset, because the ASAP7 scan flop has
+none.
+
+The resets are described in the interface document, section 7. The
+core reset that the units see is the synchronizer's output, held while
+the AXI4 master finishes its bursts. The lite reset clears only the
+registers of the lite domain.
+
+7. Modes and scan
+=================
+
+The modes are ``func`` (``clk`` at 1.0 ns, ``scan_en`` low) and ``shift``
+(``clk`` at 10.0 ns, ``scan_en`` high, every clock gate open). In shift
+the lite clock gate is open, so ``lite_clk`` is defined in each mode's
+own constraints and is not divided there.
+
+Scan is full. Every flop becomes an ``SDFHx1`` by script after synthesis,
+and chains are stitched by location after global placement, at most
+1,200 flops each. The bank has four chains and the top twelve of its
+own, and every bank chain is a chain of the block, so the block has 44.
+The synchronizer flops are left out of the chains by name, and every
+clock gate's test enable is tied to ``scan_en``. Scan ports are declared
+in the RTL of both levels, so that the partition's abstract and RTL
+agree.
+
+8. Floorplan
+============
+
+8.1 Block
+---------
+
+The block is a rectangle of two columns of four banks beside a central
+spine, as drawn below (not to scale). Bank order runs down the left
+column and then down the right, so bank-major order keeps each bank's
+neighbours close.
+
+::
+
+              fill link, through_in[271:0]      through_in[543:272]
+            +-----------+---------------------+-----------+
+            |  bank_0   |  fill distributor   |  bank_4   |
+            |  (R0)     |                     |  (MY)     |
+            +-----------+                     +-----------+
+            |  bank_1   |  crossbar, prefix   |  bank_5   |
+            +-----------+  sum, sequencer     +-----------+
+            |  bank_2   |                     |  bank_6   |
+            +-----------+                     +-----------+
+            |  bank_3   |  drain, coder, AXI  |  bank_7   |
+            +-----------+---------------------+-----------+
+              through_out[271:0], AXI4, AXI4-Lite, through_out[543:272]
+
+The left column uses the bank as drawn (R0) and the right column is
+mirrored about the vertical axis (MY). Spine-side pins are on M4 and M6,
+whose order along y the mirror keeps. North and south pins are on M5
+only, and the mirrored instances are placed so that their M5 pins fall
+on the top's M5 tracks. Through-bus pins line up from bank to bank and
+with the block edge, so the bus runs straight down each column and takes
+no tracks in the spine. Channels between banks are at most 10 um, and a
+band of rows at least 4 um deep along the north and south edges holds
+the buffers of the edge ports.
+
+8.2 Bank
+--------
+
+The four SRAMs stand in two columns of two along the bank's edge away
+from the spine, with a channel of at least 6 um between the columns.
+The SRAM has all its pins on one 42 um edge on M4, so both columns are
+mirrored to face the spine: the outer column faces into the channel,
+where its read registers, receive-queue outputs and hold buffers are
+placed, and the inner column faces the main logic. The logic lies
+between the inner column and the spine edge in data-flow order: read
+registers and receive queues at the SRAM pins, then the offset table and
+histogram, then the scatter queue and lane registers at the spine edge.
+
+8.3 Layers
+----------
+
+The banks route on M2 to M6 and the top on M2 to M7. The top's power
+grid is on M8 and M9, and reaches each bank's M6 straps with via stacks.

@@ -1,0 +1,83 @@
+# ============================================================================
+# bank.mk : bank partition from RTL through detailed placement
+# ============================================================================
+
+BANK_CONFIG  := $(CURDIR)/flow/bank/config.mk
+BANK_WORK    ?= $(CURDIR)/build/bank
+BANK_RESULTS := $(BANK_WORK)/results/asap7/bank/base
+BANK_CORES   ?= 4
+
+# The platform assigns DONT_USE_CELLS after the design config, so the list
+# goes on the command line. DFFHQx4 has no scan twin.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(BANK_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)' \
+	BANK_SCRIPTS=$(CURDIR)/flow/scripts BANK_WORK=$(BANK_WORK)
+
+BANK_STAGE = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(notdir $(basename $@))
+
+BANK_COMMON := flow/scripts/stage.tcl constraints/bank.sdc $(BANK_CONFIG)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-clean
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+bank-synth: $(BANK_RESULTS)/1_synth.odb
+
+$(BANK_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/scripts/synth.tcl constraints/bank.sdc $(BANK_CONFIG)
+	$(BANK_ORFS) clean_synth
+	$(BANK_ORFS) synth
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+bank-floorplan: $(BANK_RESULTS)/2_5_pins.odb
+
+$(BANK_RESULTS)/2_1_floorplan.odb: $(BANK_RESULTS)/1_synth.odb flow/bank/floorplan.tcl $(BANK_COMMON)
+	$(call BANK_STAGE,flow/bank/floorplan.tcl)
+
+$(BANK_RESULTS)/2_2_scan.odb: $(BANK_RESULTS)/2_1_floorplan.odb flow/scripts/scan_replace.tcl
+	$(call BANK_STAGE,flow/scripts/scan_replace.tcl)
+
+$(BANK_RESULTS)/2_3_macros.odb: $(BANK_RESULTS)/2_2_scan.odb flow/bank/macros.tcl
+	$(call BANK_STAGE,flow/bank/macros.tcl)
+
+$(BANK_RESULTS)/2_4_pdn.odb: $(BANK_RESULTS)/2_3_macros.odb flow/bank/pdn.tcl
+	$(call BANK_STAGE,flow/bank/pdn.tcl)
+
+$(BANK_RESULTS)/2_5_pins.odb: $(BANK_RESULTS)/2_4_pdn.odb flow/bank/pins.tcl
+	$(call BANK_STAGE,flow/bank/pins.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+bank-place: $(BANK_RESULTS)/3_4_detail_place.odb
+
+$(BANK_RESULTS)/3_1_global_place.odb: $(BANK_RESULTS)/2_5_pins.odb flow/scripts/global_place.tcl
+	$(call BANK_STAGE,flow/scripts/global_place.tcl)
+
+$(BANK_RESULTS)/3_2_scan_stitch.odb: $(BANK_RESULTS)/3_1_global_place.odb flow/scripts/scan_stitch.tcl
+	$(call BANK_STAGE,flow/scripts/scan_stitch.tcl)
+
+$(BANK_RESULTS)/3_3_repair.odb: $(BANK_RESULTS)/3_2_scan_stitch.odb flow/scripts/repair.tcl
+	$(call BANK_STAGE,flow/scripts/repair.tcl)
+
+$(BANK_RESULTS)/3_4_detail_place.odb: $(BANK_RESULTS)/3_3_repair.odb flow/scripts/detail_place.tcl
+	$(call BANK_STAGE,flow/scripts/detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+bank-check: $(BANK_RESULTS)/3_4_detail_place.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$<
+
+bank-clean:
+	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects

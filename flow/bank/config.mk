@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk : ORFS settings of the bank partition
+# ============================================================================
+
+BANK_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+export DESIGN_NAME     = bank
+export DESIGN_NICKNAME = bank
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+BANK_RTL ?= $(addprefix $(BANK_ROOT)/rtl/, \
+              compactor_pkg.sv bank.sv bank_control.sv buffer_select.sv \
+              sram_256x32.sv offset_table.sv scatter_queue.sv \
+              digit_histogram.sv receive_queue.sv through_stage.sv)
+
+export VERILOG_FILES      = $(BANK_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(BANK_ROOT)/constraints/bank.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The synthesis script wraps dfflibmap to insert clock gates first.
+export SYNTH_SCRIPT            = $(BANK_ROOT)/flow/scripts/synth.tcl
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+export SYNTH_DONT_USE_CELLS    = *_ASAP7_75t_SL
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+
+# ----------------------------------------------------------------------------
+# Corners for placement and repair
+# ----------------------------------------------------------------------------
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+export BANK_UTILIZATION   = 54
+export BANK_UTILIZATION_MAX = 60
+export CORE_MARGIN        = 1.08
+export SRAM_CHANNEL       = 6.0
+export CHANNEL_DENSITY    = 0.4
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export PLACE_DENSITY      = 0.62
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_FLOP_CELL      = SDFHx1_ASAP7_75t_L
+export SCAN_CHAIN_COUNT    = 4
+export SCAN_CHAIN_MAX      = 1200
+export SCAN_OUT_BUFFER     = BUFx2_ASAP7_75t_L
+export SYNCHRONIZER_PATTERN = *synchronizer*first*

@@ -1,0 +1,34 @@
+# ============================================================================
+# detail_place.tcl : legal placement and timing report
+# ============================================================================
+
+source $::env(BANK_SCRIPTS)/stage.tcl
+load_stage 3_3_repair
+
+source $::env(FASTROUTE_TCL)
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+check_constrained
+
+save_stage 3_4_detail_place
+file copy -force $::env(RESULTS_DIR)/3_4_detail_place.odb $::env(BANK_WORK)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+report_checks -corner slow -path_delay max -group_path_count 10 \
+  -fields {slew cap input fanout} -digits 1 > $reports/3_4_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 \
+  -fields {slew cap input fanout} -digits 1 > $reports/3_4_hold.rpt
+report_checks -unconstrained > $reports/3_4_unconstrained.rpt
+report_worst_slack -max -corner slow
+report_tns -corner slow
+report_worst_slack -min -corner fast
+report_design_area

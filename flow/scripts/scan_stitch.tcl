@@ -1,0 +1,100 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ============================================================================
+
+source $::env(BANK_SCRIPTS)/stage.tcl
+load_stage 3_1_global_place
+
+set block  [block]
+set units  [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAIN_COUNT)
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set count [llength $flops]
+if {$count > $chains * $::env(SCAN_CHAIN_MAX)} {
+  error "$count flops exceed $chains chains of $::env(SCAN_CHAIN_MAX)"
+}
+
+# Each chain takes an equal share of the flops in a horizontal band and runs
+# through it in 5 um strips, alternating direction.
+set strip [expr {round(5.0 * $units)}]
+set flops [lsort -integer -index 2 $flops]
+
+proc strip_order {members strip} {
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x_low y_low x_high y_high
+    set band [expr {$y_low / $strip}]
+    set x [expr {($x_low + $x_high) / 2}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lsort -integer -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 -stable $ordered] {lindex $entry 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc net_of {term name} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $term connect $net
+  }
+  return $net
+}
+
+set buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last  [expr {($chain + 1) * $count / $chains - 1}]
+  set order [strip_order [lrange $flops $first $last] $strip]
+
+  # A chain never ends on a synchronizer's first stage.
+  if {[string match $::env(SYNCHRONIZER_PATTERN) [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  }
+
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    [$flop findITerm SI] connect $source
+    set source [net_of [$flop findITerm QN] "[$flop getName]_scan"]
+  }
+
+  # The scan output leaves through its own buffer, since the last flop's QN
+  # may also drive logic.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$port getNet]
+  $port disconnect
+  if {$tie ne "NULL" && ![llength [$tie getBTerms]] && [llength [$tie getITerms]] == 1} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    odb::dbNet_destroy $tie
+    odb::dbInst_destroy $driver
+  }
+  set output [odb::dbNet_create $block "scan_out_net_$chain"]
+  $port connect $output
+  set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  [$driver findITerm A] connect $source
+  [$driver findITerm Y] connect $output
+  $driver setLocation {*}[[lindex $order end] getLocation]
+  $driver setPlacementStatus PLACED
+
+  puts "Scan: chain $chain has [llength $order] flops"
+}
+
+global_connect
+check_supplies
+check_constrained
+
+save_stage 3_2_scan_stitch

@@ -1,0 +1,211 @@
+// ============================================================================
+// fill_distributor.sv : fill link framing and delivery injection
+// ============================================================================
+
+module fill_distributor
+  import compactor_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic                               enable_next,
+  input  logic                               fill_start,
+
+  input  logic                               fill_valid,
+  output logic                               fill_ready,
+  input  logic [2*PAIR_BITS-1:0]             fill_data,
+  input  logic [1:0]                         fill_keep,
+  input  logic                               fill_last,
+
+  output logic [PORT_COUNT-1:0]              inject_valid,
+  output logic [PORT_COUNT*DELIVER_BITS-1:0] inject_data,
+
+  output logic                               chunk_started,
+  output logic                               carry_started,
+  output logic                               carry_held,
+  output logic                               chunk_closed,
+  output logic [POSITION_BITS:0]             chunk_pairs,
+  output logic                               filling,
+  output logic                               carry_waiting
+);
+
+  // ==========================================================================
+  // Chunk state
+  // ==========================================================================
+
+  logic                     ready;
+  logic                     open;
+  logic [POSITION_BITS-1:0] count;
+  logic                     carry_valid;
+  logic                     carry_closed;
+  logic                     carry_go;
+  logic [PAIR_BITS-1:0]     carry_pair;
+
+  logic                     accept;
+  logic [1:0]               kept;
+  logic                     last_slot;
+  logic                     split;
+  logic [POSITION_BITS:0]   total;
+  logic                     close_beat;
+  logic                     open_next;
+
+  assign fill_ready = ready & rst_n;
+  assign accept     = fill_valid & fill_ready;
+  assign kept       = fill_keep & {2{accept}};
+  assign last_slot  = (count == POSITION_BITS'(CHUNK_PAIRS - 1));
+
+  // Two pairs against a chunk of 4,095 close it with pair 0 and carry pair 1
+  assign split      = kept[0] & kept[1] & last_slot;
+  assign total      = {1'b0, count} + (POSITION_BITS+1)'(kept[0]) + (POSITION_BITS+1)'(kept[1]);
+  assign close_beat = accept & ~split
+                    & ((total == (POSITION_BITS+1)'(CHUNK_PAIRS)) | (fill_last & (total != '0)));
+
+  assign open_next  = fill_start ? ~(carry_valid & carry_closed)
+                                 : open & ~(close_beat | split);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready        <= 1'b0;
+      open         <= 1'b0;
+      count        <= '0;
+      carry_valid  <= 1'b0;
+      carry_closed <= 1'b0;
+      carry_go     <= 1'b0;
+    end else begin
+      // The carried pair takes the injection slot of the first cycle
+      ready    <= enable_next & open_next & ~(fill_start & carry_valid);
+      open     <= open_next;
+      carry_go <= fill_start & carry_valid;
+
+      if (carry_go) begin
+        count <= POSITION_BITS'(1);
+      end else if (close_beat | split) begin
+        count <= '0;
+      end else if (accept) begin
+        count <= total[POSITION_BITS-1:0];
+      end
+
+      if (split) begin
+        carry_valid  <= 1'b1;
+        carry_closed <= fill_last;
+      end else if (carry_go) begin
+        carry_valid  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (split) begin
+      carry_pair <= fill_data[PAIR_BITS +: PAIR_BITS];
+    end
+  end
+
+  // ==========================================================================
+  // Chunk events
+  // ==========================================================================
+
+  assign chunk_started = accept & (count == '0) & (fill_keep != 2'b00);
+  assign carry_started = split;
+  assign carry_held    = carry_valid;
+  assign chunk_closed  = close_beat | split | (carry_go & carry_closed);
+  assign filling       = (open & (count != '0)) | (carry_valid & ~carry_closed);
+  assign carry_waiting = carry_valid & carry_closed;
+
+  always_comb begin
+    if (split) begin
+      chunk_pairs = (POSITION_BITS+1)'(CHUNK_PAIRS);
+    end else if (carry_go) begin
+      chunk_pairs = (POSITION_BITS+1)'(1);
+    end else begin
+      chunk_pairs = total;
+    end
+  end
+
+  // ==========================================================================
+  // Injection registers
+  // ==========================================================================
+
+  // The kept pairs take consecutive positions, so one lands on an even word
+  // and the other on an odd word. Each parity has one register.
+  logic                       first_valid;
+  logic                       second_valid;
+  logic [PAIR_BITS-1:0]       first_pair;
+  logic [PAIR_BITS-1:0]       second_pair;
+  logic                       odd_start;
+  logic [POSITION_BITS-2:0]   even_line;
+  logic [POSITION_BITS-2:0]   odd_line;
+
+  logic                       even_valid;
+  logic                       odd_valid;
+  logic [PAIR_BITS-1:0]       even_pair;
+  logic [PAIR_BITS-1:0]       odd_pair;
+  logic [POSITION_BITS-2:0]   even_position;
+  logic [POSITION_BITS-2:0]   odd_position;
+
+  assign first_valid  = kept[0] | kept[1];
+  assign second_valid = kept[0] & kept[1] & ~split;
+  assign first_pair   = kept[0] ? fill_data[0 +: PAIR_BITS] : fill_data[PAIR_BITS +: PAIR_BITS];
+  assign second_pair  = fill_data[PAIR_BITS +: PAIR_BITS];
+  assign odd_start    = count[0];
+  assign even_line    = count[POSITION_BITS-1:1] + (POSITION_BITS-1)'(odd_start);
+  assign odd_line     = count[POSITION_BITS-1:1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_valid <= 1'b0;
+      odd_valid  <= 1'b0;
+    end else begin
+      even_valid <= carry_go | (first_valid & ~odd_start) | (second_valid & odd_start);
+      odd_valid  <= (first_valid & odd_start) | (second_valid & ~odd_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (carry_go) begin
+      even_pair     <= carry_pair;
+      even_position <= '0;
+    end else if (accept) begin
+      even_pair     <= odd_start ? second_pair : first_pair;
+      even_position <= even_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      odd_pair     <= odd_start ? first_pair : second_pair;
+      odd_position <= odd_line;
+    end
+  end
+
+  // ==========================================================================
+  // Delivery ports
+  // ==========================================================================
+
+  // Even words go out on delivery lane 0 of their bank, odd words on lane 2
+  localparam int LINE_BITS = WORD_BITS - 1;
+
+  always_comb begin
+    inject_valid = '0;
+    inject_data  = '0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      inject_valid[DELIVER_LANES*b]     = even_valid & (even_position[POSITION_BITS-2 -: BANK_BITS] == BANK_BITS'(b));
+      inject_valid[DELIVER_LANES*b + 2] = odd_valid & (odd_position[POSITION_BITS-2 -: BANK_BITS] == BANK_BITS'(b));
+      inject_data[DELIVER_BITS*(DELIVER_LANES*b) +: DELIVER_BITS]     = {even_pair, even_position[LINE_BITS-1:0], 1'b0};
+      inject_data[DELIVER_BITS*(DELIVER_LANES*b + 2) +: DELIVER_BITS] = {odd_pair, odd_position[LINE_BITS-1:0], 1'b1};
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept && !open));
+      assert (!(fill_start && open));
+      assert (!(fill_start && carry_go));
+      assert (!(accept && carry_go));
+    end
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+# ============================================================================
+# compactor.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/compactor.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/compactor/synth.v"
+odb   = "build/compactor/final.odb"
+gds   = "build/compactor/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/compactor_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/compactor_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_256x32"
+
+# Further workloads are held to the same chunk period as the reference scene
+[[goal]]
+figure = "bench_uniform_chunk_cycles"
+max    = 2800
+
+[[goal]]
+figure = "bench_mesh_chunk_cycles"
+max    = 2800
+
+[[goal]]
+figure = "bench_binorder_chunk_cycles"
+max    = 2800

@@ -1,0 +1,2178 @@
+// ============================================================================
+// compactor_tb.sv : self-checking top-level testbench of the compactor
+// ============================================================================
+
+module compactor_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import compactor_pkg::*;
+  import bench_report::*;
+  import chunk_reference::*;
+  import scene_generator::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [7:0] CONTROL           = 8'h00;
+  localparam logic [7:0] STATUS            = 8'h04;
+  localparam logic [7:0] IRQ_STATUS        = 8'h08;
+  localparam logic [7:0] IRQ_ENABLE        = 8'h0C;
+  localparam logic [7:0] STREAM_BASE       = 8'h10;
+  localparam logic [7:0] SIZE_BASE         = 8'h14;
+  localparam logic [7:0] CHUNK_COUNT       = 8'h18;
+  localparam logic [7:0] LAST_STREAM_BYTES = 8'h1C;
+  localparam logic [7:0] LAST_PAIR_COUNT   = 8'h20;
+  localparam logic [7:0] AXI_ERROR_COUNT   = 8'h24;
+  localparam logic [7:0] DUPLICATE_COUNT   = 8'h28;
+  localparam int         REGISTER_COUNT    = 11;
+
+  localparam int CHUNK_DONE    = 0;
+  localparam int AXI_ERROR     = 1;
+  localparam int DUPLICATE     = 2;
+  localparam int CHUNK_STARTED = 3;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam longint NEVER          = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int     EVENT_MARGIN   = 4;
+  localparam int     IRQ_FOLLOW     = 8;
+  localparam int     READ_MARGIN    = 2;
+  localparam int     SIZE_LIST_BYTES = BIN_COUNT * SIZE_ENTRY_BITS / 8;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [1:0]  keep;
+    logic        last;
+  } beat_t;
+
+  typedef enum {CORE_OUT, CORE_IN, CORE_UNSURE} core_state_t;
+  typedef enum {BURST_NONE, BURST_STREAM, BURST_SIZE} burst_kind_t;
+
+  typedef struct {
+    chunk_image  chunk;
+    burst_kind_t kind;
+    int          number;
+    int          beats;
+    logic [31:0] address;
+    bit          data_done;
+  } burst_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  strobe;
+    logic         last;
+    longint       edge_number;
+  } data_beat_t;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic                 clk;
+  logic                 clk_lite_en;
+  logic                 rst_n;
+  logic                 rst_lite_n;
+  logic                 fill_valid;
+  logic                 fill_ready;
+  logic [63:0]          fill_data;
+  logic [1:0]           fill_keep;
+  logic                 fill_last;
+  logic [THROUGH_BITS-1:0] through_in;
+  logic [THROUGH_BITS-1:0] through_out;
+  logic                 axi_awvalid;
+  logic                 axi_awready;
+  logic [31:0]          axi_awaddr;
+  logic [7:0]           axi_awlen;
+  logic                 axi_wvalid;
+  logic                 axi_wready;
+  logic [127:0]         axi_wdata;
+  logic [15:0]          axi_wstrb;
+  logic                 axi_wlast;
+  logic                 axi_bvalid;
+  logic                 axi_bready;
+  logic [1:0]           axi_bresp;
+  logic                 lite_awvalid;
+  logic                 lite_awready;
+  logic [7:0]           lite_awaddr;
+  logic                 lite_wvalid;
+  logic                 lite_wready;
+  logic [31:0]          lite_wdata;
+  logic [3:0]           lite_wstrb;
+  logic                 lite_bvalid;
+  logic                 lite_bready;
+  logic [1:0]           lite_bresp;
+  logic                 lite_arvalid;
+  logic                 lite_arready;
+  logic [7:0]           lite_araddr;
+  logic                 lite_rvalid;
+  logic                 lite_rready;
+  logic [31:0]          lite_rdata;
+  logic [1:0]           lite_rresp;
+  logic                 lite_irq;
+  logic                 scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  compactor dut (
+    .clk          (clk),
+    .clk_lite_en  (clk_lite_en),
+    .rst_n        (rst_n),
+    .rst_lite_n   (rst_lite_n),
+    .fill_valid   (fill_valid),
+    .fill_ready   (fill_ready),
+    .fill_data    (fill_data),
+    .fill_keep    (fill_keep),
+    .fill_last    (fill_last),
+    .through_in   (through_in),
+    .through_out  (through_out),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_wlast    (axi_wlast),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .lite_awvalid (lite_awvalid),
+    .lite_awready (lite_awready),
+    .lite_awaddr  (lite_awaddr),
+    .lite_wvalid  (lite_wvalid),
+    .lite_wready  (lite_wready),
+    .lite_wdata   (lite_wdata),
+    .lite_wstrb   (lite_wstrb),
+    .lite_bvalid  (lite_bvalid),
+    .lite_bready  (lite_bready),
+    .lite_bresp   (lite_bresp),
+    .lite_arvalid (lite_arvalid),
+    .lite_arready (lite_arready),
+    .lite_araddr  (lite_araddr),
+    .lite_rvalid  (lite_rvalid),
+    .lite_rready  (lite_rready),
+    .lite_rdata   (lite_rdata),
+    .lite_rresp   (lite_rresp),
+    .lite_irq     (lite_irq),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns;
+  longint edge_index;
+  logic   lite_edge;
+
+  initial begin
+    clk         = 0;
+    clk_lite_en = 0;
+    edge_index  = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Every input changes at the falling edge, half a period from any sampling edge
+  always @(negedge clk)
+    clk_lite_en <= ~clk_lite_en;
+
+  assign lite_edge = clk_lite_en;
+
+  always @(posedge clk)
+    edge_index <= edge_index + 1;
+
+  // ==========================================================================
+  // Reset view of the design
+  // ==========================================================================
+
+  // Two-stage synchronizers as the interface describes them. At a rising edge,
+  // stage [1] holds the pin as sampled two edges of its clock before.
+  logic [1:0] core_sync;
+  logic [1:0] lite_sync;
+  logic       core_reset_before;
+  logic       lite_reset_before;
+  logic       flush_hold;
+  logic       interconnect_reset;
+  logic       core_reset_now;
+  logic       core_reset_hard;
+  logic       lite_reset_now;
+  logic       lite_reset_hard;
+
+  initial begin
+    core_sync         = 2'b00;
+    lite_sync         = 2'b00;
+    core_reset_before = 1;
+    lite_reset_before = 1;
+    flush_hold        = 0;
+  end
+
+  always @(posedge clk) begin
+    core_sync         <= {core_sync[0], rst_n};
+    core_reset_before <= core_reset_now;
+    if (lite_edge) begin
+      lite_sync         <= {lite_sync[0], rst_lite_n};
+      lite_reset_before <= lite_reset_now;
+    end
+  end
+
+  assign interconnect_reset = !rst_n && !rst_lite_n;
+  assign core_reset_now     = !core_sync[1] || flush_hold;
+  assign lite_reset_now     = !lite_sync[1];
+
+  // The first cycle of a reset is given one cycle of slack for the outputs, so
+  // strict output rules apply from the second cycle in reset on.
+  assign core_reset_hard = core_reset_now && core_reset_before;
+  assign lite_reset_hard = lite_reset_now && lite_reset_before;
+
+  // ==========================================================================
+  // Slave, monitors
+  // ==========================================================================
+
+  int   address_ready_percent;
+  int   data_ready_percent;
+  logic address_hold;
+  logic data_hold;
+  logic response_hold;
+  int   response_delay_max;
+  int   slverr_percent;
+  int   decerr_percent;
+  int   exokay_percent;
+  int   slave_addresses;
+  int   slave_data_bursts;
+  int   slave_responses;
+  int   slave_errors;
+
+  initial begin
+    address_ready_percent = 100;
+    data_ready_percent    = 100;
+    address_hold          = 0;
+    data_hold             = 0;
+    response_hold         = 0;
+    response_delay_max    = 0;
+    slverr_percent        = 0;
+    decerr_percent        = 0;
+    exokay_percent        = 0;
+  end
+
+  axi_slave_model slave (
+    .clk                   (clk),
+    .clear                 (interconnect_reset),
+    .axi_awvalid           (axi_awvalid),
+    .axi_awready           (axi_awready),
+    .axi_wvalid            (axi_wvalid),
+    .axi_wready            (axi_wready),
+    .axi_wlast             (axi_wlast),
+    .axi_bvalid            (axi_bvalid),
+    .axi_bready            (axi_bready),
+    .axi_bresp             (axi_bresp),
+    .address_ready_percent (address_ready_percent),
+    .data_ready_percent    (data_ready_percent),
+    .address_hold          (address_hold),
+    .data_hold             (data_hold),
+    .response_hold         (response_hold),
+    .response_delay_max    (response_delay_max),
+    .slverr_percent        (slverr_percent),
+    .decerr_percent        (decerr_percent),
+    .exokay_percent        (exokay_percent),
+    .address_count         (slave_addresses),
+    .data_done_count       (slave_data_bursts),
+    .response_count        (slave_responses),
+    .error_count           (slave_errors)
+  );
+
+  axi_monitor axi_rules (
+    .clk         (clk),
+    .active      (!interconnect_reset),
+    .core_reset  (core_reset_hard),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready)
+  );
+
+  lite_monitor lite_rules (
+    .clk                (clk),
+    .lite_edge          (lite_edge),
+    .lite_reset_entered (lite_reset_now),
+    .lite_reset         (lite_reset_hard),
+    .lite_awvalid       (lite_awvalid),
+    .lite_awready       (lite_awready),
+    .lite_awaddr        (lite_awaddr),
+    .lite_wvalid        (lite_wvalid),
+    .lite_wready        (lite_wready),
+    .lite_wdata         (lite_wdata),
+    .lite_wstrb         (lite_wstrb),
+    .lite_bvalid        (lite_bvalid),
+    .lite_bready        (lite_bready),
+    .lite_bresp         (lite_bresp),
+    .lite_arvalid       (lite_arvalid),
+    .lite_arready       (lite_arready),
+    .lite_araddr        (lite_araddr),
+    .lite_rvalid        (lite_rvalid),
+    .lite_rready        (lite_rready),
+    .lite_rdata         (lite_rdata),
+    .lite_rresp         (lite_rresp),
+    .lite_irq           (lite_irq)
+  );
+
+  // ==========================================================================
+  // Through bus
+  // ==========================================================================
+
+  logic [THROUGH_BITS-1:0] through_history [4];
+  int                      through_pattern;
+  int                      through_checked;
+
+  initial begin
+    through_in      = '0;
+    through_pattern = 0;
+    through_checked = 0;
+  end
+
+  always @(negedge clk) begin
+    case (through_pattern)
+      1: through_in = (edge_index % 4 < 2) ? '1 : '0;
+      2: through_in = {{(THROUGH_BITS-1){1'b0}}, 1'b1} << (edge_index % THROUGH_BITS);
+      default:
+        for (int word = 0; word < THROUGH_BITS / 32; word++)
+          through_in[32*word +: 32] = $urandom();
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (edge_index >= 4) begin
+      through_checked++;
+      if (through_out !== through_history[3])
+        fail($sformatf("through_out at edge %0d differs from through_in four edges before", edge_index));
+    end
+    through_history[3] <= through_history[2];
+    through_history[2] <= through_history[1];
+    through_history[1] <= through_history[0];
+    through_history[0] <= through_in;
+  end
+
+  // ==========================================================================
+  // Fill driver
+  // ==========================================================================
+
+  chunk_image chunks[$];
+  chunk_image open_chunk;
+  int         chunks_completed;
+  int         chunks_dropped;
+
+  beat_t      fill_queue[$];
+  bit         fill_pause;
+  int         fill_gap_percent;
+  int         bases_ready_count;
+  longint     beats_accepted;
+
+  initial begin
+    fill_valid        = 0;
+    fill_data         = '0;
+    fill_keep         = '0;
+    fill_last         = 0;
+    fill_pause        = 0;
+    fill_gap_percent  = 0;
+    bases_ready_count = 0;
+    beats_accepted    = 0;
+  end
+
+  function automatic int kept_pairs(beat_t beat);
+    return int'(beat.keep[0]) + int'(beat.keep[1]);
+  endfunction
+
+  // Only a beat that opens a chunk waits for that chunk's bases
+  function automatic bit beat_may_start(beat_t beat);
+    bit opens;
+    if (open_chunk == null)
+      opens = kept_pairs(beat) > 0;
+    else
+      opens = open_chunk.pairs.size() == CHUNK_PAIRS - 1 && kept_pairs(beat) == 2;
+    return !opens || bases_ready_count > chunks.size();
+  endfunction
+
+  always @(negedge clk) begin
+    if (!fill_valid) begin
+      if (fill_queue.size() > 0 && !fill_pause && beat_may_start(fill_queue[0]) &&
+          $urandom_range(99) >= fill_gap_percent) begin
+        fill_valid = 1;
+        fill_data  = fill_queue[0].data;
+        fill_keep  = fill_queue[0].keep;
+        fill_last  = fill_queue[0].last;
+      end else begin
+        fill_data  = {$urandom(), $urandom()};
+        fill_keep  = 2'($urandom());
+        fill_last  = 1'($urandom());
+      end
+    end
+  end
+
+  function automatic void queue_pairs(pair_t pairs[$], bit close);
+    for (int i = 0; i < pairs.size(); i += 2) begin
+      beat_t beat;
+      beat.data = {(i + 1 < pairs.size()) ? pairs[i + 1] : pair_t'($urandom()), pairs[i]};
+      beat.keep = (i + 1 < pairs.size()) ? 2'b11 : 2'b01;
+      beat.last = close && (i + 2 >= pairs.size());
+      fill_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_beat(logic [1:0] keep, bit last, pair_t first, pair_t second);
+    beat_t beat;
+    beat.data = {second, first};
+    beat.keep = keep;
+    beat.last = last;
+    fill_queue.push_back(beat);
+  endfunction
+
+  // ==========================================================================
+  // Chunk model
+  // ==========================================================================
+
+  // Core-owned registers, by offset / 4, with the edge from which each value holds
+  logic [31:0] model_value   [REGISTER_COUNT];
+  longint      model_settle  [REGISTER_COUNT];
+  bit          model_unknown [REGISTER_COUNT];
+  logic        irq_value     [4];
+  longint      irq_settle    [4];
+  bit          irq_unknown   [4];
+
+  longint      filling_change;
+  longint      busy_change;
+  longint      reset_change;
+  longint      enable_off_edge;
+  longint      flush_end_edge;
+  bit          flush_active;
+  core_state_t core_state;
+  longint      core_reset_entry;
+
+  function automatic void model_set(int register, logic [31:0] value, longint settle);
+    model_value[register]   = value;
+    model_unknown[register] = 0;
+    if (settle > model_settle[register] || model_settle[register] == NEVER)
+      model_settle[register] = settle;
+  endfunction
+
+  function automatic void irq_event(int bit_number, longint settle);
+    irq_value[bit_number]   = 1;
+    irq_unknown[bit_number] = 0;
+    if (settle > irq_settle[bit_number] || irq_settle[bit_number] == NEVER)
+      irq_settle[bit_number] = settle;
+  endfunction
+
+  function automatic void model_reset_core(longint edge_number);
+    for (int register = 0; register < REGISTER_COUNT; register++)
+      if (register != 3 && register != 4 && register != 5)
+        model_set(register, 0, edge_number + 1);
+    for (int bit_number = 0; bit_number < 4; bit_number++) begin
+      irq_value[bit_number]   = 0;
+      irq_unknown[bit_number] = 0;
+      irq_settle[bit_number]  = edge_number + 1;
+    end
+  endfunction
+
+  function automatic void model_reset_lite(longint edge_number);
+    model_set(3, 0, edge_number + 2);
+    model_set(4, 0, edge_number + 2);
+    model_set(5, 0, edge_number + 2);
+  endfunction
+
+  function automatic void close_chunk(longint edge_number);
+    open_chunk.close_edge = edge_number;
+    open_chunk.state      = CHUNK_CLOSED;
+    open_chunk.encode();
+    if (open_chunk.duplicates > 0) begin
+      model_settle[10] = NEVER;
+      irq_settle[DUPLICATE] = NEVER;
+    end
+    filling_change = edge_number;
+    busy_change    = edge_number;
+    open_chunk     = null;
+  endfunction
+
+  function automatic void accept_beat(beat_t beat, longint edge_number);
+    beats_accepted++;
+    if (core_reset_hard)
+      fail($sformatf("fill beat accepted at edge %0d with the core in reset", edge_number));
+    else if (model_value[0][0] == 0 && edge_number > enable_off_edge + 1)
+      fail($sformatf("fill beat accepted at edge %0d with CONTROL.ENABLE clear", edge_number));
+
+    for (int i = 0; i < 2; i++)
+      if (beat.keep[i]) begin
+        if (open_chunk == null) begin
+          open_chunk = new(chunks.size());
+          open_chunk.first_edge  = edge_number;
+          open_chunk.stream_base = model_value[4];
+          open_chunk.size_base   = model_value[5];
+          chunks.push_back(open_chunk);
+          filling_change = edge_number;
+          irq_event(CHUNK_STARTED, edge_number);
+        end
+        open_chunk.pairs.push_back(beat.data[32*i +: 32]);
+        if (open_chunk.pairs.size() == CHUNK_PAIRS)
+          close_chunk(edge_number);
+      end
+    if (beat.last && open_chunk != null)
+      close_chunk(edge_number);
+  endfunction
+
+  function automatic void drop_chunks(longint edge_number);
+    if (open_chunk != null) begin
+      open_chunk.state = CHUNK_DROPPED;
+      chunks_dropped++;
+      open_chunk = null;
+    end
+    foreach (chunks[i])
+      if (chunks[i].state == CHUNK_CLOSED) begin
+        chunks[i].state = CHUNK_DROPPED;
+        chunks_dropped++;
+      end
+    filling_change = edge_number;
+    busy_change    = edge_number;
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard of the AXI4 writes
+  // ==========================================================================
+
+  byte unsigned memory [int unsigned];
+  burst_t       bursts[$];
+  data_beat_t   waiting_beats[$];
+  int           data_burst_cursor;
+  int           data_beat_number;
+  int           response_cursor;
+  int           address_handshakes;
+  int           data_bursts_done;
+  int           response_handshakes;
+  int           error_responses;
+
+  function automatic bit region_holds(logic [31:0] base, int length, logic [31:0] address);
+    return address >= base && address - base < length;
+  endfunction
+
+  function automatic burst_t match_burst(logic [31:0] address, int beats, longint edge_number);
+    burst_t found;
+    burst_t candidate;
+    bit     have_candidate;
+
+    found.kind = BURST_NONE;
+    have_candidate = 0;
+    foreach (chunks[i]) begin
+      chunk_image chunk;
+      chunk = chunks[i];
+      if (chunk.state == CHUNK_FILLING || chunk.state == CHUNK_COMPLETE)
+        continue;
+      if (region_holds(chunk.stream_base, chunk.stream_beats * 16, address) &&
+          (address - chunk.stream_base) % 256 == 0) begin
+        candidate.chunk   = chunk;
+        candidate.kind    = BURST_STREAM;
+        candidate.number  = (address - chunk.stream_base) / 256;
+        candidate.beats   = chunk.stream_beats - candidate.number * BURST_BEATS;
+        if (candidate.beats > BURST_BEATS)
+          candidate.beats = BURST_BEATS;
+        candidate.address = address;
+        if (candidate.beats == beats && !chunk.stream_issued[candidate.number])
+          return candidate;
+        if (!have_candidate) begin
+          found = candidate;
+          have_candidate = 1;
+        end
+      end
+      if (region_holds(chunk.size_base, SIZE_LIST_BYTES, address) &&
+          (address - chunk.size_base) % 256 == 0) begin
+        candidate.chunk   = chunk;
+        candidate.kind    = BURST_SIZE;
+        candidate.number  = (address - chunk.size_base) / 256;
+        candidate.beats   = BURST_BEATS;
+        candidate.address = address;
+        if (candidate.beats == beats && !chunk.size_issued[candidate.number])
+          return candidate;
+        if (!have_candidate) begin
+          found = candidate;
+          have_candidate = 1;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void take_address(logic [31:0] address, int beats, longint edge_number);
+    burst_t burst;
+
+    address_handshakes++;
+    burst = match_burst(address, beats, edge_number);
+    if (burst.kind == BURST_NONE) begin
+      fail($sformatf("burst at 0x%08h, %0d beats, belongs to no chunk", address, beats));
+      burst.beats   = beats;
+      burst.address = address;
+    end else begin
+      chunk_image chunk;
+      chunk = burst.chunk;
+      if (burst.beats != beats)
+        fail($sformatf("chunk %0d %s burst %0d at 0x%08h has %0d beats, expected %0d", chunk.index,
+                       burst.kind == BURST_STREAM ? "stream" : "size", burst.number, address, beats, burst.beats));
+      if (burst.kind == BURST_STREAM) begin
+        if (chunk.stream_issued[burst.number])
+          fail($sformatf("chunk %0d stream burst %0d issued twice", chunk.index, burst.number));
+        chunk.stream_issued[burst.number] = 1;
+      end else begin
+        if (chunk.size_issued[burst.number])
+          fail($sformatf("chunk %0d size burst %0d issued twice", chunk.index, burst.number));
+        chunk.size_issued[burst.number] = 1;
+      end
+      if (chunk.state == CHUNK_DROPPED && !core_reset_now)
+        fail($sformatf("burst of dropped chunk %0d issued at edge %0d", chunk.index, edge_number));
+      chunk.bursts_issued++;
+      if (chunk.first_address_edge < 0)
+        chunk.first_address_edge = edge_number;
+      busy_change = edge_number;
+    end
+    burst.beats     = beats;
+    burst.data_done = 0;
+    bursts.push_back(burst);
+  endfunction
+
+  function automatic void check_beat(burst_t burst, int beat_number, data_beat_t beat);
+    chunk_image chunk;
+    logic [15:0] expected_strobe;
+    logic [127:0] expected_data;
+    logic [31:0] address;
+
+    chunk = burst.chunk;
+    address = burst.address + 16 * beat_number;
+    if (burst.kind == BURST_NONE || beat_number >= burst.beats)
+      return;
+    if (chunk.state == CHUNK_DROPPED && beat.strobe == 0)
+      return;
+
+    for (int lane = 0; lane < 16; lane++) begin
+      int offset;
+      offset = burst.number * 256 + beat_number * 16 + lane;
+      if (burst.kind == BURST_STREAM) begin
+        expected_strobe[lane] = offset < chunk.stream.size();
+        expected_data[8*lane +: 8] = expected_strobe[lane] ? chunk.stream[offset] : 8'h00;
+      end else begin
+        expected_strobe[lane] = 1;
+        expected_data[8*lane +: 8] = chunk.size_byte(offset);
+      end
+    end
+    chunk.beats_checked++;
+    if (beat.strobe !== expected_strobe)
+      fail($sformatf("chunk %0d %s beat at 0x%08h: strobes 0x%04h, expected 0x%04h", chunk.index,
+                     burst.kind == BURST_STREAM ? "stream" : "size", address, beat.strobe, expected_strobe));
+    else if (beat.data !== expected_data)
+      fail($sformatf("chunk %0d %s beat at 0x%08h: data %032h, expected %032h", chunk.index,
+                     burst.kind == BURST_STREAM ? "stream" : "size", address, beat.data, expected_data));
+    for (int lane = 0; lane < 16; lane++)
+      if (beat.strobe[lane])
+        memory[address + lane] = beat.data[8*lane +: 8];
+  endfunction
+
+  function automatic void take_beats();
+    while (waiting_beats.size() > 0 && data_burst_cursor < bursts.size()) begin
+      data_beat_t beat;
+      beat = waiting_beats.pop_front();
+      check_beat(bursts[data_burst_cursor], data_beat_number, beat);
+      data_beat_number++;
+      if (beat.last) begin
+        bursts[data_burst_cursor].data_done = 1;
+        data_burst_cursor++;
+        data_beat_number = 0;
+      end
+    end
+  endfunction
+
+  function automatic void check_image(chunk_image chunk);
+    int stream_length;
+    int wrong;
+
+    stream_length = chunk.stream.size();
+    wrong = 0;
+    if (chunk.stream_base < chunk.size_base + SIZE_LIST_BYTES && chunk.size_base < chunk.stream_base + stream_length)
+      return;
+    for (int k = 0; k < stream_length; k++)
+      if (!memory.exists(chunk.stream_base + k) || memory[chunk.stream_base + k] != chunk.stream[k]) begin
+        if (wrong == 0)
+          fail($sformatf("chunk %0d stream byte %0d in memory is wrong", chunk.index, k));
+        wrong++;
+      end
+    for (int k = 0; k < SIZE_LIST_BYTES; k++)
+      if (!memory.exists(chunk.size_base + k) || memory[chunk.size_base + k] != chunk.size_byte(k)) begin
+        if (wrong == 0)
+          fail($sformatf("chunk %0d size list byte %0d in memory is wrong", chunk.index, k));
+        wrong++;
+      end
+    check_count++;
+    for (int k = 0; k < stream_length; k++)
+      memory.delete(chunk.stream_base + k);
+    for (int k = 0; k < SIZE_LIST_BYTES; k++)
+      memory.delete(chunk.size_base + k);
+  endfunction
+
+  function automatic void complete_chunk(chunk_image chunk, longint edge_number);
+    chunk.state = CHUNK_COMPLETE;
+    chunk.complete_edge = edge_number;
+    foreach (chunks[i])
+      if (chunks[i].index < chunk.index && chunks[i].state == CHUNK_CLOSED)
+        fail($sformatf("chunk %0d completed before chunk %0d", chunk.index, chunks[i].index));
+    check_image(chunk);
+    chunks_completed++;
+    model_set(6, model_value[6] + 1, edge_number + EVENT_MARGIN);
+    model_set(7, chunk.stream.size(), edge_number + EVENT_MARGIN);
+    model_set(8, chunk.pairs.size(), edge_number + EVENT_MARGIN);
+    irq_event(CHUNK_DONE, edge_number + EVENT_MARGIN);
+    if (chunk.duplicates > 0) begin
+      model_settle[10] = edge_number;
+      model_set(10, model_value[10] + chunk.duplicates, edge_number + EVENT_MARGIN);
+      irq_settle[DUPLICATE] = edge_number;
+      irq_event(DUPLICATE, edge_number + EVENT_MARGIN);
+    end
+    busy_change = edge_number + EVENT_MARGIN;
+    $display("chunk %0d complete: %0d pairs, %0d stream bytes, %0d duplicates, bases 0x%08h 0x%08h, fill edge %0d, close %0d, first AW %0d, done %0d",
+             chunk.index, chunk.pairs.size(), chunk.stream.size(), chunk.duplicates, chunk.stream_base, chunk.size_base,
+             chunk.first_edge, chunk.close_edge, chunk.first_address_edge, edge_number);
+  endfunction
+
+  function automatic void take_response(logic [1:0] response, longint edge_number);
+    burst_t burst;
+
+    response_handshakes++;
+    if (response_cursor >= data_burst_cursor) begin
+      fail("AXI response before its burst's data");
+      return;
+    end
+    burst = bursts[response_cursor];
+    response_cursor++;
+    if (response[1]) begin
+      error_responses++;
+      if (!core_reset_now) begin
+        model_set(9, model_value[9] + 1, edge_number + EVENT_MARGIN);
+        irq_event(AXI_ERROR, edge_number + EVENT_MARGIN);
+      end
+    end
+    if (burst.kind != BURST_NONE) begin
+      chunk_image chunk;
+      chunk = burst.chunk;
+      chunk.bursts_answered++;
+      if (chunk.state == CHUNK_CLOSED && chunk.bursts_answered == chunk.burst_count())
+        complete_chunk(chunk, edge_number);
+    end
+    while (response_cursor > 0 && bursts.size() > 0 && bursts[0].data_done) begin
+      void'(bursts.pop_front());
+      response_cursor--;
+      data_burst_cursor--;
+    end
+  endfunction
+
+  function automatic void clear_interconnect();
+    bursts.delete();
+    waiting_beats.delete();
+    data_burst_cursor   = 0;
+    data_beat_number    = 0;
+    response_cursor     = 0;
+    address_handshakes  = 0;
+    data_bursts_done    = 0;
+    response_handshakes = 0;
+  endfunction
+
+  function automatic bit master_busy();
+    return address_handshakes > response_handshakes || data_bursts_done < address_handshakes;
+  endfunction
+
+  // ==========================================================================
+  // Register observer
+  // ==========================================================================
+
+  typedef struct {
+    bit          decided;
+    bit          either;
+    logic [1:0]  response;
+    logic [7:0]  address;
+  } expected_write_t;
+
+  typedef struct {
+    logic [7:0]  address;
+    longint      edge_number;
+  } pending_read_t;
+
+  expected_write_t expected_writes[$];
+  pending_read_t   pending_reads[$];
+  bit              lite_address_taken;
+  bit              lite_data_taken;
+  logic [7:0]      lite_taken_address;
+  logic [31:0]     lite_taken_data;
+  logic [3:0]      lite_taken_strobe;
+  longint          lite_reset_exit;
+  int              reads_compared;
+  int              reads_skipped;
+
+  bit              core_write_pending;
+  longint          core_write_edge;
+  logic [7:0]      core_write_address;
+  logic [31:0]     core_write_data;
+  logic [3:0]      core_write_strobe;
+
+  function automatic void take_lite_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                          longint edge_number);
+    expected_write_t expected;
+    logic [31:0]     value;
+
+    expected.decided  = 1;
+    expected.either   = 0;
+    expected.response = SLVERR;
+    expected.address  = address;
+    case (address[7:2])
+      6'd0, 6'd2: begin
+        expected.decided   = 0;
+        core_write_pending = 1;
+        core_write_edge    = edge_number + 1;
+        core_write_address = address;
+        core_write_data    = data;
+        core_write_strobe  = strobe;
+      end
+      6'd3: begin
+        expected.response = OKAY;
+        if (strobe[0])
+          model_set(3, {28'h0, data[3:0]}, edge_number);
+      end
+      6'd4, 6'd5: begin
+        expected.response = OKAY;
+        value = model_value[address[7:2]];
+        for (int lane = 1; lane < 4; lane++)
+          if (strobe[lane])
+            value[8*lane +: 8] = data[8*lane +: 8];
+        model_set(address[7:2], value, edge_number);
+      end
+      default: ;
+    endcase
+    expected_writes.push_back(expected);
+  endfunction
+
+  // A core-owned write is acted on one edge after its acceptance
+  function automatic void act_core_write(longint edge_number);
+    logic [1:0] response;
+    bit         either;
+
+    core_write_pending = 0;
+    either = core_state == CORE_UNSURE;
+    response = (core_state == CORE_OUT) ? OKAY : SLVERR;
+    foreach (expected_writes[i])
+      if (!expected_writes[i].decided) begin
+        expected_writes[i].decided  = 1;
+        expected_writes[i].either   = either;
+        expected_writes[i].response = response;
+        break;
+      end
+    if (core_state == CORE_IN || !core_write_strobe[0])
+      return;
+
+    if (core_write_address[7:2] == 0) begin
+      if (either)
+        model_unknown[0] = 1;
+      else begin
+        if (model_value[0][0] && !core_write_data[0])
+          enable_off_edge = edge_number;
+        model_set(0, {31'h0, core_write_data[0]}, edge_number);
+      end
+    end else begin
+      for (int bit_number = 0; bit_number < 4; bit_number++)
+        if (core_write_data[bit_number]) begin
+          if (either || irq_settle[bit_number] >= edge_number - 1)
+            irq_unknown[bit_number] = 1;
+          else begin
+            irq_value[bit_number]  = 0;
+            irq_settle[bit_number] = edge_number;
+          end
+        end
+    end
+  endfunction
+
+  function automatic void check_status(logic [31:0] data, longint read_edge);
+    int   busy_chunks;
+    chunk_image busy_chunk;
+
+    if (reset_change > read_edge - READ_MARGIN || core_state == CORE_UNSURE) begin
+      reads_skipped++;
+      return;
+    end
+    reads_compared++;
+    if (core_reset_now) begin
+      check(data == 32'h8, $sformatf("STATUS 0x%08h in core reset, expected 0x00000008", data));
+      return;
+    end
+    check(data[31:3] == 0, $sformatf("STATUS 0x%08h with CORE_RESET or unused bits set", data));
+    if (filling_change <= read_edge - READ_MARGIN)
+      check(data[0] == (open_chunk != null), $sformatf("STATUS.FILLING %0d, expected %0d", data[0], open_chunk != null));
+    busy_chunks = 0;
+    foreach (chunks[i])
+      if (chunks[i].state == CHUNK_CLOSED) begin
+        busy_chunks++;
+        busy_chunk = chunks[i];
+      end
+    if (busy_change <= read_edge - READ_MARGIN) begin
+      check((data[1] || data[2]) == (busy_chunks > 0),
+            $sformatf("STATUS 0x%08h with %0d chunks sorting or draining", data, busy_chunks));
+      if (busy_chunks == 1 && busy_chunk.first_address_edge >= 0 &&
+          busy_chunk.first_address_edge <= read_edge - READ_MARGIN)
+        check(data[2:1] == 2'b10, $sformatf("STATUS 0x%08h while chunk %0d drains", data, busy_chunk.index));
+    end
+  endfunction
+
+  function automatic void check_read(logic [7:0] address, longint read_edge, logic [1:0] response, logic [31:0] data);
+    int register;
+
+    register = address[7:2];
+    if (register >= REGISTER_COUNT) begin
+      check(response == SLVERR, $sformatf("read of unmapped offset 0x%02h answered %0d", address, response));
+      return;
+    end
+    check(response == OKAY, $sformatf("read of offset 0x%02h answered %0d", address, response));
+    if (register == 1) begin
+      check_status(data, read_edge);
+    end else if (register == 2) begin
+      check(data[31:4] == 0, $sformatf("IRQ_STATUS 0x%08h has unused bits set", data));
+      for (int bit_number = 0; bit_number < 4; bit_number++)
+        if (!irq_unknown[bit_number] && irq_settle[bit_number] <= read_edge - READ_MARGIN) begin
+          reads_compared++;
+          check(data[bit_number] == irq_value[bit_number],
+                $sformatf("IRQ_STATUS bit %0d is %0d, expected %0d", bit_number, data[bit_number], irq_value[bit_number]));
+        end else
+          reads_skipped++;
+    end else if (!model_unknown[register] && model_settle[register] <= read_edge - READ_MARGIN) begin
+      reads_compared++;
+      check(data == model_value[register],
+            $sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, data, model_value[register]));
+    end else
+      reads_skipped++;
+  endfunction
+
+  function automatic void check_irq(longint edge_number);
+    bit   known;
+    logic expected;
+
+    known = model_settle[3] <= edge_number - IRQ_FOLLOW && lite_reset_exit <= edge_number - IRQ_FOLLOW;
+    expected = 0;
+    for (int bit_number = 0; bit_number < 4; bit_number++)
+      if (model_value[3][bit_number]) begin
+        if (irq_unknown[bit_number] || irq_settle[bit_number] > edge_number - IRQ_FOLLOW)
+          known = 0;
+        else if (irq_value[bit_number])
+          expected = 1;
+      end
+    if (known)
+      check(lite_irq === expected, $sformatf("lite_irq %0d at edge %0d, expected %0d", lite_irq, edge_number, expected));
+  endfunction
+
+  // ==========================================================================
+  // Model step, once a clk edge
+  // ==========================================================================
+
+  longint power_up_edge;
+
+  initial begin
+    open_chunk          = null;
+    chunks_completed    = 0;
+    chunks_dropped      = 0;
+    filling_change      = 0;
+    busy_change         = 0;
+    reset_change        = 0;
+    enable_off_edge     = 0;
+    flush_end_edge      = -100;
+    flush_active        = 0;
+    core_state          = CORE_IN;
+    core_reset_entry    = 0;
+    core_write_pending  = 0;
+    lite_address_taken  = 0;
+    lite_data_taken     = 0;
+    lite_reset_exit     = 0;
+    reads_compared      = 0;
+    reads_skipped       = 0;
+    power_up_edge       = NEVER;
+    for (int register = 0; register < REGISTER_COUNT; register++) begin
+      model_value[register]   = 0;
+      model_settle[register]  = 0;
+      model_unknown[register] = 0;
+    end
+    for (int bit_number = 0; bit_number < 4; bit_number++) begin
+      irq_value[bit_number]   = 0;
+      irq_settle[bit_number]  = 0;
+      irq_unknown[bit_number] = 0;
+    end
+    clear_interconnect();
+    error_responses = 0;
+  end
+
+  always @(posedge clk) begin
+    longint edge_number;
+    edge_number = edge_index;
+
+    // Core reset state of the cycle that ends here
+    if (core_reset_now)
+      core_state = CORE_IN;
+    else if (edge_number <= flush_end_edge + EVENT_MARGIN)
+      core_state = CORE_UNSURE;
+    else
+      core_state = CORE_OUT;
+    if (core_reset_now != core_reset_before)
+      reset_change = edge_number;
+    if (core_state == CORE_UNSURE)
+      reset_change = edge_number + 1;
+
+    // Core-owned write, then the fill, so that events win over clears
+    if (core_write_pending && core_write_edge == edge_number)
+      act_core_write(edge_number);
+
+    if (fill_valid && fill_ready) begin
+      if (fill_queue.size() == 0)
+        fail("fill beat accepted with nothing queued");
+      else
+        accept_beat(fill_queue.pop_front(), edge_number);
+      fill_valid <= 0;
+    end
+    if (core_reset_hard)
+      check(fill_ready === 1'b0, $sformatf("fill_ready high at edge %0d with the core in reset", edge_number));
+
+    if (core_state == CORE_IN) begin
+      if (!core_reset_before)
+        core_reset_entry = edge_number;
+      drop_chunks(edge_number);
+      model_reset_core(edge_number);
+      enable_off_edge = edge_number;
+      if (!interconnect_reset && (master_busy() || axi_awvalid))
+        flush_active = 1;
+    end
+
+    // Register port
+    if (lite_edge) begin
+      if (lite_reset_now) begin
+        model_reset_lite(edge_number);
+        lite_reset_exit = edge_number + 2;
+      end
+      if (lite_reset_hard) begin
+        expected_writes.delete();
+        pending_reads.delete();
+        lite_address_taken = 0;
+        lite_data_taken    = 0;
+      end else begin
+        if (lite_awvalid && lite_awready) begin
+          lite_address_taken = 1;
+          lite_taken_address = lite_awaddr;
+        end
+        if (lite_wvalid && lite_wready) begin
+          lite_data_taken   = 1;
+          lite_taken_data   = lite_wdata;
+          lite_taken_strobe = lite_wstrb;
+        end
+        if (lite_address_taken && lite_data_taken) begin
+          lite_address_taken = 0;
+          lite_data_taken    = 0;
+          take_lite_write(lite_taken_address, lite_taken_data, lite_taken_strobe, edge_number);
+        end
+        if (lite_arvalid && lite_arready)
+          pending_reads.push_back('{lite_araddr, edge_number});
+        if (lite_bvalid && lite_bready) begin
+          if (expected_writes.size() == 0)
+            fail("lite write response with no write accepted");
+          else begin
+            expected_write_t expected;
+            expected = expected_writes.pop_front();
+            if (!expected.decided)
+              fail($sformatf("write of 0x%02h answered before the core acted on it", expected.address));
+            else if (!expected.either)
+              check(lite_bresp == expected.response,
+                    $sformatf("write of 0x%02h answered %0d, expected %0d", expected.address, lite_bresp, expected.response));
+          end
+        end
+        if (lite_rvalid && lite_rready) begin
+          if (pending_reads.size() == 0)
+            fail("lite read response with no read accepted");
+          else begin
+            pending_read_t read;
+            read = pending_reads.pop_front();
+            check_read(read.address, read.edge_number, lite_rresp, lite_rdata);
+          end
+        end
+        if (!lite_reset_before)
+          check_irq(edge_number);
+      end
+    end
+
+    // AXI4 writes
+    if (interconnect_reset) begin
+      clear_interconnect();
+      flush_active = 0;
+    end else begin
+      if (axi_awvalid && axi_awready)
+        take_address(axi_awaddr, int'(axi_awlen) + 1, edge_number);
+      if (axi_wvalid && axi_wready) begin
+        waiting_beats.push_back('{axi_wdata, axi_wstrb, axi_wlast, edge_number});
+        if (axi_wlast)
+          data_bursts_done++;
+        take_beats();
+      end
+      if (axi_bvalid && axi_bready)
+        take_response(axi_bresp, edge_number);
+    end
+
+    // Flush of the master in a core reset
+    if (flush_active && !master_busy() && !(axi_awvalid && !axi_awready)) begin
+      flush_active   = 0;
+      flush_end_edge = edge_number;
+    end
+    flush_hold <= flush_active;
+
+    // Outputs known once reset has acted
+    if (edge_number > power_up_edge && $isunknown({fill_ready, axi_awvalid, axi_awaddr, axi_awlen, axi_wvalid,
+        axi_wstrb, axi_wlast, axi_bready, lite_awready, lite_wready, lite_bvalid, lite_bresp, lite_arready,
+        lite_rvalid, lite_rresp, lite_irq, through_out}))
+      fail($sformatf("output unknown at edge %0d", edge_number));
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  localparam int LITE_WAIT_LIMIT = 400;
+
+  longint lite_start_edge;
+  longint lite_accept_edge;
+  bit     lite_accepted;
+
+  initial begin
+    lite_awvalid = 0;
+    lite_awaddr  = 0;
+    lite_wvalid  = 0;
+    lite_wdata   = 0;
+    lite_wstrb   = 0;
+    lite_bready  = 0;
+    lite_arvalid = 0;
+    lite_araddr  = 0;
+    lite_rready  = 0;
+  end
+
+  task automatic wait_lite_edge();
+    do @(posedge clk); while (!lite_edge);
+  endtask
+
+  // Leaves the caller at the falling edge after a lite edge, out of the lite reset
+  task automatic lite_slot();
+    do begin
+      wait_lite_edge();
+      @(negedge clk);
+    end while (lite_reset_now || lite_reset_before);
+  endtask
+
+  task automatic lite_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, output bit answered);
+    bit address_done;
+    bit data_done;
+    bit aborted;
+    int waited;
+
+    lite_slot();
+    lite_awvalid    = 1;
+    lite_awaddr     = address;
+    lite_wvalid     = 1;
+    lite_wdata      = data;
+    lite_wstrb      = strobe;
+    lite_start_edge = edge_index;
+    lite_accepted   = 0;
+    address_done    = 0;
+    data_done       = 0;
+    answered        = 0;
+    response        = 2'bxx;
+    waited          = 0;
+
+    while (!(address_done && data_done)) begin
+      wait_lite_edge();
+      if (lite_awvalid && lite_awready)
+        address_done = 1;
+      if (lite_wvalid && lite_wready)
+        data_done = 1;
+      aborted = lite_reset_now;
+      @(negedge clk);
+      if (address_done)
+        lite_awvalid = 0;
+      if (data_done)
+        lite_wvalid = 0;
+      if (aborted && !(address_done && data_done)) begin
+        lite_awvalid = 0;
+        lite_wvalid  = 0;
+        return;
+      end
+      waited++;
+      if (waited > LITE_WAIT_LIMIT) begin
+        fail($sformatf("lite write of 0x%02h never accepted", address));
+        lite_awvalid = 0;
+        lite_wvalid  = 0;
+        return;
+      end
+    end
+    lite_accepted    = 1;
+    lite_accept_edge = edge_index - 1;
+    lite_awaddr      = 8'($urandom());
+    lite_wdata       = $urandom();
+
+    waited = 0;
+    forever begin
+      lite_bready = $urandom_range(3) != 0;
+      wait_lite_edge();
+      if (lite_bvalid && lite_bready) begin
+        response = lite_bresp;
+        answered = 1;
+      end
+      aborted = lite_reset_now;
+      @(negedge clk);
+      lite_bready = 0;
+      if (answered || aborted)
+        return;
+      waited++;
+      if (waited > LITE_WAIT_LIMIT) begin
+        fail($sformatf("lite write of 0x%02h never answered", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic lite_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                           output bit answered);
+    bit aborted;
+    int waited;
+
+    lite_slot();
+    lite_arvalid    = 1;
+    lite_araddr     = address;
+    lite_start_edge = edge_index;
+    answered        = 0;
+    response        = 2'bxx;
+    data            = 'x;
+    waited          = 0;
+    do begin
+      wait_lite_edge();
+      aborted = lite_reset_now;
+      if (lite_arvalid && lite_arready) begin
+        @(negedge clk);
+        lite_arvalid = 0;
+        break;
+      end
+      @(negedge clk);
+      waited++;
+      if (aborted || waited > LITE_WAIT_LIMIT) begin
+        if (!aborted)
+          fail($sformatf("lite read of 0x%02h never accepted", address));
+        lite_arvalid = 0;
+        return;
+      end
+    end while (1);
+    lite_araddr = 8'($urandom());
+
+    waited = 0;
+    forever begin
+      lite_rready = $urandom_range(3) != 0;
+      wait_lite_edge();
+      if (lite_rvalid && lite_rready) begin
+        data     = lite_rdata;
+        response = lite_rresp;
+        answered = 1;
+      end
+      aborted = lite_reset_now;
+      @(negedge clk);
+      lite_rready = 0;
+      if (answered || aborted)
+        return;
+      waited++;
+      if (waited > LITE_WAIT_LIMIT) begin
+        fail($sformatf("lite read of 0x%02h never answered", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit         answered;
+    lite_write(address, data, strobe, response, answered);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit         answered;
+    lite_read(address, data, response, answered);
+  endtask
+
+  // ==========================================================================
+  // Software
+  // ==========================================================================
+
+  task automatic prepare_bases(int index);
+    logic [31:0] stream_base;
+    logic [31:0] size_base;
+
+    stream_base = 32'h1000_0000 + index * 32'h0002_0000 + ($urandom_range(255) << 8);
+    size_base   = 32'h8000_0000 + index * 32'h0001_0000 + ($urandom_range(127) << 8);
+    write_register(STREAM_BASE, stream_base);
+    write_register(SIZE_BASE, size_base);
+    bases_ready_count = index + 1;
+  endtask
+
+  task automatic configure(logic [3:0] irq_enable);
+    write_register(IRQ_ENABLE, {28'h0, irq_enable});
+    prepare_bases(chunks.size());
+    write_register(CONTROL, 32'h1);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic service_once(int wait_limit);
+    logic [31:0] status;
+    logic [31:0] value;
+    int          waited;
+
+    waited = 0;
+    while (!lite_irq && waited < wait_limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    read_register(IRQ_STATUS, status);
+    if (status[CHUNK_STARTED]) begin
+      write_register(IRQ_STATUS, 32'h1 << CHUNK_STARTED);
+      if (auto_bases && bases_ready_count <= chunks.size())
+        prepare_bases(chunks.size());
+    end
+    if (status[CHUNK_DONE]) begin
+      write_register(IRQ_STATUS, 32'h1 << CHUNK_DONE);
+      read_register(CHUNK_COUNT, value);
+      read_register(LAST_STREAM_BYTES, value);
+      read_register(LAST_PAIR_COUNT, value);
+    end
+    if (status[AXI_ERROR]) begin
+      write_register(IRQ_STATUS, 32'h1 << AXI_ERROR);
+      read_register(AXI_ERROR_COUNT, value);
+    end
+    if (status[DUPLICATE]) begin
+      write_register(IRQ_STATUS, 32'h1 << DUPLICATE);
+      read_register(DUPLICATE_COUNT, value);
+    end
+  endtask
+
+  function automatic bit chunks_idle();
+    if (fill_queue.size() > 0 || fill_valid || open_chunk != null)
+      return 0;
+    foreach (chunks[i])
+      if (chunks[i].state == CHUNK_CLOSED)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic run_until_idle();
+    while (!chunks_idle())
+      service_once(64);
+    service_once(16);
+  endtask
+
+  task automatic read_all_registers();
+    logic [31:0] value;
+    for (int register = 0; register < REGISTER_COUNT; register++)
+      read_register(8'(register * 4), value);
+  endtask
+
+  // Pins change at falling edges; a pin set here is first sampled at edge_index
+  task automatic pulse_reset(bit core, bit lite, int cycles);
+    @(negedge clk);
+    if (core)
+      rst_n = 0;
+    if (lite)
+      rst_lite_n = 0;
+    repeat (cycles) @(negedge clk);
+    rst_n      = 1;
+    rst_lite_n = 1;
+  endtask
+
+  task automatic wait_for_edge(longint target);
+    while (edge_index < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int          polls;
+
+    polls = 0;
+    do begin
+      wait_cycles(8);
+      read_register(STATUS, status);
+      polls++;
+    end while ((status[3] || core_reset_now || core_state != CORE_OUT) && polls < 200);
+    if (polls >= 200)
+      fail("core never left reset");
+  endtask
+
+  function automatic chunk_image last_chunk();
+    return chunks.size() > 0 ? chunks[chunks.size() - 1] : null;
+  endfunction
+
+  function automatic void print_periods(string figure);
+    longint largest;
+    largest = 0;
+    for (int i = 1; i < chunks.size(); i++) begin
+      longint period;
+      period = chunks[i].first_edge - chunks[i - 1].first_edge;
+      $display("chunk %0d to %0d: %0d cycles", i - 1, i, period);
+      if (i >= 2 && period > largest)
+        largest = period;
+    end
+    if (chunks.size() < 3)
+      fail("too few chunks for a steady-state period");
+    $display("FIGURE %s %0d", figure, largest);
+  endfunction
+
+  // ==========================================================================
+  // Reference check of the code example of the output format
+  // ==========================================================================
+
+  function automatic void reference_self_test();
+    chunk_image example;
+    byte unsigned expected[4] = '{8'h46, 8'hCC, 8'h01, 8'h06};
+
+    example = new(0);
+    example.pairs = '{make_pair(3, 5), make_pair(4, 5), make_pair(3, 9), make_pair(3, 109)};
+    example.encode();
+    check(example.stream.size() == 4, "reference: example stream length");
+    for (int k = 0; k < 4 && k < example.stream.size(); k++)
+      check(example.stream[k] == expected[k], $sformatf("reference: example byte %0d is 0x%02h", k, example.stream[k]));
+    check(example.sizes[3] == 3 && example.sizes[4] == 1 && example.sizes[0] == 0, "reference: example sizes");
+  endfunction
+
+  // ==========================================================================
+  // Power-up and end of run
+  // ==========================================================================
+
+  longint watchdog_edges;
+  bit     auto_bases;
+
+  task automatic power_up();
+    rst_n      = 0;
+    rst_lite_n = 0;
+    repeat (12) @(negedge clk);
+    rst_n      = 1;
+    rst_lite_n = 1;
+    repeat (8) @(negedge clk);
+    power_up_edge = edge_index;
+    check(fill_ready === 1'b0 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0,
+          "fill_ready or an AXI4 valid high after reset");
+    check(lite_bvalid === 1'b0 && lite_rvalid === 1'b0 && lite_irq === 1'b0,
+          "lite response valid or lite_irq high after reset");
+  endtask
+
+  task automatic finish_run();
+    $display("checks %0d, register fields compared %0d, skipped as unsettled %0d, through-bus cycles %0d",
+             check_count, reads_compared, reads_skipped, through_checked);
+    $display("chunks %0d complete, %0d dropped, %0d fill beats, %0d AXI4 error responses",
+             chunks_completed, chunks_dropped, beats_accepted, error_responses);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  task automatic final_checks();
+    wait_cycles(24);
+    read_all_registers();
+    wait_cycles(8);
+    foreach (chunks[i])
+      check(chunks[i].state == CHUNK_COMPLETE || chunks[i].state == CHUNK_DROPPED,
+            $sformatf("chunk %0d never completed: %0d pairs, %0d of %0d bursts issued, %0d answered",
+                      chunks[i].index, chunks[i].pairs.size(), chunks[i].bursts_issued, chunks[i].burst_count(),
+                      chunks[i].bursts_answered));
+    check(bursts.size() == 0 && waiting_beats.size() == 0, "AXI4 bursts left unfinished");
+    check(fill_queue.size() == 0 && !fill_valid, "fill beats left unsent");
+    check(expected_writes.size() == 0 && pending_reads.size() == 0, "lite transfers left unanswered");
+    check(chunks_completed > 0, "no chunk completed");
+  endtask
+
+  always @(posedge clk)
+    if (edge_index == watchdog_edges) begin
+      fail($sformatf("watchdog at edge %0d, %0d beats queued", edge_index, fill_queue.size()));
+      foreach (chunks[i])
+        if (chunks[i].state != CHUNK_COMPLETE && chunks[i].state != CHUNK_DROPPED)
+          fail($sformatf("chunk %0d in state %s: %0d pairs, %0d of %0d bursts issued, %0d answered",
+                         chunks[i].index, chunks[i].state.name(), chunks[i].pairs.size(), chunks[i].bursts_issued,
+                         chunks[i].burst_count(), chunks[i].bursts_answered));
+      finish_run();
+    end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_throughput(string scene, string figure, int chunk_total);
+    pair_t pairs[$];
+    int    next_id;
+    int    next_bin;
+    int    cursor;
+
+    next_id  = $urandom_range((1 << ID_BITS) - 1);
+    next_bin = 0;
+    cursor   = 0;
+    case (scene)
+      "uniform":  uniform_scene(pairs, chunk_total * CHUNK_PAIRS, next_id);
+      "mesh":     mesh_scene(pairs, chunk_total * CHUNK_PAIRS, next_id, cursor);
+      "binorder": bin_order_scene(pairs, chunk_total * CHUNK_PAIRS, next_id, next_bin);
+      default:    reference_scene(pairs, chunk_total * CHUNK_PAIRS, next_id);
+    endcase
+    configure(4'hF);
+    queue_pairs(pairs, 0);
+    run_until_idle();
+    check(chunks.size() == chunk_total, $sformatf("%0d chunks formed, expected %0d", chunks.size(), chunk_total));
+    print_periods(figure);
+  endtask
+
+  task automatic test_shapes();
+    pair_t pairs[$];
+    int    next_id;
+    int    held;
+
+    next_id = 0;
+    configure(4'hF);
+    fill_gap_percent = 10;
+
+    // Partial chunk, an ignored fill_last, a one-pair chunk
+    reference_scene(pairs, 1000, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    queue_beat(2'b00, 1, pair_t'($urandom()), pair_t'($urandom()));
+    queue_beat(2'b01, 1, make_pair($urandom_range(BIN_COUNT - 1), next_id), pair_t'($urandom()));
+    next_id++;
+
+    // Odd count from mixed keep patterns and empty beats
+    reference_scene(pairs, 777, next_id);
+    held = 0;
+    while (held < pairs.size()) begin
+      int choice;
+      choice = $urandom_range(3);
+      if (choice == 0)
+        queue_beat(2'b00, 0, pair_t'($urandom()), pair_t'($urandom()));
+      else if (choice == 1 || held + 1 == pairs.size()) begin
+        queue_beat(2'b01, 0, pairs[held], pair_t'($urandom()));
+        held++;
+      end else if (choice == 2) begin
+        queue_beat(2'b10, 0, pair_t'($urandom()), pairs[held]);
+        held++;
+      end else begin
+        queue_beat(2'b11, 0, pairs[held], pairs[held + 1]);
+        held += 2;
+      end
+    end
+    queue_beat(2'b00, 1, pair_t'($urandom()), pair_t'($urandom()));
+    pairs.delete();
+
+    // Full chunk closed by its size
+    reference_scene(pairs, CHUNK_PAIRS, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+
+    // Carried pair, then a carried pair closed at once
+    reference_scene(pairs, CHUNK_PAIRS - 1 + 2 + 998, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    reference_scene(pairs, CHUNK_PAIRS - 1, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+    reference_scene(pairs, 2, next_id);
+    queue_beat(2'b11, 1, pairs[0], pairs[1]);
+    pairs.delete();
+
+    // Empty beat closing a chunk
+    reference_scene(pairs, 10, next_id);
+    queue_pairs(pairs, 0);
+    queue_beat(2'b00, 1, pair_t'($urandom()), pair_t'($urandom()));
+    pairs.delete();
+    run_until_idle();
+
+    // Full, two pairs, full, back to back
+    fill_gap_percent = 0;
+    reference_scene(pairs, CHUNK_PAIRS, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+    reference_scene(pairs, 2, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    reference_scene(pairs, CHUNK_PAIRS, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+    run_until_idle();
+
+    // Status while a chunk waits half filled
+    reference_scene(pairs, 64, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+    while (fill_queue.size() > 0 || fill_valid)
+      @(posedge clk);
+    wait_cycles(16);
+    begin
+      logic [31:0] value;
+      read_register(STATUS, value);
+      check(value == 32'h1, $sformatf("STATUS 0x%08h with one chunk filling", value));
+    end
+    queue_beat(2'b00, 1, pair_t'($urandom()), pair_t'($urandom()));
+    run_until_idle();
+  endtask
+
+  task automatic test_axi();
+    pair_t pairs[$];
+    int    next_id;
+
+    next_id = 0;
+    configure(4'hF);
+    address_ready_percent = 70;
+    data_ready_percent    = 75;
+    response_delay_max    = 12;
+    exokay_percent        = 5;
+    for (int chunk = 0; chunk < 3; chunk++) begin
+      reference_scene(pairs, 2000, next_id);
+      queue_pairs(pairs, 1);
+      pairs.delete();
+    end
+
+    fork
+      run_until_idle();
+      begin
+        int errors;
+
+        // One SLVERR and one DECERR early in the first drain
+        while (chunks.size() == 0 || chunks[0].first_address_edge < 0)
+          @(posedge clk);
+        errors = slave_errors;
+        slverr_percent = 100;
+        while (slave_errors == errors)
+          @(posedge clk);
+        slverr_percent = 0;
+        wait_cycles(40);
+        decerr_percent = 100;
+        while (slave_errors == errors + 1)
+          @(posedge clk);
+        decerr_percent = 0;
+        slverr_percent = 3;
+        decerr_percent = 3;
+
+        // W held off for 200 cycles in the second drain
+        while (chunks.size() < 2 || chunks[1].first_address_edge < 0)
+          @(posedge clk);
+        while (!axi_wvalid)
+          @(posedge clk);
+        data_hold = 1;
+        wait_cycles(200);
+        data_hold = 0;
+
+        // AW held off in the third drain
+        while (chunks.size() < 3 || chunks[2].first_address_edge < 0)
+          @(posedge clk);
+        wait_cycles(100);
+        address_hold = 1;
+        wait_cycles(120);
+        address_hold = 0;
+      end
+    join
+    check(slave_errors >= 2, "the error responses were never given");
+  endtask
+
+  task automatic test_core_reset();
+    pair_t       pairs[$];
+    int          next_id;
+    chunk_image  chunk;
+    longint      sort_cycles;
+    longint      release_edge;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          answered;
+
+    next_id = 0;
+    configure(4'hF);
+    response_delay_max = 4;
+
+    // Reference chunk, for the sort time
+    reference_scene(pairs, 1200, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    run_until_idle();
+    chunk = last_chunk();
+    sort_cycles = chunk.first_address_edge - chunk.close_edge;
+
+    // Mid-fill, minimum length, then a beat and a lite access at once
+    reference_scene(pairs, CHUNK_PAIRS, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+    while (open_chunk == null || open_chunk.pairs.size() < 1200)
+      @(posedge clk);
+    pulse_reset(1, 0, 4);
+    release_edge = edge_index;
+    @(posedge clk);
+    while (fill_queue.size() > 1)
+      void'(fill_queue.pop_back());
+    queue_beat(2'b00, 1, pair_t'($urandom()), pair_t'($urandom()));
+    wait_for_edge(release_edge + 1);
+    lite_write(CONTROL, 32'h1, 4'hF, response, answered);
+    $display("CONTROL written from edge %0d, accepted at %0d, rst_n released before edge %0d: response %0d",
+             lite_start_edge, lite_accept_edge, release_edge, response);
+    if (response != OKAY)
+      write_register(CONTROL, 32'h1);
+    read_all_registers();
+    run_until_idle();
+
+    // Mid-sort
+    reference_scene(pairs, CHUNK_PAIRS, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+    while (last_chunk().state != CHUNK_CLOSED || last_chunk().index != chunks.size() - 1 ||
+           last_chunk().pairs.size() != CHUNK_PAIRS)
+      service_once(8);
+    chunk = last_chunk();
+    while (edge_index < chunk.close_edge + sort_cycles / 2)
+      @(posedge clk);
+    check(chunk.first_address_edge < 0, "mid-sort reset came after the drain began");
+    pulse_reset(1, 0, 4);
+    wait_core_ready();
+    read_all_registers();
+    configure(4'hF);
+
+    // Mid-burst, long reset, responses held back
+    response_delay_max = 8;
+    reference_scene(pairs, 1500, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    chunk = null;
+    while (chunk == null || chunk.first_address_edge < 0 || !(axi_wvalid && axi_wready && !axi_wlast)) begin
+      @(posedge clk);
+      if (chunks.size() > 0 && last_chunk().state == CHUNK_CLOSED)
+        chunk = last_chunk();
+    end
+    response_hold = 1;
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(6);
+    lite_write(CONTROL, 32'h1, 4'hF, response, answered);
+    check(answered && response == SLVERR, "CONTROL write in core reset not answered SLVERR");
+    lite_write(IRQ_STATUS, 32'hF, 4'hF, response, answered);
+    check(answered && response == SLVERR, "IRQ_STATUS write in core reset not answered SLVERR");
+    read_register(STATUS, value);
+    wait_cycles(30);
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(40);
+    read_register(STATUS, value);
+    check(value[3], "STATUS.CORE_RESET clear while responses are outstanding");
+    lite_write(CONTROL, 32'h1, 4'hF, response, answered);
+    check(answered && response == SLVERR, "CONTROL write while the master drains not answered SLVERR");
+    response_hold = 0;
+    wait_core_ready();
+    read_all_registers();
+    configure(4'hF);
+
+    // AWVALID waiting
+    address_hold = 1;
+    reference_scene(pairs, 1500, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    while (!axi_awvalid)
+      service_once(8);
+    wait_cycles(5);
+    pulse_reset(1, 0, 4);
+    wait_cycles(30);
+    address_hold = 0;
+    wait_core_ready();
+    read_all_registers();
+    configure(4'hF);
+
+    // Normal chunk afterwards
+    reference_scene(pairs, 1000, next_id);
+    queue_pairs(pairs, 1);
+    run_until_idle();
+  endtask
+
+  task automatic test_lite_reset();
+    pair_t       pairs[$];
+    int          next_id;
+    logic [31:0] value;
+    logic [31:0] stream_base;
+    logic [31:0] size_base;
+
+    next_id = 0;
+    auto_bases = 0;
+    configure(4'hF);
+
+    // Reset during the first drain; the chunk keeps its bases
+    reference_scene(pairs, 1500, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    while (chunks.size() == 0 || chunks[0].first_address_edge < 0)
+      service_once(8);
+    wait_cycles(40);
+    pulse_reset(0, 1, 8);
+    read_register(IRQ_ENABLE, value);
+    read_register(STREAM_BASE, value);
+    read_register(CONTROL, value);
+    write_register(IRQ_ENABLE, 32'hF);
+    run_until_idle();
+
+    // Size list at the reset base
+    stream_base = 32'h2000_0000 + ($urandom_range(255) << 8);
+    write_register(STREAM_BASE, stream_base);
+    bases_ready_count = chunks.size() + 1;
+    reference_scene(pairs, 1000, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    while (chunks.size() < 2 || chunks[1].first_address_edge < 0)
+      service_once(8);
+    wait_cycles(20);
+    fork
+      read_register(CHUNK_COUNT, value);
+      pulse_reset(0, 1, 8);
+    join
+    read_all_registers();
+    write_register(IRQ_ENABLE, 32'hF);
+    run_until_idle();
+
+    // Stream at the reset base, and a reset while the chunk fills
+    size_base = 32'h3000_0000 + ($urandom_range(255) << 8);
+    write_register(SIZE_BASE, size_base);
+    bases_ready_count = chunks.size() + 1;
+    fill_gap_percent = 50;
+    reference_scene(pairs, 1200, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    while (open_chunk == null || open_chunk.pairs.size() < 200)
+      @(posedge clk);
+    pulse_reset(0, 1, 8);
+    write_register(IRQ_ENABLE, 32'hF);
+    run_until_idle();
+    check(chunks[1].size_base == 0 && chunks[2].stream_base == 0 && chunks[2].size_base == size_base,
+          "chunks after a lite reset did not take the reset bases");
+  endtask
+
+  // Reset of one kind, first sampled at the predicted acceptance edge plus an offset
+  task automatic sweep_write_point(int kind, int offset, longint start_delay, longint latency, logic [7:0] address);
+    logic [1:0] response;
+    bit         answered;
+    longint     base;
+    logic [31:0] value;
+
+    lite_slot();
+    base = edge_index;
+    fork
+      begin
+        repeat (4) wait_lite_edge();
+        lite_write(address, address == CONTROL ? 32'h1 : 32'hF, 4'hF, response, answered);
+      end
+      begin
+        wait_for_edge(base + start_delay + latency + offset);
+        rst_n      = (kind == 1);
+        rst_lite_n = (kind == 0);
+        repeat (kind == 0 ? 4 : 8) @(negedge clk);
+        rst_n      = 1;
+        rst_lite_n = 1;
+      end
+    join
+    wait_cycles(8);
+    read_register(CONTROL, value);
+    if (value[0])
+      write_register(CONTROL, 32'h0);
+  endtask
+
+  task automatic sweep_fill_point(int kind, int offset);
+    longint planned;
+    pair_t  pair;
+
+    while (!fill_ready || fill_valid)
+      @(posedge clk);
+    planned = edge_index + 6;
+    pair = make_pair($urandom_range(BIN_COUNT - 1), $urandom_range((1 << ID_BITS) - 1));
+    fork
+      begin
+        while (edge_index < planned - 1)
+          @(posedge clk);
+        queue_beat(2'b01, 0, pair, pair_t'($urandom()));
+      end
+      begin
+        wait_for_edge(planned + offset);
+        rst_n      = (kind == 1);
+        rst_lite_n = (kind == 0);
+        repeat (kind == 0 ? 4 : 8) @(negedge clk);
+        rst_n      = 1;
+        rst_lite_n = 1;
+      end
+    join
+    wait_cycles(8);
+    if (kind != 1) begin
+      if (kind == 2)
+        write_register(IRQ_ENABLE, 32'h0);
+      prepare_bases(chunks.size());
+      write_register(CONTROL, 32'h1);
+    end
+    while (fill_valid)
+      @(posedge clk);
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [1:0] response;
+    bit         answered;
+    longint     base;
+    longint     start_delay;
+    longint     latency;
+    pair_t      pairs[$];
+    int         next_id;
+
+    prepare_bases(0);
+
+    // Timing of an undisturbed core-owned write
+    lite_slot();
+    base = edge_index;
+    repeat (4) wait_lite_edge();
+    lite_write(CONTROL, 32'h0, 4'hF, response, answered);
+    start_delay = lite_start_edge - base;
+    latency     = lite_accept_edge - lite_start_edge;
+    $display("core-owned write: valid from edge %0d after the slot, accepted %0d edges later", start_delay, latency);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -8; offset <= 3; offset++)
+        sweep_write_point(kind, offset, start_delay, latency, CONTROL);
+    for (int offset = -6; offset <= 1; offset++)
+      sweep_write_point(0, offset, start_delay, latency, IRQ_STATUS);
+
+    // Fill beats under core, both, then lite resets
+    prepare_bases(chunks.size());
+    write_register(CONTROL, 32'h1);
+    for (int offset = -4; offset <= 2; offset++)
+      sweep_fill_point(0, offset);
+    for (int offset = -4; offset <= 2; offset++)
+      sweep_fill_point(2, offset);
+    for (int offset = -4; offset <= 2; offset++)
+      sweep_fill_point(1, offset);
+    queue_beat(2'b00, 1, pair_t'($urandom()), pair_t'($urandom()));
+    run_until_idle();
+
+    // A full chunk after the sweep
+    next_id = 0;
+    reference_scene(pairs, 600, next_id);
+    queue_pairs(pairs, 1);
+    run_until_idle();
+  endtask
+
+  task automatic test_latency();
+    int     bin_choices[4] = '{BIN_COUNT - 1, 0, BIN_COUNT / 2 - 1, 1};
+    longint largest;
+
+    configure(4'hF);
+    largest = 0;
+    foreach (bin_choices[i]) begin
+      chunk_image chunk;
+      longint     cycles;
+      pair_t      pair;
+
+      pair = make_pair(bin_choices[i], $urandom_range((1 << ID_BITS) - 1));
+      if (i % 2 == 0)
+        queue_beat(2'b01, 1, pair, pair_t'($urandom()));
+      else
+        queue_beat(2'b10, 1, pair_t'($urandom()), pair);
+      run_until_idle();
+      chunk = last_chunk();
+      cycles = chunk.first_address_edge - chunk.first_edge;
+      $display("one pair in bin %0d: %0d cycles from fill to first AW", bin_choices[i], cycles);
+      if (cycles > largest)
+        largest = cycles;
+    end
+    $display("FIGURE single_pair_cycles %0d", largest);
+  endtask
+
+  task automatic test_settings();
+    pair_t       pairs[$];
+    pair_t       special[$];
+    int          next_id;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          answered;
+    logic [7:0]  unmapped[4] = '{8'h2C, 8'h30, 8'h80, 8'hFC};
+    logic [7:0]  read_only[6] = '{STATUS, CHUNK_COUNT, LAST_STREAM_BYTES, LAST_PAIR_COUNT, AXI_ERROR_COUNT, DUPLICATE_COUNT};
+
+    // Reset values, unmapped offsets, read-only registers
+    read_all_registers();
+    foreach (unmapped[i]) begin
+      lite_read(unmapped[i], value, response, answered);
+      check(answered && response == SLVERR, $sformatf("read of 0x%02h not answered SLVERR", unmapped[i]));
+      lite_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response, answered);
+      check(answered && response == SLVERR, $sformatf("write of 0x%02h not answered SLVERR", unmapped[i]));
+    end
+    foreach (read_only[i])
+      write_register(read_only[i], 32'hFFFF_FFFF);
+    read_all_registers();
+
+    // Byte strobes and ignored address bits
+    write_register(STREAM_BASE, 32'h1234_5678, 4'b0100);
+    read_register(STREAM_BASE, value);
+    check(value == 32'h0034_0000, $sformatf("STREAM_BASE 0x%08h after a byte 2 write", value));
+    write_register(STREAM_BASE, 32'hAABB_CCFF, 4'b1011);
+    read_register(STREAM_BASE, value);
+    check(value == 32'hAA34_CC00, $sformatf("STREAM_BASE 0x%08h after bytes 3, 1, 0", value));
+    write_register(SIZE_BASE, 32'hFFFF_FFFF, 4'b0001);
+    write_register(IRQ_ENABLE, 32'hF, 4'b1110);
+    write_register(CONTROL, 32'h1, 4'b0000);
+    read_all_registers();
+    write_register(8'h17, 32'h00AB_CD00);
+    read_register(8'h15, value);
+    check(value == 32'h00AB_CD00, $sformatf("SIZE_BASE 0x%08h through offset 0x15", value));
+    write_register(IRQ_ENABLE, 32'h5, 4'b0001);
+    read_register(IRQ_ENABLE, value);
+    check(value == 32'h5, $sformatf("IRQ_ENABLE 0x%08h", value));
+    write_register(IRQ_STATUS, 32'hF, 4'b0000);
+
+    // Duplicates and ID wrap
+    configure(4'hF);
+    next_id = 1000;
+    special = '{make_pair(100, 20'hFFFFF), make_pair(100, 20'h00000), make_pair(100, 20'h00001),
+                make_pair(200, 7), make_pair(200, 7), make_pair(200, 7), make_pair(200, 8), make_pair(200, 8),
+                make_pair(300, 20'h12345), make_pair(4095, 20'hFFFFF), make_pair(4095, 20'hFFFFF),
+                make_pair(300, 20'h12345), make_pair(0, 0), make_pair(0, 20'hFFFFF)};
+    reference_scene(pairs, 1500, next_id);
+    foreach (special[i])
+      pairs.insert($urandom_range(i * 100, i * 100 + 99), special[i]);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    run_until_idle();
+    check(last_chunk().duplicates == 5, $sformatf("reference found %0d duplicates", last_chunk().duplicates));
+
+    // New bases and enables while one chunk drains and the next fills
+    auto_bases = 0;
+    reference_scene(pairs, CHUNK_PAIRS, next_id);
+    queue_pairs(pairs, 0);
+    pairs.delete();
+    reference_scene(pairs, 2000, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    while (chunks.size() < 3)
+      service_once(8);
+    prepare_bases(chunks.size());
+    while (chunks.size() < 4)
+      service_once(8);
+    while (chunks[2].state == CHUNK_CLOSED && chunks[2].first_address_edge < 0)
+      @(posedge clk);
+    check(chunks[2].state == CHUNK_CLOSED && chunks[3].state == CHUNK_FILLING,
+          "no drain overlapped the next fill");
+    write_register(STREAM_BASE, 32'h5555_5500);
+    write_register(SIZE_BASE, 32'h6666_6600);
+    write_register(IRQ_ENABLE, 32'h0);
+    wait_cycles(20);
+    write_register(IRQ_ENABLE, 32'h9);
+    write_register(STREAM_BASE, 32'h5656_5600);
+    wait_cycles(20);
+    write_register(IRQ_ENABLE, 32'h6);
+    wait_cycles(20);
+    write_register(IRQ_ENABLE, 32'hF);
+    prepare_bases(chunks.size());
+    reference_scene(pairs, 500, next_id);
+    queue_pairs(pairs, 1);
+    run_until_idle();
+  endtask
+
+  task automatic test_through();
+    pair_t pairs[$];
+    int    next_id;
+
+    next_id = 0;
+    configure(4'hF);
+    reference_scene(pairs, 600, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    through_pattern = 1;
+    wait_cycles(40);
+    through_pattern = 2;
+    run_until_idle();
+    wait_cycles(THROUGH_BITS);
+    through_pattern = 0;
+
+    pulse_reset(1, 0, 4);
+    wait_cycles(30);
+    pulse_reset(0, 1, 8);
+    wait_cycles(30);
+    pulse_reset(1, 1, 10);
+    wait_cycles(30);
+    wait_core_ready();
+    configure(4'hF);
+    reference_scene(pairs, 600, next_id);
+    queue_pairs(pairs, 1);
+    fork
+      run_until_idle();
+      begin
+        while (chunks.size() < 2 || chunks[1].first_address_edge < 0)
+          @(posedge clk);
+        pulse_reset(1, 1, 10);
+      end
+    join_any
+    wait_cycles(30);
+    wait_core_ready();
+    configure(4'hF);
+    pairs.delete();
+    reference_scene(pairs, 300, next_id);
+    queue_pairs(pairs, 1);
+    run_until_idle();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    string test_name;
+    int    seed;
+
+    rst_n          = 0;
+    rst_lite_n     = 0;
+    scan_en        = 0;
+    scan_in        = '0;
+    auto_bases     = 1;
+    watchdog_edges = 200_000;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s", test_name);
+
+    reference_self_test();
+    power_up();
+    case (test_name)
+      "workload":    test_throughput("reference", "chunk_cycles", 5);
+      "uniform":     test_throughput("uniform", "uniform_chunk_cycles", 4);
+      "mesh":        test_throughput("mesh", "mesh_chunk_cycles", 4);
+      "binorder":    test_throughput("binorder", "binorder_chunk_cycles", 4);
+      "shapes":      test_shapes();
+      "axi":         test_axi();
+      "core_reset":  test_core_reset();
+      "lite_reset":  test_lite_reset();
+      "reset_sweep": test_reset_sweep();
+      "latency":     test_latency();
+      "settings":    test_settings();
+      "through":     test_through();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
