@@ -20,7 +20,7 @@ BANK_STAGE = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(notd
 
 BANK_COMMON := flow/scripts/stage.tcl constraints/bank.sdc $(BANK_CONFIG)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-clean bank-run
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -81,3 +81,8 @@ bank-check: $(BANK_RESULTS)/3_4_detail_place.odb
 
 bank-clean:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects
+
+# One openroad script in the flow's environment, for tests and inspection.
+bank-run:
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath $(BANK_SCRIPT)) \
+	  RUN_LOG_NAME_STEM=$(notdir $(basename $(BANK_SCRIPT)))

@@ -48,15 +48,13 @@ module chunk_sequencer
   output logic [31:0]                      duplicate_total
 );
 
-  localparam int  PASS_BITS  = 2;
-  localparam int  QUIET_BITS = 2;
+  localparam int   PASS_BITS = 2;
   localparam logic LAST_READ = 1'((PASS_COUNT - 1) % 2);
 
   typedef enum logic [2:0] {
     NEXT_FILL,
     FILL_WAIT,
     SETTLE,
-    READOUT,
     LOAD,
     LOADING,
     PASS_RUN,
@@ -71,27 +69,37 @@ module chunk_sequencer
   logic [PASS_BITS-1:0]   pass_index;
   logic                   fill_buffer;
   logic                   loaded;
-  logic [QUIET_BITS-1:0]  quiet;
+  logic                   quiet;
   logic                   drain_active;
   logic                   reads_pending;
   logic                   held_buffer;
 
+  logic                   idle;
+  logic                   settled;
   logic                   read_buffer;
   logic                   write_free;
-  logic                   settled;
   logic                   last_pass;
-  logic                   issue;
+  logic                   readout_issue;
   logic                   pass_issue;
+  logic                   finish;
+  logic                   issue;
   logic [2:0]             opcode;
   logic [CONTROL_ARGUMENT_BITS-1:0] argument;
 
-  assign read_buffer = fill_buffer ^ pass_index[0];
-  assign write_free  = !(reads_pending && held_buffer == !read_buffer);
-  assign settled     = (quiet == QUIET_BITS'(2));
-  assign last_pass   = (pass_index == PASS_BITS'(PASS_COUNT - 1));
-  assign pass_issue  = (state == LOADING) && (loaded || load_last) && write_free;
-  assign drain_start = (state == DONE) && !drain_active;
-  assign fill_start  = (state == NEXT_FILL) || drain_start;
+  // Writes have settled after two idle cycles in a row, counted from the
+  // cycle after a command or a fill close, because a bank shows busy one
+  // cycle after its command and a delivery two cycles after the crossbar
+  assign idle          = crossbar_empty && bank_busy == '0;
+  assign settled       = quiet && idle;
+
+  assign read_buffer   = fill_buffer ^ pass_index[0];
+  assign write_free    = !(reads_pending && held_buffer == !read_buffer);
+  assign last_pass     = (pass_index == PASS_BITS'(PASS_COUNT - 1));
+  assign readout_issue = settled && (state == SETTLE || (state == PASS_RUN && !last_pass));
+  assign pass_issue    = (state == LOADING) && (loaded || load_last) && write_free;
+  assign finish        = settled && state == PASS_RUN && last_pass;
+  assign drain_start   = (finish || state == DONE) && !drain_active;
+  assign fill_start    = (state == NEXT_FILL) || drain_start;
 
   always_comb begin
     issue    = 1'b0;
@@ -100,8 +108,8 @@ module chunk_sequencer
     if (fill_start) begin
       issue       = 1'b1;
       opcode      = OPCODE_FILL;
-      argument[0] = (state == DONE) ? fill_buffer ^ LAST_READ : fill_buffer;
-    end else if (state == READOUT) begin
+      argument[0] = drain_start ? fill_buffer ^ LAST_READ : fill_buffer;
+    end else if (readout_issue) begin
       issue       = 1'b1;
       opcode      = OPCODE_READOUT;
     end else if (state == LOAD) begin
@@ -131,12 +139,9 @@ module chunk_sequencer
           end
         end
         SETTLE: begin
-          if (settled) begin
-            state <= READOUT;
+          if (readout_issue) begin
+            state <= LOAD;
           end
-        end
-        READOUT: begin
-          state <= LOAD;
         end
         LOAD: begin
           state <= LOADING;
@@ -151,45 +156,32 @@ module chunk_sequencer
           end
         end
         PASS_RUN: begin
-          if (settled) begin
-            if (last_pass) begin
-              state      <= DONE;
-            end else begin
-              state      <= READOUT;
-              pass_index <= pass_index + 1'b1;
-            end
-          end
-        end
-        DONE: begin
-          if (drain_start) begin
-            state       <= FILL_WAIT;
-            pass_index  <= '0;
-            fill_buffer <= fill_buffer ^ LAST_READ;
+          if (readout_issue) begin
+            state      <= LOAD;
+            pass_index <= pass_index + 1'b1;
+          end else if (finish) begin
+            state      <= DONE;
           end
         end
         default: begin
-          state <= NEXT_FILL;
+          // DONE holds until the drain path is free
         end
       endcase
+
+      // The next chunk's fill starts with the drain of this one
+      if (drain_start) begin
+        state       <= FILL_WAIT;
+        pass_index  <= '0;
+        fill_buffer <= fill_buffer ^ LAST_READ;
+      end
     end
   end
 
-  // ==========================================================================
-  // Quiet detection
-  // ==========================================================================
-
-  // Counts cycles with an empty crossbar and no busy bank. Restarted by every
-  // command and by the close of a fill, so the count never covers a
-  // command or delivery that the banks have not yet shown as busy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet <= '0;
-    end else if (issue || chunk_closed) begin
-      quiet <= '0;
-    end else if (crossbar_empty && bank_busy == '0) begin
-      quiet <= settled ? quiet : quiet + 1'b1;
+      quiet <= 1'b0;
     end else begin
-      quiet <= '0;
+      quiet <= idle && !issue && !chunk_closed;
     end
   end
 
@@ -297,8 +289,8 @@ module chunk_sequencer
 
   assign status[0] = filling;
   assign status[1] = carry_waiting
-                   || state == SETTLE || state == READOUT || state == LOAD
-                   || state == LOADING || state == PASS_RUN;
+                   || state == SETTLE || state == LOAD || state == LOADING
+                   || state == PASS_RUN;
   assign status[2] = drain_active || state == DONE;
 
   assign irq_events = {chunk_started || carry_started, duplicate_count != 2'd0, axi_error, chunk_written};

@@ -5,110 +5,82 @@
 module crossbar_allocator
   import compactor_pkg::*;
 (
-  input  logic                                    clk,
-  input  logic                                    rst_n,
+  input  logic                                     clk,
+  input  logic                                     rst_n,
 
-  input  logic [LANE_COUNT-1:0][2*BANK_COUNT-1:0] queue_held,
-  input  logic [LANE_COUNT-1:0][BANK_COUNT-1:0]   odd_choice,
-  output logic [2*BANK_COUNT-1:0]                 queue_open,
+  input  logic [LANE_COUNT-1:0][QUEUE_COUNT-1:0]   queue_held,
+  output logic [QUEUE_COUNT-1:0]                   queue_open,
 
-  output logic [LANE_COUNT-1:0][BANK_COUNT-1:0]   accept,
-  output logic [LANE_COUNT-1:0][LANE_COUNT-1:0]   target
+  output logic [LANE_COUNT-1:0][QUEUE_COUNT-1:0]   accept
 );
 
-  localparam int QUEUE_COUNT = 2 * BANK_COUNT;
+  localparam int PLANE_COUNT = LANE_COUNT / BANK_COUNT;
   localparam int LEVEL_BITS  = $clog2(RECEIVE_DEPTH + 1);
 
   // ==========================================================================
-  // Priority helpers
+  // Round-robin helpers
   // ==========================================================================
 
-  // Inclusive prefix of a bit vector, as "no bit set" and "exactly one bit set"
-  function automatic logic [2*LANE_COUNT-1:0] prefix_count(input logic [LANE_COUNT-1:0] bits);
-    logic [LANE_COUNT-1:0] none;
-    logic [LANE_COUNT-1:0] one;
-    logic [LANE_COUNT-1:0] none_next;
-    logic [LANE_COUNT-1:0] one_next;
-    none = ~bits;
-    one  = bits;
-    for (int span = 1; span < LANE_COUNT; span = 2 * span) begin
-      for (int j = 0; j < LANE_COUNT; j++) begin
-        if (j >= span) begin
-          none_next[j] = none[j] & none[j-span];
-          one_next[j]  = (one[j] & none[j-span]) | (none[j] & one[j-span]);
-        end else begin
-          none_next[j] = none[j];
-          one_next[j]  = one[j];
-        end
-      end
-      none = none_next;
-      one  = one_next;
+  // Positions after the last winner, as a thermometer mask. No winner and a
+  // winner in the top position both give an empty mask, which starts the
+  // search at position 0.
+  function automatic logic [QUEUE_COUNT-1:0] after_queue(input logic [QUEUE_COUNT-1:0] last);
+    logic [QUEUE_COUNT-1:0] mask;
+    mask[0] = 1'b0;
+    for (int x = 1; x < QUEUE_COUNT; x++) begin
+      mask[x] = mask[x-1] | last[x-1];
     end
-    return {one, none};
+    return mask;
   endfunction
 
-  // First two requesters at or after the pointer, wrapping round
-  function automatic logic [2*LANE_COUNT-1:0] pick_two(input logic [LANE_COUNT-1:0] request,
-                                                       input logic [LANE_COUNT-1:0] mask);
-    logic [LANE_COUNT-1:0] upper;
-    logic [LANE_COUNT-1:0] lower;
-    logic [LANE_COUNT-1:0] upper_none;
-    logic [LANE_COUNT-1:0] upper_one;
-    logic [LANE_COUNT-1:0] lower_none;
-    logic [LANE_COUNT-1:0] lower_one;
-    logic [LANE_COUNT-1:0] first;
-    logic [LANE_COUNT-1:0] second;
-    upper = request & mask;
-    lower = request & ~mask;
-    {upper_one, upper_none} = prefix_count(upper);
-    {lower_one, lower_none} = prefix_count(lower);
-    for (int j = 0; j < LANE_COUNT; j++) begin
-      if (j == 0) begin
-        first[j]  = upper[j] | (lower[j] & upper_none[LANE_COUNT-1]);
-        second[j] = lower[j] & upper_one[LANE_COUNT-1];
-      end else begin
-        first[j]  = (upper[j] & upper_none[j-1])
-                  | (lower[j] & upper_none[LANE_COUNT-1] & lower_none[j-1]);
-        second[j] = (upper[j] & upper_one[j-1])
-                  | (lower[j] & upper_one[LANE_COUNT-1] & lower_none[j-1])
-                  | (lower[j] & upper_none[LANE_COUNT-1] & lower_one[j-1]);
-      end
+  function automatic logic [BANK_COUNT-1:0] after_bank(input logic [BANK_COUNT-1:0] last);
+    logic [BANK_COUNT-1:0] mask;
+    mask[0] = 1'b0;
+    for (int x = 1; x < BANK_COUNT; x++) begin
+      mask[x] = mask[x-1] | last[x-1];
     end
-    return {second, first};
+    return mask;
   endfunction
 
-  // First requester at or after the pointer, wrapping round
-  function automatic logic [BANK_COUNT-1:0] pick_one(input logic [BANK_COUNT-1:0] request,
-                                                     input logic [BANK_COUNT-1:0] mask);
-    logic [BANK_COUNT-1:0] upper;
-    logic [BANK_COUNT-1:0] lower;
-    logic [BANK_COUNT-1:0] first;
+  // First request in the masked positions, else the first request
+  function automatic logic [QUEUE_COUNT-1:0] pick_queue(input logic [QUEUE_COUNT-1:0] request,
+                                                        input logic [QUEUE_COUNT-1:0] mask);
+    logic [QUEUE_COUNT-1:0] upper;
+    logic [QUEUE_COUNT-1:0] upper_before;
+    logic [QUEUE_COUNT-1:0] request_before;
+    logic [QUEUE_COUNT-1:0] first;
     upper = request & mask;
-    lower = request & ~mask;
-    for (int j = 0; j < BANK_COUNT; j++) begin
-      first[j] = (upper[j] & ~|(upper & ((BANK_COUNT'(1) << j) - 1'b1)))
-               | (lower[j] & ~|upper & ~|(lower & ((BANK_COUNT'(1) << j) - 1'b1)));
+    upper_before[0]   = 1'b0;
+    request_before[0] = 1'b0;
+    for (int x = 1; x < QUEUE_COUNT; x++) begin
+      upper_before[x]   = upper_before[x-1] | upper[x-1];
+      request_before[x] = request_before[x-1] | request[x-1];
+    end
+    for (int x = 0; x < QUEUE_COUNT; x++) begin
+      first[x] = (upper[x] & ~upper_before[x])
+               | (request[x] & ~|upper & ~request_before[x]);
     end
     return first;
   endfunction
 
-  // Thermometer mask of the positions after a one-hot position
-  function automatic logic [LANE_COUNT-1:0] after_lane(input logic [LANE_COUNT-1:0] position);
-    logic [LANE_COUNT-1:0] mask;
-    mask[0] = 1'b0;
-    for (int j = 1; j < LANE_COUNT; j++) begin
-      mask[j] = mask[j-1] | position[j-1];
+  function automatic logic [BANK_COUNT-1:0] pick_bank(input logic [BANK_COUNT-1:0] request,
+                                                      input logic [BANK_COUNT-1:0] mask);
+    logic [BANK_COUNT-1:0] upper;
+    logic [BANK_COUNT-1:0] upper_before;
+    logic [BANK_COUNT-1:0] request_before;
+    logic [BANK_COUNT-1:0] first;
+    upper = request & mask;
+    upper_before[0]   = 1'b0;
+    request_before[0] = 1'b0;
+    for (int x = 1; x < BANK_COUNT; x++) begin
+      upper_before[x]   = upper_before[x-1] | upper[x-1];
+      request_before[x] = request_before[x-1] | request[x-1];
     end
-    return mask;
-  endfunction
-
-  function automatic logic [BANK_COUNT-1:0] after_bank(input logic [BANK_COUNT-1:0] position);
-    logic [BANK_COUNT-1:0] mask;
-    mask[0] = 1'b0;
-    for (int j = 1; j < BANK_COUNT; j++) begin
-      mask[j] = mask[j-1] | position[j-1];
+    for (int x = 0; x < BANK_COUNT; x++) begin
+      first[x] = (upper[x] & ~upper_before[x])
+               | (request[x] & ~|upper & ~request_before[x]);
     end
-    return mask;
+    return first;
   endfunction
 
   // ==========================================================================
@@ -126,8 +98,7 @@ module crossbar_allocator
   logic [QUEUE_COUNT-1:0]                 fits_none;
   logic [QUEUE_COUNT-1:0]                 fits_one;
   logic [QUEUE_COUNT-1:0]                 fits_two;
-  logic [QUEUE_COUNT-1:0]                 grant_first;
-  logic [QUEUE_COUNT-1:0]                 grant_second;
+  logic [QUEUE_COUNT-1:0][PLANE_COUNT-1:0] taken;
   logic [QUEUE_COUNT-1:0]                 open_next;
 
   always_comb begin
@@ -137,9 +108,9 @@ module crossbar_allocator
       fits_none[q]    = settled_next[q] <= LEVEL_BITS'(RECEIVE_DEPTH - 2);
       fits_one[q]     = settled_next[q] <= LEVEL_BITS'(RECEIVE_DEPTH - 3);
       fits_two[q]     = settled_next[q] <= LEVEL_BITS'(RECEIVE_DEPTH - 4);
-      open_next[q]    = (grant_first[q] & grant_second[q] & fits_two[q])
-                      | ((grant_first[q] ^ grant_second[q]) & fits_one[q])
-                      | (~grant_first[q] & ~grant_second[q] & fits_none[q]);
+      open_next[q]    = (taken[q][0] & taken[q][1] & fits_two[q])
+                      | ((taken[q][0] ^ taken[q][1]) & fits_one[q])
+                      | (~taken[q][0] & ~taken[q][1] & fits_none[q]);
     end
   end
 
@@ -152,7 +123,7 @@ module crossbar_allocator
       settled_count <= settled_next;
       queue_open    <= open_next;
       for (int q = 0; q < QUEUE_COUNT; q++) begin
-        recent_grants[q] <= {1'b0, grant_first[q]} + {1'b0, grant_second[q]};
+        recent_grants[q] <= {1'b0, taken[q][0]} + {1'b0, taken[q][1]};
       end
     end
   end
@@ -161,18 +132,22 @@ module crossbar_allocator
   // Grants
   // ==========================================================================
 
-  logic [BANK_COUNT-1:0][LANE_COUNT-1:0] request;
-  logic [BANK_COUNT-1:0][LANE_COUNT-1:0] grant_mask;
-  logic [BANK_COUNT-1:0][LANE_COUNT-1:0] first_grant;
-  logic [BANK_COUNT-1:0][LANE_COUNT-1:0] second_grant;
+  // Port j of queue q serves lane 2b + j of every bank b. The open flag is
+  // applied to the grants rather than to the requests, because it is early
+  // and can join the last gate of the pick.
+  logic [QUEUE_COUNT-1:0][PLANE_COUNT-1:0][BANK_COUNT-1:0] request;
+  logic [QUEUE_COUNT-1:0][PLANE_COUNT-1:0][BANK_COUNT-1:0] grant;
+  logic [QUEUE_COUNT-1:0][PLANE_COUNT-1:0][BANK_COUNT-1:0] last_grant;
 
   always_comb begin
-    for (int k = 0; k < BANK_COUNT; k++) begin
-      for (int i = 0; i < LANE_COUNT; i++) begin
-        request[k][i] = (queue_held[i][2*k] & queue_open[2*k])
-                      | (queue_held[i][2*k+1] & queue_open[2*k+1]);
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      for (int j = 0; j < PLANE_COUNT; j++) begin
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          request[q][j][b] = queue_held[PLANE_COUNT*b + j][q];
+        end
+        grant[q][j] = {BANK_COUNT{queue_open[q]}}
+                    & pick_bank(request[q][j], after_bank(last_grant[q][j]));
       end
-      {second_grant[k], first_grant[k]} = pick_two(request[k], grant_mask[k]);
     end
   end
 
@@ -180,61 +155,36 @@ module crossbar_allocator
   // Accepts
   // ==========================================================================
 
-  logic [LANE_COUNT-1:0][BANK_COUNT-1:0] offer;
-  logic [LANE_COUNT-1:0][BANK_COUNT-1:0] accept_mask;
+  logic [LANE_COUNT-1:0][QUEUE_COUNT-1:0] offer;
+  logic [LANE_COUNT-1:0][QUEUE_COUNT-1:0] last_accept;
 
   always_comb begin
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int j = 0; j < PLANE_COUNT; j++) begin
+        for (int q = 0; q < QUEUE_COUNT; q++) begin
+          offer[PLANE_COUNT*b + j][q] = grant[q][j][b];
+        end
+      end
+    end
     for (int i = 0; i < LANE_COUNT; i++) begin
-      for (int k = 0; k < BANK_COUNT; k++) begin
-        offer[i][k] = first_grant[k][i] | second_grant[k][i];
-      end
-      accept[i] = pick_one(offer[i], accept_mask[i]);
-      for (int k = 0; k < BANK_COUNT; k++) begin
-        target[i][2*k]   = accept[i][k] & first_grant[k][i];
-        target[i][2*k+1] = accept[i][k] & second_grant[k][i];
-      end
+      accept[i] = pick_queue(offer[i], after_queue(last_accept[i]));
     end
   end
 
   // ==========================================================================
-  // Pointers and recent grants
+  // Pointers
   // ==========================================================================
 
-  logic [BANK_COUNT-1:0][LANE_COUNT-1:0] accept_column;
-  logic [BANK_COUNT-1:0][LANE_COUNT-1:0] odd_column;
-  logic [BANK_COUNT-1:0]                 first_taken;
-  logic [BANK_COUNT-1:0]                 second_taken;
-  logic [BANK_COUNT-1:0]                 first_odd;
-  logic [BANK_COUNT-1:0]                 second_odd;
-
+  // A lane with an offer always accepts one, so its pointer is enabled by
+  // the offers, which settle before the accepts. A port's pointer moves only
+  // past a lane that accepted its grant. Every
+  // accept is a grant, so the accepts of the port's plane are enough.
   always_comb begin
-    for (int k = 0; k < BANK_COUNT; k++) begin
-      for (int i = 0; i < LANE_COUNT; i++) begin
-        accept_column[k][i] = accept[i][k];
-        odd_column[k][i]    = odd_choice[i][k];
-      end
-      first_taken[k]  = |(first_grant[k] & accept_column[k]);
-      second_taken[k] = |(second_grant[k] & accept_column[k]);
-      first_odd[k]    = |(first_grant[k] & odd_column[k]);
-      second_odd[k]   = |(second_grant[k] & odd_column[k]);
-    end
-    for (int k = 0; k < BANK_COUNT; k++) begin
-      grant_first[2*k]    = first_taken[k] & ~first_odd[k];
-      grant_first[2*k+1]  = first_taken[k] & first_odd[k];
-      grant_second[2*k]   = second_taken[k] & ~second_odd[k];
-      grant_second[2*k+1] = second_taken[k] & second_odd[k];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_mask <= '1;
-    end else begin
-      for (int k = 0; k < BANK_COUNT; k++) begin
-        if (second_taken[k]) begin
-          grant_mask[k] <= after_lane(second_grant[k]);
-        end else if (first_taken[k]) begin
-          grant_mask[k] <= after_lane(first_grant[k]);
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      for (int j = 0; j < PLANE_COUNT; j++) begin
+        taken[q][j] = 1'b0;
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          taken[q][j] = taken[q][j] | accept[PLANE_COUNT*b + j][q];
         end
       end
     end
@@ -242,11 +192,25 @@ module crossbar_allocator
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_mask <= '1;
+      last_grant <= '0;
+    end else begin
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        for (int j = 0; j < PLANE_COUNT; j++) begin
+          if (taken[q][j]) begin
+            last_grant[q][j] <= grant[q][j];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_accept <= '0;
     end else begin
       for (int i = 0; i < LANE_COUNT; i++) begin
-        if (|accept[i]) begin
-          accept_mask[i] <= after_bank(accept[i]);
+        if (|offer[i]) begin
+          last_accept[i] <= accept[i];
         end
       end
     end
@@ -261,13 +225,15 @@ module crossbar_allocator
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         assert (queue_count[q] <= LEVEL_BITS'(RECEIVE_DEPTH));
         assert (queue_open[q] == (queue_count[q] <= LEVEL_BITS'(RECEIVE_DEPTH - 2)));
+        for (int j = 0; j < PLANE_COUNT; j++) begin
+          assert ((grant[q][j] & (grant[q][j] - 1'b1)) == '0);
+          assert ((last_grant[q][j] & (last_grant[q][j] - 1'b1)) == '0);
+        end
       end
-      for (int k = 0; k < BANK_COUNT; k++) begin
-        assert ((first_grant[k] & (first_grant[k] - 1'b1)) == '0);
-        assert ((second_grant[k] & (second_grant[k] - 1'b1)) == '0);
-        assert ((first_grant[k] & second_grant[k]) == '0);
-        assert (|first_grant[k] || !(|second_grant[k]));
-        assert ((accept_column[k] & ~(first_grant[k] | second_grant[k])) == '0);
+      for (int i = 0; i < LANE_COUNT; i++) begin
+        assert ((accept[i] & (accept[i] - 1'b1)) == '0);
+        assert ((accept[i] & ~offer[i]) == '0);
+        assert ((|offer[i]) == (|accept[i]));
       end
     end
   end

@@ -78,7 +78,7 @@ module fill_distributor
       carry_go <= fill_start & carry_valid;
 
       if (carry_go) begin
-        count <= POSITION_BITS'(1);
+        count <= POSITION_BITS'(!carry_closed);
       end else if (close_beat | split) begin
         count <= '0;
       end else if (accept) begin

@@ -12,92 +12,75 @@ module lane_buffer
   input  logic [REQUEST_BITS-1:0]   request_data,
   output logic                      credit,
 
-  input  logic [2*BANK_COUNT-1:0]   queue_open,
-  input  logic [BANK_COUNT-1:0]     accept,
-  output logic [2*BANK_COUNT-1:0]   queue_held,
-  output logic [BANK_COUNT-1:0]     odd_choice,
+  input  logic [QUEUE_COUNT-1:0]    accept,
+  output logic [QUEUE_COUNT-1:0]    queue_held,
+  output logic                      holding,
 
-  output logic [DELIVER_BITS-1:0]   lane_data
+  output logic [DELIVER_BITS-2:0]   lane_data
 );
 
   // ==========================================================================
   // Entries
   // ==========================================================================
 
-  // An entry's bank is one-hot and all zero while the entry is free. Row e of
-  // same_bank_older marks the entries of the same bank that were written
-  // before entry e and are still held.
-  logic [LANE_DEPTH-1:0][DELIVER_BITS-1:0] entry_data;
-  logic [LANE_DEPTH-1:0][BANK_COUNT-1:0]   entry_bank;
-  logic [LANE_DEPTH-1:0][LANE_DEPTH-1:0]   same_bank_older;
-
+  // The word's parity is held only in the entry's queue, because every port
+  // carries a single parity and restores bit 0 itself.
+  logic [LANE_DEPTH-1:0][DELIVER_BITS-2:0] entry_data;
+  logic [LANE_DEPTH-1:0][QUEUE_COUNT-1:0]  entry_queue;
   logic [LANE_DEPTH-1:0]                   entry_valid;
-  logic [LANE_DEPTH-1:0]                   entry_odd;
-  logic [BANK_COUNT-1:0][LANE_DEPTH-1:0]   bank_column;
 
-  always_comb begin
-    for (int e = 0; e < LANE_DEPTH; e++) begin
-      entry_valid[e] = |entry_bank[e];
-      entry_odd[e]   = entry_data[e][0];
-      for (int k = 0; k < BANK_COUNT; k++) begin
-        bank_column[k][e] = entry_bank[e][k];
-      end
-    end
-  end
+  // Bit f of row e is set when entry f has the same queue and was written
+  // before entry e. It means nothing while entry f is free, and the diagonal
+  // is unused.
+  logic [LANE_DEPTH-1:0][LANE_DEPTH-1:0]   queue_older;
 
   // ==========================================================================
   // Requests
   // ==========================================================================
 
-  logic [BANK_COUNT-1:0] open_even;
-  logic [BANK_COUNT-1:0] open_odd;
+  logic [LANE_DEPTH-1:0] head;
 
   always_comb begin
-    for (int k = 0; k < BANK_COUNT; k++) begin
-      open_even[k]        = queue_open[2*k];
-      open_odd[k]         = queue_open[2*k+1];
-      queue_held[2*k]     = |(bank_column[k] & ~entry_odd);
-      queue_held[2*k+1]   = |(bank_column[k] & entry_odd);
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      queue_held[q] = 1'b0;
+      for (int e = 0; e < LANE_DEPTH; e++) begin
+        queue_held[q] = queue_held[q] | (entry_valid[e] & entry_queue[e][q]);
+      end
     end
+
+    for (int e = 0; e < LANE_DEPTH; e++) begin
+      head[e] = entry_valid[e] & ~|(queue_older[e] & entry_valid & ~(LANE_DEPTH'(1) << e));
+    end
+
+    holding = |entry_valid;
   end
 
-  // Oldest eligible entry of each bank
-  logic [LANE_DEPTH-1:0] bank_head;
-  logic [LANE_DEPTH-1:0] queue_head;
-  logic [LANE_DEPTH-1:0] own_open;
-  logic [LANE_DEPTH-1:0] other_open;
-  logic [LANE_DEPTH-1:0] choice;
+  // ==========================================================================
+  // Leave
+  // ==========================================================================
+
+  // The oldest entry of the accepted queue
+  logic [LANE_DEPTH-1:0] leave;
 
   always_comb begin
     for (int e = 0; e < LANE_DEPTH; e++) begin
-      bank_head[e]  = ~|same_bank_older[e];
-      queue_head[e] = ~|(same_bank_older[e] & ~(entry_odd ^ {LANE_DEPTH{entry_odd[e]}}));
-      own_open[e]   = |(entry_bank[e] & (entry_odd[e] ? open_odd : open_even));
-      other_open[e] = |(entry_bank[e] & (entry_odd[e] ? open_even : open_odd));
-
-      // Take the oldest of the bank if its queue is open, else the oldest of the other parity
-      choice[e]     = own_open[e] & queue_head[e] & (bank_head[e] | ~other_open[e]);
-    end
-
-    for (int k = 0; k < BANK_COUNT; k++) begin
-      odd_choice[k] = |(bank_column[k] & choice & entry_odd);
+      leave[e] = head[e] & |(entry_queue[e] & accept);
     end
   end
 
   // ==========================================================================
-  // Write and leave
+  // Write
   // ==========================================================================
 
-  logic [LANE_DEPTH-1:0]   leave;
   logic [LANE_DEPTH-1:0]   write_slot;
-  logic [BANK_COUNT-1:0]   new_bank;
-  logic [DELIVER_BITS-1:0] new_data;
+  logic [LANE_DEPTH-1:0]   same_queue;
+  logic [QUEUE_COUNT-1:0]  new_queue;
+  logic [DELIVER_BITS-2:0] new_data;
   logic                    slot_found;
 
   always_comb begin
-    for (int e = 0; e < LANE_DEPTH; e++) begin
-      leave[e] = choice[e] & |(entry_bank[e] & accept);
-    end
+    new_queue = QUEUE_COUNT'(1) << {request_data[WORD_BITS +: BANK_BITS], request_data[0]};
+    new_data  = {request_data[REQUEST_BITS-1 -: PAIR_BITS], request_data[WORD_BITS-1:1]};
 
     // Lowest free entry
     slot_found = 1'b0;
@@ -106,40 +89,43 @@ module lane_buffer
       slot_found    = slot_found | ~entry_valid[e];
     end
 
-    new_bank = BANK_COUNT'(1) << request_data[WORD_BITS +: BANK_BITS];
-    new_data = {request_data[REQUEST_BITS-1 -: PAIR_BITS], request_data[WORD_BITS-1:0]};
+    for (int f = 0; f < LANE_DEPTH; f++) begin
+      same_queue[f] = entry_valid[f] & |(entry_queue[f] & new_queue);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < LANE_DEPTH; e++) begin
       if (write_slot[e]) begin
-        entry_data[e] <= new_data;
+        entry_data[e]  <= new_data;
+        entry_queue[e] <= new_queue;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_bank <= '0;
+      entry_valid <= '0;
     end else begin
       for (int e = 0; e < LANE_DEPTH; e++) begin
         if (write_slot[e]) begin
-          entry_bank[e] <= new_bank;
+          entry_valid[e] <= 1'b1;
         end else if (leave[e]) begin
-          entry_bank[e] <= '0;
+          entry_valid[e] <= 1'b0;
         end
       end
     end
   end
 
+  // A written entry takes its row and clears its column. The column must be
+  // cleared because a stale bit would make a reused slot look older than the
+  // entries already held. Written without an enable to avoid one clock gate
+  // for every bit.
   always_ff @(posedge clk) begin
     for (int e = 0; e < LANE_DEPTH; e++) begin
       for (int f = 0; f < LANE_DEPTH; f++) begin
-        if (write_slot[e]) begin
-          same_bank_older[e][f] <= ~leave[f] & |(entry_bank[f] & new_bank);
-        end else if (leave[f]) begin
-          same_bank_older[e][f] <= 1'b0;
-        end
+        queue_older[e][f] <= (write_slot[e] & same_queue[f])
+                           | (queue_older[e][f] & ~write_slot[e] & ~write_slot[f]);
       end
     end
   end
@@ -168,7 +154,7 @@ module lane_buffer
   always_comb begin
     lane_data = '0;
     for (int e = 0; e < LANE_DEPTH; e++) begin
-      lane_data = lane_data | ({DELIVER_BITS{selected[e]}} & entry_data[e]);
+      lane_data = lane_data | ({(DELIVER_BITS-1){selected[e]}} & entry_data[e]);
     end
   end
 
@@ -176,12 +162,28 @@ module lane_buffer
   // Assertions
   // ==========================================================================
 
+  // Every held queue has exactly one head
+  logic [QUEUE_COUNT-1:0][LANE_DEPTH-1:0] queue_head;
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      for (int e = 0; e < LANE_DEPTH; e++) begin
+        queue_head[q][e] = head[e] & entry_queue[e][q];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!request_valid || !(&entry_valid));
       assert ((accept & (accept - 1'b1)) == '0);
+      assert ((accept & ~queue_held) == '0);
       assert ((leave & (leave - 1'b1)) == '0);
       assert ((|accept) == (|leave));
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        assert ((queue_head[q] & (queue_head[q] - 1'b1)) == '0);
+        assert ((|queue_head[q]) == queue_held[q]);
+      end
     end
   end
 

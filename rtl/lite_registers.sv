@@ -72,6 +72,7 @@ module lite_registers
   logic       enable;
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
+  logic       core_acted;
 
   // ==========================================================================
   // Write channel
@@ -209,6 +210,8 @@ module lite_registers
   logic       core_target;
   logic [3:0] core_bits;
   logic       core_strobe;
+  logic       core_request_seen;
+  logic       core_write;
 
   always_ff @(posedge lite_clk) begin
     if (!lite_rst_n) begin
@@ -229,10 +232,6 @@ module lite_registers
   // ==========================================================================
   // Core-owned registers
   // ==========================================================================
-
-  logic core_request_seen;
-  logic core_write;
-  logic core_acted;
 
   // The edge detector and the answer flag take no reset: the flag must
   // record a reset of the core, not be cleared by it

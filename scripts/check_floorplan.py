@@ -136,14 +136,22 @@ def check_srams(block, settings, checks):
     offset = (columns[0] - core.xMin()) / units
     checks.add("srams on west edge", offset < 1.0, f"outer column {offset:.3f} um from the core edge")
 
-    # Keep-outs: a partial blockage over the channel, and no cell within the
-    # row halo of a macro.
-    covered = [blockage for blockage in block.getBlockages()
-               if blockage.getBBox().xMin() <= columns[0] + width
-               and blockage.getBBox().xMax() >= columns[1]
-               and 0.0 < blockage.getMaxDensity() < 1.0]
-    checks.add("channel blockage", bool(covered),
-               f"max density {covered[0].getMaxDensity():.2f}" if covered else "none")
+    # Keep-outs: the channel stays sparse for the outer column's pin logic,
+    # and no cell lies within the row halo of a macro.
+    low, high = columns[0] + width, columns[1]
+    cells = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = inst.getBBox()
+        if master.isBlock() or master.getName().startswith("TAPCELL"):
+            continue
+        if low < (box.xMin() + box.xMax()) // 2 < high:
+            cells += master.getWidth() * master.getHeight()
+    rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows()
+               if row.getBBox().xMin() >= low and row.getBBox().xMax() <= high)
+    fill = 100.0 * cells / rows if rows else 100.0
+    limit = float(settings["CHANNEL_DENSITY"])
+    checks.add("channel fill", fill <= limit, f"{fill:.1f}% of its rows (limit {limit:.0f}%)")
     halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * units)
     halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * units)
     intruders = 0

@@ -2060,20 +2060,21 @@ module compactor_tb;
 
     // New bases and enables while one chunk drains and the next fills
     auto_bases = 0;
+    prepare_bases(chunks.size());
     reference_scene(pairs, CHUNK_PAIRS, next_id);
     queue_pairs(pairs, 0);
     pairs.delete();
     reference_scene(pairs, 2000, next_id);
     queue_pairs(pairs, 1);
     pairs.delete();
-    while (chunks.size() < 3)
+    while (chunks.size() < 2)
       service_once(8);
     prepare_bases(chunks.size());
-    while (chunks.size() < 4)
+    while (chunks.size() < 3)
       service_once(8);
-    while (chunks[2].state == CHUNK_CLOSED && chunks[2].first_address_edge < 0)
+    while (chunks[1].state == CHUNK_CLOSED && chunks[1].first_address_edge < 0)
       @(posedge clk);
-    check(chunks[2].state == CHUNK_CLOSED && chunks[3].state == CHUNK_FILLING,
+    check(chunks[1].state == CHUNK_CLOSED && chunks[2].state == CHUNK_FILLING,
           "no drain overlapped the next fill");
     write_register(STREAM_BASE, 32'h5555_5500);
     write_register(SIZE_BASE, 32'h6666_6600);

@@ -47,33 +47,32 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1000
 # Corners for placement and repair
 # ----------------------------------------------------------------------------
 
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-export BANK_UTILIZATION   = 54
+export BANK_UTILIZATION     = 54
 export BANK_UTILIZATION_MAX = 60
-export CORE_MARGIN        = 1.08
-export SRAM_CHANNEL       = 6.0
-export CHANNEL_DENSITY    = 0.4
-export MACRO_ROWS_HALO_X  = 1.0
-export MACRO_ROWS_HALO_Y  = 1.0
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M6
-export PLACE_DENSITY      = 0.62
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+export CORE_MARGIN          = 1.08
+export SRAM_CHANNEL         = 6.0
+export CHANNEL_DENSITY      = 40
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export PLACE_DENSITY        = 0.62
+export SETUP_SLACK_MARGIN   = 0
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
-export SCAN_FLOP_CELL      = SDFHx1_ASAP7_75t_L
-export SCAN_CHAIN_COUNT    = 4
-export SCAN_CHAIN_MAX      = 1200
-export SCAN_OUT_BUFFER     = BUFx2_ASAP7_75t_L
-export SYNCHRONIZER_PATTERN = *synchronizer*first*
+export SCAN_FLOP_CELL       = SDFHx1_ASAP7_75t_L
+export SCAN_CHAIN_COUNT     = 4
+export SCAN_CHAIN_MAX       = 1200
+export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_L
+export SYNCHRONIZER_PATTERN = *_sync/stage_0

@@ -77,7 +77,7 @@ check_macros
 
 # The outer column reaches the logic only through the channel, whose rows
 # must keep room for its pin registers and for hold buffers on its inputs.
-# A partial blockage caps other logic there.
+# A partial blockage caps other logic there (density in percent).
 set channel_low  [expr {$outer_x + $width}]
 set channel_high $inner_x
 odb::dbBlockage_create $block $channel_low [$core yMin] $channel_high [$core yMax]

@@ -6,11 +6,21 @@ source $::env(BANK_SCRIPTS)/stage.tcl
 load_stage 3_3_repair
 
 source $::env(FASTROUTE_TCL)
-set_placement_padding -global -left 1 -right 1
+
+# The detailed placer takes every blockage as hard, even a partial one, and
+# then finds the channel rows unusable. Global placement has already kept
+# the channel sparse, so the blockage is removed before legalization.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0 && [$blockage getMaxDensity] > 0.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
+global_connect
 check_supplies
 check_constrained
 
@@ -32,3 +42,9 @@ report_worst_slack -max -corner slow
 report_tns -corner slow
 report_worst_slack -min -corner fast
 report_design_area
+
+
+report_checks -corner slow -path_delay max -from [all_registers] -group_path_count 10 \
+  -fields {slew cap input fanout} -digits 1 > $reports/3_4_setup_from_registers.rpt
+report_checks -corner slow -path_delay max -from [all_inputs] -group_path_count 10 \
+  -fields {slew cap input fanout} -digits 1 > $reports/3_4_setup_from_inputs.rpt

@@ -12,5 +12,6 @@ buffer_ports
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+global_connect
 check_supplies
 save_stage 3_1_global_place

@@ -14,5 +14,6 @@ repair_timing -setup -verbose -setup_margin $::env(SETUP_SLACK_MARGIN) \
 
 report_worst_slack -max
 report_tns
+global_connect
 check_supplies
 save_stage 3_3_repair

@@ -38,8 +38,9 @@ proc strip_order {members strip} {
     set x [expr {($x_low + $x_high) / 2}]
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
+  # lsort is a stable merge sort, so the second sort keeps the x order.
   set ordered [lsort -integer -index 1 $keyed]
-  return [lmap entry [lsort -integer -index 0 -stable $ordered] {lindex $entry 2}]
+  return [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 2}]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,97 @@
+# ============================================================================
+# compactor_func.sdc : functional clocks and port budgets of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+
+# lite_clk is clk through the lite clock gate, which passes every second
+# pulse, so its rising edges fall on clk edges 1, 5, 9 and so on. The gate is
+# found by its cell and instance, not by a module pin, because sign-off
+# reads the netlist flat.
+set lite_gate [get_cells -hierarchical -filter "ref_name =~ ICGx1* && full_name =~ lite_gate/*"]
+if {[llength $lite_gate] != 1} {
+  error "compactor_func.sdc: expected one lite clock gate, found [llength $lite_gate]"
+}
+create_generated_clock -name lite_clk -source [get_ports clk] -edges {1 2 5} \
+  [get_pins -of_objects $lite_gate -filter "lib_pin_name == GCLK"]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+
+# Scan enable is held low in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set lite [at_mean_arrival lite_clk]
+
+set lite_inputs   [get_ports -filter "direction == input"  lite_*]
+set lite_outputs  [get_ports -filter "direction == output" lite_*]
+set axi_inputs    [get_ports -filter "direction == input"  axi_*]
+set axi_outputs   [get_ports -filter "direction == output" axi_*]
+set fill_inputs   [get_ports -filter "direction == input"  fill_*]
+set fill_outputs  [get_ports -filter "direction == output" fill_*]
+set through_in    [get_ports {through_in[*]}]
+set through_out   [get_ports {through_out[*]}]
+set scan_inputs   [get_ports {scan_in[*]}]
+set scan_outputs  [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$lite -max 1000 $lite_inputs
+set_input_delay  {*}$lite -min 0    $lite_inputs
+set_output_delay {*}$lite -max 1000 $lite_outputs
+set_output_delay {*}$lite -min 0    $lite_outputs
+
+set_input_delay  {*}$core -max 550  $axi_inputs
+set_input_delay  {*}$core -min 0    $axi_inputs
+set_output_delay {*}$core -max 550  $axi_outputs
+set_output_delay {*}$core -min 0    $axi_outputs
+
+set_input_delay  {*}$core -max 450  $through_in
+set_input_delay  {*}$core -min 0    $through_in
+set_output_delay {*}$core -max 450  $through_out
+set_output_delay {*}$core -min 0    $through_out
+
+set_input_delay  {*}$core -max 400  $fill_inputs
+set_input_delay  {*}$core -min 0    $fill_inputs
+set_output_delay {*}$core -max 400  $fill_outputs
+set_output_delay {*}$core -min 0    $fill_outputs
+
+# Both resets are asynchronous at the pin and feed two-flop synchronizers,
+# each in the domain that samples it, under the default budget.
+set_input_delay  {*}$core -max 400  [get_ports {clk_lite_en rst_n}]
+set_input_delay  {*}$core -min 0    [get_ports {clk_lite_en rst_n}]
+set_input_delay  {*}$lite -max 400  [get_ports rst_lite_n]
+set_input_delay  {*}$lite -min 0    [get_ports rst_lite_n]
+
+set_input_delay  {*}$core -max 400  $scan_inputs
+set_input_delay  {*}$core -min 0    $scan_inputs
+set_output_delay {*}$core -max 400  $scan_outputs
+set_output_delay {*}$core -min 0    $scan_outputs
