@@ -4,15 +4,17 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
-THREADS ?= 4
 
-.PHONY: test model-test bench-top bench-bank
+.PHONY: test model-test bench-top bench-bank bank-early floorplan-tests
+
+include flow/bank.mk
+include flow/compactor.mk
 
 # ----------------------------------------------------------------------------
 # Tests run in continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test bench-top bench-bank
+test: model-test bench-top bench-bank bank-check bank-early floorplan-tests
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model.py'
@@ -22,3 +24,10 @@ bench-top:
 
 bench-bank:
 	signoff run signoff/bank.toml --only lock,design,bench
+
+bank-early: $(BANK_RESULTS)/3_4_detail_place.odb
+	signoff run signoff/bank.toml --early $(BANK_WORK)/placed.odb
+
+floorplan-tests: $(BANK_RESULTS)/3_4_detail_place.odb
+	bash tests/check_floorplan_bad.sh
+	bash tests/bank_stage_faults.sh

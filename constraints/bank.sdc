@@ -76,9 +76,6 @@ set through_inputs  [get_ports {through_in[*]}]
 set through_outputs [get_ports {through_out[*]}]
 set scan_inputs     [get_ports {scan_in[*]}]
 set scan_outputs    [get_ports {scan_out[*]}]
-if {$mode ne "func" && $mode ne "shift"} {
-  set scan_inputs [get_ports {scan_in[*] scan_en}]
-}
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -118,3 +115,11 @@ set_output_delay {*}$outside -max $through_delay $through_outputs
 set_output_delay {*}$outside -min 0              $through_outputs
 set_output_delay {*}$outside -max $scan_delay    $scan_outputs
 set_output_delay {*}$outside -min 0              $scan_outputs
+
+# In the flow, scan_en is timed so that shift paths get hold repair. It only
+# changes while the clock is slow or stopped, so its tree gets the whole
+# cycle rather than an at-speed budget.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

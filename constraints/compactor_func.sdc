@@ -2,11 +2,25 @@
 # compactor_func.sdc : functional clocks and port budgets of the top
 # ============================================================================
 
+# Modes: func for sign-off, and flow (the default), which is func with
+# scan_en left free so that placement and repair also see shift paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func flow}} {
+  error "compactor_func.sdc: unknown mode $mode"
+}
+
 # ----------------------------------------------------------------------------
-# Clocks
+# Core clock
 # ----------------------------------------------------------------------------
 
 create_clock -name clk -period 1000 [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# Register clock
+# ----------------------------------------------------------------------------
 
 # lite_clk is clk through the lite clock gate, which passes every second
 # pulse, so its rising edges fall on clk edges 1, 5, 9 and so on. The gate is
@@ -35,8 +49,10 @@ set_timing_derate -late  1.05 -net_delay
 # Test mode
 # ----------------------------------------------------------------------------
 
-# Scan enable is held low in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is held low in functional mode, and left free in the flow.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -45,53 +61,76 @@ set_case_analysis 0 [get_ports scan_en]
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set lite [at_mean_arrival lite_clk]
 
-set lite_inputs   [get_ports -filter "direction == input"  lite_*]
-set lite_outputs  [get_ports -filter "direction == output" lite_*]
-set axi_inputs    [get_ports -filter "direction == input"  axi_*]
-set axi_outputs   [get_ports -filter "direction == output" axi_*]
-set fill_inputs   [get_ports -filter "direction == input"  fill_*]
-set fill_outputs  [get_ports -filter "direction == output" fill_*]
-set through_in    [get_ports {through_in[*]}]
-set through_out   [get_ports {through_out[*]}]
-set scan_inputs   [get_ports {scan_in[*]}]
-set scan_outputs  [get_ports {scan_out[*]}]
+# ----------------------------------------------------------------------------
+# AXI4-Lite slave
+# ----------------------------------------------------------------------------
+
+set lite_inputs  [get_ports -filter "direction == input"  lite_*]
+set lite_outputs [get_ports -filter "direction == output" lite_*]
 
 set_input_delay  {*}$lite -max 1000 $lite_inputs
 set_input_delay  {*}$lite -min 0    $lite_inputs
 set_output_delay {*}$lite -max 1000 $lite_outputs
 set_output_delay {*}$lite -min 0    $lite_outputs
 
-set_input_delay  {*}$core -max 550  $axi_inputs
-set_input_delay  {*}$core -min 0    $axi_inputs
-set_output_delay {*}$core -max 550  $axi_outputs
-set_output_delay {*}$core -min 0    $axi_outputs
+# ----------------------------------------------------------------------------
+# AXI4 master
+# ----------------------------------------------------------------------------
 
-set_input_delay  {*}$core -max 450  $through_in
-set_input_delay  {*}$core -min 0    $through_in
-set_output_delay {*}$core -max 450  $through_out
-set_output_delay {*}$core -min 0    $through_out
+set axi_inputs  [get_ports -filter "direction == input"  axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
 
-set_input_delay  {*}$core -max 400  $fill_inputs
-set_input_delay  {*}$core -min 0    $fill_inputs
-set_output_delay {*}$core -max 400  $fill_outputs
-set_output_delay {*}$core -min 0    $fill_outputs
+set_input_delay  {*}$core -max 550 $axi_inputs
+set_input_delay  {*}$core -min 0   $axi_inputs
+set_output_delay {*}$core -max 550 $axi_outputs
+set_output_delay {*}$core -min 0   $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Through bus
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 450 [get_ports {through_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {through_in[*]}]
+set_output_delay {*}$core -max 450 [get_ports {through_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {through_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Fill link
+# ----------------------------------------------------------------------------
+
+set fill_inputs  [get_ports -filter "direction == input"  fill_*]
+set fill_outputs [get_ports -filter "direction == output" fill_*]
+
+set_input_delay  {*}$core -max 400 $fill_inputs
+set_input_delay  {*}$core -min 0   $fill_inputs
+set_output_delay {*}$core -max 400 $fill_outputs
+set_output_delay {*}$core -min 0   $fill_outputs
+
+# ----------------------------------------------------------------------------
+# Clock enable and resets
+# ----------------------------------------------------------------------------
 
 # Both resets are asynchronous at the pin and feed two-flop synchronizers,
-# each in the domain that samples it, under the default budget.
-set_input_delay  {*}$core -max 400  [get_ports {clk_lite_en rst_n}]
-set_input_delay  {*}$core -min 0    [get_ports {clk_lite_en rst_n}]
-set_input_delay  {*}$lite -max 400  [get_ports rst_lite_n]
-set_input_delay  {*}$lite -min 0    [get_ports rst_lite_n]
+# so each is timed in the domain that samples it, under the default budget.
+set_input_delay {*}$core -max 400 [get_ports {clk_lite_en rst_n}]
+set_input_delay {*}$core -min 0   [get_ports {clk_lite_en rst_n}]
+set_input_delay {*}$lite -max 400 [get_ports rst_lite_n]
+set_input_delay {*}$lite -min 0   [get_ports rst_lite_n]
 
-set_input_delay  {*}$core -max 400  $scan_inputs
-set_input_delay  {*}$core -min 0    $scan_inputs
-set_output_delay {*}$core -max 400  $scan_outputs
-set_output_delay {*}$core -min 0    $scan_outputs
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_inputs [get_ports {scan_in[*]}]
+if {$mode eq "flow"} {
+  set scan_inputs [get_ports {scan_in[*] scan_en}]
+}
+
+set_input_delay  {*}$core -max 400 $scan_inputs
+set_input_delay  {*}$core -min 0   $scan_inputs
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]

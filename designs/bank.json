@@ -69,7 +69,7 @@
   "flow": {
     "config": "flow/bank/config.mk",
     "sdc": [
-      "constraints/bank_func.sdc"
+      "constraints/bank.sdc"
     ]
   },
   "goal": {

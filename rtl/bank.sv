@@ -74,8 +74,13 @@ module bank
   logic [1:0][BIN_BITS-1:0]          write_bin;
   logic [1:0]                        occupied;
 
-  assign descending = bank_index[0];
-  assign scan_out   = '0;
+  assign scan_out = '0;
+
+  // The tie of bank_index comes from the top's spine, so its bit is
+  // registered like every other partition input.
+  always_ff @(posedge clk) begin
+    descending <= bank_index[0];
+  end
 
   // ==========================================================================
   // Delivery register

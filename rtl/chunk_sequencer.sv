@@ -98,7 +98,7 @@ module chunk_sequencer
   assign readout_issue = settled && (state == SETTLE || (state == PASS_RUN && !last_pass));
   assign pass_issue    = (state == LOADING) && (loaded || load_last) && write_free;
   assign finish        = settled && state == PASS_RUN && last_pass;
-  assign drain_start   = (finish || state == DONE) && !drain_active;
+  assign drain_start   = (state == DONE) && !drain_active;
   assign fill_start    = (state == NEXT_FILL) || drain_start;
 
   always_comb begin
@@ -108,7 +108,7 @@ module chunk_sequencer
     if (fill_start) begin
       issue       = 1'b1;
       opcode      = OPCODE_FILL;
-      argument[0] = drain_start ? fill_buffer ^ LAST_READ : fill_buffer;
+      argument[0] = (state == DONE) ? fill_buffer ^ LAST_READ : fill_buffer;
     end else if (readout_issue) begin
       issue       = 1'b1;
       opcode      = OPCODE_READOUT;
@@ -215,7 +215,6 @@ module chunk_sequencer
   logic [AXI_ADDRESS_BITS-1:8] chunk_size_base;
   logic [AXI_ADDRESS_BITS-1:8] next_stream_base;
   logic [AXI_ADDRESS_BITS-1:8] next_size_base;
-  logic [POSITION_BITS:0]      sort_pairs;
   logic [POSITION_BITS:0]      written_pairs;
   logic [15:0]                 coded_bytes;
 
@@ -236,21 +235,15 @@ module chunk_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chunk_closed) begin
-      sort_pairs <= chunk_pairs;
-    end
-  end
-
   // The drain unit takes its pair count and buffer in the start cycle
-  assign drain_pairs  = sort_pairs;
+  assign drain_pairs  = chunk_pairs;
   assign drain_buffer = !(fill_buffer ^ LAST_READ);
 
   always_ff @(posedge clk) begin
     if (drain_start) begin
       drain_stream_base <= chunk_stream_base;
       drain_size_base   <= chunk_size_base;
-      written_pairs     <= sort_pairs;
+      written_pairs     <= chunk_pairs;
       held_buffer       <= drain_buffer;
     end
   end

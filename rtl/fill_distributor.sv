@@ -44,21 +44,39 @@ module fill_distributor
   logic                     accept;
   logic [1:0]               kept;
   logic                     last_slot;
+  logic                     second_last_slot;
+  logic                     empty_chunk;
   logic                     split;
+  logic [POSITION_BITS:0]   count_plus_one;
+  logic [POSITION_BITS:0]   count_plus_two;
   logic [POSITION_BITS:0]   total;
   logic                     close_beat;
   logic                     open_next;
 
-  assign fill_ready = ready & rst_n;
-  assign accept     = fill_valid & fill_ready;
-  assign kept       = fill_keep & {2{accept}};
-  assign last_slot  = (count == POSITION_BITS'(CHUNK_PAIRS - 1));
+  assign fill_ready       = ready & rst_n;
+  assign accept           = fill_valid & fill_ready;
+  assign kept             = fill_keep & {2{accept}};
+  assign last_slot        = (count == POSITION_BITS'(CHUNK_PAIRS - 1));
+  assign second_last_slot = (count == POSITION_BITS'(CHUNK_PAIRS - 2));
+  assign empty_chunk      = (count == '0);
+
+  // Both increments are formed from the register alone, so the kept bits
+  // only select between them
+  assign count_plus_one = {1'b0, count} + (POSITION_BITS+1)'(1);
+  assign count_plus_two = {1'b0, count} + (POSITION_BITS+1)'(2);
+  assign total          = (kept[0] & kept[1]) ? count_plus_two
+                        : (kept[0] | kept[1]) ? count_plus_one
+                        : {1'b0, count};
 
   // Two pairs against a chunk of 4,095 close it with pair 0 and carry pair 1
-  assign split      = kept[0] & kept[1] & last_slot;
-  assign total      = {1'b0, count} + (POSITION_BITS+1)'(kept[0]) + (POSITION_BITS+1)'(kept[1]);
+  assign split = kept[0] & kept[1] & last_slot;
+
+  // The close is decoded from count flags rather than the sum, which keeps
+  // the path from the fill pins short
   assign close_beat = accept & ~split
-                    & ((total == (POSITION_BITS+1)'(CHUNK_PAIRS)) | (fill_last & (total != '0)));
+                    & ((last_slot & (kept[0] ^ kept[1]))
+                       | (second_last_slot & kept[0] & kept[1])
+                       | (fill_last & ~(empty_chunk & (kept == 2'b00))));
 
   assign open_next  = fill_start ? ~(carry_valid & carry_closed)
                                  : open & ~(close_beat | split);
@@ -104,20 +122,22 @@ module fill_distributor
   // Chunk events
   // ==========================================================================
 
-  assign chunk_started = accept & (count == '0) & (fill_keep != 2'b00);
+  assign chunk_started = accept & empty_chunk & (fill_keep != 2'b00);
   assign carry_started = split;
   assign carry_held    = carry_valid;
   assign chunk_closed  = close_beat | split | (carry_go & carry_closed);
-  assign filling       = (open & (count != '0)) | (carry_valid & ~carry_closed);
+  assign filling       = (open & ~empty_chunk) | (carry_valid & ~carry_closed);
   assign carry_waiting = carry_valid & carry_closed;
 
-  always_comb begin
+  // Held from the close until the next close, which comes only after the
+  // drain of this chunk has taken the count
+  always_ff @(posedge clk) begin
     if (split) begin
-      chunk_pairs = (POSITION_BITS+1)'(CHUNK_PAIRS);
+      chunk_pairs <= (POSITION_BITS+1)'(CHUNK_PAIRS);
     end else if (carry_go) begin
-      chunk_pairs = (POSITION_BITS+1)'(1);
-    end else begin
-      chunk_pairs = total;
+      chunk_pairs <= (POSITION_BITS+1)'(1);
+    end else if (close_beat) begin
+      chunk_pairs <= total;
     end
   end
 

@@ -101,8 +101,8 @@ module lite_registers
   logic                          write_core;
   logic                          write_lite;
 
-  // Address and data may arrive in either order; the write is taken once
-  // both are held or arriving
+  // Address and data may arrive in either order, and the write is taken
+  // once both are held or arriving
   assign address_take = lite_awvalid & lite_awready;
   assign data_take    = lite_wvalid & lite_wready;
   assign address_have = address_held | address_take;
@@ -204,8 +204,8 @@ module lite_registers
   // Write request to the core
   // ==========================================================================
 
-  // Held for one lite_clk cycle, which spans two clk edges; the core takes
-  // only the first of them.
+  // The request is held for one lite_clk cycle, which spans two clk edges,
+  // and the core takes only the first of them
   logic       core_request;
   logic       core_target;
   logic [3:0] core_bits;
@@ -233,8 +233,8 @@ module lite_registers
   // Core-owned registers
   // ==========================================================================
 
-  // The edge detector and the answer flag take no reset: the flag must
-  // record a reset of the core, not be cleared by it
+  // The edge detector and the answer flag have no reset, because the flag
+  // must record that the core was in reset rather than be cleared by it
   always_ff @(posedge clk) begin
     core_request_seen <= core_request;
     core_acted        <= core_write;

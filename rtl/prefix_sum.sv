@@ -24,6 +24,66 @@ module prefix_sum
   typedef logic [OFFSET_BITS-1:0] offset_t;
 
   // ==========================================================================
+  // Adders
+  // ==========================================================================
+
+  // Sums are written as carry-save rows and one Sklansky carry network to
+  // bound the depth of each stage. They are modulo 4,096, like positions.
+  function automatic offset_t add2(input offset_t a, input offset_t b);
+    offset_t generate_bits;
+    offset_t propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int level = 0; level < $clog2(OFFSET_BITS); level++) begin
+      for (int i = 0; i < OFFSET_BITS; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          logic [$clog2(OFFSET_BITS)-1:0] lower;
+          lower = $clog2(OFFSET_BITS)'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[lower]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[lower];
+        end
+      end
+    end
+    return (a ^ b) ^ {generate_bits[OFFSET_BITS-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [1:0][OFFSET_BITS-1:0] compress(input offset_t a, input offset_t b,
+                                                           input offset_t c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic offset_t add3(input offset_t a, input offset_t b, input offset_t c);
+    logic [1:0][OFFSET_BITS-1:0] row;
+    row = compress(a, b, c);
+    return add2(row[0], row[1]);
+  endfunction
+
+  function automatic offset_t add4(input offset_t a, input offset_t b, input offset_t c,
+                                   input offset_t d);
+    logic [1:0][OFFSET_BITS-1:0] row;
+    row = compress(a, b, c);
+    row = compress(row[0], row[1], d);
+    return add2(row[0], row[1]);
+  endfunction
+
+  function automatic offset_t add8(input logic [7:0][OFFSET_BITS-1:0] term);
+    logic [1:0][OFFSET_BITS-1:0] first_row;
+    logic [1:0][OFFSET_BITS-1:0] second_row;
+    logic [1:0][OFFSET_BITS-1:0] third_row;
+    logic [1:0][OFFSET_BITS-1:0] fourth_row;
+    logic [1:0][OFFSET_BITS-1:0] fifth_row;
+    logic [1:0][OFFSET_BITS-1:0] sixth_row;
+    first_row  = compress(term[0], term[1], term[2]);
+    second_row = compress(term[3], term[4], term[5]);
+    third_row  = compress(first_row[0], first_row[1], second_row[0]);
+    fourth_row = compress(second_row[1], term[6], term[7]);
+    fifth_row  = compress(third_row[0], third_row[1], fourth_row[0]);
+    sixth_row  = compress(fifth_row[0], fifth_row[1], fourth_row[1]);
+    return add2(sixth_row[0], sixth_row[1]);
+  endfunction
+
+  // ==========================================================================
   // Readout fields
   // ==========================================================================
 
@@ -64,7 +124,7 @@ module prefix_sum
       beat_1 <= beat;
       for (int k = 0; k < DIGITS_PER_BEAT; k++) begin
         for (int h = 0; h < PAIR_SUMS; h++) begin
-          pair_sum[k][h] <= SUM_BITS'(count[2*h][k]) + SUM_BITS'(count[2*h+1][k]);
+          pair_sum[k][h] <= SUM_BITS'(add2(OFFSET_BITS'(count[2*h][k]), OFFSET_BITS'(count[2*h+1][k])));
         end
       end
     end
@@ -74,23 +134,19 @@ module prefix_sum
   // Stage 2: bank prefixes and digit totals
   // ==========================================================================
 
-  // Even banks need the counts of the banks before them, odd banks the
-  // counts up to and including their own, so only the prefixes over whole
-  // bank pairs are kept: after pair 0 (banks 0, 1), pair 1 and pair 2.
-  function automatic offset_t bank_prefix(input logic [PAIR_SUMS-1:0][SUM_BITS-1:0] sums,
-                                          input int pairs);
-    offset_t total;
-    total = '0;
-    for (int h = 0; h < PAIR_SUMS; h++) begin
-      if (h < pairs) begin
-        total = total + OFFSET_BITS'(sums[h]);
+  logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-1:0][OFFSET_BITS-1:0] wide;
+
+  always_comb begin
+    for (int k = 0; k < DIGITS_PER_BEAT; k++) begin
+      for (int h = 0; h < PAIR_SUMS; h++) begin
+        wide[k][h] = OFFSET_BITS'(pair_sum[k][h]);
       end
     end
-    return total;
-  endfunction
+  end
 
   logic                                                       valid_2;
   logic [BEAT_INDEX_BITS-1:0]                                 beat_2;
+  logic                                                       restart_2;
   logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-2:0][OFFSET_BITS-1:0] prefix_2;
   logic [DUO_COUNT-1:0][OFFSET_BITS-1:0]                      single_total;
   logic [DUO_COUNT-1:0][OFFSET_BITS-1:0]                      duo_total;
@@ -105,16 +161,19 @@ module prefix_sum
 
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      beat_2 <= beat_1;
+      beat_2    <= beat_1;
+      restart_2 <= (beat_1 == '0);
+      // Even banks need the counts of the banks before them and odd banks
+      // the counts up to their own, so only the prefixes over whole bank
+      // pairs are kept: after pair 0 (banks 0 and 1), pair 1 and pair 2
       for (int k = 0; k < DIGITS_PER_BEAT; k++) begin
-        for (int h = 0; h < PAIR_SUMS - 1; h++) begin
-          prefix_2[k][h] <= bank_prefix(pair_sum[k], h + 1);
-        end
+        prefix_2[k][0] <= wide[k][0];
+        prefix_2[k][1] <= add2(wide[k][0], wide[k][1]);
+        prefix_2[k][2] <= add3(wide[k][0], wide[k][1], wide[k][2]);
       end
       for (int m = 0; m < DUO_COUNT; m++) begin
-        single_total[m] <= bank_prefix(pair_sum[2*m], PAIR_SUMS);
-        duo_total[m]    <= bank_prefix(pair_sum[2*m], PAIR_SUMS)
-                         + bank_prefix(pair_sum[2*m+1], PAIR_SUMS);
+        single_total[m] <= add4(wide[2*m][0], wide[2*m][1], wide[2*m][2], wide[2*m][3]);
+        duo_total[m]    <= add8({wide[2*m+1], wide[2*m]});
       end
     end
   end
@@ -128,26 +187,25 @@ module prefix_sum
   logic                                                       valid_3;
   logic [BEAT_INDEX_BITS-1:0]                                 beat_3;
   logic [DIGITS_PER_BEAT:0][OFFSET_BITS-1:0]                  first;
+  logic [DIGITS_PER_BEAT:0][OFFSET_BITS-1:0]                  first_next;
   logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-2:0][OFFSET_BITS-1:0] prefix_3;
 
-  // Beat 0 restarts the running base, so no command is needed to clear it
-  assign beat_base = (beat_2 == '0) ? '0 : base;
+  // Beat 0 restarts the running base, so no command is needed to clear it.
+  // The restart flag is decoded a stage early to keep the base loop short.
+  assign beat_base = restart_2 ? '0 : base;
 
-  function automatic offset_t digit_first(input offset_t start,
-                                          input logic [DUO_COUNT-1:0][OFFSET_BITS-1:0] singles,
-                                          input logic [DUO_COUNT-1:0][OFFSET_BITS-1:0] duos,
-                                          input int digit);
-    offset_t total;
-    total = start;
-    for (int m = 0; m < DUO_COUNT; m++) begin
-      if (2*m + 2 <= digit) begin
-        total = total + duos[m];
-      end else if (2*m + 1 == digit) begin
-        total = total + singles[m];
-      end
-    end
-    return total;
-  endfunction
+  // First position of digit k of the beat: the running base, the totals of
+  // the digit pairs before it and, for an odd digit, the total of the even
+  // digit just before it
+  always_comb begin
+    first_next[0] = beat_base;
+    first_next[1] = add2(beat_base, single_total[0]);
+    first_next[2] = add2(beat_base, duo_total[0]);
+    first_next[3] = add3(beat_base, duo_total[0], single_total[1]);
+    first_next[4] = add3(beat_base, duo_total[0], duo_total[1]);
+    first_next[5] = add4(beat_base, duo_total[0], duo_total[1], single_total[2]);
+    first_next[6] = add4(beat_base, duo_total[0], duo_total[1], duo_total[2]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,50 +217,69 @@ module prefix_sum
 
   always_ff @(posedge clk) begin
     if (valid_2) begin
-      base     <= digit_first(beat_base, single_total, duo_total, DIGITS_PER_BEAT);
+      base     <= first_next[DIGITS_PER_BEAT];
       beat_3   <= beat_2;
       prefix_3 <= prefix_2;
-      for (int k = 0; k <= DIGITS_PER_BEAT; k++) begin
-        first[k] <= digit_first(beat_base, single_total, duo_total, k);
-      end
+      first    <= first_next;
     end
   end
 
   // ==========================================================================
-  // Offsets and load words
+  // Stage 4: offsets and load words
   // ==========================================================================
 
   // Odd banks take the last position of a digit in their range, which is
   // the first position of the next bank pair less one. Bank 7 uses the
   // first position of the next digit.
   logic [BANK_COUNT-1:0][DIGITS_PER_BEAT-1:0][OFFSET_BITS-1:0] offset;
+  logic [BANK_COUNT-1:0][DIGITS_PER_BEAT-1:0][OFFSET_BITS-1:0] offset_4;
+  logic                                                        valid_4;
+  logic [BEAT_INDEX_BITS-1:0]                                  beat_4;
 
   always_comb begin
     for (int k = 0; k < DIGITS_PER_BEAT; k++) begin
       offset[0][k] = first[k];
       for (int h = 0; h < PAIR_SUMS - 1; h++) begin
-        offset[2*h+1][k] = first[k] + prefix_3[k][h] - 1'b1;
-        offset[2*h+2][k] = first[k] + prefix_3[k][h];
+        offset[2*h+2][k] = add2(first[k], prefix_3[k][h]);
+        offset[2*h+1][k] = add2(offset[2*h+2][k], '1);
       end
-      offset[BANK_COUNT-1][k] = first[k+1] - 1'b1;
+      offset[BANK_COUNT-1][k] = add2(first[k+1], '1);
     end
   end
 
-  // Load lane l is delivery lane l of the bank; lanes 2 and 3 stay idle
+  // The offsets are registered because the load words go straight into the
+  // crossbar output registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_4 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_3) begin
+      beat_4   <= beat_3;
+      offset_4 <= offset;
+    end
+  end
+
+  // Load lane l is delivery lane l of the bank, and lanes 2 and 3 stay idle
   always_comb begin
     load_valid = '0;
     load_data  = '0;
     for (int b = 0; b < BANK_COUNT; b++) begin
       for (int l = 0; l < 2; l++) begin
-        load_valid[DELIVER_LANES*b + l] = valid_3;
-        load_data[DELIVER_BITS*(DELIVER_LANES*b + l) + DIGITS_PER_LANE*OFFSET_BITS +: BEAT_INDEX_BITS] = beat_3;
+        load_valid[DELIVER_LANES*b + l] = valid_4;
+        load_data[DELIVER_BITS*(DELIVER_LANES*b + l) + DIGITS_PER_LANE*OFFSET_BITS +: BEAT_INDEX_BITS] = beat_4;
         for (int i = 0; i < DIGITS_PER_LANE; i++) begin
-          load_data[DELIVER_BITS*(DELIVER_LANES*b + l) + OFFSET_BITS*i +: OFFSET_BITS] = offset[b][DIGITS_PER_LANE*l + i];
+          load_data[DELIVER_BITS*(DELIVER_LANES*b + l) + OFFSET_BITS*i +: OFFSET_BITS] = offset_4[b][DIGITS_PER_LANE*l + i];
         end
       end
     end
   end
-  assign load_last  = valid_3 & (beat_3 == BEAT_INDEX_BITS'(TABLE_BEATS - 1));
+
+  assign load_last = valid_4 & (beat_4 == BEAT_INDEX_BITS'(TABLE_BEATS - 1));
 
   // ==========================================================================
   // Assertions

@@ -8,21 +8,22 @@ module reset_synchronizer (
   output logic reset_out_n
 );
 
-  logic reset_seen;
+  logic reset_seen_n;
 
   // Kit flops keep fixed instance names so that scan insertion can skip
-  // them. Each QN inverts once, so the second stage gives the reset back in
-  // its own polarity, two edges late.
-  DFFHQNx1_ASAP7_75t_R stage_0 (
+  // them. Flops with a true Q output are used so that a cleared flop means
+  // reset, which keeps the core in reset from power-up until two edges after
+  // the pin is released.
+  DFFHQx4_ASAP7_75t_R stage_0 (
     .CLK (clock),
     .D   (reset_in_n),
-    .QN  (reset_seen)
+    .Q   (reset_seen_n)
   );
 
-  DFFHQNx1_ASAP7_75t_R stage_1 (
+  DFFHQx4_ASAP7_75t_R stage_1 (
     .CLK (clock),
-    .D   (reset_seen),
-    .QN  (reset_out_n)
+    .D   (reset_seen_n),
+    .Q   (reset_out_n)
   );
 
 endmodule

@@ -14,11 +14,11 @@ gds   = "build/bank/final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/bank_func.sdc"]
+sdc  = ["constraints/bank.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/bank_shift.sdc"]
+sdc  = ["constraints/bank.sdc"]
 
 # Macros
 [[macro]]

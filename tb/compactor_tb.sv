@@ -573,10 +573,11 @@ module compactor_tb;
 
     found.kind = BURST_NONE;
     have_candidate = 0;
-    foreach (chunks[i]) begin
+    // Live chunks first; a dropped chunk may share bases with a later one
+    for (int pass = 0; pass < 2; pass++) foreach (chunks[i]) begin
       chunk_image chunk;
       chunk = chunks[i];
-      if (chunk.state == CHUNK_FILLING || chunk.state == CHUNK_COMPLETE)
+      if (chunk.state != (pass == 0 ? CHUNK_CLOSED : CHUNK_DROPPED))
         continue;
       if (region_holds(chunk.stream_base, chunk.stream_beats * 16, address) &&
           (address - chunk.stream_base) % 256 == 0) begin
@@ -754,7 +755,7 @@ module compactor_tb;
 
     response_handshakes++;
     if (response_cursor >= data_burst_cursor) begin
-      fail("AXI response before its burst's data");
+      fail($sformatf("AXI response at edge %0d before its burst's data: %0d responses, %0d bursts with data, %0d queued, %0d beats waiting", edge_number, response_cursor, data_burst_cursor, bursts.size(), waiting_beats.size()));
       return;
     end
     burst = bursts[response_cursor];
@@ -1118,8 +1119,10 @@ module compactor_tb;
       clear_interconnect();
       flush_active = 0;
     end else begin
-      if (axi_awvalid && axi_awready)
+      if (axi_awvalid && axi_awready) begin
         take_address(axi_awaddr, int'(axi_awlen) + 1, edge_number);
+        take_beats();
+      end
       if (axi_wvalid && axi_wready) begin
         waiting_beats.push_back('{axi_wdata, axi_wstrb, axi_wlast, edge_number});
         if (axi_wlast)

@@ -3,9 +3,9 @@
 # bank_stage_faults.sh : stop checks of the bank stages on planted faults
 # ============================================================================
 
-# Each case loads the pin-placed bank in the flow's environment, plants one
-# fault and runs the stop check that must catch it. The clean case must run
-# every check without an error.
+# Each case loads the placed bank in the flow's environment, plants one
+# fault and runs the stop checks. The run must stop with the message of the
+# check that is meant to catch the fault, and the clean case must pass.
 
 set -euo pipefail
 
@@ -14,8 +14,8 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 results=$root/build/bank/results/asap7/bank/base
-if [[ ! -f $results/2_5_pins.odb ]]; then
-  echo "missing $results/2_5_pins.odb (make bank-floorplan)"
+if [[ ! -f $results/3_4_detail_place.odb ]]; then
+  echo "missing $results/3_4_detail_place.odb (make bank-place)"
   exit 1
 fi
 
@@ -30,7 +30,7 @@ set fault $::env(FAULT)
 if {$fault in {unmatched unconstrained}} {
   set ::env(SDC_FILE) $::env(FAULT_DIR)/$fault.sdc
 }
-load_stage 2_5_pins
+load_stage 3_4_detail_place
 
 set srams {}
 foreach inst [[block] getInsts] {
@@ -40,11 +40,15 @@ foreach inst [[block] getInsts] {
 }
 switch $fault {
   overlap {
+    [lindex $srams 1] setPlacementStatus PLACED
     [lindex $srams 1] setLocation {*}[[lindex $srams 0] getLocation]
+    [lindex $srams 1] setPlacementStatus FIRM
   }
   off_grid {
     lassign [[lindex $srams 0] getLocation] x y
+    [lindex $srams 0] setPlacementStatus PLACED
     [lindex $srams 0] setLocation [expr {$x + 1}] $y
+    [lindex $srams 0] setPlacementStatus FIRM
   }
   open_supply {
     foreach term [[lindex [[block] getInsts] end] getITerms] {
@@ -61,24 +65,35 @@ check_grid
 puts "FAULT-CHECK clean"
 TCL
 
+# Fault and the message that its check must stop with.
+cases=(
+  "none|FAULT-CHECK clean"
+  "unmatched|SDC: .* warnings"
+  "unconstrained|check_setup is not clean"
+  "overlap|overlaps"
+  "off_grid|off the (manufacturing|row) grid"
+  "open_supply|supply pins are on no net"
+)
+
 passed=0
 failed=0
-for fault in none unmatched unconstrained overlap off_grid open_supply; do
+for entry in "${cases[@]}"; do
+  fault=${entry%%|*}
+  message=${entry#*|}
   status=0
   make --no-print-directory -C "$root" -f flow/bank.mk bank-run BANK_SCRIPT="$work/fault.tcl" \
     FAULT=$fault FAULT_DIR="$work" >"$work/$fault.log" 2>&1 || status=$?
   if [[ $fault == none ]]; then
-    expected=$(grep -c "FAULT-CHECK clean" "$work/$fault.log" || true)
-    [[ $status -eq 0 && $expected -eq 1 ]] && ok=1 || ok=0
+    [[ $status -eq 0 ]] && grep -Eq "$message" "$work/$fault.log" && ok=1 || ok=0
   else
-    [[ $status -ne 0 ]] && ok=1 || ok=0
+    [[ $status -ne 0 ]] && grep -Eq "^Error: .*($message)" "$work/$fault.log" && ok=1 || ok=0
   fi
   if [[ $ok -eq 1 ]]; then
     echo "pass  $fault: $(grep -m1 -E '^Error|FAULT-CHECK' "$work/$fault.log" || true)"
     passed=$((passed + 1))
   else
     echo "FAIL  $fault (exit $status)"
-    tail -5 "$work/$fault.log"
+    grep -E '^Error' "$work/$fault.log" | head -3
     failed=$((failed + 1))
   fi
 done

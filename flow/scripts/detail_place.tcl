@@ -38,9 +38,9 @@ report_checks -corner slow -path_delay max -group_path_count 10 \
 report_checks -corner fast -path_delay min -group_path_count 10 \
   -fields {slew cap input fanout} -digits 1 > $reports/3_4_hold.rpt
 report_checks -unconstrained > $reports/3_4_unconstrained.rpt
-report_worst_slack -max -corner slow
-report_tns -corner slow
-report_worst_slack -min -corner fast
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 report_design_area
 
 

@@ -1,0 +1,122 @@
+# ============================================================================
+# compactor.mk : top level from bank views through detailed placement
+# ============================================================================
+
+COMPACTOR_CONFIG  := $(CURDIR)/flow/compactor/config.mk
+COMPACTOR_WORK    ?= $(CURDIR)/build/compactor
+COMPACTOR_VIEWS   := $(COMPACTOR_WORK)/views
+COMPACTOR_RESULTS := $(COMPACTOR_WORK)/results/asap7/compactor/base
+COMPACTOR_CORES   ?= 4
+
+# Views come from the latest bank stage that exists, unless one is named.
+# The database is named by its real path, which no rule of the bank's own
+# makefile matches, so that this file compares dates and never rebuilds the
+# bank.
+BANK_STAGES   := 2_5_pins 3_4_detail_place
+BANK_DATABASE ?= $(realpath $(lastword $(wildcard $(foreach stage,$(BANK_STAGES), \
+                   $(CURDIR)/build/bank/results/asap7/bank/base/$(stage).odb))))
+
+# The platform assigns DONT_USE_CELLS after the design config, so the list
+# goes on the command line. DFFHQx4 has no scan twin.
+COMPACTOR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+COMPACTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(COMPACTOR_CONFIG) WORK_HOME=$(COMPACTOR_WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(COMPACTOR_CORES) DONT_USE_CELLS='$(COMPACTOR_DONT_USE)' \
+	COMPACTOR_VIEWS=$(COMPACTOR_VIEWS) BANK_SCRIPTS=$(CURDIR)/flow/scripts \
+	BANK_WORK=$(COMPACTOR_WORK)
+
+COMPACTOR_STAGE = $(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(notdir $(basename $@))
+
+COMPACTOR_COMMON := flow/scripts/stage.tcl constraints/compactor_func.sdc $(COMPACTOR_CONFIG)
+
+.PHONY: compactor-views compactor-synth compactor-floorplan compactor-place \
+        compactor-early compactor-clean compactor-run
+
+# ----------------------------------------------------------------------------
+# Bank views
+# ----------------------------------------------------------------------------
+
+compactor-views: $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank_fast.lib
+
+$(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank.lef &: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
+	  RUN_LOG_NAME_STEM=bank_views_slow VIEW_CORNER=slow \
+	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
+
+$(COMPACTOR_VIEWS)/bank_fast.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
+	  RUN_LOG_NAME_STEM=bank_views_fast VIEW_CORNER=fast \
+	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+compactor-synth: $(COMPACTOR_RESULTS)/1_synth.odb
+
+# The bank's own units reach the top only through its views.
+BANK_UNITS := bank bank_control buffer_select sram_256x32 offset_table \
+              scatter_queue digit_histogram receive_queue through_stage
+COMPACTOR_SOURCES := $(filter-out $(patsubst %,rtl/%.sv,$(BANK_UNITS)),$(wildcard rtl/*.sv))
+
+$(COMPACTOR_RESULTS)/1_synth.odb: $(COMPACTOR_SOURCES) flow/scripts/synth.tcl \
+    constraints/compactor_func.sdc $(COMPACTOR_CONFIG) \
+    $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank_fast.lib $(COMPACTOR_VIEWS)/bank.lef
+	$(COMPACTOR_ORFS) clean_synth
+	$(COMPACTOR_ORFS) synth
+	cp $(COMPACTOR_RESULTS)/1_2_yosys.v $(COMPACTOR_WORK)/synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+compactor-floorplan: $(COMPACTOR_RESULTS)/2_5_pins.odb
+
+$(COMPACTOR_RESULTS)/2_1_floorplan.odb: $(COMPACTOR_RESULTS)/1_synth.odb flow/compactor/floorplan.tcl $(COMPACTOR_COMMON)
+	$(call COMPACTOR_STAGE,flow/compactor/floorplan.tcl)
+
+$(COMPACTOR_RESULTS)/2_2_scan.odb: $(COMPACTOR_RESULTS)/2_1_floorplan.odb flow/compactor/scan_replace.tcl
+	$(call COMPACTOR_STAGE,flow/compactor/scan_replace.tcl)
+
+$(COMPACTOR_RESULTS)/2_3_taps.odb: $(COMPACTOR_RESULTS)/2_2_scan.odb flow/compactor/taps.tcl
+	$(call COMPACTOR_STAGE,flow/compactor/taps.tcl)
+
+$(COMPACTOR_RESULTS)/2_4_pdn.odb: $(COMPACTOR_RESULTS)/2_3_taps.odb flow/compactor/pdn.tcl
+	$(call COMPACTOR_STAGE,flow/compactor/pdn.tcl)
+
+$(COMPACTOR_RESULTS)/2_5_pins.odb: $(COMPACTOR_RESULTS)/2_4_pdn.odb flow/compactor/pins.tcl
+	$(call COMPACTOR_STAGE,flow/compactor/pins.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+compactor-place: $(COMPACTOR_RESULTS)/3_4_detail_place.odb
+
+$(COMPACTOR_RESULTS)/3_1_global_place.odb: $(COMPACTOR_RESULTS)/2_5_pins.odb flow/scripts/global_place.tcl
+	$(call COMPACTOR_STAGE,flow/scripts/global_place.tcl)
+
+$(COMPACTOR_RESULTS)/3_2_scan_stitch.odb: $(COMPACTOR_RESULTS)/3_1_global_place.odb flow/compactor/scan_stitch.tcl
+	$(call COMPACTOR_STAGE,flow/compactor/scan_stitch.tcl)
+
+$(COMPACTOR_RESULTS)/3_3_repair.odb: $(COMPACTOR_RESULTS)/3_2_scan_stitch.odb flow/scripts/repair.tcl
+	$(call COMPACTOR_STAGE,flow/scripts/repair.tcl)
+
+$(COMPACTOR_RESULTS)/3_4_detail_place.odb: $(COMPACTOR_RESULTS)/3_3_repair.odb flow/compactor/detail_place.tcl
+	$(call COMPACTOR_STAGE,flow/compactor/detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+compactor-early: $(COMPACTOR_RESULTS)/3_4_detail_place.odb
+	signoff run signoff/compactor.toml --early $(COMPACTOR_WORK)/placed.odb
+
+compactor-clean:
+	rm -rf $(COMPACTOR_WORK)/results $(COMPACTOR_WORK)/logs $(COMPACTOR_WORK)/reports $(COMPACTOR_WORK)/objects
+
+# One openroad script in the flow's environment, for tests and inspection.
+compactor-run:
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(abspath $(COMPACTOR_SCRIPT)) \
+	  RUN_LOG_NAME_STEM=$(notdir $(basename $(COMPACTOR_SCRIPT)))

@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk : ORFS settings of the compactor top level
+# ============================================================================
+
+COMPACTOR_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+COMPACTOR_VIEWS ?= $(COMPACTOR_ROOT)/build/compactor/views
+
+export DESIGN_NAME     = compactor
+export DESIGN_NICKNAME = compactor
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The bank is a hardened macro here, so its units stay out of the sources.
+COMPACTOR_RTL ?= $(addprefix $(COMPACTOR_ROOT)/rtl/, \
+                   compactor_pkg.sv clock_gate.sv reset_synchronizer.sv \
+                   lite_registers.sv fill_distributor.sv chunk_sequencer.sv \
+                   prefix_sum.sv lane_buffer.sv crossbar_allocator.sv crossbar.sv \
+                   drain_unit.sv nibble_packer.sv size_list.sv delta_coder.sv \
+                   axi_write_master.sv compactor.sv)
+
+export VERILOG_FILES      = $(COMPACTOR_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(COMPACTOR_ROOT)/constraints/compactor_func.sdc
+
+export ADDITIONAL_LEFS = $(COMPACTOR_VIEWS)/bank.lef
+export ADDITIONAL_LIBS = $(COMPACTOR_VIEWS)/bank_slow.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SCRIPT            = $(COMPACTOR_ROOT)/flow/scripts/synth.tcl
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+export SYNTH_DONT_USE_CELLS    = *_ASAP7_75t_SL
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+
+# ----------------------------------------------------------------------------
+# Corners for placement and repair
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(COMPACTOR_VIEWS)/bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(COMPACTOR_VIEWS)/bank_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export SPINE_WIDTH       = 55.0
+export BANK_CHANNEL_MAX  = 10.0
+export EDGE_BAND         = 7.5
+export CORE_MARGIN       = 1.08
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.62
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_FLOP_CELL       = SDFHx1_ASAP7_75t_L
+export SCAN_CHAIN_FIRST     = 32
+export SCAN_CHAIN_COUNT     = 12
+export SCAN_CHAIN_MAX       = 1200
+export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_L
+export SYNCHRONIZER_PATTERN = *_reset_sync/stage_*

@@ -1,0 +1,77 @@
+# ============================================================================
+# pdn.tcl : power grid of the top, M1 to M9
+# ============================================================================
+
+source $::env(BANK_SCRIPTS)/stage.tcl
+load_stage 2_3_taps
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M1 to M6 follow the bank's own grid. M7 carries the supply from the spine
+# and from the banks' M6 straps up to the M8 and M9 mesh, whose M9 straps
+# are the block's supply pins.
+#
+# M5 straps stand in the spine only. Above and below the columns the M5
+# tracks carry the through bus from the block edge to the banks, and the
+# few port buffers there draw their supply along the M2 rails.
+set core       [[block] getCoreArea]
+set spine_low  $::env(CORE_MARGIN)
+set spine_high [microns [$core xMax]]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne "bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_low [expr {max($spine_low, [microns [$box xMax]])}]
+  } else {
+    set spine_high [expr {min($spine_high, [microns [$box xMin]])}]
+  }
+}
+set m5_pitch  5.4
+set m5_offset [expr {$spine_low + 1.0 - [microns [$core xMin]]}]
+set m5_straps [expr {int(($spine_high - $spine_low - 2.0) / $m5_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch \
+  -offset $m5_offset -number_of_straps $m5_straps
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default via arrays break the deck above M6, so the M6 to M7 and
+# M8 to M9 connections get explicit cut pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Bank grid
+# ----------------------------------------------------------------------------
+
+# The bank's supply pins are its M6 straps, met here by the top's M7.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells bank \
+  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_grid
+
+save_stage 2_4_pdn
