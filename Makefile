@@ -31,3 +31,14 @@ bank-early: $(BANK_RESULTS)/3_4_detail_place.odb
 floorplan-tests: $(BANK_RESULTS)/3_4_detail_place.odb
 	bash tests/check_floorplan_bad.sh
 	bash tests/bank_stage_faults.sh
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# The picture is generated from the placed database and committed with its run.
+runs/%.png: build/%.boxes scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$< -rd image=$@
+
+build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb scripts/dump_placement.py
+	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/placed.odb $@
