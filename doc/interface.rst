@@ -61,8 +61,8 @@ ports are listed below.
    ``lite_rresp[1:0]``     out   lite    OKAY (0) or SLVERR (2)
    ``lite_irq``            out   lite    interrupt, active high, level
    ``scan_en``             in    clk     scan shift enable, low in functional mode
-   ``scan_in[43:0]``       in    clk     scan chain inputs
-   ``scan_out[43:0]``      out   clk     scan chain outputs
+   ``scan_in[51:0]``       in    clk     scan chain inputs
+   ``scan_out[51:0]``      out   clk     scan chain outputs
    ======================= ===== ======= ===========================================================
 
 A pair is a 32-bit word with the bin in bits [31:20] and the primitive ID in
@@ -280,7 +280,9 @@ is in reset (section 7).
 
 ``IRQ_STATUS.CHUNK_STARTED`` is set when a chunk's first beat is accepted,
 at which point the chunk has copied the bases, so software may write the
-next chunk's bases. ``DUPLICATE`` is set when a pair is dropped. Writing
+next chunk's bases. ``DUPLICATE`` is set when a chunk that dropped pairs
+completes, in the cycle that sets ``CHUNK_DONE``, and ``DUPLICATE_COUNT``
+grows by the chunk's dropped pairs in that cycle. Writing
 a 1 to a bit clears it. A clear and a new event in the same cycle leave
 the bit set.
 

@@ -272,8 +272,8 @@ own constraints and is not divided there.
 
 Scan is full. Every flop becomes an ``SDFHx1`` by script after synthesis,
 and chains are stitched by location after global placement, at most
-1,200 flops each. The bank has four chains and the top twelve of its
-own, and every bank chain is a chain of the block, so the block has 44.
+1,200 flops each. The bank has four chains and the top twenty of its
+own (about 19,300 flops), and every bank chain is a chain of the block, so the block has 52.
 The synchronizer flops are left out of the chains by name, and every
 clock gate's test enable is tied to ``scan_en``. Scan ports are declared
 in the RTL of both levels, so that the partition's abstract and RTL

@@ -286,7 +286,22 @@ module chunk_sequencer
                    || state == PASS_RUN;
   assign status[2] = drain_active || state == DONE;
 
-  assign irq_events = {chunk_started || carry_started, duplicate_count != 2'd0, axi_error, chunk_written};
+  // Duplicates are gathered over the drain and reported with the chunk's
+  // other figures when its last response arrives.
+  logic [COUNT_BITS+2:0] chunk_duplicates;
+  logic [COUNT_BITS+2:0] written_duplicates;
+
+  assign written_duplicates = chunk_duplicates + (COUNT_BITS+3)'(duplicate_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || chunk_written) begin
+      chunk_duplicates <= '0;
+    end else begin
+      chunk_duplicates <= written_duplicates;
+    end
+  end
+
+  assign irq_events = {chunk_started || carry_started, chunk_written && written_duplicates != '0, axi_error, chunk_written};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,8 +319,8 @@ module chunk_sequencer
       if (axi_error) begin
         axi_error_count   <= axi_error_count + 1'b1;
       end
-      if (duplicate_count != 2'd0) begin
-        duplicate_total   <= duplicate_total + 32'(duplicate_count);
+      if (chunk_written) begin
+        duplicate_total   <= duplicate_total + 32'(written_duplicates);
       end
     end
   end

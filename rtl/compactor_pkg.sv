@@ -52,7 +52,7 @@ package compactor_pkg;
 
   // Scan chains
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS  = 12;
+  localparam int TOP_SCAN_CHAINS  = 20;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + BANK_COUNT * BANK_SCAN_CHAINS;
 
   // Through bus

@@ -1894,6 +1894,10 @@ module compactor_tb;
         rst_lite_n = 1;
       end
     join
+    $display("sweep %s reset, write of 0x%02h, offset %0d: %s at edge %0d, response %s",
+             kind == 0 ? "core" : kind == 1 ? "lite" : "both", address, offset,
+             lite_accepted ? "accepted" : "not accepted", lite_accepted ? lite_accept_edge : 0,
+             answered ? (response == OKAY ? "OKAY" : "SLVERR") : "none");
     wait_cycles(8);
     read_register(CONTROL, value);
     if (value[0])

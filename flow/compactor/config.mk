@@ -80,7 +80,7 @@ export SETUP_SLACK_MARGIN = 0
 
 export SCAN_FLOP_CELL       = SDFHx1_ASAP7_75t_L
 export SCAN_CHAIN_FIRST     = 32
-export SCAN_CHAIN_COUNT     = 12
+export SCAN_CHAIN_COUNT     = 20
 export SCAN_CHAIN_MAX       = 1200
 export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_L
 export SYNCHRONIZER_PATTERN = *_reset_sync/stage_*

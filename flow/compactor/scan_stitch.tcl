@@ -14,6 +14,11 @@ set first  $::env(SCAN_CHAIN_FIRST)
 # ----------------------------------------------------------------------------
 
 # The synchronizer stages are plain flops, so only scan twins are taken.
+set ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+if {$ports != $first + $chains} {
+  error "$ports scan inputs, but $first bank chains and $chains own chains are set"
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
