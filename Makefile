@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 
-.PHONY: test model-test bench-top bench-bank bank-early floorplan-tests
+.PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early
 
 include flow/bank.mk
 include flow/compactor.mk
@@ -14,7 +14,7 @@ include flow/compactor.mk
 # Tests run in continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test bench-top bench-bank bank-check bank-early floorplan-tests
+test: model-test bench-top bench-bank bank-check bank-early floorplan-tests top-early
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model.py'
@@ -31,6 +31,11 @@ bank-early: $(BANK_RESULTS)/3_4_detail_place.odb
 floorplan-tests: $(BANK_RESULTS)/3_4_detail_place.odb
 	bash tests/check_floorplan_bad.sh
 	bash tests/bank_stage_faults.sh
+
+# The top's views come from the bank's database, which a new make finds.
+top-early: $(BANK_RESULTS)/3_4_detail_place.odb
+	$(MAKE) compactor-synth
+	signoff run signoff/compactor.toml --early $(COMPACTOR_WORK)/synth.v
 
 # ----------------------------------------------------------------------------
 # Layout pictures

@@ -23,3 +23,31 @@ sdc  = ["constraints/bank.sdc"]
 # Macros
 [[macro]]
 name = "fakeram7_256x32"
+
+# Port budgets: every lane, drain and control input is registered at the
+# partition edge and every output is a register output, so a boundary path
+# gives 600 ps to the top and the rest to the bank. The through bus runs from
+# bank to bank over a channel and is split evenly.
+[[timing.port]]
+name      = "through_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

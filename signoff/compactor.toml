@@ -24,6 +24,12 @@ sdc  = ["constraints/compactor_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
+# The bank partition's abstract, written from its database by the top flow; its
+# timing views join at the first routed bank, with a typical corner too
+[[macro]]
+name = "bank"
+lef  = "build/compactor/views/bank.lef"
+
 # Further workloads are held to the same chunk period as the reference scene
 [[goal]]
 figure = "bench_uniform_chunk_cycles"

@@ -116,6 +116,10 @@ module lite_monitor
       if (lite_arvalid && lite_arready)
         reads_pending++;
 
+      if (lite_bvalid)
+        check(writes_pending > 0, "lite BVALID with no write waiting for an answer");
+      if (lite_rvalid)
+        check(reads_pending > 0, "lite RVALID with no read waiting for an answer");
       if (lite_bvalid && lite_bready) begin
         check(writes_pending > 0, "lite write response without a write");
         writes_pending--;
