@@ -76,3 +76,14 @@ lane buffers. A dense size list must close more than two empty bins a
 cycle, so the coder emits whole size-list beats of empty bins while it
 holds its input. ``clk_lite_en`` keeps toggling while the lite reset is
 low.
+
+3. State of the cover
+=====================
+
+Every bench run named above passes on the RTL in
+``signoff run signoff/compactor.toml --only design,bench``. The cycle
+model's figures are in its own record, and the bank's placement and the
+floorplan check have run on the placed bank. The ``ir`` check (R10) and
+the crossings check (C4) need a routed design and have not run yet.
+Case C1 is only partly met: the mesh-order period is 2,820 cycles and the
+bin-order period 3,396, both above the limit and listed as open items.

@@ -333,3 +333,77 @@ histogram, then the scatter queue and lane registers at the spine edge.
 
 The banks route on M2 to M6 and the top on M2 to M7. The top's power
 grid is on M8 and M9, and reaches each bank's M6 straps with via stacks.
+
+9. Sizes
+========
+
+9.1 Radix
+---------
+
+``RADIX_BITS`` is a package constant. The bank's cell count was taken at
+its first synthesis with each radix, and the chunk period from the cycle
+model, as listed below. The bank counts are logic cells with clock gates,
+before scan replacement, from the flow's synthesis at 6 and from generic
+synthesis scaled by the same ratio at 4 and 5, so those two are
+estimates.
+
+.. table:: Radix choice
+
+   ============ ======= ================== ===========================
+   RADIX_BITS   Passes  Bank cells         Chunk period, model
+   ============ ======= ================== ===========================
+   6            2       30,195             2,740 to 2,755
+   5            3       about 21,000       above 3,000
+   4            3       about 16,000       2,995 to 3,064
+   ============ ======= ================== ===========================
+
+A radix of 5 comes nearest the planned 21,000 cells, but three passes
+cannot meet the 2,800-cycle chunk period, because each would have to
+take 232 cycles, less than the 264 of a pass without contention. The
+radix is therefore 6, and the bank is about 30,000 cells. The offset
+table, the histogram and the scatter queue are each over their planned
+size (7,410, 7,294 and 6,051 cells against 4,500, 3,000 and 4,000), and
+the receive queues grew to 16 entries for the throughput of section 5.
+
+9.2 Bank outline
+----------------
+
+At the first placement the bank holds 5,425 um2 of cells and SRAMs, so
+the 54% utilization gives a die of 101.9 by 102.1 um, larger than the
+planned 93 um square. The die width is chosen so that the mirrored
+column's M5 pins fall on the top's M5 tracks.
+
+9.3 Top
+-------
+
+The top's first synthesis maps to about 88,700 cells, against the
+planned 36,000. The crossbar is about 46,600 cells, of which 10,500 are
+flops (lane buffers, queue and age state, lane outputs and port
+registers), and the AXI4 master is about 19,500, because it stores a
+whole 16-beat burst of each kind before it commits the burst's address.
+Both are open items of the design.
+
+10. Throughput
+==============
+
+The chunk period was measured by the testbench on every workload, with
+beats offered every cycle and an AXI4 slave that is always ready. The
+figures are listed below against the cycle model's.
+
+.. table:: Chunk period (cycles)
+
+   ================ ========== ============ ===============
+   Workload         Testbench  Cycle model  Limit
+   ================ ========== ============ ===============
+   reference scene  2,830      2,743        2,800
+   uniform bins     2,794      2,712        2,800
+   mesh order       2,820      2,787        2,800
+   bin order        3,396      3,299        2,800
+   ================ ========== ============ ===============
+
+The first chunk takes 2,755 to 2,764 cycles. Later chunks take longer,
+because the drain of the previous chunk loses about 80 cycles to stalls
+of the delta coder and the AXI4 master's burst stores, and the next
+chunk's first pass must wait for the drain's last read (section 2.3).
+In bin order the first pass takes about 860 cycles, because the banks
+that read in one direction keep at most two destination banks busy.

@@ -8,26 +8,70 @@ nibble-coded stream with a size list through a 128-bit AXI4 master. It is
 built in ASAP7 at 1.0 GHz as eight hardened bank partitions (four 256x32
 SRAMs each) around a crossbar spine.
 
+![Bank partition at detailed placement, cells coloured by unit, SRAMs dark](runs/bank_place.png)
+
+The picture is the bank partition at detailed placement (run bank place
+02): the four SRAMs in two mirrored columns with their channel on the
+west, the offset table (red), histogram (green), scatter queue (yellow)
+and receive queues (blue, orange) towards the spine on the east.
+
 The documents are in doc/: the specification (design, floorplan,
-clocking), the interface (ports, registers, output format, resets), the
-integration notes and the design review record.
+clocking, sizes), the interface (ports, registers, output format,
+resets), the integration notes and the design review record. The run
+records are in runs/.
 
 ## Status
 
-This is the trial-netlist stage. The table below gives the targets against
-what has been measured, with the commit or run that measured it.
+The design is at the trial-netlist stage and is not signed off. The RTL
+of both levels is complete and every testbench run passes. The bank is
+placed at 1.0 GHz. The top has been synthesized and its placement is in
+progress. Nothing has been routed, so no layout, power, drop, DRC or LVS
+check has run.
+
+The targets against the measured results are listed below. Bench figures
+come from `signoff run signoff/compactor.toml --only design,bench` on
+commit f8fd72d, placement figures from bank run 02 (RTL of commit
+48f3ee1, the bank's RTL unchanged since).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Chunk period, reference scene | at most 2,800 cycles | pending | bench `workload` |
+| Testbench runs | all pass | 12 of 12 pass | bench |
+| Chunk period, reference scene | at most 2,800 cycles | 2,830 (open) | bench `workload` |
+| Chunk period, uniform bins | at most 2,800 cycles | 2,794 | bench `uniform` |
+| Chunk period, mesh order | at most 2,800 cycles | 2,820 (open) | bench `mesh` |
+| Chunk period, bin order | at most 2,800 cycles | 3,396 (open) | bench `binorder` |
+| Bank setup slack at placement, SS | no worse than -50 ps | -0.9 ps | bank place 02 |
+| Bank utilization | 54% | 54% | bank place 02 |
+| Bank cells | about 21,000 | 30,195 at synthesis | bank place 02 |
+| Top cells | at most 54,000 synthesized | about 88,700 (open) | top synthesis |
+| SLVT share of the bank | at most 35% | 3.2% (run 01) | bank place 01 |
+| Scan chains | at most 1,200 flops | 4 of 1,053 in the bank | bank place 01 |
+| Scatter latency | at most 8 cycles | 8 by construction, asserted | RTL assertions |
+| Drain latency | at most 6 cycles | 6, asserted | RTL assertions |
+
+Open items with their figures are listed in signoff/pending. Still to
+come: the top's placement, clock trees, routing, GDS, the full sign-off
+run of both levels, flat timing, the scan shift simulation, the
+four-state simulation, coverage and mutants.
 
 ## Using it
 
 The tools needed are the installed `signoff` command (the project's
-sign-off), Verilator, Yosys, OpenROAD with OpenROAD-flow-scripts and the
-ASAP7 platform at `$FLOW_HOME`, and Python 3.
+sign-off; only its SIGNOFF PASS signs off), Verilator, Yosys with
+read_slang, OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform at
+`$FLOW_HOME`, KLayout and Python 3.
 
 The test command, which continuous integration runs, is:
 
     make test
 
+It runs the model tests, the testbench of both levels through
+`signoff run --only lock,design,bench`, the bank's flow through detailed
+placement with its stop checks, the floorplan check and its tests on
+damaged databases, and `signoff run --early` on the placed bank and the
+synthesized top.
+
+The stages have their own targets: `bank-synth`, `bank-floorplan`,
+`bank-place`, `bank-check`, `compactor-views`, `compactor-synth`,
+`compactor-floorplan`, `compactor-place`. `make runs/bank_place.png`
+draws the placement picture from the placed bank.
