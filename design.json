@@ -80,7 +80,8 @@
   "spec": "doc/specification.rst",
   "model": "model/reference.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "bank"
   ],
   "platform": "asap7",
   "flow": {
