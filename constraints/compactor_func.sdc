@@ -134,3 +134,14 @@ set_input_delay  {*}$core -max 400 $scan_inputs
 set_input_delay  {*}$core -min 0   $scan_inputs
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+
+# In the flow, scan_en fans out to every flop and clock gate, but it only
+# switches between shift and capture at the 10 ns shift clock. Its paths
+# get ten capture cycles, so that repair does not chase a tree that
+# sign-off holds constant in func and times at 10 ns in shift. The hold
+# multiplier counts capture cycles too, which keeps the hold check at the
+# launch edge for lite_clk endpoints as well.
+if {$mode eq "flow"} {
+  set_multicycle_path 10 -setup      -from [get_ports scan_en]
+  set_multicycle_path 9  -hold  -end -from [get_ports scan_en]
+}

@@ -376,10 +376,10 @@ column's M5 pins fall on the top's M5 tracks.
 9.3 Top
 -------
 
-The top's first synthesis maps to about 88,700 cells, against the
-planned 36,000. The crossbar is about 46,600 cells, of which 10,500 are
+The top's first synthesis in the flow gives 83,271 cells, against the
+planned 36,000. The crossbar with its lane buffers is 43,622 cells, with 10,529
 flops (lane buffers, queue and age state, lane outputs and port
-registers), and the AXI4 master is about 19,500, because it stores a
+registers), and the AXI4 master is 14,370, because it stores a
 whole 16-beat burst of each kind before it commits the burst's address.
 Both are open items of the design.
 

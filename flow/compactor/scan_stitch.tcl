@@ -31,22 +31,17 @@ if {$count > $chains * $::env(SCAN_CHAIN_MAX)} {
   error "$count flops exceed $chains chains of $::env(SCAN_CHAIN_MAX)"
 }
 
-# Each chain takes an equal share of the flops in a horizontal band of the
-# spine and runs through it in 5 um strips, alternating direction.
-set strip [dbu 5.0]
-set flops [lsort -integer -index 2 $flops]
+# Each chain takes a vertical slice of the spine, runs north through the
+# west half of the slice and returns south through the east half. Both
+# ends then lie near the scan ports on the south edge, whose func budget
+# of 400 ps a chain ending at the north edge would miss.
+set flops [lsort -integer -index 1 $flops]
 
-proc strip_order {members strip} {
-  set keyed {}
-  foreach member $members {
-    lassign $member inst x_low y_low x_high y_high
-    set band [expr {$y_low / $strip}]
-    set x [expr {($x_low + $x_high) / 2}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
-  }
-  # lsort is a stable merge sort, so the second sort keeps the x order.
-  set ordered [lsort -integer -index 1 $keyed]
-  return [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 2}]
+proc loop_order {members} {
+  set half  [expr {[llength $members] / 2}]
+  set west  [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+  set east  [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+  return [lmap member [concat $west $east] {lindex $member 0}]
 }
 
 proc net_of {term name} {
@@ -68,7 +63,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set port_bit [expr {$first + $chain}]
   set low  [expr {$chain * $count / $chains}]
   set high [expr {($chain + 1) * $count / $chains - 1}]
-  set order [strip_order [lrange $flops $low $high] $strip]
+  set order [loop_order [lrange $flops $low $high]]
 
   set source [[$block findBTerm "scan_in\[$port_bit\]"] getNet]
   if {$source eq "NULL"} {

@@ -24,9 +24,10 @@ records are in runs/.
 
 The design is at the trial-netlist stage and is not signed off. The RTL
 of both levels is complete and every testbench run passes. The bank is
-placed at 1.0 GHz. The top has been synthesized and its placement is in
-progress. Nothing has been routed, so no layout, power, drop, DRC or LVS
-check has run.
+placed at 1.0 GHz. The top is placed at -75.8 ps, short of the -50 ps
+target on allocator paths, and its spine is congested
+(runs/compactor_place.png). Nothing has been routed, so no layout, power,
+drop, DRC or LVS check has run.
 
 The targets against the measured results are listed below. Bench figures
 come from `signoff run signoff/compactor.toml --only design,bench` on
@@ -41,16 +42,17 @@ commit f8fd72d, placement figures from bank run 02 (RTL of commit
 | Chunk period, mesh order | at most 2,800 cycles | 2,820 (open) | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,396 (open) | bench `binorder` |
 | Bank setup slack at placement, SS | no worse than -50 ps | -0.9 ps | bank place 02 |
+| Top setup slack at placement, SS | no worse than -50 ps | -75.8 ps (open) | top place 01 |
 | Bank utilization | 54% | 54% | bank place 02 |
 | Bank cells | about 21,000 | 30,195 at synthesis | bank place 02 |
-| Top cells | at most 54,000 synthesized | about 88,700 (open) | top synthesis |
+| Top cells | at most 54,000 synthesized | 83,271 (open) | top place 01 |
 | SLVT share of the bank | at most 35% | 3.2% (run 01) | bank place 01 |
 | Scan chains | at most 1,200 flops | 4 of 1,053 in the bank | bank place 01 |
 | Scatter latency | at most 8 cycles | 8 by construction, asserted | RTL assertions |
 | Drain latency | at most 6 cycles | 6, asserted | RTL assertions |
 
 Open items with their figures are listed in signoff/pending. Still to
-come: the top's placement, clock trees, routing, GDS, the full sign-off
+come: the top's timing and congestion at placement, clock trees, routing, GDS, the full sign-off
 run of both levels, flat timing, the scan shift simulation, the
 four-state simulation, coverage and mutants.
 
@@ -73,5 +75,6 @@ synthesized top.
 
 The stages have their own targets: `bank-synth`, `bank-floorplan`,
 `bank-place`, `bank-check`, `compactor-views`, `compactor-synth`,
-`compactor-floorplan`, `compactor-place`. `make runs/bank_place.png`
-draws the placement picture from the placed bank.
+`compactor-floorplan`, `compactor-place`. `make runs/bank_place.png` and
+`make runs/compactor_place.png` draw the placement pictures from the
+placed databases.
