@@ -85,5 +85,5 @@ Every bench run named above passes on the RTL in
 model's figures are in its own record, and the bank's placement and the
 floorplan check have run on the placed bank. The ``ir`` check (R10) and
 the crossings check (C4) need a routed design and have not run yet.
-Case C1 is only partly met: the mesh-order period is 2,820 cycles and the
-bin-order period 3,396, both above the limit and listed as open items.
+Case C1 is only partly met: the mesh-order period is 2,830 cycles and the
+bin-order period 3,409, both above the limit and listed as open items.

@@ -240,8 +240,8 @@ every cycle in which it is not zero, which mirrors the queue's own
 occupancy a fixed number of cycles later, so no queue can overflow.
 
 Sixteen lanes that each send at most one pair a cycle can be matched in
-full only rarely. The cycle model gives 2,740 to 2,755 cycles a chunk on
-the reference scene with this allocator, against 2,909 to 2,954 with the
+full only rarely. The cycle model gives 2,740 to 2,761 cycles a chunk on
+the reference scene with this allocator, against 2,908 to 2,951 with the
 plan's eight destination banks of two ports each (model figures,
 section 2).
 
@@ -352,9 +352,9 @@ estimates.
    ============ ======= ================== ===========================
    RADIX_BITS   Passes  Bank cells         Chunk period, model
    ============ ======= ================== ===========================
-   6            2       30,195             2,740 to 2,755
+   6            2       30,195             2,740 to 2,761
    5            3       about 21,000       above 3,000
-   4            3       about 16,000       2,995 to 3,064
+   4            3       about 16,000       3,042 to 3,096
    ============ ======= ================== ===========================
 
 A radix of 5 comes nearest the planned 21,000 cells, but three passes
@@ -395,15 +395,18 @@ figures are listed below against the cycle model's.
    ================ ========== ============ ===============
    Workload         Testbench  Cycle model  Limit
    ================ ========== ============ ===============
-   reference scene  2,830      2,743        2,800
-   uniform bins     2,794      2,712        2,800
-   mesh order       2,820      2,787        2,800
-   bin order        3,396      3,299        2,800
+   reference scene  2,849      2,751        2,800
+   uniform bins     2,796      2,723        2,800
+   mesh order       2,830      2,794        2,800
+   bin order        3,409      3,306        2,800
    ================ ========== ============ ===============
 
-The first chunk takes 2,755 to 2,764 cycles. Later chunks take longer,
+The first chunk is faster, because no drain runs beside it. Later chunks take longer,
 because the drain of the previous chunk loses about 80 cycles to stalls
 of the delta coder and the AXI4 master's burst stores, and the next
 chunk's first pass must wait for the drain's last read (section 2.3).
+A lane credit leaves the crossbar one cycle after its entry, because the
+credit register sits at the spine's edge, far from the allocator (top
+placement run 01). That costs about 19 cycles a chunk, 2,830 before.
 In bin order the first pass takes about 860 cycles, because the banks
 that read in one direction keep at most two destination banks busy.

@@ -41,7 +41,7 @@ PREFIX_STAGES      = 4
 LOAD_LATENCY       = 2
 
 # Edges from a freed lane-buffer entry to the bank's credit counter
-CREDIT_RETURN      = 2
+CREDIT_RETURN      = 3
 
 # Drain command register and bank input register ahead of the SRAM read
 DRAIN_READ_LATENCY = 2

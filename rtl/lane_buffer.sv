@@ -143,11 +143,14 @@ module lane_buffer
     selected <= leave;
   end
 
+  // The credit is taken from the selection register, one cycle after the
+  // entry leaves, because the credit flop sits at the spine's edge, far from
+  // the allocator.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 1'b0;
     end else begin
-      credit <= |leave;
+      credit <= |selected;
     end
   end
 

@@ -37,12 +37,12 @@ commit f8fd72d, placement figures from bank run 02 (RTL of commit
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Testbench runs | all pass | 12 of 12 pass | bench |
-| Chunk period, reference scene | at most 2,800 cycles | 2,830 (open) | bench `workload` |
-| Chunk period, uniform bins | at most 2,800 cycles | 2,794 | bench `uniform` |
-| Chunk period, mesh order | at most 2,800 cycles | 2,820 (open) | bench `mesh` |
-| Chunk period, bin order | at most 2,800 cycles | 3,396 (open) | bench `binorder` |
+| Chunk period, reference scene | at most 2,800 cycles | 2,849 (open) | bench `workload` |
+| Chunk period, uniform bins | at most 2,800 cycles | 2,796 | bench `uniform` |
+| Chunk period, mesh order | at most 2,800 cycles | 2,830 (open) | bench `mesh` |
+| Chunk period, bin order | at most 2,800 cycles | 3,409 (open) | bench `binorder` |
 | Bank setup slack at placement, SS | no worse than -50 ps | -0.9 ps | bank place 02 |
-| Top setup slack at placement, SS | no worse than -50 ps | -75.8 ps (open) | top place 01 |
+| Top setup slack at placement, SS | no worse than -50 ps | -75.8 ps (open; the credit paths that set it are retimed since, not yet placed) | top place 01 |
 | Bank utilization | 54% | 54% | bank place 02 |
 | Bank cells | about 21,000 | 30,195 at synthesis | bank place 02 |
 | Top cells | at most 54,000 synthesized | 83,271 (open) | top place 01 |
