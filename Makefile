@@ -20,7 +20,7 @@ model-test:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model.py'
 
 bench-top:
-	signoff run signoff/compactor.toml --only lock,design,bench
+	signoff run signoff/compactor.toml --only lock,design,bench,mutants
 
 bench-bank:
 	signoff run signoff/bank.toml --only lock,design,bench

@@ -51,3 +51,11 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# Scan is stitched by the flow after synthesis, and the clock gates' test
+# enables are tied to scan_en there; functional mode holds scan_en low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"

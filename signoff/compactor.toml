@@ -42,3 +42,11 @@ max    = 2800
 [[goal]]
 figure = "bench_binorder_chunk_cycles"
 max    = 2800
+
+# Scan is stitched by the flow after synthesis, and the clock gates' test
+# enables are tied to scan_en there; functional mode holds scan_en low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"

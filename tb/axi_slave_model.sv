@@ -25,9 +25,6 @@ module axi_slave_model (
   input  int          decerr_percent,
   input  int          exokay_percent,
 
-  output int          address_count,
-  output int          data_done_count,
-  output int          response_count,
   output int          error_count
 );
 
@@ -37,6 +34,9 @@ module axi_slave_model (
   // W bursts may run ahead of their addresses by this many
   localparam int DATA_LEAD_LIMIT = 4;
 
+  int  address_count;
+  int  data_done_count;
+  int  response_count;
   int  delay_left;
   bit  response_taken;
 

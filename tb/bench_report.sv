@@ -9,7 +9,6 @@ package bench_report;
 
   int error_count = 0;
   int check_count = 0;
-  int skipped_count = 0;
 
   localparam int MESSAGE_LIMIT = 40;
 

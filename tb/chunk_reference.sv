@@ -38,7 +38,6 @@ package chunk_reference;
     bit            size_issued[];
     int            bursts_issued;
     int            bursts_answered;
-    int            beats_checked;
 
     function new(int chunk_index);
       index = chunk_index;

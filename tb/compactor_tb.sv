@@ -224,6 +224,12 @@ module compactor_tb;
     end
   end
 
+  // Outputs are judged only once the power-up reset has had time to act
+  localparam int RESET_ACTED_EDGES = 10;
+
+  logic reset_acted;
+
+  assign reset_acted        = edge_index >= RESET_ACTED_EDGES;
   assign interconnect_reset = !rst_n && !rst_lite_n;
   assign core_reset_now     = !core_sync[1] || flush_hold;
   assign lite_reset_now     = !lite_sync[1];
@@ -246,9 +252,6 @@ module compactor_tb;
   int   slverr_percent;
   int   decerr_percent;
   int   exokay_percent;
-  int   slave_addresses;
-  int   slave_data_bursts;
-  int   slave_responses;
   int   slave_errors;
 
   initial begin
@@ -283,15 +286,12 @@ module compactor_tb;
     .slverr_percent        (slverr_percent),
     .decerr_percent        (decerr_percent),
     .exokay_percent        (exokay_percent),
-    .address_count         (slave_addresses),
-    .data_done_count       (slave_data_bursts),
-    .response_count        (slave_responses),
     .error_count           (slave_errors)
   );
 
   axi_monitor axi_rules (
     .clk         (clk),
-    .active      (!interconnect_reset),
+    .active      (reset_acted && !interconnect_reset),
     .core_reset  (core_reset_hard),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -308,7 +308,7 @@ module compactor_tb;
 
   lite_monitor lite_rules (
     .clk                (clk),
-    .lite_edge          (lite_edge),
+    .lite_edge          (lite_edge && reset_acted),
     .lite_reset_entered (lite_reset_now),
     .lite_reset         (lite_reset_hard),
     .lite_awvalid       (lite_awvalid),
@@ -460,7 +460,6 @@ module compactor_tb;
   longint      flush_end_edge;
   bit          flush_active;
   core_state_t core_state;
-  longint      core_reset_entry;
 
   function automatic void model_set(int register, logic [31:0] value, longint settle);
     model_value[register]   = value;
@@ -566,7 +565,7 @@ module compactor_tb;
     return address >= base && address - base < length;
   endfunction
 
-  function automatic burst_t match_burst(logic [31:0] address, int beats, longint edge_number);
+  function automatic burst_t match_burst(logic [31:0] address, int beats);
     burst_t found;
     burst_t candidate;
     bit     have_candidate;
@@ -617,7 +616,7 @@ module compactor_tb;
     burst_t burst;
 
     address_handshakes++;
-    burst = match_burst(address, beats, edge_number);
+    burst = match_burst(address, beats);
     if (burst.kind == BURST_NONE) begin
       fail($sformatf("burst at 0x%08h, %0d beats, belongs to no chunk", address, beats));
       burst.beats   = beats;
@@ -673,7 +672,6 @@ module compactor_tb;
         expected_data[8*lane +: 8] = chunk.size_byte(offset);
       end
     end
-    chunk.beats_checked++;
     if (beat.strobe !== expected_strobe)
       fail($sformatf("chunk %0d %s beat at 0x%08h: strobes 0x%04h, expected 0x%04h", chunk.index,
                      burst.kind == BURST_STREAM ? "stream" : "size", address, beat.strobe, expected_strobe));
@@ -997,7 +995,6 @@ module compactor_tb;
     flush_end_edge      = -100;
     flush_active        = 0;
     core_state          = CORE_IN;
-    core_reset_entry    = 0;
     core_write_pending  = 0;
     lite_address_taken  = 0;
     lite_data_taken     = 0;
@@ -1046,12 +1043,10 @@ module compactor_tb;
         accept_beat(fill_queue.pop_front(), edge_number);
       fill_valid <= 0;
     end
-    if (core_reset_hard)
+    if (core_reset_hard && reset_acted)
       check(fill_ready === 1'b0, $sformatf("fill_ready high at edge %0d with the core in reset", edge_number));
 
     if (core_state == CORE_IN) begin
-      if (!core_reset_before)
-        core_reset_entry = edge_number;
       drop_chunks(edge_number);
       model_reset_core(edge_number);
       enable_off_edge = edge_number;
@@ -1811,6 +1806,25 @@ module compactor_tb;
     run_until_idle();
   endtask
 
+  // Requests are offered through the lite reset, so that a ready in reset is seen
+  task automatic hold_requests_in_lite_reset();
+    do
+      @(negedge clk);
+    while (!(lite_reset_now && lite_reset_before));
+    lite_arvalid = 1;
+    lite_araddr  = STATUS;
+    lite_awvalid = 1;
+    lite_awaddr  = CONTROL;
+    lite_wvalid  = 1;
+    lite_wdata   = 32'h0;
+    lite_wstrb   = 4'hF;
+    wait_lite_edge();
+    @(negedge clk);
+    lite_arvalid = 0;
+    lite_awvalid = 0;
+    lite_wvalid  = 0;
+  endtask
+
   task automatic test_lite_reset();
     pair_t       pairs[$];
     int          next_id;
@@ -1829,7 +1843,10 @@ module compactor_tb;
     while (chunks.size() == 0 || chunks[0].first_address_edge < 0)
       service_once(8);
     wait_cycles(40);
-    pulse_reset(0, 1, 8);
+    fork
+      pulse_reset(0, 1, 8);
+      hold_requests_in_lite_reset();
+    join
     read_register(IRQ_ENABLE, value);
     read_register(STREAM_BASE, value);
     read_register(CONTROL, value);

@@ -37,6 +37,7 @@ commit f8fd72d, placement figures from bank run 02 (RTL of commit
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Testbench runs | all pass | 12 of 12 pass | bench |
+| Mutants | 85% of 30, 70% of 20 in control | passed; survivors listed below | mutants |
 | Chunk period, reference scene | at most 2,800 cycles | 2,849 (open) | bench `workload` |
 | Chunk period, uniform bins | at most 2,800 cycles | 2,796 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,830 (open) | bench `mesh` |
@@ -51,10 +52,16 @@ commit f8fd72d, placement figures from bank run 02 (RTL of commit
 | Scatter latency | at most 8 cycles | 8 by construction, asserted | RTL assertions |
 | Drain latency | at most 6 cycles | 6, asserted | RTL assertions |
 
+The mutants that survive are a bank's write-count reset value, a
+receive-count threshold bit of the allocator, the AXI4 ready while both
+resets are asserted, one entry term of a lane buffer's request, a
+receive queue's store condition and a scatter queue's availability bit.
+Each still needs a directed test.
+
 Open items with their figures are listed in signoff/pending. Still to
 come: the top's timing and congestion at placement, clock trees, routing, GDS, the full sign-off
 run of both levels, flat timing, the scan shift simulation, the
-four-state simulation, coverage and mutants.
+four-state simulation and coverage.
 
 ## Using it
 
@@ -68,7 +75,8 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the model tests, the testbench of both levels through
-`signoff run --only lock,design,bench`, the bank's flow through detailed
+`signoff run --only lock,design,bench` (with mutants at the top, whose
+draw covers the bank's modules too), the bank's flow through detailed
 placement with its stop checks, the floorplan check and its tests on
 damaged databases, and `signoff run --early` on the placed bank and the
 synthesized top.
