@@ -50,8 +50,8 @@ testbench's run list (``+test=NAME``).
    C1   high     Bins 0 to 511 in order, eight pairs each: every source's     Odd banks read their words downwards with offsets that       bench ``binorder``, ``mesh``; cycle model
                  first 64 pairs go to bank 0, so pass 1 takes at least 416    count down, which stays stable. The 2,800-cycle limit is     (ascending against descending)
                  cycles and the chunk at least 2,820.                         applied to every workload.
-   C2   high     After power-up the master's outstanding count is random, so  The master is cleared unconditionally while both resets     bench ``reset_sweep`` (both together);
-                 it waits forever for responses; a short core reset may end   are asserted, which is required at power-up. A core reset    gate-level runs from random starts
+   C2   high     After power-up the master's outstanding count is random, so  The master is cleared at once while both resets are          bench ``reset_sweep`` (both together);
+                 it waits forever for responses; a short core reset may end   asserted, which is required at power-up. A core reset        gate-level runs from random starts
                  before the master has drained.                               alone is held until the master is clean.
    C3   high     The assumed valid bit of the through bus may be a tag bit in The bus is opaque: all 272 bits of each half are registered  bench ``through``
                  the owner's format, so stale data passes as valid.           every cycle, with no gate controlled by its contents.

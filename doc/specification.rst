@@ -86,33 +86,33 @@ bits ``[W*l + W-1 : W*l]``, where ``W`` is the lane width.
 
 .. table:: Bank ports
 
-   ========================== ===== ==================================================
-   Port                       Dir   Function
-   ========================== ===== ==================================================
-   ``clk``                    in    core clock
-   ``rst_n``                  in    synchronous core reset from the top, active low
-   ``bank_index[2:0]``        in    tied by the top; bit 0 selects descending reads
-   ``scan_en``                in    scan shift enable
-   ``scan_in[3:0]``           in    scan chain inputs
-   ``scan_out[3:0]``          out   scan chain outputs
-   ``control_valid``          in    command strobe, one cycle
-   ``control_opcode[2:0]``    in    FILL 1, READOUT 2, LOAD 3, PASS 4
-   ``control_argument[3:0]``  in    [0] buffer, [2:1] pass index
-   ``control_busy``           out   work or writes outstanding
-   ``request_valid[1:0]``     out   request lane valid
-   ``request_data[87:0]``     out   two lanes of 44 bits
-   ``request_credit[1:0]``    in    one pulse for each lane-buffer entry freed
-   ``readout_valid``          out   histogram beat on ``request_data``
-   ``deliver_valid[3:0]``     in    delivery lane valid
-   ``deliver_data[163:0]``    in    four lanes of 41 bits
-   ``drain_valid``            in    drain read command
-   ``drain_buffer``           in    buffer to read, 0 for A
-   ``drain_address[7:0]``     in    SRAM address: words ``2a`` and ``2a + 1``
-   ``drain_return_valid``     out   drain data valid
-   ``drain_return_data[63:0]`` out  word ``2a`` in [31:0], word ``2a + 1`` in [63:32]
-   ``through_in[271:0]``      in    through bus, north edge
-   ``through_out[271:0]``     out   through bus, south edge
-   ========================== ===== ==================================================
+   ============================ ===== ==================================================
+   Port                         Dir   Function
+   ============================ ===== ==================================================
+   ``clk``                      in    core clock
+   ``rst_n``                    in    synchronous core reset from the top, active low
+   ``bank_index[2:0]``          in    tied by the top; bit 0 selects descending reads
+   ``scan_en``                  in    scan shift enable
+   ``scan_in[3:0]``             in    scan chain inputs
+   ``scan_out[3:0]``            out   scan chain outputs
+   ``control_valid``            in    command strobe, one cycle
+   ``control_opcode[2:0]``      in    FILL 1, READOUT 2, LOAD 3, PASS 4
+   ``control_argument[3:0]``    in    [0] buffer, [2:1] pass index
+   ``control_busy``             out   work or writes outstanding
+   ``request_valid[1:0]``       out   request lane valid
+   ``request_data[87:0]``       out   two lanes of 44 bits
+   ``request_credit[1:0]``      in    one pulse for each lane-buffer entry freed
+   ``readout_valid``            out   histogram beat on ``request_data``
+   ``deliver_valid[3:0]``       in    delivery lane valid
+   ``deliver_data[163:0]``      in    four lanes of 41 bits
+   ``drain_valid``              in    drain read command
+   ``drain_buffer``             in    buffer to read, 0 for A
+   ``drain_address[7:0]``       in    SRAM address: words ``2a`` and ``2a + 1``
+   ``drain_return_valid``       out   drain data valid
+   ``drain_return_data[63:0]``  out   word ``2a`` in [31:0], word ``2a + 1`` in [63:32]
+   ``through_in[271:0]``        in    through bus, north edge
+   ``through_out[271:0]``       out   through bus, south edge
+   ============================ ===== ==================================================
 
 Every output is a register output. Every input is registered once at the
 partition edge before use, except ``rst_n``, ``bank_index``, ``scan_en``

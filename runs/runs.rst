@@ -19,4 +19,5 @@ and DRC counts need global and detailed routing, which no run has reached.
    bank place 01    detailed placement    -42.1     -20,958    -0.4     n/a      n/a   5,033 (synth) bank_place_01.rst
    bank place 02    detailed placement    -0.9      -4.2       -0.4     n/a      n/a   5,425         bank_place_02.rst
    top place 01     detailed placement    -75.8     -167.7     -9.3     n/a      n/a   13,900 (std)  compactor_place_01.rst
+   top place 02     detailed placement    -3.3      -8.7       -9.3     n/a      n/a   13,900 (std)  compactor_place_02.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -24,9 +24,9 @@ records are in runs/.
 
 The design is at the trial-netlist stage and is not signed off. The RTL
 of both levels is complete and every testbench run passes. The bank is
-placed at 1.0 GHz. The top is placed at -75.8 ps, short of the -50 ps
-target on allocator paths, and its spine is congested
-(runs/compactor_place.png). Nothing has been routed, so no layout, power,
+placed at 1.0 GHz, and so is the top (-3.3 ps), but the top's spine is
+congested (runs/compactor_place.png) and the top is far over its planned
+size. Nothing has been routed, so no layout, power,
 drop, DRC or LVS check has run.
 
 The targets against the measured results are listed below. Bench figures
@@ -43,7 +43,7 @@ commit f8fd72d, placement figures from bank run 02 (RTL of commit
 | Chunk period, mesh order | at most 2,800 cycles | 2,830 (open) | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,409 (open) | bench `binorder` |
 | Bank setup slack at placement, SS | no worse than -50 ps | -0.9 ps | bank place 02 |
-| Top setup slack at placement, SS | no worse than -50 ps | -75.8 ps (open; the credit paths that set it are retimed since, not yet placed) | top place 01 |
+| Top setup slack at placement, SS | no worse than -50 ps | -3.3 ps | top place 02 |
 | Bank utilization | 54% | 54% | bank place 02 |
 | Bank cells | about 21,000 | 30,195 at synthesis | bank place 02 |
 | Top cells | at most 54,000 synthesized | 83,271 (open) | top place 01 |
@@ -59,7 +59,7 @@ receive queue's store condition and a scatter queue's availability bit.
 Each still needs a directed test.
 
 Open items with their figures are listed in signoff/pending. Still to
-come: the top's timing and congestion at placement, clock trees, routing, GDS, the full sign-off
+come: the top's congestion and size, clock trees, routing, GDS, the full sign-off
 run of both levels, flat timing, the scan shift simulation, the
 four-state simulation and coverage.
 
