@@ -29,10 +29,11 @@ congested (runs/compactor_place.png) and the top is far over its planned
 size. Nothing has been routed, so no layout, power,
 drop, DRC or LVS check has run.
 
-The targets against the measured results are listed below. Bench figures
-come from `signoff run signoff/compactor.toml --only design,bench` on
-commit f8fd72d, placement figures from bank run 02 (RTL of commit
-48f3ee1, the bank's RTL unchanged since).
+The targets against the measured results are listed below. Bench and
+mutant figures come from `signoff run signoff/compactor.toml` on the RTL
+of commit 91fbedd (unchanged since), the top's placement from run top
+place 02 on the same RTL, and the bank's from run bank place 02 (RTL of
+commit 48f3ee1, the bank's RTL unchanged since).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
