@@ -59,6 +59,10 @@ resets are asserted, one entry term of a lane buffer's request, a
 receive queue's store condition and a scatter queue's availability bit.
 Each still needs a directed test.
 
+The bench's random draws differ between builds, so the chunk-period
+figures move by a few tens of cycles: the reference scene has read 2,849
+to 2,877 cycles on the same RTL.
+
 Open items with their figures are listed in signoff/pending. Still to
 come: the top's congestion and size, clock trees, routing, GDS, the full sign-off
 run of both levels, flat timing, the scan shift simulation, the
