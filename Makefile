@@ -5,7 +5,9 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 
-.PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early
+.PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early \
+        four-state script-tests flat-timing feed-points signoff scan-shift \
+        scan-shift-bank scan-shift-top
 
 include flow/bank.mk
 include flow/compactor.mk
@@ -14,16 +16,17 @@ include flow/compactor.mk
 # Tests run in continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test bench-top bench-bank bank-check bank-early floorplan-tests top-early
+test: model-test bench-top bench-bank bank-check bank-early floorplan-tests top-early \
+      four-state
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model.py'
 
 bench-top:
-	signoff run signoff/compactor.toml --only lock,design,bench,mutants
+	signoff run signoff/compactor.toml --only lock,design,bench,mutants,coverage
 
 bench-bank:
-	signoff run signoff/bank.toml --only lock,design,bench
+	signoff run signoff/bank.toml --only lock,design,bench,coverage
 
 bank-early: $(BANK_RESULTS)/3_4_detail_place.odb
 	signoff run signoff/bank.toml --early $(BANK_WORK)/placed.odb
@@ -50,3 +53,62 @@ build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb scripts/dump_placem
 
 build/compactor_place.boxes: scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(COMPACTOR_WORK)/placed.odb $@
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Four-state simulation of the RTL from power-up: no control output unknown.
+four-state:
+	bash scripts/four_state.sh
+
+# Scan shift through every chain of each level's final netlist; the top's
+# chains run through its eight banks.
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank:
+	$(PYTHON) scripts/scan_shift.py $(BANK_RESULTS)/6_final.v --top bank --chains 4 \
+	  --set rst_n=1 --build build/scan_shift/bank
+
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift.py $(COMPACTOR_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.v \
+	  --top compactor --chains 52 --set rst_n=1 --set rst_lite_n=1 --build build/scan_shift/compactor
+
+# Each own check is shown failing on damaged inputs.
+script-tests:
+	bash tests/four_state_bad.sh
+	bash tests/scan_shift_bad.sh $(BANK_WORK)/placed.odb
+
+# Flat timing of the top with its eight banks, from each level's sign-off
+# netlist and parasitics, one corner and mode a session.
+FLAT_WORK := $(CURDIR)/build/flat
+
+flat-timing:
+	rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	for mode in func shift; do for corner in SS FF; do \
+	  $(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl \
+	    RUN_LOG_NAME_STEM=flat_$${mode}_$${corner} FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_BANK_DIR=$(CURDIR)/build/signoff/bank FLAT_TOP_DIR=$(CURDIR)/build/signoff/compactor \
+	    FLAT_FUNC_SDC=$(CURDIR)/constraints/compactor_func.sdc \
+	    FLAT_SHIFT_SDC=$(CURDIR)/constraints/compactor_shift.sdc \
+	    FLAT_SUMMARY=$(FLAT_WORK)/summary.txt || exit 1; \
+	done; done
+	cat $(FLAT_WORK)/summary.txt
+
+# Supply feed points of both levels' sign-off runs, from the placed top.
+feed-points:
+	openroad -python -exit scripts/bank_feed_points.py $(COMPACTOR_WORK)/final.odb \
+	  $(BANK_WORK)/final.odb signoff/bank_feed.toml
+	openroad -python -exit scripts/top_bump_points.py $(COMPACTOR_WORK)/final.odb \
+	  signoff/compactor_bumps.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels from a clean checkout
+# ----------------------------------------------------------------------------
+
+signoff:
+	$(MAKE) bank-final
+	signoff run signoff/bank.toml
+	$(MAKE) compactor-views compactor-final
+	signoff run signoff/compactor.toml
+	$(MAKE) flat-timing scan-shift four-state script-tests

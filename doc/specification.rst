@@ -334,6 +334,23 @@ histogram, then the scatter queue and lane registers at the spine edge.
 The banks route on M2 to M6 and the top on M2 to M7. The top's power
 grid is on M8 and M9, and reaches each bank's M6 straps with via stacks.
 
+8.4 Power grid and bumps
+------------------------
+
+The bank's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch and M6
+straps at a 5.4 um pitch, which are its supply pins. The top adds M7
+straps at a 10.8 um pitch over the whole die, and M8 and M9 straps of
+1.6 um at a 21.6 um pitch. The M7 straps land on the banks' M6 straps,
+so each bank is fed where they cross, and its own drop analysis is fed at
+exactly those points.
+
+The block is fed from bumps in rows 43.2 um apart, starting 21.6 um
+from the south edge. Along a row the sites are 21.6 um apart, starting
+10.8 um from the west edge, with VDD and VSS alternating and each row
+starting with the other net. Each bump lands on the nearest M9 strap of
+its net. The static drop limit of 2% is shared as 0.4% in the bank and
+1.6% at the top, with each SRAM taken as 3 mW.
+
 9. Sizes
 ========
 

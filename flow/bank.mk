@@ -1,5 +1,5 @@
 # ============================================================================
-# bank.mk : bank partition from RTL through detailed placement
+# bank.mk : bank partition from RTL to GDS
 # ============================================================================
 
 BANK_CONFIG  := $(CURDIR)/flow/bank/config.mk
@@ -20,7 +20,8 @@ BANK_STAGE = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(notd
 
 BANK_COMMON := flow/scripts/stage.tcl constraints/bank.sdc $(BANK_CONFIG)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-clean bank-run
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final \
+        bank-check bank-clean bank-run
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -31,6 +32,7 @@ bank-synth: $(BANK_RESULTS)/1_synth.odb
 $(BANK_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/scripts/synth.tcl constraints/bank.sdc $(BANK_CONFIG)
 	$(BANK_ORFS) clean_synth
 	$(BANK_ORFS) synth
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -70,6 +72,38 @@ $(BANK_RESULTS)/3_3_repair.odb: $(BANK_RESULTS)/3_2_scan_stitch.odb flow/scripts
 
 $(BANK_RESULTS)/3_4_detail_place.odb: $(BANK_RESULTS)/3_3_repair.odb flow/scripts/detail_place.tcl
 	$(call BANK_STAGE,flow/scripts/detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+# From here the flow's own stages run, with the project's hooks (config.mk).
+BANK_TREE_HOOKS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+BANK_ROUTE_HOOKS := flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl
+
+bank-cts: $(BANK_RESULTS)/4_1_cts.odb
+bank-route: $(BANK_RESULTS)/5_2_route.odb
+bank-final: $(BANK_WORK)/final.gds
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_4_detail_place.odb
+	cp $(BANK_RESULTS)/3_4_detail_place.odb $(BANK_RESULTS)/3_place.odb
+	cp constraints/bank.sdc $(BANK_RESULTS)/3_place.sdc
+
+$(BANK_RESULTS)/4_1_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_TREE_HOOKS)
+	$(BANK_ORFS) do-4_1_cts do-4_cts
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_1_cts.odb $(BANK_ROUTE_HOOKS)
+	$(BANK_ORFS) do-5_1_grt
+
+$(BANK_RESULTS)/5_2_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(BANK_ORFS) do-5_2_route
+
+$(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb
+	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report
+	$(BANK_ORFS) do-gds
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks

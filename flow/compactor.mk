@@ -1,5 +1,5 @@
 # ============================================================================
-# compactor.mk : top level from bank views through detailed placement
+# compactor.mk : top level from bank views to GDS
 # ============================================================================
 
 COMPACTOR_CONFIG  := $(CURDIR)/flow/compactor/config.mk
@@ -12,7 +12,7 @@ COMPACTOR_CORES   ?= 4
 # The database is named by its real path, which no rule of the bank's own
 # makefile matches, so that this file compares dates and never rebuilds the
 # bank.
-BANK_STAGES   := 2_5_pins 3_4_detail_place
+BANK_STAGES   := 2_5_pins 3_4_detail_place 6_final
 BANK_DATABASE ?= $(realpath $(lastword $(wildcard $(foreach stage,$(BANK_STAGES), \
                    $(CURDIR)/build/bank/results/asap7/bank/base/$(stage).odb))))
 
@@ -31,13 +31,15 @@ COMPACTOR_STAGE = $(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_S
 COMPACTOR_COMMON := flow/scripts/stage.tcl constraints/compactor_func.sdc $(COMPACTOR_CONFIG)
 
 .PHONY: compactor-views compactor-synth compactor-floorplan compactor-place \
-        compactor-early compactor-clean compactor-run
+        compactor-cts compactor-route compactor-final compactor-early \
+        compactor-clean compactor-run
 
 # ----------------------------------------------------------------------------
 # Bank views
 # ----------------------------------------------------------------------------
 
-compactor-views: $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank_fast.lib
+compactor-views: $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank_fast.lib \
+                 $(COMPACTOR_VIEWS)/bank_typical.lib
 
 $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank.lef &: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
@@ -47,6 +49,11 @@ $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank.lef &: $(BANK_DATABASE)
 $(COMPACTOR_VIEWS)/bank_fast.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
 	  RUN_LOG_NAME_STEM=bank_views_fast VIEW_CORNER=fast \
+	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
+
+$(COMPACTOR_VIEWS)/bank_typical.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
+	  RUN_LOG_NAME_STEM=bank_views_typical VIEW_CORNER=typical \
 	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
 
 # ----------------------------------------------------------------------------
@@ -105,6 +112,37 @@ $(COMPACTOR_RESULTS)/3_3_repair.odb: $(COMPACTOR_RESULTS)/3_2_scan_stitch.odb fl
 
 $(COMPACTOR_RESULTS)/3_4_detail_place.odb: $(COMPACTOR_RESULTS)/3_3_repair.odb flow/compactor/detail_place.tcl
 	$(call COMPACTOR_STAGE,flow/compactor/detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+COMPACTOR_TREE_HOOKS  := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+COMPACTOR_ROUTE_HOOKS := flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl
+
+compactor-cts: $(COMPACTOR_RESULTS)/4_1_cts.odb
+compactor-route: $(COMPACTOR_RESULTS)/5_2_route.odb
+compactor-final: $(COMPACTOR_WORK)/final.gds
+
+$(COMPACTOR_RESULTS)/3_place.odb: $(COMPACTOR_RESULTS)/3_4_detail_place.odb
+	cp $(COMPACTOR_RESULTS)/3_4_detail_place.odb $(COMPACTOR_RESULTS)/3_place.odb
+	cp constraints/compactor_func.sdc $(COMPACTOR_RESULTS)/3_place.sdc
+
+$(COMPACTOR_RESULTS)/4_1_cts.odb: $(COMPACTOR_RESULTS)/3_place.odb $(COMPACTOR_TREE_HOOKS)
+	$(COMPACTOR_ORFS) do-4_1_cts do-4_cts
+
+$(COMPACTOR_RESULTS)/5_1_grt.odb: $(COMPACTOR_RESULTS)/4_1_cts.odb $(COMPACTOR_ROUTE_HOOKS)
+	$(COMPACTOR_ORFS) do-5_1_grt
+
+$(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
+	$(COMPACTOR_ORFS) do-5_2_route
+
+$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb
+	$(COMPACTOR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report
+	$(COMPACTOR_ORFS) do-gds
+	cp $(COMPACTOR_RESULTS)/6_final.odb $(COMPACTOR_WORK)/final.odb
+	cp $(COMPACTOR_RESULTS)/6_final.gds $(COMPACTOR_WORK)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -2,7 +2,7 @@
 # bank.toml : sign-off configuration of the bank partition
 # ============================================================================
 
-include = "signoff/bank.limits.toml"
+include = ["signoff/bank.limits.toml", "signoff/bank_feed.toml"]
 design  = "designs/bank.json"
 patience = 2
 
@@ -59,3 +59,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
+
+# Power: each SRAM is taken as accessed every cycle (specification, section
+# 8.4); the feed points are in the generated signoff/bank_feed.toml
+[power]
+macro_mw.fakeram7_256x32 = 3.0

@@ -2,7 +2,7 @@
 # compactor.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/compactor.limits.toml"
+include = ["signoff/compactor.limits.toml", "signoff/compactor_bumps.toml"]
 design  = "design.json"
 patience = 4
 
@@ -24,11 +24,13 @@ sdc  = ["constraints/compactor_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
-# The bank partition's abstract, written from its database by the top flow; its
-# timing views join at the first routed bank, with a typical corner too
+# The bank partition's abstract and timing views, written by the top flow
+# from the routed bank, one corner a session
 [[macro]]
 name = "bank"
 lef  = "build/compactor/views/bank.lef"
+gds  = "build/bank/final.gds"
+lib  = { slow = "build/compactor/views/bank_slow.lib", typical = "build/compactor/views/bank_typical.lib", fast = "build/compactor/views/bank_fast.lib" }
 
 # Further workloads are held to the same chunk period as the reference scene
 [[goal]]

@@ -76,3 +76,28 @@ export SCAN_CHAIN_COUNT     = 4
 export SCAN_CHAIN_MAX       = 1200
 export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_L
 export SYNCHRONIZER_PATTERN = *_sync/stage_0
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing (the flow's own stages, with hooks)
+# ----------------------------------------------------------------------------
+
+# The SDC is read again once the tree is built, since the port budgets count
+# from the registers' mean clock arrival.
+export FLOW_SDC               = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(BANK_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(BANK_ROOT)/flow/scripts/cts_post.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(BANK_ROOT)/flow/scripts/grt_pre.tcl
+export PRE_FINAL_REPORT_TCL   = $(BANK_ROOT)/flow/scripts/sdc_after_tree.tcl
+
+# Margins after the tree: flat timing reads hold inside a block a few ps
+# worse than the block alone, and extraction moves setup by a few ps.
+export ROUTE_SETUP_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS          = 1
+
+# The SRAM views have no layout, so the GDS carries an empty cell for it.
+export GDS_ALLOW_EMPTY = fakeram7_256x32

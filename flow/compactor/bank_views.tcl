@@ -10,6 +10,7 @@ file mkdir $views
 
 switch $corner {
   slow    { set libraries $::env(WC_NLDM_LIB_FILES) }
+  typical { set libraries $::env(TC_NLDM_LIB_FILES) }
   fast    { set libraries $::env(BC_NLDM_LIB_FILES) }
   default { error "bank_views.tcl: unknown corner $corner" }
 }
@@ -37,22 +38,40 @@ set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_
 if {[llength $kept] != [llength [split $text "\n"]] - 1} {
   error "bank_views.tcl: expected exactly one set_driving_cell in $::env(BANK_SDC)"
 }
-set copy $views/bank_views.sdc
+set copy $views/bank_views_$corner.sdc
 set sink [open $copy w]
 puts $sink [join $kept "\n"]
 close $sink
+
+# A routed bank has its tree, so the port budgets count from its registers'
+# mean arrival and its own extracted parasitics are read.
+set spef [file rootname $::env(BANK_DATABASE)].spef
+set routed [file exists $spef]
+if {$routed || [grt::have_routes]} {
+  set ::clock_tree_built 1
+}
 read_sdc $copy
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
+# Before the bank is routed, a globally routed database gives its tree's
+# latency within a few ps, so that the top's tree can start early.
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} elseif {[grt::have_routes]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name bank_$corner -cell_name bank $views/bank_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bank.lef
 }
-puts "Views: bank_$corner.lib from $::env(BANK_DATABASE)"
+puts "Views: bank_$corner.lib from $::env(BANK_DATABASE) (routed $routed)"

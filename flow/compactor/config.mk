@@ -84,3 +84,36 @@ export SCAN_CHAIN_COUNT     = 20
 export SCAN_CHAIN_MAX       = 1200
 export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_L
 export SYNCHRONIZER_PATTERN = *_reset_sync/stage_*
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing (the flow's own stages, with hooks)
+# ----------------------------------------------------------------------------
+
+# The banks stay on the clock net, and the tree builder balances them by the
+# insertion delay that their views give.
+export MACRO_TREE_KEEP        = bank
+export FLOW_SDC               = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMPACTOR_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(COMPACTOR_ROOT)/flow/scripts/cts_post.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(COMPACTOR_ROOT)/flow/scripts/grt_pre.tcl
+export PRE_FINAL_REPORT_TCL   = $(COMPACTOR_ROOT)/flow/scripts/sdc_after_tree.tcl
+
+export ROUTE_SETUP_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS          = 1
+
+# The bank's GDS joins the top's; the SRAM inside it has no layout.
+export ADDITIONAL_GDS  = $(COMPACTOR_ROOT)/build/bank/final.gds
+export GDS_ALLOW_EMPTY = fakeram7_256x32
+
+# Repair after the tree works on the worst fifth of the failing endpoints,
+# since a full pass over the spine takes most of an hour.
+export TNS_END_PERCENT = 20
+
+# Global routing keeps more of M2 and M3 free for pin access, since the
+# spine's lower layers were the detailed router's work in the bank.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.15 M7 0.15

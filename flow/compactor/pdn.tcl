@@ -56,9 +56,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen's default via arrays break the deck above M6, so the M6 to M7 and
-# M8 to M9 connections get explicit cut pitches.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# pdngen's default via arrays break the deck above M6 (V6 spacing and the
+# M9 wires), so the M6 to M7 and M8 to M9 connections get explicit cut
+# pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -69,7 +70,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The bank's supply pins are its M6 straps, met here by the top's M7.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells bank \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 check_grid

@@ -84,6 +84,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set driver [[lindex [$tie getITerms] 0] getInst]
     odb::dbNet_destroy $tie
     odb::dbInst_destroy $driver
+  } elseif {$tie ne "NULL"} {
+    # Synthesis shares one tie cell among constant bits, so the net lives on
+    # for its other loads. It loses the port's name, which a written netlist
+    # would otherwise join to the port.
+    $tie rename "scan_tie_$port_bit"
   }
   set output [odb::dbNet_create $block "scan_out_net_$port_bit"]
   $port connect $output
