@@ -7,7 +7,7 @@ PYTHON  ?= python3
 
 .PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early \
         four-state script-tests flat-timing feed-points signoff scan-shift \
-        scan-shift-bank scan-shift-top
+        scan-shift-bank scan-shift-top check-targets
 
 include flow/bank.mk
 include flow/compactor.mk
@@ -74,10 +74,17 @@ scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py $(COMPACTOR_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.v \
 	  --top compactor --chains 52 --set rst_n=1 --set rst_lite_n=1 --build build/scan_shift/compactor
 
+# Targets that sign-off does not measure: SLVT share, utilization,
+# channels, layers and the top's mesh, on each level's routed database.
+check-targets:
+	openroad -python -exit scripts/check_targets.py bank $(BANK_WORK)/final.odb --routed
+	openroad -python -exit scripts/check_targets.py compactor $(COMPACTOR_WORK)/final.odb --routed
+
 # Each own check is shown failing on damaged inputs.
 script-tests:
 	bash tests/four_state_bad.sh
 	bash tests/scan_shift_bad.sh $(BANK_WORK)/placed.odb
+	bash tests/check_targets_bad.sh
 
 # Flat timing of the top with its eight banks, from each level's sign-off
 # netlist and parasitics, one corner and mode a session.
@@ -111,4 +118,4 @@ signoff:
 	signoff run signoff/bank.toml
 	$(MAKE) compactor-views compactor-final
 	signoff run signoff/compactor.toml
-	$(MAKE) flat-timing scan-shift four-state script-tests
+	$(MAKE) flat-timing scan-shift check-targets four-state script-tests
