@@ -51,6 +51,9 @@ runs/%.png: build/%.boxes scripts/layout_picture.py
 build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/placed.odb $@
 
+build/bank_route.boxes: $(BANK_WORK)/final.gds scripts/dump_placement.py
+	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/final.odb $@
+
 build/compactor_place.boxes: scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(COMPACTOR_WORK)/placed.odb $@
 

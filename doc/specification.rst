@@ -388,7 +388,8 @@ the receive queues grew to 16 entries for the throughput of section 5.
 At the first placement the bank holds 5,425 um2 of cells and SRAMs, so
 the 54% utilization gives a die of 101.9 by 102.1 um, larger than the
 planned 93 um square. The die width is chosen so that the mirrored
-column's M5 pins fall on the top's M5 tracks.
+column's M5 pins fall on the top's M5 tracks. This outline, 101.928 by
+102.060 um (10,403 um2), is fixed at RTL freeze.
 
 9.3 Top
 -------
@@ -399,6 +400,10 @@ flops (lane buffers, queue and age state, lane outputs and port
 registers), and the AXI4 master is 14,370, because it stores a
 whole 16-beat burst of each kind before it commits the burst's address.
 Both are open items of the design.
+
+With two columns of four banks, channels of 1.62 um between banks, a
+spine of 55.32 um and edge bands of 7.56 um, the top's die is 261.576 by
+430.380 um (112,577 um2). This outline is fixed at RTL freeze.
 
 10. Throughput
 ==============

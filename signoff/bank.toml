@@ -60,6 +60,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
 
+# Outline at RTL freeze: the 54% utilization of the first placement gives a
+# die of 101.928 by 102.060 um (specification, section 9.2)
+[[goal]]
+figure = "die_area_um2"
+max    = 10403
+
 # Power: each SRAM is taken as accessed every cycle (specification, section
 # 8.4); the feed points are in the generated signoff/bank_feed.toml
 [power]

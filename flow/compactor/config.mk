@@ -117,3 +117,14 @@ export TNS_END_PERCENT = 20
 # Global routing keeps more of M2 and M3 free for pin access, since the
 # spine's lower layers were the detailed router's work in the bank.
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.15 M7 0.15
+
+# The top's timing is repaired after the tree and then on the routed
+# database; global routing only routes and measures.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Setup repair after the tree stalls at the clock gates' enables (the gates
+# are clocked ahead of their registers), and hold repair finds 14,760 scan
+# paths short, most between lite and core registers that the tree clocks
+# 200 ps apart. The first pass measures the tree and global routing without
+# repair, and the tree is to be rebuilt before either is repaired.
+export TREE_REPAIR = none

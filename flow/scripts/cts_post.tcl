@@ -105,7 +105,16 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
-repair_timing_helper
+set repair both
+if {[info exists ::env(TREE_REPAIR)]} {
+  set repair $::env(TREE_REPAIR)
+}
+switch $repair {
+  both    { repair_timing_helper }
+  hold    { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose }
+  none    { puts "Clock tree: no timing repair" }
+  default { error "cts_post.tcl: unknown TREE_REPAIR $repair" }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
