@@ -37,7 +37,7 @@ floorplan-tests: $(BANK_RESULTS)/3_4_detail_place.odb
 
 # The top's views come from the bank's database, which a new make finds.
 top-early: $(BANK_RESULTS)/3_4_detail_place.odb
-	$(MAKE) compactor-synth
+	$(MAKE) compactor-views compactor-synth
 	signoff run signoff/compactor.toml --early $(COMPACTOR_WORK)/synth.v
 
 # ----------------------------------------------------------------------------
@@ -50,6 +50,10 @@ runs/%.png: build/%.boxes scripts/layout_picture.py
 
 build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/placed.odb $@
+
+# The routed bank's picture is the flow's own final image, scaled down.
+runs/bank_route.png: $(BANK_WORK)/final.gds
+	convert $(BANK_WORK)/reports/asap7/bank/base/final_all.webp.png -resize 560x -colors 64 $@
 
 build/bank_route.boxes: $(BANK_WORK)/final.gds scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/final.odb $@

@@ -83,7 +83,9 @@ low.
 Every bench run named above passes on the RTL in
 ``signoff run signoff/compactor.toml --only design,bench``. The cycle
 model's figures are in its own record, and the bank's placement and the
-floorplan check have run on the placed bank. The ``ir`` check (R10) and
-the crossings check (C4) need a routed design and have not run yet.
+floorplan check have run on the placed bank. On the routed bank
+(run bank route 01), the crossings check (C4) passed and the ``ir``
+check (R10), fed at the top's M7 crossings, read 0.56% against the
+bank's 0.4% share, so R10 stays open.
 Case C1 is only partly met: the mesh-order period is 2,830 cycles and the
 bin-order period 3,409, both above the limit and listed as open items.

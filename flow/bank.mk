@@ -20,7 +20,7 @@ BANK_STAGE = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(notd
 
 BANK_COMMON := flow/scripts/stage.tcl constraints/bank.sdc $(BANK_CONFIG)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco \
         bank-check bank-clean bank-run
 
 # ----------------------------------------------------------------------------
@@ -104,6 +104,25 @@ $(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb
 	$(BANK_ORFS) do-gds
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The ECO is a variant of its own, whose final report and GDS the flow
+# writes from its 6_1_fill database. Its repair does not yet time the
+# extracted parasitics (runs/bank_route_01.rst), so sign-off reads the
+# routed database itself.
+BANK_ECO := $(BANK_WORK)/results/asap7/bank/eco
+
+bank-eco: $(BANK_ECO)/6_final.gds
+
+$(BANK_ECO)/6_final.gds: $(BANK_WORK)/final.gds flow/scripts/eco.tcl
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_DATABASE=$(BANK_RESULTS)/6_final.odb ECO_PARASITICS=$(BANK_RESULTS)/6_final.spef \
+	  ECO_RESULTS=$(BANK_ECO)
+	$(BANK_ORFS) FLOW_VARIANT=eco do-6_report
+	$(BANK_ORFS) FLOW_VARIANT=eco do-gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -8,8 +8,9 @@ Osuna-PBC: run table
 
 Every run that decided something is listed below with its record. Slack
 is at the slow corner for setup and the fast corner for hold, with ideal
-clocks and placement parasitics until the clock tree is built. Overflow
-and DRC counts need global and detailed routing, which no run has reached.
+clocks and placement parasitics until the clock tree is built, and
+extracted parasitics in sign-off. The DRC count is the router's own,
+and sign-off's DRC deck found none in the bank's GDS.
 
 .. table:: Runs
 
@@ -20,4 +21,6 @@ and DRC counts need global and detailed routing, which no run has reached.
    bank place 02    detailed placement    -0.9      -4.2       -0.4     n/a      n/a   5,425         bank_place_02.rst
    top place 01     detailed placement    -75.8     -167.7     -9.3     n/a      n/a   13,900 (std)  compactor_place_01.rst
    top place 02     detailed placement    -3.3      -8.7       -9.3     n/a      n/a   13,900 (std)  compactor_place_02.rst
+   bank route 01    GDS, full sign-off    -57.4     -24,650    +11.2    0        0     4,785         bank_route_01.rst
+   top tree 01      clock tree, no repair -303.8    -42,526    -396.7   n/a      n/a   n/a           compactor_cts_01.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -60,6 +60,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
 
+# Inputs that the bank never reads: the bank's place in the column matters
+# only through its parity, the commands use three argument bits, and an odd
+# delivery lane's word address always has bit 0 set (specification,
+# section 3.2)
+[[allow]]
+what   = "unread_input"
+names  = ["bank_index[1]", "bank_index[2]", "control_argument[3]", "deliver_data[82]", "deliver_data[123]"]
+reason = "the bank reads bank_index[0], control_argument[2:0] and no address bit 0 of the odd delivery lanes"
+
 # Outline at RTL freeze: the 54% utilization of the first placement gives a
 # die of 101.928 by 102.060 um (specification, section 9.2)
 [[goal]]

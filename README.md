@@ -8,12 +8,12 @@ nibble-coded stream with a size list through a 128-bit AXI4 master. It is
 built in ASAP7 at 1.0 GHz as eight hardened bank partitions (four 256x32
 SRAMs each) around a crossbar spine.
 
-![Bank partition at detailed placement, cells coloured by unit, SRAMs dark](runs/bank_place.png)
+![Bank partition after routing: SRAMs in two columns on the west, M6 supply straps, through-bus pins north and south](runs/bank_route.png)
 
-The picture is the bank partition at detailed placement (run bank place
-02): the four SRAMs in two mirrored columns with their channel on the
-west, the offset table (red), histogram (green), scatter queue (yellow)
-and receive queues (blue, orange) towards the spine on the east.
+The picture is the routed bank partition (run bank route 01): the four
+SRAMs in two mirrored columns with their channel on the west, the logic
+towards the spine on the east, the M6 supply straps across it and the
+through-bus pins on the north and south edges.
 
 The documents are in doc/: the specification (design, floorplan,
 clocking, sizes), the interface (ports, registers, output format,
@@ -22,72 +22,108 @@ records are in runs/.
 
 ## Status
 
-The design is at the trial-netlist stage and is not signed off. The RTL
-of both levels is complete and every testbench run passes. The bank is
-placed at 1.0 GHz, and so is the top (-3.3 ps), but the top's spine is
-congested (runs/compactor_place.png) and the top is far over its planned
-size. Nothing has been routed, so no layout, power,
-drop, DRC or LVS check has run.
+The design is not signed off. The RTL is frozen at commit 91fbedd, and
+every later RTL change needs a reason from a report, a review or a
+failing test. The outline at freeze is 101.928 by 102.060 um for the
+bank (10,403 um2, from 54% utilization at its first placement) and
+261.576 by 430.380 um for the top (112,577 um2); both stand as
+die-area goals in signoff/.
 
-The targets against the measured results are listed below. Bench and
-mutant figures come from `signoff run signoff/compactor.toml` on the RTL
-of commit 91fbedd (unchanged since), the top's placement from run top
-place 02 on the same RTL, and the bank's from run bank place 02 (RTL of
-commit 48f3ee1, the bank's RTL unchanged since).
+The bank has been taken to GDS and through `signoff run
+signoff/bank.toml` in full, in both modes (run bank route 01): 23 checks
+passed, among them DRC, LVS, routing, equivalence, crossings, clocks,
+bench, coverage and mutants, and 6 failed. Setup misses by 57.4 ps at SS
+after extraction, 30 pins exceed the slew limit, the static drop is 0.56%
+against the bank's 0.4% share, and the gate-level bench stops on an RTL
+assertion in the first cycle from a random start. The top has been
+placed and given a clock tree, but not routed: its tree clocks the clock
+gates and the lite registers apart from the core registers (run top tree
+01), so neither its setup nor its hold has been repaired yet, and no
+sign-off run beyond `--early` has been made on it. Flat timing therefore
+has not run. Every miss is listed with its figure in signoff/pending.
+
+The targets against the measured results are listed below. Bench,
+coverage and mutant figures come from `signoff run` on the RTL of commit
+91fbedd, the bank's layout figures from run bank route 01 and its
+sign-off (flow of commit ab667b5), and the top's from runs top place 02
+and top tree 01. The SRAM has a typical view only, so every figure that
+times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Testbench runs | all pass | 12 of 12 pass | bench |
-| Mutants | 85% of 30, 70% of 20 in control | passed; survivors listed below | mutants |
+| Coverage, lines and branches | 90% | bank 100% and 100%, top 99.3% and 98.7% | coverage |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top passed | mutants |
 | Chunk period, reference scene | at most 2,800 cycles | 2,849 (open) | bench `workload` |
 | Chunk period, uniform bins | at most 2,800 cycles | 2,796 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,830 (open) | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,409 (open) | bench `binorder` |
-| Bank setup slack at placement, SS | no worse than -50 ps | -0.9 ps | bank place 02 |
-| Top setup slack at placement, SS | no worse than -50 ps | -3.3 ps | top place 02 |
-| Bank utilization | 54% | 54% | bank place 02 |
-| Bank cells | about 21,000 | 30,195 at synthesis | bank place 02 |
+| Bank setup slack, SS, extracted | at least 0 | -57.4 ps (open) | bank route 01 |
+| Bank hold slack, FF, extracted | at least 0 | +11.2 ps | bank route 01 |
+| Bank slew | at most 320 ps | 30 pins over at SS (open) | bank route 01 |
+| Bank static drop | at most 0.4% | 0.56% (open, estimate) | bank route 01 |
+| Bank DRC and LVS | clean | clean | bank route 01 |
+| Bank power, sustained workload | none set | 29.2 mW (estimate) | bank route 01 |
+| Bank utilization | 54% at freeze | 54% placed, 62.1% routed | check_targets.py |
+| Bank cells | about 21,000 | 30,191 at synthesis | bank route 01 |
 | Top cells | at most 54,000 synthesized | 83,271 (open) | top place 01 |
-| SLVT share of the bank | at most 35% | 3.2% (run 01) | bank place 01 |
-| Scan chains | at most 1,200 flops | 4 of 1,053 in the bank | bank place 01 |
+| Top setup and hold after the tree | at least 0 | -303.8 and -396.7 ps, not repaired (open, placement estimate) | top tree 01 |
+| SLVT share | at most 35% | bank 1.3%, top 1.1% | check_targets.py |
+| Channels between banks | at most 10 um | 1.62 um | check_targets.py |
+| Layers | bank M2 to M6, top M2 to M7 | bank M2 to M6 routed; top not routed | check_targets.py |
+| Scan chains | at most 1,200 flops | bank 4 of 1,053 to 1,054; top 20 own chains of 965 to 966 | scan_shift.py |
 | Scatter latency | at most 8 cycles | 8 by construction, asserted | RTL assertions |
 | Drain latency | at most 6 cycles | 6, asserted | RTL assertions |
 
-The mutants that survive are a bank's write-count reset value, a
-receive-count threshold bit of the allocator, the AXI4 ready while both
-resets are asserted, one entry term of a lane buffer's request, a
-receive queue's store condition and a scatter queue's availability bit.
-Each still needs a directed test.
+The project's own checks, and where each stands, are listed below. Each
+has a test that shows it failing on damaged input (`make script-tests`).
+
+| Check | Command | Result |
+|---|---|---|
+| Scan shift through every chain | `make scan-shift` | bank passes on its final netlist (4 chains, 4,213 flops); top not routed |
+| Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
+| Layout targets | `make check-targets` | bank passes; top not routed |
+| Flat timing across both levels | `make flat-timing` | not run: the top is not routed |
 
 The bench's random draws differ between builds, so the chunk-period
 figures move by a few tens of cycles: the reference scene has read 2,849
 to 2,877 cycles on the same RTL.
 
-Open items with their figures are listed in signoff/pending. Still to
-come: the top's congestion and size, clock trees, routing, GDS, the full sign-off
-run of both levels, flat timing, the scan shift simulation, the
-four-state simulation and coverage.
+Open, besides the rows of signoff/pending: the top's clock tree must be
+rebuilt with its clock gates and lite registers balanced to the core
+registers before its repair, routing and sign-off; the bank's timing ECO
+must repair on extracted parasitics; and the scan chains should be
+ordered by clock-gate branch, which would save most of the bank's 5,878
+hold buffers.
 
 ## Using it
 
 The tools needed are the installed `signoff` command (the project's
-sign-off; only its SIGNOFF PASS signs off), Verilator, Yosys with
-read_slang, OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform at
-`$FLOW_HOME`, KLayout and Python 3.
+sign-off; only its SIGNOFF PASS signs off), Verilator, Icarus Verilog,
+Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts and the ASAP7
+platform at `$FLOW_HOME`, KLayout, ImageMagick (for the routed picture)
+and Python 3.
 
 The test command, which continuous integration runs, is:
 
     make test
 
 It runs the model tests, the testbench of both levels through
-`signoff run --only lock,design,bench` (with mutants at the top, whose
-draw covers the bank's modules too), the bank's flow through detailed
-placement with its stop checks, the floorplan check and its tests on
-damaged databases, and `signoff run --early` on the placed bank and the
-synthesized top.
+`signoff run --only lock,design,bench,coverage` (with mutants at the top,
+whose draw covers the bank's modules too), the four-state reset
+simulation, the bank's flow through detailed placement with its stop
+checks, the floorplan check and its tests on damaged databases, and
+`signoff run --early` on the placed bank and the synthesized top.
 
-The stages have their own targets: `bank-synth`, `bank-floorplan`,
-`bank-place`, `bank-check`, `compactor-views`, `compactor-synth`,
-`compactor-floorplan`, `compactor-place`. `make runs/bank_place.png` and
-`make runs/compactor_place.png` draw the placement pictures from the
-placed databases.
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs
+`signoff run` on each, then flat timing, the scan shift simulation, the
+layout target checks, the four-state simulation and the tests of the
+own checks. It takes hours and runs outside CI. The stages have their
+own targets: `bank-synth`, `bank-floorplan`, `bank-place`, `bank-cts`,
+`bank-route`, `bank-final` (GDS), `bank-eco`, `compactor-views`,
+`compactor-synth`, `compactor-floorplan`, `compactor-place`,
+`compactor-cts`, `compactor-route` and `compactor-final`. The bank's
+supply feed points and the top's bump points for sign-off are generated
+into signoff/ by `make feed-points`. `make runs/bank_route.png`,
+`make runs/bank_place.png` and `make runs/compactor_place.png` draw the
+pictures.
