@@ -47,9 +47,12 @@ them.
 3. Sign-off
 ===========
 
-Of the 29 checks, 23 passed, 5 did not apply and 6 failed. DRC, LVS,
-routing, equivalence, crossings, clocks, constraints, bench, coverage
-and mutants passed. The failures and their causes are listed below.
+In the first run, 23 checks passed, 5 did not apply and 6 failed. DRC,
+LVS, routing, equivalence, crossings, clocks, constraints, bench,
+coverage and mutants passed. The failures and their causes are listed
+below. With the unread inputs listed and the figures recorded, the run
+was repeated with ``--record``: 24 passed and the four failures left are
+in signoff/pending, so its verdict is SIGNOFF OPEN.
 
 .. table:: Failed checks
 

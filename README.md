@@ -30,9 +30,10 @@ bank (10,403 um2, from 54% utilization at its first placement) and
 die-area goals in signoff/.
 
 The bank has been taken to GDS and through `signoff run
-signoff/bank.toml` in full, in both modes (run bank route 01): 23 checks
+signoff/bank.toml` in full, in both modes (run bank route 01): 24 checks
 passed, among them DRC, LVS, routing, equivalence, crossings, clocks,
-bench, coverage and mutants, and 6 failed. Setup misses by 57.4 ps at SS
+bench, coverage and mutants, and 4 failed, all listed, so the verdict is
+SIGNOFF OPEN. Setup misses by 57.4 ps at SS
 after extraction, 30 pins exceed the slew limit, the static drop is 0.56%
 against the bank's 0.4% share, and the gate-level bench stops on an RTL
 assertion in the first cycle from a random start. The top has been
@@ -80,7 +81,7 @@ has a test that shows it failing on damaged input (`make script-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | bank passes on its final netlist (4 chains, 4,213 flops); top not routed |
+| Scan shift through every chain | `make scan-shift` | bank passes on its final netlist (4 chains, 4,213 flops); the top's placed netlist with the bank's final netlist passes (52 chains, 53,018 flops), its final netlist does not exist yet |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Layout targets | `make check-targets` | bank passes; top not routed |
 | Flat timing across both levels | `make flat-timing` | not run: the top is not routed |
