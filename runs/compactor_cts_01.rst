@@ -71,3 +71,15 @@ or balanced to the core registers.
 
 The setup figure of the top after the tree rests on placement parasitics
 and on bank views from global routing, so it is an estimate.
+
+5. Global routing
+=================
+
+Global routing of the unrepaired tree ran with layer adjustments of 0.5
+on M2 and 0.4 on M3, chosen to leave pin access room after the bank's
+slow detailed routing. Pin access took 831 s, and the router could not
+remove the overflow in 30 extra iterations, took the non-default rule
+off the clock nets (GRT-0273) and started another 30. It was stopped
+after about 100 minutes without a result. A probe on the placed top with
+the platform's adjustment of 0.25 on every layer had routed with no
+overflow in 21 minutes, so the extra adjustments are taken out again.

@@ -114,10 +114,6 @@ export GDS_ALLOW_EMPTY = fakeram7_256x32
 # since a full pass over the spine takes most of an hour.
 export TNS_END_PERCENT = 20
 
-# Global routing keeps more of M2 and M3 free for pin access, since the
-# spine's lower layers were the detailed router's work in the bank.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.15 M7 0.15
-
 # The top's timing is repaired after the tree and then on the routed
 # database; global routing only routes and measures.
 export SKIP_INCREMENTAL_REPAIR = 1

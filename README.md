@@ -39,8 +39,12 @@ against the bank's 0.4% share, and the gate-level bench stops on an RTL
 assertion in the first cycle from a random start. The top has been
 placed and given a clock tree, but not routed: its tree clocks the clock
 gates and the lite registers apart from the core registers (run top tree
-01), so neither its setup nor its hold has been repaired yet, and no
-sign-off run beyond `--early` has been made on it. Flat timing therefore
+01), so neither its setup nor its hold has been repaired yet. Its global
+routing, tried with stricter layer adjustments on M2 and M3, had not
+removed its overflow after 100 minutes and was stopped; a probe with the
+platform's adjustments had routed the placed top without overflow. No
+sign-off run beyond `--early` has been made on the top (5 checks pass on
+its database with the tree). Flat timing therefore
 has not run. Every miss is listed with its figure in signoff/pending.
 
 The targets against the measured results are listed below. Bench,
