@@ -74,3 +74,36 @@ sets ``IRQ_STATUS.CHUNK_STARTED``. Software that gives each chunk its own
 output region writes the next chunk's ``STREAM_BASE`` and ``SIZE_BASE``
 after that interrupt. A chunk needs at most 16,384 bytes of stream and
 exactly 8,192 bytes of size list.
+
+7. Power and bumps
+==================
+
+The block has one supply pair, VDD and VSS, on M9 straps of 1.6 um at a
+21.6 um pitch. It expects bumps in rows 43.2 um apart, starting 21.6 um
+from its south edge, with sites 21.6 um apart along each row, starting
+10.8 um from the west edge, VDD and VSS alternating and each row starting
+with the other net (specification, section 8.4). The block's own static
+drop is held to 1.6% at the top and 0.4% in each bank.
+
+8. Hand-off views
+=================
+
+The views below are built by ``make`` from this repository. The bank's
+views are written from its routed database, one corner a session.
+
+.. table:: Views
+
+   ==================== ======================================= ==========================
+   View                 File                                    Target
+   ==================== ======================================= ==========================
+   Bank GDS and DEF     build/bank/final.gds, 6_final.def       ``bank-final``
+   Bank netlist, SPEF   6_final.v, 6_final.spef                 ``bank-final``
+   Bank abstract        build/compactor/views/bank.lef          ``compactor-views``
+   Bank timing views    bank_slow.lib, bank_typical.lib,        ``compactor-views``
+                        bank_fast.lib
+   Constraints          constraints/bank.sdc,                   (source)
+                        compactor_func.sdc, compactor_shift.sdc
+   Top GDS and netlist  build/compactor/final.gds, 6_final.v    ``compactor-final``
+   ==================== ======================================= ==========================
+
+The top's views are not built yet, because the top is not routed.
