@@ -82,4 +82,23 @@ remove the overflow in 30 extra iterations, took the non-default rule
 off the clock nets (GRT-0273) and started another 30. It was stopped
 after about 100 minutes without a result. A probe on the placed top with
 the platform's adjustment of 0.25 on every layer had routed with no
-overflow in 21 minutes, so the extra adjustments are taken out again.
+overflow in 21 minutes, so the extra adjustments were taken out again.
+
+Run again with the platform's adjustments, global routing of the top with
+its tree ended with no overflow after 23 minutes (pin access 618 s), with
+1,239,466 um of wire and the layer use listed below.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              717088        314704           43.89%             0 /  0 /  0
+    M3             1056139        636163           60.23%             0 /  0 /  0
+    M4              790715        242617           30.68%             0 /  0 /  0
+    M5              781952        400435           51.21%             0 /  0 /  0
+    M6              491702         60266           12.26%             0 /  0 /  0
+    M7              492304        164457           33.41%             0 /  0 /  0
+    Total          4329900       1818642           42.00%             0 /  0 /  0
+
+With global-route parasitics and no repair, setup reads -302.3 ps at SS
+(-86,072 ps in all) and hold -434.9 ps at FF, which the rebuilt tree and
+its repair must close before detailed routing.

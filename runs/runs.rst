@@ -24,4 +24,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    bank route 01    GDS, full sign-off    -57.4     -24,650    +11.2    0        0     4,785         bank_route_01.rst
    top tree 01      clock tree, no repair -303.8    -42,526    -396.7   n/a      n/a   n/a           compactor_cts_01.rst
    top route 01     global route, stopped n/a       n/a        n/a      not out  n/a   n/a           compactor_cts_01.rst
+   top route 02     global route          -302.3    -86,072    -434.9   0        n/a   n/a           compactor_cts_01.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

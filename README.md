@@ -40,9 +40,11 @@ assertion in the first cycle from a random start. The top has been
 placed and given a clock tree, but not routed: its tree clocks the clock
 gates and the lite registers apart from the core registers (run top tree
 01), so neither its setup nor its hold has been repaired yet. Its global
-routing, tried with stricter layer adjustments on M2 and M3, had not
-removed its overflow after 100 minutes and was stopped; a probe with the
-platform's adjustments had routed the placed top without overflow. No
+routing, tried first with stricter layer adjustments on M2 and M3, had
+not removed its overflow after 100 minutes and was stopped; with the
+platform's adjustments it ended with no overflow, at -302.3 ps setup and
+-434.9 ps hold before any repair (run top route 02). Detailed routing
+waits for the rebuilt tree and its repair. No
 sign-off run beyond `--early` has been made on the top (5 checks pass on
 its database with the tree). Flat timing therefore
 has not run. Every miss is listed with its figure in signoff/pending.
@@ -50,8 +52,8 @@ has not run. Every miss is listed with its figure in signoff/pending.
 The targets against the measured results are listed below. Bench,
 coverage and mutant figures come from `signoff run` on the RTL of commit
 91fbedd, the bank's layout figures from run bank route 01 and its
-sign-off (flow of commit ab667b5), and the top's from runs top place 02
-and top tree 01. The SRAM has a typical view only, so every figure that
+sign-off (flow of commit ab667b5), and the top's from runs top place 02,
+top tree 01 and top route 02. The SRAM has a typical view only, so every figure that
 times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -72,10 +74,11 @@ times or feeds it is an estimate.
 | Bank utilization | 54% at freeze | 54% placed, 62.1% routed | check_targets.py |
 | Bank cells | about 21,000 | 30,191 at synthesis | bank route 01 |
 | Top cells | at most 54,000 synthesized | 83,271 (open) | top place 01 |
-| Top setup and hold after the tree | at least 0 | -303.8 and -396.7 ps, not repaired (open, placement estimate) | top tree 01 |
+| Top setup and hold after the tree | at least 0 | -302.3 and -434.9 ps at global route, not repaired (open, estimate) | top route 02 |
+| Top global-route overflow | none | 0 | top route 02 |
 | SLVT share | at most 35% | bank 1.3%, top 1.1% | check_targets.py |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
-| Layers | bank M2 to M6, top M2 to M7 | bank M2 to M6 routed; top not routed | check_targets.py |
+| Layers | bank M2 to M6, top M2 to M7 | bank M2 to M6 routed; top M2 to M7 globally routed | check_targets.py, top route 02 |
 | Scan chains | at most 1,200 flops | bank 4 of 1,053 to 1,054; top 20 own chains of 965 to 966 | scan_shift.py |
 | Scatter latency | at most 8 cycles | 8 by construction, asserted | RTL assertions |
 | Drain latency | at most 6 cycles | 6, asserted | RTL assertions |
