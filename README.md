@@ -37,7 +37,7 @@ SIGNOFF OPEN. Setup misses by 57.4 ps at SS
 after extraction, 30 pins exceed the slew limit, the static drop is 0.56%
 against the bank's 0.4% share, and the gate-level bench stops on an RTL
 assertion in the first cycle from a random start. The top has been
-placed and given a clock tree, but not routed: its tree clocks the clock
+placed, given a clock tree and routed globally, but not in detail: its tree clocks the clock
 gates and the lite registers apart from the core registers (run top tree
 01), so neither its setup nor its hold has been repaired yet. Its global
 routing, tried first with stricter layer adjustments on M2 and M3, had
