@@ -25,4 +25,7 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 01      clock tree, no repair -303.8    -42,526    -396.7   n/a      n/a   n/a           compactor_cts_01.rst
    top route 01     global route, stopped n/a       n/a        n/a      not out  n/a   n/a           compactor_cts_01.rst
    top route 02     global route          -302.3    -86,072    -434.9   0        n/a   n/a           compactor_cts_01.rst
+   top tree 02      clock tree, no repair -646.2    -433,896   -485.0   n/a      n/a   n/a           compactor_cts_02.rst
+   top tree 03      clock tree, no repair -303.8    -34,765    -272.9   n/a      n/a   n/a           compactor_cts_02.rst
+   top tree 04      setup repair, stopped -118.4    -18,399    n/a      n/a      n/a   n/a           compactor_cts_02.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

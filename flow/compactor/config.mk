@@ -89,9 +89,18 @@ export SYNCHRONIZER_PATTERN = *_reset_sync/stage_*
 # Clock tree, routing and finishing (the flow's own stages, with hooks)
 # ----------------------------------------------------------------------------
 
-# The banks stay on the clock net, and the tree builder balances them by the
-# insertion delay that their views give.
-export MACRO_TREE_KEEP        = bank
+# The tree builder puts the banks and the clock gates on one tree, and
+# clocked the gates as early as the banks' insertion delay asks (about
+# 300 ps before their registers). The banks leave the clock net before the
+# tree, and afterwards join the tree net whose arrival plus the insertion
+# delay of their slow view meets the mean arrival at the top's registers.
+# The lite clock gate is moved the same way, by the delay measured behind it.
+export MACRO_TREE_KEEP        =
+export MACRO_TREE_EARLY       = bank
+export EARLY_ROOT_CLOCK       = clk
+export EARLY_VIEW             = $(COMPACTOR_VIEWS)/bank_slow.lib
+export EARLY_TAP_RADIUS       = 80
+export EARLY_TAP_BUFFER       = BUFx12f_ASAP7_75t_L
 export FLOW_SDC               = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMPACTOR_ROOT)/flow/scripts/cts_pre.tcl
@@ -118,9 +127,9 @@ export TNS_END_PERCENT = 20
 # database; global routing only routes and measures.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Setup repair after the tree stalls at the clock gates' enables (the gates
-# are clocked ahead of their registers), and hold repair finds 14,760 scan
-# paths short, most between lite and core registers that the tree clocks
-# 200 ps apart. The first pass measures the tree and global routing without
-# repair, and the tree is to be rebuilt before either is repaired.
+# With the early taps, setup repair after the tree still stalls at
+# -118 ps on clock-gate enables fed from the fill port and the core reset
+# synchronizer, each gate being clocked its own subtree ahead of its
+# registers. Until those enables are retimed, the tree is built without
+# repair, and the routed database is repaired instead.
 export TREE_REPAIR = none
