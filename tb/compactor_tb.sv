@@ -234,6 +234,14 @@ module compactor_tb;
   assign core_reset_now     = !core_sync[1] || flush_hold;
   assign lite_reset_now     = !lite_sync[1];
 
+  // The design's own assertions read registers that are random until the
+  // power-up reset has acted, so they are held off until then.
+  initial begin
+    $assertoff(0, dut);
+    @(posedge clk iff reset_acted);
+    $asserton(0, dut);
+  end
+
   // The first cycle of a reset is given one cycle of slack for the outputs, so
   // strict output rules apply from the second cycle in reset on.
   assign core_reset_hard = core_reset_now && core_reset_before;
@@ -983,6 +991,7 @@ module compactor_tb;
   // ==========================================================================
 
   longint power_up_edge;
+  int     both_reset_cycles;
 
   initial begin
     open_chunk          = null;
@@ -1002,6 +1011,7 @@ module compactor_tb;
     reads_compared      = 0;
     reads_skipped       = 0;
     power_up_edge       = NEVER;
+    both_reset_cycles   = 0;
     for (int register = 0; register < REGISTER_COUNT; register++) begin
       model_value[register]   = 0;
       model_settle[register]  = 0;
@@ -1128,6 +1138,15 @@ module compactor_tb;
         take_response(axi_bresp, edge_number);
     end
 
+    // The master is cleared at once when both resets are in effect, so it
+    // offers no handshake from the first cycle with both synchronizers low
+    if (reset_acted && !core_sync[1] && !lite_sync[1]) begin
+      both_reset_cycles++;
+      if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0)
+        fail($sformatf("AXI4 master offers a handshake at edge %0d with both resets in effect: AWVALID %b, WVALID %b, BREADY %b",
+                       edge_number, axi_awvalid, axi_wvalid, axi_bready));
+    end
+
     // Flush of the master in a core reset
     if (flush_active && !master_busy() && !(axi_awvalid && !axi_awready)) begin
       flush_active   = 0;
@@ -1176,17 +1195,26 @@ module compactor_tb;
     end while (lite_reset_now || lite_reset_before);
   endtask
 
+  // With a skew, W is offered that many lite cycles after AW, or AW after W
+  // for a negative skew. The later channel rises on time whether or not the
+  // first has been taken, and a taken channel's bus is scrambled at once, so
+  // the slave must work from its own copy.
   task automatic lite_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            output logic [1:0] response, output bit answered);
+                            output logic [1:0] response, output bit answered, input int skew = 0);
     bit address_done;
     bit data_done;
     bit aborted;
+    int address_delay;
+    int data_delay;
     int waited;
 
+    address_delay = (skew < 0) ? -skew : 0;
+    data_delay    = (skew > 0) ? skew : 0;
+
     lite_slot();
-    lite_awvalid    = 1;
+    lite_awvalid    = address_delay == 0;
     lite_awaddr     = address;
-    lite_wvalid     = 1;
+    lite_wvalid     = data_delay == 0;
     lite_wdata      = data;
     lite_wstrb      = strobe;
     lite_start_edge = edge_index;
@@ -1198,22 +1226,41 @@ module compactor_tb;
     waited          = 0;
 
     while (!(address_done && data_done)) begin
+      bit address_now;
+      bit data_now;
+
       wait_lite_edge();
-      if (lite_awvalid && lite_awready)
-        address_done = 1;
-      if (lite_wvalid && lite_wready)
-        data_done = 1;
-      aborted = lite_reset_now;
+      address_now = lite_awvalid && lite_awready;
+      data_now    = lite_wvalid && lite_wready;
+      aborted     = lite_reset_now;
       @(negedge clk);
-      if (address_done)
+      if (address_now) begin
+        address_done = 1;
         lite_awvalid = 0;
-      if (data_done)
+        lite_awaddr  = 8'($urandom());
+      end
+      if (data_now) begin
+        data_done   = 1;
         lite_wvalid = 0;
+        lite_wdata  = $urandom();
+        lite_wstrb  = 4'($urandom());
+      end
       if (aborted && !(address_done && data_done)) begin
         lite_awvalid = 0;
         lite_wvalid  = 0;
         return;
       end
+
+      // Later channel
+      if (address_delay > 0) begin
+        address_delay--;
+        lite_awvalid = address_delay == 0;
+      end
+      if (data_delay > 0) begin
+        data_delay--;
+        lite_wvalid = data_delay == 0;
+      end
+
       waited++;
       if (waited > LITE_WAIT_LIMIT) begin
         fail($sformatf("lite write of 0x%02h never accepted", address));
@@ -1224,8 +1271,6 @@ module compactor_tb;
     end
     lite_accepted    = 1;
     lite_accept_edge = edge_index - 1;
-    lite_awaddr      = 8'($urandom());
-    lite_wdata       = $urandom();
 
     waited = 0;
     forever begin
@@ -1483,8 +1528,8 @@ module compactor_tb;
   task automatic finish_run();
     $display("checks %0d, register fields compared %0d, skipped as unsettled %0d, through-bus cycles %0d",
              check_count, reads_compared, reads_skipped, through_checked);
-    $display("chunks %0d complete, %0d dropped, %0d fill beats, %0d AXI4 error responses",
-             chunks_completed, chunks_dropped, beats_accepted, error_responses);
+    $display("chunks %0d complete, %0d dropped, %0d fill beats, %0d AXI4 error responses, %0d cycles in both resets",
+             chunks_completed, chunks_dropped, beats_accepted, error_responses, both_reset_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1522,12 +1567,14 @@ module compactor_tb;
   // Runs
   // ==========================================================================
 
-  task automatic test_throughput(string scene, string figure, int chunk_total);
+  task automatic test_throughput(string scene);
     pair_t pairs[$];
     int    next_id;
     int    next_bin;
     int    cursor;
+    int    chunk_total;
 
+    chunk_total = (scene == "workload") ? 5 : 4;
     next_id  = $urandom_range((1 << ID_BITS) - 1);
     next_bin = 0;
     cursor   = 0;
@@ -1541,7 +1588,7 @@ module compactor_tb;
     queue_pairs(pairs, 0);
     run_until_idle();
     check(chunks.size() == chunk_total, $sformatf("%0d chunks formed, expected %0d", chunks.size(), chunk_total));
-    print_periods(figure);
+    print_periods(scene == "workload" ? "chunk_cycles" : {scene, "_chunk_cycles"});
   endtask
 
   task automatic test_shapes();
@@ -2026,6 +2073,47 @@ module compactor_tb;
     $display("FIGURE single_pair_cycles %0d", largest);
   endtask
 
+  // Every bank sorts into itself when a chunk holds one bin, so no pass meets
+  // contention and the chunk period must meet the interface's limit.
+  localparam int CHUNK_PERIOD_LIMIT = 2800;
+
+  // A crowded first pass fills every lane buffer with entries for bank 0, so
+  // the next two pairs of most banks enter the last free entry of a full
+  // buffer, each the only one for its queue. Seven chunks send them to every
+  // other bank.
+  localparam int CROWD_PAIRS = 64;
+
+  task automatic test_directed_chunks(string scene);
+    pair_t  pairs[$];
+    int     next_id;
+    int     first;
+    int     count;
+    longint largest;
+
+    next_id = $urandom_range((1 << ID_BITS) - 1);
+    first   = chunks.size();
+    count   = (scene == "single_bin") ? 3 : BANK_COUNT - 1;
+    for (int chunk = 0; chunk < count; chunk++)
+      if (scene == "single_bin")
+        single_bin_scene(pairs, CHUNK_PAIRS, $urandom_range(BIN_COUNT - 1), next_id);
+      else
+        check(crowded_scene(pairs, CROWD_PAIRS, chunk, next_id), $sformatf("crowded scene %0d breaks its layout", chunk));
+    queue_pairs(pairs, 0);
+    run_until_idle();
+    check(chunks.size() == first + count, $sformatf("%0d %s chunks formed, expected %0d", chunks.size() - first, scene, count));
+
+    // The first of them has no drain beside its fill
+    if (scene == "single_bin") begin
+      largest = 0;
+      for (int i = first + 2; i < chunks.size(); i++)
+        if (chunks[i].first_edge - chunks[i - 1].first_edge > largest)
+          largest = chunks[i].first_edge - chunks[i - 1].first_edge;
+      check(largest > 0 && largest <= CHUNK_PERIOD_LIMIT,
+            $sformatf("one-bin chunk period %0d cycles, limit %0d", largest, CHUNK_PERIOD_LIMIT));
+      $display("FIGURE single_bin_chunk_cycles %0d", largest);
+    end
+  endtask
+
   task automatic test_settings();
     pair_t       pairs[$];
     pair_t       special[$];
@@ -2035,6 +2123,8 @@ module compactor_tb;
     bit          answered;
     logic [7:0]  unmapped[4] = '{8'h2C, 8'h30, 8'h80, 8'hFC};
     logic [7:0]  read_only[6] = '{STATUS, CHUNK_COUNT, LAST_STREAM_BYTES, LAST_PAIR_COUNT, AXI_ERROR_COUNT, DUPLICATE_COUNT};
+    int          skews[4] = '{1, -1, 3, -3};
+    logic [31:0] size_value;
 
     // Reset values, unmapped offsets, read-only registers
     read_all_registers();
@@ -2066,6 +2156,68 @@ module compactor_tb;
     read_register(IRQ_ENABLE, value);
     check(value == 32'h5, $sformatf("IRQ_ENABLE 0x%08h", value));
     write_register(IRQ_STATUS, 32'hF, 4'b0000);
+
+    // Address and data in separate cycles, in both orders
+    read_register(SIZE_BASE, size_value);
+    foreach (skews[i])
+      for (int target = 0; target < 8; target++) begin
+        logic [7:0]  address;
+        logic [31:0] data;
+        logic [3:0]  strobe;
+        logic [31:0] expected;
+        logic [1:0]  expected_response;
+        bit          read_back;
+
+        data              = $urandom();
+        strobe            = 4'hF;
+        expected_response = OKAY;
+        read_back         = 1;
+        case (target)
+          0: begin
+            address  = STREAM_BASE;
+            expected = {data[31:8], 8'h00};
+          end
+          1: begin
+            address    = SIZE_BASE;
+            strobe     = 4'b1010;
+            expected   = {data[31:24], size_value[23:16], data[15:8], 8'h00};
+            size_value = expected;
+          end
+          2: begin
+            address  = IRQ_ENABLE;
+            strobe   = 4'b0001;
+            expected = {28'h0, data[3:0]};
+          end
+          3, 4: begin
+            address  = CONTROL;
+            data     = 32'(target == 3);
+            expected = data;
+          end
+          5: begin
+            address   = IRQ_STATUS;
+            data      = 32'hF;
+            read_back = 0;
+          end
+          6: begin
+            address           = unmapped[i];
+            expected_response = SLVERR;
+            read_back         = 0;
+          end
+          default: begin
+            address           = read_only[i + 1];
+            expected_response = SLVERR;
+            read_register(address, expected);
+          end
+        endcase
+        lite_write(address, data, strobe, response, answered, skews[i]);
+        check(answered && response == expected_response,
+              $sformatf("write of 0x%02h with skew %0d answered %0d", address, skews[i], response));
+        if (read_back) begin
+          read_register(address, value);
+          check(value == expected, $sformatf("register 0x%02h reads 0x%08h after a write with skew %0d, expected 0x%08h",
+                                             address, value, skews[i], expected));
+        end
+      end
 
     // Duplicates and ID wrap
     configure(4'hF);
@@ -2142,6 +2294,8 @@ module compactor_tb;
     configure(4'hF);
     reference_scene(pairs, 600, next_id);
     queue_pairs(pairs, 1);
+    // Both branches end before the next step, so that the service loop never
+    // shares the register port with the steps that follow
     fork
       run_until_idle();
       begin
@@ -2149,7 +2303,7 @@ module compactor_tb;
           @(posedge clk);
         pulse_reset(1, 1, 10);
       end
-    join_any
+    join
     wait_cycles(30);
     wait_core_ready();
     configure(4'hF);
@@ -2165,6 +2319,7 @@ module compactor_tb;
 
   initial begin
     string test_name;
+    string directed;
     int    seed;
 
     rst_n          = 0;
@@ -2181,11 +2336,14 @@ module compactor_tb;
 
     reference_self_test();
     power_up();
+
+    // Directed chunks follow the run's own steps
+    directed = (test_name == "binorder") ? "crowded" : (test_name == "latency") ? "single_bin" : "";
     case (test_name)
-      "workload":    test_throughput("reference", "chunk_cycles", 5);
-      "uniform":     test_throughput("uniform", "uniform_chunk_cycles", 4);
-      "mesh":        test_throughput("mesh", "mesh_chunk_cycles", 4);
-      "binorder":    test_throughput("binorder", "binorder_chunk_cycles", 4);
+      "workload",
+      "uniform",
+      "mesh",
+      "binorder":    test_throughput(test_name);
       "shapes":      test_shapes();
       "axi":         test_axi();
       "core_reset":  test_core_reset();
@@ -2196,6 +2354,8 @@ module compactor_tb;
       "through":     test_through();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    if (directed != "")
+      test_directed_chunks(directed);
     final_checks();
     finish_run();
   end

@@ -85,4 +85,106 @@ package scene_generator;
     end
   endfunction
 
+  // Every pair in one bin, increasing IDs
+  function automatic void single_bin_scene(ref pair_t pairs[$], input int count, input int bin,
+                                           inout int next_id);
+    repeat (count) begin
+      pairs.push_back(make_pair(bin, next_id));
+      next_id = (next_id + 1) % (1 << ID_BITS);
+    end
+  endfunction
+
+  // Word of a bank read at a rank of a pass, and the rank of a word, because
+  // odd banks read downwards
+  function automatic int read_word(int bank, int rank);
+    return (bank % 2 == 0) ? rank : BANK_PAIRS - 1 - rank;
+  endfunction
+
+  // Crowded first pass of a full chunk. The first pairs that every bank reads
+  // all go to bank 0. The next two of bank s go alone to the head of bank
+  // 1 + (s + shift) % 7, and no later pair of bank s goes to that bank. The
+  // upper digit is zero, so the second pass leaves every pair in place.
+  // Returns 0 if the layout breaks its own rule.
+  function automatic bit crowded_scene(ref pair_t pairs[$], input int crowd, input int shift,
+                                       inout int next_id);
+    int lone_bank   [BANK_COUNT];
+    int rest_rank   [BANK_COUNT];
+    int digit_of    [CHUNK_PAIRS];
+    int order[$];
+    int digit;
+    int position;
+    bit good;
+
+    // Crowd
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      lone_bank[bank] = 1 + (bank + shift) % (BANK_COUNT - 1);
+      rest_rank[bank] = crowd + 2;
+      for (int rank = 0; rank < BANK_PAIRS; rank++)
+        digit_of[bank * BANK_PAIRS + read_word(bank, rank)] = (rank < crowd) ? 0 : -1;
+    end
+
+    // Lone pairs at the head of each bank, then the rest of the other banks,
+    // first those whose lone bank is still ahead, the largest remainder first
+    digit = 1;
+    position = crowd * BANK_COUNT;
+    for (int target = 1; target < BANK_COUNT; target++) begin
+      for (int bank = 0; bank < BANK_COUNT; bank++)
+        if (lone_bank[bank] == target) begin
+          digit_of[bank * BANK_PAIRS + read_word(bank, crowd)]     = digit;
+          digit_of[bank * BANK_PAIRS + read_word(bank, crowd + 1)] = digit;
+          digit++;
+          position += 2;
+        end
+      while (position < (target + 1) * BANK_PAIRS) begin
+        int chosen;
+        int best;
+        chosen = -1;
+        best   = 0;
+        for (int bank = 0; bank < BANK_COUNT; bank++)
+          if (rest_rank[bank] < BANK_PAIRS && lone_bank[bank] != target) begin
+            int score;
+            score = (BANK_PAIRS - rest_rank[bank]) + (lone_bank[bank] > target ? BANK_PAIRS : 0);
+            if (score > best) begin
+              best   = score;
+              chosen = bank;
+            end
+          end
+        if (chosen < 0)
+          return 0;
+        while (position < (target + 1) * BANK_PAIRS && rest_rank[chosen] < BANK_PAIRS) begin
+          digit_of[chosen * BANK_PAIRS + read_word(chosen, rest_rank[chosen])] = digit;
+          rest_rank[chosen]++;
+          position++;
+        end
+        digit++;
+      end
+    end
+    good = digit <= DIGIT_COUNT;
+
+    // Destinations by a stable sort on the digit
+    for (int value = 0; value < DIGIT_COUNT; value++)
+      foreach (digit_of[index])
+        if (digit_of[index] == value)
+          order.push_back(index);
+    good &= order.size() == CHUNK_PAIRS;
+    foreach (order[destination]) begin
+      int bank;
+      int rank;
+      bank = order[destination] / BANK_PAIRS;
+      rank = read_word(bank, order[destination] % BANK_PAIRS);
+      if (rank == crowd || rank == crowd + 1)
+        good &= destination / BANK_PAIRS == lone_bank[bank] && destination % BANK_PAIRS < 2 * BANK_COUNT;
+      else if (rank > crowd + 1)
+        good &= destination / BANK_PAIRS != lone_bank[bank];
+      else
+        good &= destination / BANK_PAIRS == 0;
+    end
+
+    foreach (digit_of[index]) begin
+      pairs.push_back(make_pair(digit_of[index], next_id));
+      next_id = (next_id + 1) % (1 << ID_BITS);
+    end
+    return good;
+  endfunction
+
 endpackage
