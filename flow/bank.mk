@@ -110,9 +110,10 @@ $(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb
 # ----------------------------------------------------------------------------
 
 # The ECO is a variant of its own, whose final report and GDS the flow
-# writes from its 6_1_fill database. Its repair does not yet time the
-# extracted parasitics (runs/bank_route_01.rst), so sign-off reads the
-# routed database itself.
+# writes from its 6_1_fill database. Its repair times global-route
+# estimates, with margins set for their difference from extraction
+# (runs/bank_eco_02.rst). Until its result has passed sign-off, sign-off
+# reads the routed database itself.
 BANK_ECO := $(BANK_WORK)/results/asap7/bank/eco
 
 bank-eco: $(BANK_ECO)/6_final.gds

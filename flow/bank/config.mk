@@ -95,6 +95,12 @@ export PRE_FINAL_REPORT_TCL   = $(BANK_ROOT)/flow/scripts/sdc_after_tree.tcl
 export ROUTE_SETUP_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 
+# The ECO on the routed bank repairs from global-route estimates, which
+# read 68 ps better than extraction (-57.4 ps at sign-off against +10.3 ps)
+# and miss 30 of the extracted slew violations.
+export ECO_SETUP_MARGIN       = 80
+export ECO_SLEW_MARGIN        = 30
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1

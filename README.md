@@ -33,34 +33,49 @@ The bank has been taken to GDS and through `signoff run
 signoff/bank.toml` in full, in both modes (run bank route 01): 24 checks
 passed, among them DRC, LVS, routing, equivalence, crossings, clocks,
 bench, coverage and mutants, and 4 failed, all listed, so the verdict is
-SIGNOFF OPEN. Setup misses by 57.4 ps at SS
-after extraction, 30 pins exceed the slew limit, the static drop is 0.56%
-against the bank's 0.4% share, and the gate-level bench stops on an RTL
-assertion in the first cycle from a random start. The top has been
-placed, given a clock tree and routed globally, but not in detail: its tree clocks the clock
-gates and the lite registers apart from the core registers (run top tree
-01), so neither its setup nor its hold has been repaired yet. Its global
-routing, tried first with stricter layer adjustments on M2 and M3, had
-not removed its overflow after 100 minutes and was stopped; with the
-platform's adjustments it ended with no overflow, at -302.3 ps setup and
--434.9 ps hold before any repair (run top route 02). Detailed routing
-waits for the rebuilt tree and its repair. No
-sign-off run beyond `--early` has been made on the top (5 checks pass on
-its database with the tree). Flat timing therefore
-has not run. Every miss is listed with its figure in signoff/pending.
+SIGNOFF OPEN. Setup misses by 57.4 ps at SS after extraction, 30 pins
+exceed the slew limit and the static drop is 0.56% against the bank's
+0.4% share. The fourth, the gate-level bench, stopped on a design
+assertion in the first cycle from a random start; the testbench now holds
+the design's assertions off until the power-up reset has acted, and
+`signoff run signoff/bank.toml --only gatesim` passes on both netlists
+(commit 185d332). A timing ECO on the routed bank, repairing with
+margins that cover the difference between global-route estimates and
+extraction, was still in detailed routing when this was written (run
+bank ECO 02).
+
+The top has been placed, given a clock tree and routed globally (run top
+route 02, 0 overflow, -302.3 ps setup and -434.9 ps hold before repair).
+That first tree (tree 01) is in detailed routing without timing repair,
+so that the top reaches GDS and its first full sign-off run; the router
+had come down to 6,246 violations after its second iteration, 3 h 10 min
+in (run top route 02, detailed). No sign-off run beyond `--early` has
+been made on the top, and flat timing has not run. The tree has since
+been rebuilt at placement (runs top tree 02 to 04): the banks and the
+lite clock gate leave the clock net before the tree and join it after at
+early taps, which brought the banks' registers within 61 ps of the
+core's and the lite registers within 57 ps, and cut the failing hold
+endpoints from 14,760 to about 3,300. Setup repair on that tree still
+stalls at -118.4 ps on clock-gate enables fed from the fill port and the
+core reset synchronizer. The detailed route also showed that one tie
+cell drives 1,352 inputs across the spine, because the project's
+floorplan script leaves out the flow's tie-fanout repair and 680 cells
+of the top's glue have only tied inputs. Every miss is listed with its
+figure in signoff/pending.
 
 The targets against the measured results are listed below. Bench,
-coverage and mutant figures come from `signoff run` on the RTL of commit
-91fbedd, the bank's layout figures from run bank route 01 and its
-sign-off (flow of commit ab667b5), and the top's from runs top place 02,
-top tree 01 and top route 02. The SRAM has a typical view only, so every figure that
+coverage and mutant figures come from `signoff run --only` on the RTL
+of commit 91fbedd with the testbench of commit 185d332, the bank's layout
+figures from run bank route 01 and its sign-off (flow of commit
+ab667b5), and the top's from runs top place 02, top tree 01 to 04 and
+top route 02 (flow of commits eab33e7 and e68de6b). The SRAM has a typical view only, so every figure that
 times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Testbench runs | all pass | 12 of 12 pass | bench |
-| Coverage, lines and branches | 90% | bank 100% and 100%, top 99.3% and 98.7% | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top passed | mutants |
+| Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.84% | coverage |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top 93.3% and 95% | mutants |
 | Chunk period, reference scene | at most 2,800 cycles | 2,849 (open) | bench `workload` |
 | Chunk period, uniform bins | at most 2,800 cycles | 2,796 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,830 (open) | bench `mesh` |
@@ -75,6 +90,7 @@ times or feeds it is an estimate.
 | Bank cells | about 21,000 | 30,191 at synthesis | bank route 01 |
 | Top cells | at most 54,000 synthesized | 83,271 (open) | top place 01 |
 | Top setup and hold after the tree | at least 0 | -302.3 and -434.9 ps at global route, not repaired (open, estimate) | top route 02 |
+| Top setup and hold, rebuilt tree | at least 0 | -303.8 and -272.9 ps before repair, -118.4 ps setup after it (open, estimate) | top tree 03, 04 |
 | Top global-route overflow | none | 0 | top route 02 |
 | SLVT share | at most 35% | bank 1.3%, top 1.1% | check_targets.py |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
@@ -97,12 +113,25 @@ The bench's random draws differ between builds, so the chunk-period
 figures move by a few tens of cycles: the reference scene has read 2,849
 to 2,877 cycles on the same RTL.
 
-Open, besides the rows of signoff/pending: the top's clock tree must be
-rebuilt with its clock gates and lite registers balanced to the core
-registers before its repair, routing and sign-off; the bank's timing ECO
-must repair on extracted parasitics; and the scan chains should be
-ordered by clock-gate branch, which would save most of the bank's 5,878
-hold buffers.
+Open, besides the rows of signoff/pending:
+
+- the top's first full sign-off run and flat timing, once its detailed
+  route and GDS exist;
+- the top's clock-gate enables, which lose their gate's subtree latency
+  (retimed enables, cloned gates or a budget counted from the gate, as
+  run top tree 04 sets out);
+- the tie-fanout repair in the floorplan scripts and a sweep of the
+  top's constant cells, which also count against the top's cell limit;
+- the bank's timing ECO on extracted parasitics (run bank ECO 02), and
+  scan chains ordered by clock-gate branch, which would save most of the
+  bank's 5,878 hold buffers;
+- three mutants that survive the top's bench: two change no output (a
+  bank's write-count reset value, which the first FILL command clears,
+  and a receive queue's store condition, which only rewrites a free or
+  departing entry) and one changes only timing (an allocator threshold);
+- one branch of the chunk sequencer (the coded-size arm of the written
+  byte count) that no sequence can reach, since a chunk's drain starts
+  only after the previous chunk's last response.
 
 ## Using it
 
