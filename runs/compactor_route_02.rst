@@ -21,7 +21,8 @@ timing. The router's progress was as follows.
    =========== ============ ================ ============
    0           41,797       1:14             27.6
    1           6,246        1:56             28.0
-   2           running
+   2           4,857        1:21             27.1
+   3           running
    =========== ============ ================ ============
 
 The bank, with a sixth of the top's wire, took 2 h 25 min to route clean

@@ -48,7 +48,7 @@ The top has been placed, given a clock tree and routed globally (run top
 route 02, 0 overflow, -302.3 ps setup and -434.9 ps hold before repair).
 That first tree (tree 01) is in detailed routing without timing repair,
 so that the top reaches GDS and its first full sign-off run; the router
-had come down to 6,246 violations after its second iteration, 3 h 10 min
+had come down to 4,857 violations after its third iteration, 4 h 31 min
 in (run top route 02, detailed). No sign-off run beyond `--early` has
 been made on the top, and flat timing has not run. The tree has since
 been rebuilt at placement (runs top tree 02 to 04): the banks and the
