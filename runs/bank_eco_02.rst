@@ -42,10 +42,20 @@ register), short of the +80 ps asked for. If the difference between
 estimate and extraction stays at 68 ps, that leaves about -17 ps after
 extraction.
 
-3. Not checked
+3. Routing
+==========
+
+Destroying the wires of 3,873 nets, a tenth of the bank's, made the
+ECO's detailed routing nearly a full one. Its first iteration took
+63 minutes on 3 threads and ended with 8,937 violations, and the run was
+stopped in its second iteration to leave the machine to the top's
+sign-off. An ECO of this size needs the full router's thread count, or
+a repair that moves fewer cells: the 540 threshold-voltage swaps keep
+their footprint and need no new wires.
+
+4. Not checked
 ==============
 
-The ECO's detailed routing had reached 3,188 violations halfway through
-its first iteration when this record was written. Its extraction, its
-GDS and a sign-off run of the patched bank are still to come, and the
-bank's views for the top still come from run bank route 01.
+The patched bank was not routed to the end, so it has no extraction, no
+GDS and no sign-off run, and the bank's views for the top still come
+from run bank route 01.

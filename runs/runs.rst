@@ -29,5 +29,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 03      clock tree, no repair -303.8    -34,765    -272.9   n/a      n/a   n/a           compactor_cts_02.rst
    top tree 04      setup repair, stopped -118.4    -18,399    n/a      n/a      n/a   n/a           compactor_cts_02.rst
    top route 02     detailed route        running   n/a        n/a      0        4,857 n/a           compactor_route_02.rst
-   bank ECO 02      ECO detailed route    +50.9 est n/a        n/a      n/a      n/a   n/a           bank_eco_02.rst
+   bank ECO 02      ECO route, stopped    +50.9 est n/a        n/a      n/a      8,937 n/a           bank_eco_02.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

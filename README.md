@@ -41,8 +41,9 @@ the design's assertions off until the power-up reset has acted, and
 `signoff run signoff/bank.toml --only gatesim` passes on both netlists
 (commit 185d332). A timing ECO on the routed bank, repairing with
 margins that cover the difference between global-route estimates and
-extraction, was still in detailed routing when this was written (run
-bank ECO 02).
+extraction, reached +50.9 ps on the estimates, but rerouting its 3,873
+changed nets amounted to a full detailed route and was stopped (run bank
+ECO 02).
 
 The top has been placed, given a clock tree and routed globally (run top
 route 02, 0 overflow, -302.3 ps setup and -434.9 ps hold before repair).
