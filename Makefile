@@ -55,6 +55,9 @@ build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb scripts/dump_placem
 runs/bank_route.png: $(BANK_WORK)/final.gds
 	convert $(BANK_WORK)/reports/asap7/bank/base/final_all.webp.png -resize 560x -colors 64 $@
 
+runs/compactor_route.png: $(COMPACTOR_WORK)/final.gds
+	convert $(COMPACTOR_WORK)/reports/asap7/compactor/base/final_all.webp.png -resize 560x -colors 64 $@
+
 build/bank_route.boxes: $(BANK_WORK)/final.gds scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/final.odb $@
 

@@ -15,6 +15,12 @@ SRAMs in two mirrored columns with their channel on the west, the logic
 towards the spine on the east, the M6 supply straps across it and the
 through-bus pins on the north and south edges.
 
+![Top level after routing: eight banks in two columns beside the routed spine](runs/compactor_route.png)
+
+The second picture is the routed top (run top route 02): the eight banks
+in two columns under the M8 and M9 supply mesh, and the spine between
+them, routed on M2 to M7 with no violation left.
+
 The documents are in doc/: the specification (design, floorplan,
 clocking, sizes), the interface (ports, registers, output format,
 resets), the integration notes and the design review record. The run
