@@ -100,17 +100,25 @@ script-tests:
 # netlist and parasitics, one corner and mode a session.
 FLAT_WORK := $(CURDIR)/build/flat
 
+# OpenSTA links the two netlists without a technology, which OpenROAD
+# needs. Every mode and corner runs, and any negative slack fails the target.
+FLAT_LIBRARIES = $(shell $(COMPACTOR_ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
+
 flat-timing:
 	rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  $(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl \
-	    RUN_LOG_NAME_STEM=flat_$${mode}_$${corner} FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_BANK_DIR=$(CURDIR)/build/signoff/bank FLAT_TOP_DIR=$(CURDIR)/build/signoff/compactor \
-	    FLAT_FUNC_SDC=$(CURDIR)/constraints/compactor_func.sdc \
-	    FLAT_SHIFT_SDC=$(CURDIR)/constraints/compactor_shift.sdc \
-	    FLAT_SUMMARY=$(FLAT_WORK)/summary.txt || exit 1; \
-	done; done
-	cat $(FLAT_WORK)/summary.txt
+	  WC_NLDM_LIB_FILES='$(call FLAT_LIBRARIES,WC_NLDM_LIB_FILES)' \
+	  BC_NLDM_LIB_FILES='$(call FLAT_LIBRARIES,BC_NLDM_LIB_FILES)' \
+	  PLATFORM_DIR='$(call FLAT_LIBRARIES,PLATFORM_DIR)' \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_BANK_DIR=$(CURDIR)/build/signoff/bank FLAT_TOP_DIR=$(CURDIR)/build/signoff/compactor \
+	  FLAT_FUNC_SDC=$(CURDIR)/constraints/compactor_func.sdc \
+	  FLAT_SHIFT_SDC=$(CURDIR)/constraints/compactor_shift.sdc \
+	  FLAT_SUMMARY=$(FLAT_WORK)/summary.txt \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	done; done; \
+	cat $(FLAT_WORK)/summary.txt; exit $$status
 
 # Supply feed points of both levels' sign-off runs, from the placed top.
 feed-points:

@@ -22,13 +22,16 @@ timing. The router's progress was as follows.
    0           41,797       1:14             27.6
    1           6,246        1:56             28.0
    2           4,857        1:21             27.1
-   3           running
+   3           149          0:50             26.5
+   4           10           0:06             26.4
+   5 to 7      0            0:12             26.4
    =========== ============ ================ ============
 
-The bank, with a sixth of the top's wire, took 2 h 25 min to route clean
-from 11,979 violations after its first iteration, so the top needs
-about five hours more than its global route. The router's warnings name
-the largest nets:
+The router ended with no violation and no antenna violation after
+5 h 51 min in all, with 1,038,264 um of wire (1,239,466 um at global
+route). The bank, with a fifth of the top's wire, had taken 2 h 25 min.
+Fill, extraction, the final report and the GDS took 10 minutes more.
+The router's warnings name the largest nets:
 
 ::
 
@@ -51,9 +54,34 @@ Two changes follow for the next pass: ``repair_tie_fanout`` in the
 floorplan scripts of both levels, and a sweep of the constant cells
 after synthesis, which also counts against the top's cell limit.
 
-3. Not checked
+3. Sign-off
+===========
+
+``signoff run signoff/compactor.toml --record`` ran in full on the GDS
+in 57 minutes and read SIGNOFF FAIL, with 20 checks passed (DRC, LVS,
+routing, equivalence, gatesim, mutants, coverage, power, crossings). The failures are those of an unrepaired
+tree and of the two findings above:
+
+::
+
+    fail setup/func/SS: -0.32611 ns (at least 0), bank_1/request_valid[0] to crossbar_spine/lane[2].buffer/_2549_/ENA; 1055 of 42578 endpoints miss
+    fail hold/func/FF: -0.14782 ns (at least 0), scan_in[34] to registers/lite_rdata[24]$_SDFFCE_PN0P_/SI; 8076 of 42578 endpoints miss
+    fail slew/func/SS: 4669 pins over; worst _3024_/B 13.92 ns (at most 0.32)
+    fail drop/VSS: 80.406 % (at most 1.6), 563 mV at master/_15197_ (260.01, 1.62)
+    fail outputs: 2 of 775 outputs differ from the RTL: axi_awlen[6], axi_awlen[7]
+
+The worst slew is on the tie net of 1,352 loads. The drop lies in the
+edge-band rows along the north and south edges (22,635 supply nodes
+below 98% of VDD, nearly all within 10 um of those edges), which the
+mesh reaches only through long M1 rails. The difference from the RTL on
+``axi_awlen[7:6]`` and 878 packer registers appears only in the random
+cycles, since the proof of equivalence passed with ``scan_en`` held low;
+it has not been traced yet.
+
+4. Not checked
 ==============
 
-Detailed routing had not ended when this record was written, so the
-router's final violation count, the top's GDS, its sign-off run and the
-flat timing are still to come from this run.
+The flow's final report skips its timing figures (``SKIP_REPORT_METRICS``),
+so the top's slack after extraction comes from its sign-off run. The
+SRAM has a typical view only, so the top's timing and drop through the
+banks are estimates.

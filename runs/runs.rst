@@ -28,6 +28,6 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 02      clock tree, no repair -646.2    -433,896   -485.0   n/a      n/a   n/a           compactor_cts_02.rst
    top tree 03      clock tree, no repair -303.8    -34,765    -272.9   n/a      n/a   n/a           compactor_cts_02.rst
    top tree 04      setup repair, stopped -118.4    -18,399    n/a      n/a      n/a   n/a           compactor_cts_02.rst
-   top route 02     detailed route        running   n/a        n/a      0        4,857 n/a           compactor_route_02.rst
+   top route 02     GDS, full sign-off    -326.1    -84,500    -147.8   0        0     n/a           compactor_route_02.rst
    bank ECO 02      ECO route, stopped    +50.9 est n/a        n/a      n/a      8,937 n/a           bank_eco_02.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

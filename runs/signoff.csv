@@ -12,3 +12,21 @@ bank,setup_slack_ns,-0.057428
 bank,synth_cells,30191
 bank,timed_endpoints,18436
 bank,wire_length_um,228745
+compactor,bench_binorder_chunk_cycles,3409
+compactor,bench_chunk_cycles,2849
+compactor,bench_mesh_chunk_cycles,2830
+compactor,bench_single_bin_chunk_cycles,2657
+compactor,bench_single_pair_cycles,87
+compactor,bench_uniform_chunk_cycles,2796
+compactor,cell_area_um2,15042.9
+compactor,core_area_um2,111087
+compactor,die_area_um2,112577
+compactor,excepted_endpoints,0
+compactor,exceptions,2
+compactor,hold_slack_ns,-0.257846
+compactor,period_ns,1
+compactor,power_mw,255.551
+compactor,setup_slack_ns,-0.326109
+compactor,synth_cells,83847
+compactor,timed_endpoints,86790
+compactor,wire_length_um,1.03826e+06

@@ -2,7 +2,7 @@
 # flat_timing.tcl : flat timing of the top with its banks
 # ============================================================================
 
-# Run in the top's flow environment (make flat-timing), one corner and one
+# Run by OpenSTA (make flat-timing), one corner and one
 # mode a session. Each level's netlist and parasitics are those of its own
 # sign-off run, so the figures rest on the same extraction.
 set corner  $::env(FLAT_CORNER)
@@ -34,8 +34,7 @@ foreach file [list $bank/layout/final.v $top/layout/final.v \
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 
-suppress_message STA 1111
-suppress_message STA 1212
+suppress_msg 1111 1212
 foreach library $libraries {
   read_liberty $library
 }

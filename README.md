@@ -51,13 +51,24 @@ extraction, reached +50.9 ps on the estimates, but rerouting its 3,873
 changed nets amounted to a full detailed route and was stopped (run bank
 ECO 02).
 
-The top has been placed, given a clock tree and routed globally (run top
-route 02, 0 overflow, -302.3 ps setup and -434.9 ps hold before repair).
-That first tree (tree 01) is in detailed routing without timing repair,
-so that the top reaches GDS and its first full sign-off run; the router
-had come down to 4,857 violations after its third iteration, 4 h 31 min
-in (run top route 02, detailed). No sign-off run beyond `--early` has
-been made on the top, and flat timing has not run. The tree has since
+The top has been placed, given its first clock tree (tree 01, without
+timing repair), routed with no violation left after 5 h 51 min of
+detailed routing, and taken to GDS (run top route 02). `signoff run
+signoff/compactor.toml` ran on it in full, in both modes, with
+`--record` (runs/signoff.csv): 20 checks passed, among them DRC, LVS,
+routing, equivalence, bench, coverage, mutants, gatesim, crossings,
+power and the SDC checks, and the verdict is SIGNOFF FAIL. The failures
+are listed in signoff/pending with their figures: setup -326.1 ps at SS
+and hold -257.9 ps at SS (-147.8 ps at FF) on the unrepaired tree, 4,669
+pins over the slew limit, a static drop of 80.4% in the edge-band rows,
+port skew of 82.5 ps, a difference from the RTL on axi_awlen[7:6] and
+878 registers of the nibble packer over random cycles (not yet traced),
+unlisted constant outputs and unread inputs, and the die-area goal,
+whose bound of 112,577 um2 lay 0.08 um2 under the outline's own area and
+now reads 112,577.1. The scan shift simulation passes on the top's final
+netlist (52 chains, 53,018 flops) and the layout targets pass (SLVT
+1.5%, channels 1.62 um, layers).
+The tree has since
 been rebuilt at placement (runs top tree 02 to 04): the banks and the
 lite clock gate leave the clock net before the tree and join it after at
 early taps, which brought the banks' registers within 61 ps of the
@@ -111,9 +122,9 @@ has a test that shows it failing on damaged input (`make script-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | bank passes on its final netlist (4 chains, 4,213 flops); the top's placed netlist with the bank's final netlist passes (52 chains, 53,018 flops), its final netlist does not exist yet |
+| Scan shift through every chain | `make scan-shift` | passes on both final netlists (bank 4 chains, 4,213 flops; top with its banks 52 chains, 53,018 flops) |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
-| Layout targets | `make check-targets` | bank passes; top not routed |
+| Layout targets | `make check-targets` | both levels pass on their routed databases |
 | Flat timing across both levels | `make flat-timing` | not run: the top is not routed |
 
 The bench's random draws differ between builds, so the chunk-period
@@ -122,8 +133,8 @@ to 2,877 cycles on the same RTL.
 
 Open, besides the rows of signoff/pending:
 
-- the top's first full sign-off run and flat timing, once its detailed
-  route and GDS exist;
+- the top's timing repair on a rebuilt tree, its supply in the edge
+  bands, and the netlist difference from the RTL;
 - the top's clock-gate enables, which lose their gate's subtree latency
   (retimed enables, cloned gates or a budget counted from the gate, as
   run top tree 04 sets out);
