@@ -125,7 +125,7 @@ has a test that shows it failing on damaged input (`make script-tests`).
 | Scan shift through every chain | `make scan-shift` | passes on both final netlists (bank 4 chains, 4,213 flops; top with its banks 52 chains, 53,018 flops) |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Layout targets | `make check-targets` | both levels pass on their routed databases |
-| Flat timing across both levels | `make flat-timing` | not run: the top is not routed |
+| Flat timing across both levels | `make flat-timing` | fails, as the unrepaired top tree leads one to expect: func -295.7 ps setup and -289.2 ps hold at SS, +100.8 and -161.3 ps at FF; shift hold -495.0 ps at SS and -358.7 ps at FF |
 
 The bench's random draws differ between builds, so the chunk-period
 figures move by a few tens of cycles: the reference scene has read 2,849
