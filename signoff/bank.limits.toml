@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 54% utilization, 101.928 by 102.060 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 10403

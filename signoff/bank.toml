@@ -69,12 +69,6 @@ what   = "unread_input"
 names  = ["bank_index[1]", "bank_index[2]", "control_argument[3]", "deliver_data[82]", "deliver_data[123]"]
 reason = "the bank reads bank_index[0], control_argument[2:0] and no address bit 0 of the odd delivery lanes"
 
-# Outline at RTL freeze: the 54% utilization of the first placement gives a
-# die of 101.928 by 102.060 um (specification, section 9.2)
-[[goal]]
-figure = "die_area_um2"
-max    = 10403
-
 # Power: each SRAM is taken as accessed every cycle (specification, section
 # 8.4); the feed points are in the generated signoff/bank_feed.toml
 [power]

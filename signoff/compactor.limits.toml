@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 166000
 
 [limits]
 ir_drop_pct = 1.6
@@ -89,3 +89,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 2800
+
+# Outline at RTL freeze: two columns of four banks beside the spine,
+# 261.576 by 430.380 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 112578

@@ -45,13 +45,6 @@ max    = 2800
 figure = "bench_binorder_chunk_cycles"
 max    = 2800
 
-# Outline at RTL freeze: two columns of four banks beside a 55.3 um spine
-# give a die of 261.576 by 430.380 um, or 112,577.08 um2 (specification,
-# section 9.3)
-[[goal]]
-figure = "die_area_um2"
-max    = 112577.1
-
 # Scan is stitched by the flow after synthesis, and the clock gates' test
 # enables are tied to scan_en there; functional mode holds scan_en low.
 [[inserted]]
