@@ -71,4 +71,6 @@ puts [format "Floorplan: cells %.1f um2 (%d flops as scan), macros %.1f um2" \
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um at %s%%" \
   $die_width $die_height $core_width $core_height $::env(BANK_UTILIZATION)]
 
+repair_ties
+
 save_stage 2_1_floorplan

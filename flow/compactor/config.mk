@@ -41,6 +41,9 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Constants and unread ports are swept across the units' boundaries, which
+# hierarchical synthesis otherwise leaves as tied logic (runs/compactor_route_02.rst).
+export SYNTH_OPT_HIER          = 1
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
@@ -84,6 +87,7 @@ export SCAN_CHAIN_COUNT     = 20
 export SCAN_CHAIN_MAX       = 1200
 export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_L
 export SYNCHRONIZER_PATTERN = *_reset_sync/stage_*
+export LITE_GATE_PATTERN    = lite_gate/*
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing (the flow's own stages, with hooks)

@@ -120,4 +120,6 @@ puts [format "Floorplan: die %.3f x %.3f um, spine %.3f um, channels %.3f um, ba
   [microns $die_width] [microns $die_height] [microns [expr {$right_x - $left_x - $width}]] \
   [microns [expr {$step - $height}]] [microns [expr {$south_y - $margin}]]]
 
+repair_ties
+
 save_stage 2_1_floorplan

@@ -63,6 +63,32 @@ proc dbu {value} {
 # Stop checks
 # ----------------------------------------------------------------------------
 
+# The flow's tie-fanout repair, which its own floorplan stage runs: one tie
+# cell for each load, so that no constant net crosses the block. Cells are
+# unplaced here, so the ties are left to global placement beside their loads.
+proc repair_ties {} {
+  set separation [expr {[info exists ::env(TIE_SEPARATION)] ? $::env(TIE_SEPARATION) : 0}]
+  foreach {kind spec} [list lo $::env(TIELO_CELL_AND_PORT) hi $::env(TIEHI_CELL_AND_PORT)] {
+    lassign $spec cell port
+    set lib [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation $separation $lib/$cell/$port
+  }
+  set worst 0
+  foreach inst [[block] getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus NONE
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+          set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+          if {$loads > $worst} { set worst $loads }
+        }
+      }
+    }
+  }
+  puts "Ties: largest tie fanout after repair $worst"
+}
+
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
