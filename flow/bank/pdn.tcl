@@ -23,6 +23,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+
+# The SRAMs draw most of the bank's current through their M4 bars, so the
+# M5 straps over their columns stand at half the pitch.
+set sram_east 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    set sram_east [expr {max($sram_east, [microns [[$inst getBBox] xMax]])}]
+  }
+}
+set sram_straps [expr {int(($sram_east - [microns [[[block] getCoreArea] xMin]] - 3.0) / 5.4) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 3.000 \
+  -number_of_straps $sram_straps
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -22,9 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and from the banks' M6 straps up to the M8 and M9 mesh, whose M9 straps
 # are the block's supply pins.
 #
-# M5 straps stand in the spine only. Above and below the columns the M5
-# tracks carry the through bus from the block edge to the banks, and the
-# few port buffers there draw their supply along the M2 rails.
+# M5 straps stand in the spine at the bank's pitch. Over the columns they
+# stand at twice that pitch, and the grid cuts them at each bank, so they
+# remain only in the edge bands, where they feed the rows of port buffers
+# and leave most M5 tracks to the through bus.
 set core       [[block] getCoreArea]
 set spine_low  $::env(CORE_MARGIN)
 set spine_high [microns [$core xMax]]
@@ -42,14 +43,28 @@ foreach inst [[block] getInsts] {
 set m5_pitch  5.4
 set m5_offset [expr {$spine_low + 1.0 - [microns [$core xMin]]}]
 set m5_straps [expr {int(($spine_high - $spine_low - 2.0) / $m5_pitch)}]
+set band_pitch [expr {2 * $m5_pitch}]
+set band_west  [expr {int(($spine_low - [microns [$core xMin]] - 2.0) / $band_pitch)}]
+set band_east  [expr {int(([microns [$core xMax]] - $spine_high - 2.0) / $band_pitch)}]
+
+# The M7 straps feed the banks where they cross the banks' M6 straps. VDD
+# and VSS alternate every 2.7 um and stand symmetric about the centre line
+# between the columns, so the mirrored banks are fed at the same points
+# in their own coordinates as the plain ones.
+set centre    [expr {($spine_low + $spine_high) / 2.0}]
+set m7_offset [format %.3f [expr {fmod($centre - [microns [$core xMin]], 2.7)}]]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch \
   -offset $m5_offset -number_of_straps $m5_straps
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $band_pitch \
+  -offset 1.0 -number_of_straps $band_west
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $band_pitch \
+  -offset [expr {$spine_high + 1.0 - [microns [$core xMin]]}] -number_of_straps $band_east
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
