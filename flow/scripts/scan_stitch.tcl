@@ -25,23 +25,51 @@ if {$count > $chains * $::env(SCAN_CHAIN_MAX)} {
   error "$count flops exceed $chains chains of $::env(SCAN_CHAIN_MAX)"
 }
 
-# Each chain takes an equal share of the flops in a horizontal band and runs
-# through it in 5 um strips, alternating direction.
+# Flops are grouped by the net on their clock pin, so that a chain stays
+# on one clock-gate branch as long as it can, and shift paths between
+# branches (which need hold buffers after the tree) are few. Groups follow
+# each other in 10 um bands of their centres, alternating direction, and
+# each group runs through its flops in 5 um strips.
 set strip [expr {round(5.0 * $units)}]
-set flops [lsort -integer -index 2 $flops]
+set band  [expr {round(10.0 * $units)}]
 
 proc strip_order {members strip} {
   set keyed {}
   foreach member $members {
     lassign $member inst x_low y_low x_high y_high
-    set band [expr {$y_low / $strip}]
+    set row [expr {$y_low / $strip}]
     set x [expr {($x_low + $x_high) / 2}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   # lsort is a stable merge sort, so the second sort keeps the x order.
   set ordered [lsort -integer -index 1 $keyed]
   return [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 2}]
 }
+
+set groups [dict create]
+foreach flop $flops {
+  set net [[[lindex $flop 0] findITerm CLK] getNet]
+  dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+}
+set keyed {}
+dict for {name members} $groups {
+  set x 0
+  set y 0
+  foreach member $members {
+    lassign $member inst x_low y_low x_high y_high
+    set x [expr {$x + ($x_low + $x_high) / 2}]
+    set y [expr {$y + ($y_low + $y_high) / 2}]
+  }
+  set x [expr {$x / [llength $members]}]
+  set row [expr {$y / [llength $members] / $band}]
+  lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+}
+set keyed [lsort -integer -index 1 $keyed]
+set ordered {}
+foreach entry [lsort -integer -index 0 $keyed] {
+  lappend ordered {*}[strip_order [lindex $entry 2] $strip]
+}
+puts "Scan: [dict size $groups] clock branches"
 
 # ----------------------------------------------------------------------------
 # Stitch
@@ -60,7 +88,7 @@ set buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last  [expr {($chain + 1) * $count / $chains - 1}]
-  set order [strip_order [lrange $flops $first $last] $strip]
+  set order [lrange $ordered $first $last]
 
   # A chain never ends on a synchronizer's first stage.
   if {[string match $::env(SYNCHRONIZER_PATTERN) [[lindex $order end] getName]]} {
