@@ -218,7 +218,7 @@ module axi_write_master
       end else begin
         axi_awaddr <= {size_base + (AXI_ADDRESS_BITS-8)'(size_burst), 8'h00};
       end
-      axi_awlen <= 8'(commit_beats - 1'b1);
+      axi_awlen <= 8'(commit_beats) - 8'd1;
     end
   end
 
