@@ -432,3 +432,121 @@ credit register sits at the spine's edge, far from the allocator (top
 placement run 01). That costs about 19 cycles a chunk, 2,830 before.
 In bin order the first pass takes about 860 cycles, because the banks
 that read in one direction keep at most two destination banks busy.
+
+11. Rotated first pass
+======================
+
+11.1 Read order
+---------------
+
+The cycle model has a read order for the first pass that keeps every
+destination bank busy in bin order (model figures, section 5). It is not
+in the RTL. In the first pass every bank reads upwards, starting at the
+split word ``64 * (-b mod 8)`` of bank ``b`` (SRAM address
+``32 * (-b mod 8)``), up to its last word, then after one idle cycle from
+word 0 up to the split. Bank 0, and any bank whose write count does not
+exceed its split, reads as an ascending bank does today. The second pass
+reads as in section 2.4.
+
+For stability the words from the split on take running offsets that
+start at the digit's first position in the bank plus the count of that
+digit below the split, and the words below the split start at the
+digit's first position. The fill writes every bank in word order, so
+the counts below the split are the digit histogram as it stands when the
+fill's writes reach the split word, and one capture of the histogram
+gives them. The later passes write in scatter order, which is why only
+the first pass is rotated.
+
+The model's figures with seed 1 are listed below against the baseline.
+
+.. table:: Rotated first pass, cycle model
+
+   ================ ================ ================ ================ ================
+   Workload         Period, baseline Period, rotated  Busy, baseline   Busy, rotated
+   ================ ================ ================ ================ ================
+   reference scene  2,751            2,745            7.0              7.1
+   uniform bins     2,723            2,727            7.8              7.7
+   mesh order       2,794            2,757            6.1              6.7
+   bin order        3,306            2,708            2.4              8.0
+   ================ ================ ================ ================ ================
+
+Periods are in cycles, and busy is the mean number of destination banks
+written in a cycle during the first pass.
+
+In bin order the first pass takes 265 cycles, one more than a pass
+without contention because of the idle cycle. Over seeds 1 to 8 the
+reference scene reads 2,745 to 2,760 cycles (2,740 to 2,761 in the
+baseline) and mesh order 2,740 to 2,802 (2,736 to 2,794). A split at
+``64 * b`` serves bin order as well but lines up the banks of mesh order
+and gives 2,837 cycles there. The testbench has read 103 cycles above
+the model in bin order (section 10), so a built bank would be expected
+near 2,810 cycles, which is still marginal.
+
+11.2 Bank cost
+--------------
+
+The bank would need the items listed below. The cells are logic cells
+with clock gates before scan replacement, estimated from the offset
+table (7,410 cells for 768 bits with two lookups) and the digit
+histogram (7,294 cells for 640 counter bits with two increments).
+
+.. table:: Added bank logic for the rotated first pass (estimate)
+
+   ============================ ============================================================== ========
+   Item                         Contents                                                       Cells
+   ============================ ============================================================== ========
+   Split register               64 entries of 12 bits. Takes the histogram's counts (9 bits)   1,360
+                                at the split during the fill, then the digit's first position
+                                at the first LOAD, with a select on the low 9 bits.
+   Load arithmetic              For each of the six slots of a load beat: the split register's 1,150
+                                count (11-way select), the first position from the loaded last
+                                position for odd banks (the histogram's count through its
+                                readout select), one subtraction and one addition.
+   Copy at the wrap             A select ahead of the load input of each of the 768 offset     770
+                                bits, so that the offsets below the split replace the table in
+                                the idle cycle.
+   Read address and control     Start at the split, wrap, stop below the split, first pass     130
+                                ascending, capture and rotation flags, the segment flag along
+                                the two read stages.
+   Total                                                                                       3,410
+   ============================ ============================================================== ========
+
+The copy is made in the idle cycle, when no lookup updates the table,
+so it joins the load's priority and stays off the lookup path (the
+bank's setup path today). The SRAM ports are unchanged: in every cycle
+of a pass both SRAMs of the read buffer are read once at the same
+address or not at all, the two SRAMs of the other buffer are written
+once each from their receive queues, and no drain or fill runs during a
+pass. The model checks the read side in every cycle.
+
+The 783 added flops become scan flops of 0.36 um2 and the other cells
+average 0.094 um2 in the placed bank, so the addition is about 530 um2.
+With the cell and SRAM area of 5,425 um2 the fixed outline of 101.928
+by 102.060 um would be at about 60% utilization, against 54% at
+freeze, and the bank would have about 33,600 cells against about
+30,200. Holding 54% would take a die of about 107 by 107 um, which the
+top's fixed outline does not allow. The rotated first pass therefore
+does not fit the bank's limits.
+
+Two streams a bank over the halves of its buffer (half streams in the
+model figures) would cost more and gain less. They need a second
+running-offset table with its own lookup, a half histogram counted on
+every write with two increments, and a read address for each SRAM,
+about 12,000 to 14,000 cells, and bin order still keeps only 4.5
+destination banks busy, for a first pass of 474 cycles and a period of
+2,925.
+
+11.3 Bound with the present bank
+--------------------------------
+
+With 2,103 cycles of fixed schedule and a second pass of 340 cycles,
+2,800 cycles leave 357 for the first pass of a bin-order chunk, so at
+least six destination banks must be busy on average. Banks that read
+from one end of their buffer send runs of 64 pairs to one destination
+bank, against at most 34 pairs read but not granted in a bank, so each
+direction keeps at most two destination banks busy. While the banks
+stay in step, as the allocator keeps them, that bounds the first pass
+at 520 cycles and the period at about 2,960 (model figures, section 4),
+and the model gives 863 and 3,306. Any other read order needs, for stability, the counts of
+every digit below its split and a second set of 64 starting offsets,
+which is the split register above.

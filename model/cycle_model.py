@@ -5,10 +5,10 @@
 import argparse
 import textwrap
 from collections import deque
-from dataclasses import dataclass, replace
+from dataclasses import dataclass, field, replace
 
 from model.reference import BIN_BITS, CHUNK_PAIRS, pair_bin
-from model.workloads import WORKLOADS
+from model.workloads import MESH_STEP, WORKLOADS, mesh_order
 
 # ----------------------------------------------------------------------------
 # Sizes and fixed latencies
@@ -21,6 +21,8 @@ LANES_PER_BANK     = 2
 LANE_COUNT         = BANK_COUNT * LANES_PER_BANK
 PORTS_PER_BANK     = 2
 DIGITS_PER_BEAT    = 6
+HALF_PAIRS         = BANK_PAIRS // 2
+ROTATION_STEP      = BANK_PAIRS // BANK_COUNT
 
 # Edges from the accepting edge of a fill beat to the SRAM write of its pairs
 FILL_WRITE_LATENCY = 3
@@ -55,14 +57,16 @@ DEADLOCK_EDGES     = 100_000
 
 @dataclass(frozen=True)
 class Config:
-    radix_bits:       int  = 6
-    odd_descending:   bool = True
-    lane_depth:       int  = 8
-    scatter_depth:    int  = 16
-    receive_depth:    int  = 16
-    allocator_rounds: int  = 1
-    queue_ports:      bool = True
-    lane_planes:      bool = True
+    radix_bits:          int  = 6
+    odd_descending:      bool = True
+    lane_depth:          int  = 8
+    scatter_depth:       int  = 16
+    receive_depth:       int  = 16
+    allocator_rounds:    int  = 1
+    queue_ports:         bool = True
+    lane_planes:         bool = True
+    first_pass_rotation: int  = 0
+    half_streams:        bool = False
 
     @property
     def digit_count(self):
@@ -102,6 +106,10 @@ def offset_tables(histograms, config):
     return tables
 
 
+def first_positions(histograms, config):
+    return offset_tables(histograms, replace(config, odd_descending=False))
+
+
 # ----------------------------------------------------------------------------
 # Scatter pass
 # ----------------------------------------------------------------------------
@@ -115,6 +123,84 @@ def read_plan(count, descending):
     return plan
 
 
+@dataclass(frozen=True)
+class Segment:
+    low:        int
+    high:       int
+    descending: bool
+
+    def words(self):
+        span = range(self.low, self.high)
+        return list(reversed(span)) if self.descending else list(span)
+
+
+def rotated_plan(count, split):
+    """Read words split to count - 1, then 0 to split - 1, after one idle cycle."""
+    plan = [[(word + split, 0) for word in words] for words in read_plan(count - split, False)]
+    plan.append([])
+    plan += [[(word, 1) for word in words] for words in read_plan(split, False)]
+    return plan
+
+
+def stream_plan(streams):
+    """Read the streams one word a cycle each, the first stream taking an SRAM both want."""
+    pointers = [0] * len(streams)
+    plan = []
+    while any(pointer < len(words) for pointer, (words, _) in zip(pointers, streams)):
+        busy = set()
+        cycle = []
+        live = [index for index, (words, _) in enumerate(streams) if pointers[index] < len(words)]
+        for index in live:
+            words, table = streams[index]
+
+            # A stream left alone takes both SRAMs
+            for _ in range(2 if len(live) == 1 else 1):
+                if pointers[index] == len(words) or words[pointers[index]] % 2 in busy:
+                    break
+                busy.add(words[pointers[index]] % 2)
+                cycle.append((words[pointers[index]], table))
+                pointers[index] += 1
+        plan.append(cycle)
+    return plan
+
+
+def rotation_split(bank, config):
+    return ROTATION_STEP * (config.first_pass_rotation * bank % BANK_COUNT)
+
+
+def bank_plan(count, bank, pass_index, config):
+    """Return one bank's reads as cycles of (word, table), and the segment of every table."""
+    descending = config.odd_descending and bank % 2 == 1
+
+    # Rotated first pass, every bank ascending
+    if config.first_pass_rotation and pass_index == 0:
+        split = rotation_split(bank, config)
+        if 0 < split < count:
+            return rotated_plan(count, split), [Segment(split, count, False), Segment(0, split, False)]
+        descending = False
+
+    # Two streams over the halves, the half that comes first in the bank's order leading
+    elif config.half_streams and count > HALF_PAIRS:
+        segments = [Segment(0, HALF_PAIRS, descending), Segment(HALF_PAIRS, count, descending)]
+        order = (1, 0) if descending else (0, 1)
+        return stream_plan([(segments[table].words(), table) for table in order]), segments
+
+    plan = [[(word, 0) for word in words] for words in read_plan(count, descending)]
+    return plan, [Segment(0, count, descending)]
+
+
+def segment_offsets(buffer, first, segment, pass_index, config):
+    """Running offsets of one segment, from the bank's first position of each digit."""
+
+    # The bank takes the pairs below the segment from a histogram of its writes,
+    # and the model counts them in the buffer.
+    below = [0] * config.digit_count
+    for word in range(segment.high if segment.descending else segment.low):
+        below[digit(buffer[word], pass_index, config.radix_bits)] += 1
+    step = -1 if segment.descending else 0
+    return [position + count + step for position, count in zip(first, below)]
+
+
 @dataclass
 class PassResult:
     first_read:        int = -1
@@ -124,10 +210,17 @@ class PassResult:
     max_lane:          int = 0
     max_receive:       int = 0
     max_receive_count: int = 0
+    busy_banks:        list = field(default_factory=list)
 
     @property
     def cycles(self):
         return self.last_write - self.first_read + 1
+
+    @property
+    def mean_busy_banks(self):
+        """Destination banks written in a cycle, averaged from the first write to the last."""
+        writing = self.busy_banks[self.first_write:self.last_write + 1]
+        return sum(writing) / len(writing)
 
 
 @dataclass
@@ -141,14 +234,21 @@ def run_pass(buffers, counts, histograms, pass_index, config):
     """Scatter one pass; return the written buffers, the next histograms and the figures."""
     result = PassResult()
     total = sum(counts)
-    offsets = offset_tables(histograms, config)
+    first = first_positions(histograms, config)
     next_histograms = [[0] * config.digit_count for _ in range(BANK_COUNT)]
     written = [[None] * BANK_PAIRS for _ in range(BANK_COUNT)]
     write_count = 0
 
     # Source banks
-    descending = [config.odd_descending and bank % 2 == 1 for bank in range(BANK_COUNT)]
-    plans = [read_plan(counts[bank], descending[bank]) for bank in range(BANK_COUNT)]
+    plans = []
+    offsets = []
+    steps = []
+    for bank in range(BANK_COUNT):
+        plan, segments = bank_plan(counts[bank], bank, pass_index, config)
+        plans.append(plan)
+        offsets.append([segment_offsets(buffers[bank], first[bank], segment, pass_index, config)
+                        for segment in segments])
+        steps.append([-1 if segment.descending else 1 for segment in segments])
     next_read = [0] * BANK_COUNT
     reserved = [0] * BANK_COUNT
     sram_out = [[] for _ in range(BANK_COUNT)]
@@ -180,7 +280,9 @@ def run_pass(buffers, counts, histograms, pass_index, config):
         read_allowed = [reserved[bank] + 2 <= config.scatter_depth for bank in range(BANK_COUNT)]
 
         # SRAM writes from the receive queues or bypass
+        result.busy_banks.append(0)
         for bank in range(BANK_COUNT):
+            bank_written = False
             for parity in (0, 1):
                 queue = receive_queue[bank][parity]
                 queue.extend(entry for entry in delivery_register[bank] if entry.word % 2 == parity)
@@ -191,10 +293,12 @@ def run_pass(buffers, counts, histograms, pass_index, config):
                     written[bank][entry.word] = entry.pair
                     next_histograms[bank][digit(entry.pair, pass_index + 1, config.radix_bits)] += 1
                     write_count += 1
+                    bank_written = True
                     result.last_write = edge
                     if result.first_write < 0:
                         result.first_write = edge
                 result.max_receive = max(result.max_receive, len(queue))
+            result.busy_banks[edge] += bank_written
 
         # Delivery and crossbar output registers
         delivery_register = [[] for _ in range(BANK_COUNT)]
@@ -242,10 +346,10 @@ def run_pass(buffers, counts, histograms, pass_index, config):
 
         # Offset assignment into the scatter queue
         for bank in range(BANK_COUNT):
-            for pair in read_register[bank]:
+            for table, pair in read_register[bank]:
                 value = digit(pair, pass_index, config.radix_bits)
-                position = offsets[bank][value]
-                offsets[bank][value] += -1 if descending[bank] else 1
+                position = offsets[bank][table][value]
+                offsets[bank][table][value] += steps[bank][table]
                 scatter_queue[bank].append(Entry(position >> WORD_BITS, position % BANK_PAIRS, pair))
             result.max_scatter = max(result.max_scatter, len(scatter_queue[bank]))
         read_register = sram_out
@@ -257,10 +361,12 @@ def run_pass(buffers, counts, histograms, pass_index, config):
                 continue
             if not read_allowed[bank]:
                 continue
-            words = plans[bank][next_read[bank]]
+            cycle = plans[bank][next_read[bank]]
             next_read[bank] += 1
-            sram_out[bank] = [buffers[bank][word] for word in words]
-            reserved[bank] += len(words)
+            if len({word % 2 for word, _ in cycle}) < len(cycle):
+                raise AssertionError(f"bank {bank} reads one SRAM twice in a cycle")
+            sram_out[bank] = [(table, buffers[bank][word]) for word, table in cycle]
+            reserved[bank] += len(cycle)
             if result.first_read < 0:
                 result.first_read = edge
 
@@ -478,11 +584,17 @@ STUDY_CONFIGS = [
     ("bank ports, two rounds",           {"queue_ports": False, "receive_depth": 8, "allocator_rounds": 2}),
     ("bank ports, LANE_DEPTH 16, 2 rds", {"queue_ports": False, "receive_depth": 8, "lane_depth": 16,
                                           "allocator_rounds": 2}),
+    ("rotated first pass",               {"first_pass_rotation": -1}),
+    ("rotated first pass, upwards",      {"first_pass_rotation": 1}),
+    ("half streams",                     {"half_streams": True}),
 ]
 
 RADIX_CHOICES = (6, 4)
 SPREAD_SEEDS  = range(1, 9)
 PERIOD_TARGET = 2800
+READ_ORDERS   = ("baseline", "rotated first pass", "rotated first pass, upwards", "half streams")
+MESH_STEPS    = (0.2, 0.35, MESH_STEP, 0.7, 1.0)
+STEP_SEEDS    = range(1, 5)
 
 
 def study_config(radix_bits, changes):
@@ -508,14 +620,29 @@ def figure_rows(seed):
     return rows
 
 
-def seed_spread():
+def seed_spread(workload="reference scene", names=None):
     spread = []
     for name, changes in STUDY_CONFIGS:
+        if names is not None and name not in names:
+            continue
         config = study_config(RADIX_CHOICES[0], changes)
-        periods = [sort_chunk(WORKLOADS["reference scene"](seed), config).period
-                   for seed in SPREAD_SEEDS]
+        periods = [sort_chunk(WORKLOADS[workload](seed), config).period for seed in SPREAD_SEEDS]
         spread.append((name, min(periods), sum(periods) / len(periods), max(periods)))
     return spread
+
+
+def mesh_step_sweep():
+    """Mean and largest first pass of mesh order over cursor steps, for each read order."""
+    sweep = []
+    changes = dict(STUDY_CONFIGS)
+    for name in READ_ORDERS:
+        config = study_config(RADIX_CHOICES[0], changes[name])
+        cells = []
+        for step in MESH_STEPS:
+            cycles = [sort_chunk(mesh_order(seed, step=step), config).passes[0].cycles for seed in STEP_SEEDS]
+            cells.append((sum(cycles) / len(cycles), max(cycles)))
+        sweep.append((name, cells))
+    return sweep
 
 
 # ----------------------------------------------------------------------------
@@ -544,7 +671,7 @@ def paragraph(text):
     return textwrap.wrap(text, width=76, break_on_hyphens=False) + [""]
 
 
-def figures_document(seed, rows, spread):
+def figures_document(seed, rows, spread, mesh_spread, sweep):
     baseline = Config()
     radix_four = replace(baseline, radix_bits=4)
     lines = [
@@ -612,7 +739,8 @@ def figures_document(seed, rows, spread):
         "of a queue serve any lane. The rows named bank ports use the earlier allocator, whose "
         "destinations are the eight banks with two ports each, with "
         "``RECEIVE_DEPTH`` 8. A second allocator round lets unmatched banks grant "
-        "unmatched lanes, and no pointer moves in it. The figures are listed "
+        "unmatched lanes, and no pointer moves in it. The last three rows change "
+        "the source banks' read order (section 5). The figures are listed "
         "below, in cycles.")
     for radix_bits in RADIX_CHOICES:
         selected = [row for row in rows if row[0] == radix_bits]
@@ -678,8 +806,72 @@ def figures_document(seed, rows, spread):
         f"{first_pass['baseline']} cycles. The round-robin allocator keeps the banks "
         "close to step, and a schedule that staggers them could beat the bound.")
 
+    # Read orders
+    lines += heading("5. Read order of the first pass", "=")
+    lines += paragraph(
+        "In the rotated first pass, bank b reads its buffer from the split word "
+        f"{ROTATION_STEP} * (-b mod {BANK_COUNT}) up to its last word, then, after one "
+        "idle cycle, from word 0 up to the split, and every bank reads upwards. The "
+        "words from the split on take running offsets that start after the pairs of "
+        "the same digit below the split, and the words below it start at the digit's "
+        "first position in the bank, so the pass stays stable. The second pass reads "
+        "as in the baseline. In bin order the eight banks start on eight different "
+        "destination banks and move on together, so every destination bank takes two "
+        f"pairs a cycle. The upwards variant splits bank b at word {ROTATION_STEP} * b, "
+        "which gives bin order the same schedule.")
+    lines += paragraph(
+        "With half streams, every bank reads two streams over the two halves of its "
+        "buffer, one word a cycle each from different SRAMs, in the bank's own "
+        "direction and with a running-offset table for each half. In bin order the "
+        "streams of the banks that read in one direction still move together, so "
+        "about four destination banks are busy, each asked for four pairs a cycle.")
+    lines += paragraph(
+        f"The figures with seed {seed} and ``RADIX_BITS`` 6 are listed below, in cycles "
+        "except busy banks, the mean number of destination banks written in a cycle "
+        "from the first write of the first pass to its last.")
+    body = []
+    for workload in WORKLOADS:
+        for radix_bits, name, row_workload, schedule in rows:
+            if radix_bits == 6 and row_workload == workload and name in READ_ORDERS:
+                body.append([workload, name] + [result.cycles for result in schedule.passes]
+                            + [schedule.period, f"{schedule.passes[0].mean_busy_banks:.1f}"])
+    lines += rst_table("Read orders",
+                       ["Workload", "Read order", "Pass 1", "Pass 2", "Period", "Busy banks"], body)
+    periods = {(name, workload): schedule.period for radix_bits, name, workload, schedule in rows
+               if radix_bits == 6}
+    lines += paragraph(
+        "Mesh order is the workload that a fixed split can harm. Its banks start "
+        "about 110 bins apart, so each bank starts about two destination banks "
+        "below the one before it, and the upwards split moves each bank about as "
+        "far the other way, which lines the banks up again. The period of mesh "
+        f"order over seeds {SPREAD_SEEDS[0]} to {SPREAD_SEEDS[-1]} is listed below.")
+    lines += rst_table("Mesh order period over seeds (cycles)",
+                       ["Read order", "Minimum", "Mean", "Maximum"],
+                       [(name, low, f"{mean:.0f}", high) for name, low, mean, high in mesh_spread])
+    step_means = {name: sum(mean for mean, _ in cells) / len(cells) for name, cells in sweep}
+    lines += paragraph(
+        "How far the banks start apart depends on the mesh's density, so the first "
+        "pass of mesh order was also taken over the cursor step, the chance that the "
+        f"cursor moves on after a primitive ({MESH_STEP} in the workload), with seeds "
+        f"{STEP_SEEDS[0]} to {STEP_SEEDS[-1]}. The mean and the largest first pass are "
+        "listed below, in cycles.")
+    lines += rst_table("Mesh order first pass over the cursor step (cycles, mean/largest)",
+                       ["Read order"] + [f"step {step}" for step in MESH_STEPS] + ["Mean"],
+                       [[name] + [f"{mean:.0f}/{high}" for mean, high in cells] + [f"{step_means[name]:.0f}"]
+                        for name, cells in sweep])
+    rotated = {workload: periods[("rotated first pass", workload)] for workload in WORKLOADS}
+    over = [workload for workload, period in rotated.items() if period > PERIOD_TARGET]
+    mesh_high = {name: high for name, _, _, high in mesh_spread}
+    lines += paragraph(
+        "No fixed read order is neutral for every regular input, but over these steps "
+        f"the rotated first pass gives a mean first pass of {step_means['rotated first pass']:.0f} "
+        f"cycles against {step_means['baseline']:.0f} in the baseline. With seed {seed} it "
+        + ("meets the target on every workload" if not over else "misses the target on " + " and ".join(over))
+        + f", and over seeds mesh order reaches {mesh_high['rotated first pass']:,} cycles "
+        f"against {mesh_high['baseline']:,} in the baseline.")
+
     # Occupancy
-    lines += heading("5. Buffer occupancy", "=")
+    lines += heading("6. Buffer occupancy", "=")
     lines += paragraph(
         "The largest occupancy seen in the baseline with ``RADIX_BITS`` 6 is listed "
         "below. The receive count is the crossbar's count of a receive queue. It "
@@ -712,8 +904,10 @@ def main():
 
     if arguments.rst:
         spread = seed_spread()
+        mesh_spread = seed_spread("mesh order", READ_ORDERS)
+        sweep = mesh_step_sweep()
         with open(arguments.rst, "w") as document:
-            document.write(figures_document(arguments.seed, rows, spread))
+            document.write(figures_document(arguments.seed, rows, spread, mesh_spread, sweep))
 
 
 if __name__ == "__main__":

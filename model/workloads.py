@@ -42,7 +42,7 @@ def uniform_bins(seed, pair_count=CHUNK_PAIRS, first_id=0):
     return [make_pair(rng.randrange(BIN_COUNT), first_id + k) for k in range(pair_count)]
 
 
-def mesh_order(seed, pair_count=CHUNK_PAIRS, first_id=0):
+def mesh_order(seed, pair_count=CHUNK_PAIRS, first_id=0, step=MESH_STEP):
     rng = random.Random(seed)
     pairs = []
     primitive_id = first_id
@@ -58,7 +58,7 @@ def mesh_order(seed, pair_count=CHUNK_PAIRS, first_id=0):
         primitive_id = (primitive_id + 1) & ID_MASK
 
         # Cursor moves on after two primitives on average
-        if rng.random() < MESH_STEP:
+        if rng.random() < step:
             cursor = (cursor + 1) % (GRID * GRID)
     return pairs[:pair_count]
 

@@ -11,7 +11,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import cycle_model
-from model.cycle_model import Config, offset_tables, read_plan, sort_chunk as schedule_chunk
+from model.cycle_model import (
+    Config, bank_plan, offset_tables, read_plan, rotated_plan, rotation_split,
+    sort_chunk as schedule_chunk,
+)
 from model.reference import (
     BIN_COUNT, CHUNK_PAIRS, ID_MODULUS, Beat, compact, decode_chunk,
     decode_run, decode_size_list, encode_chunk, encode_run, frame_chunks, make_pair,
@@ -243,6 +246,9 @@ class CycleModelTests(unittest.TestCase):
             Config(radix_bits=4),
             Config(odd_descending=False),
             Config(lane_depth=16, allocator_rounds=2),
+            Config(first_pass_rotation=-1),
+            Config(radix_bits=4, first_pass_rotation=1),
+            Config(half_streams=True),
         ]
         for config in configs:
             for name, generate in WORKLOADS.items():
@@ -254,7 +260,8 @@ class CycleModelTests(unittest.TestCase):
     def test_partial_chunks(self):
         pairs = WORKLOADS["uniform bins"](9)
         for count in (1, 2, 3, 511, 513, 1001, 4095):
-            for config in (Config(), Config(radix_bits=4, odd_descending=False)):
+            for config in (Config(), Config(radix_bits=4, odd_descending=False),
+                           Config(first_pass_rotation=-1), Config(half_streams=True)):
                 with self.subTest(count=count, config=config):
                     self.check_schedule(pairs[:count], config)
 
@@ -262,6 +269,47 @@ class CycleModelTests(unittest.TestCase):
         pairs = [make_pair((k * 37) % 5 * 800, k) for k in range(CHUNK_PAIRS)]
         self.check_schedule(pairs, Config())
         self.check_schedule(pairs, Config(radix_bits=4))
+        self.check_schedule(pairs, Config(first_pass_rotation=-1))
+        self.check_schedule(pairs, Config(half_streams=True))
+
+    # Read orders
+
+    def test_rotated_plan(self):
+        self.assertEqual(rotated_plan(7, 4), [[(4, 0), (5, 0)], [(6, 0)], [], [(0, 1), (1, 1)], [(2, 1), (3, 1)]])
+        self.assertEqual([rotation_split(bank, Config(first_pass_rotation=-1)) for bank in range(8)],
+                         [0, 448, 384, 320, 256, 192, 128, 64])
+
+    def test_plans_read_every_word_once(self):
+        configs = [Config(first_pass_rotation=-1), Config(first_pass_rotation=1), Config(half_streams=True)]
+        for config in configs:
+            for bank in range(8):
+                for count in (1, 2, 63, 64, 65, 255, 256, 257, 300, 449, 511, 512):
+                    with self.subTest(config=config, bank=bank, count=count):
+                        plan, segments = bank_plan(count, bank, 0, config)
+                        words = [word for cycle in plan for word, _ in cycle]
+                        self.assertEqual(sorted(words), list(range(count)))
+                        for cycle in plan:
+                            self.assertEqual(len({word % 2 for word, _ in cycle}), len(cycle))
+                        for table, segment in enumerate(segments):
+                            self.assertEqual([word for cycle in plan for word, used in cycle if used == table],
+                                             segment.words())
+                        self.assertLessEqual(len(plan), (count + 1) // 2 + 2)
+
+    def test_rotated_first_pass_bin_order(self):
+        pairs = bin_order()
+        baseline = self.check_schedule(pairs, Config()).passes[0]
+        schedule = self.check_schedule(pairs, Config(first_pass_rotation=-1))
+        self.assertLess(baseline.mean_busy_banks, 3)
+        self.assertGreaterEqual(schedule.passes[0].mean_busy_banks, 7.5)
+        self.assertLessEqual(schedule.passes[0].cycles, 270)
+        self.assertLessEqual(schedule.period, 2800)
+
+    def test_half_streams_bin_order(self):
+        pairs = bin_order()
+        baseline = self.check_schedule(pairs, Config()).passes[0]
+        result = self.check_schedule(pairs, Config(half_streams=True)).passes[0]
+        self.assertGreaterEqual(result.mean_busy_banks, 4)
+        self.assertLess(result.cycles, baseline.cycles)
 
 
 if __name__ == "__main__":

@@ -147,6 +147,16 @@ Open, besides the rows of signoff/pending:
   bank's write-count reset value, which the first FILL command clears,
   and a receive queue's store condition, which only rewrites a free or
   departing entry) and one changes only timing (an allocator threshold);
+- the bin-order chunk period: with banks that read from one end of
+  their buffer, runs of 64 pairs to one destination bank against at most
+  34 pairs in flight in a bank keep at most four destination banks busy,
+  so while the banks stay in step the model bounds the first pass at
+  520 cycles (it gives 863) and the period at about 2,960, while 2,800
+  needs at least six banks busy on average. A
+  rotated first pass keeps all eight busy and gives 2,708 cycles in the
+  model (specification, section 11), but its split register and offset
+  copy add about 3,400 cells and 530 um2, about 60% utilization in the
+  fixed bank outline against 54%, so it is not built;
 - one branch of the chunk sequencer (the coded-size arm of the written
   byte count) that no sequence can reach, since a chunk's drain starts
   only after the previous chunk's last response.
