@@ -45,6 +45,32 @@ max    = 2800
 figure = "bench_binorder_chunk_cycles"
 max    = 2800
 
+# Ports that the function leaves constant or unread
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]"]
+reason = "every burst starts on a 256-byte boundary, since both bases are 256-byte aligned and a burst never crosses one (interface, section 5.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["lite_bresp[0]", "lite_rresp[0]"]
+reason = "the registers answer only OKAY (00) or SLVERR (10) (interface, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp[0]"]
+reason = "SLVERR and DECERR are both taken as an error, so bresp[1] alone decides"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
+reason = "every register is a 32-bit word, addressed by bits [LITE_ADDRESS_BITS-1:2]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lite_wdata[4]", "lite_wdata[5]", "lite_wdata[6]", "lite_wdata[7]"]
+reason = "the low byte holds only 4-bit fields (interrupt enable, status and command bits), and the bases' low bytes are zero"
+
 # Scan is stitched by the flow after synthesis, and the clock gates' test
 # enables are tied to scan_en there; functional mode holds scan_en low.
 [[inserted]]
