@@ -89,3 +89,91 @@ check (R10), fed at the top's M7 crossings, read 0.56% against the
 bank's 0.4% share, so R10 stays open.
 Case C1 is only partly met: the mesh-order period is 2,830 cycles and the
 bin-order period 3,409, both above the limit and listed as open items.
+
+4. Crossbar change
+==================
+
+4.1 Findings
+------------
+
+The crossbar was later changed from the requirements' 16x16 crossbar
+with two ports per bank to 16 request lanes and 32 delivery ports that
+grant by receive queue (specification, section 5.3). The change was
+reviewed in the same way, against the requirements, the specification
+and the RTL. Its faults are listed below, with the same columns as
+section 1.
+
+.. table:: Findings on the crossbar change
+
+   ==== ======== ============================================================ ============================================================ ==========================================
+   Id   Severity Failing case                                                 Fix                                                          Cover
+   ==== ======== ============================================================ ============================================================ ==========================================
+   X1   high     The reference scene takes 2,849 cycles a chunk on the RTL    None in the crossbar. The cycles are lost to the drain's     bench ``workload``, ``mesh``,
+                 with the crossbar built, mesh order 2,830 and bin order      stalls and to the first pass's wait for the drain's last     ``binorder``; listed as open
+                 3,409, against 2,800. The change rests on the model's 2,740  read (specification, section 10). The model should carry the
+                 to 2,761, but the model has no drain stalls and runs 98      drain before it is used to choose hardware again. Open.
+                 cycles under the testbench, more than its 39-cycle margin at
+                 the worst seed.
+   X2   medium   The specification gave the one-round bank-port figures       The specification, section 5.3, states the departure, the    model figures, section 3 (cycle model,
+                 (2,908 to 2,951) as the reason and did not state the         three periods of the model figures, section 3, and why the   seeds 1 to 8)
+                 departure. The same model run meets the period with the      conforming option was not taken. The two-round allocator's
+                 requirements' crossbar given two allocator rounds and        timing is inferred there, not measured.
+                 16-entry lane buffers (2,742 to 2,771), and the spread was
+                 cited from the wrong section.
+   X3   low      All 16 lanes send even words to one bank. A queue is open    Proposed, not applied: open a queue while its count is at    directed run ``one_queue``, full-use check
+                 only while its count is at most ``RECEIVE_DEPTH - 2``, and   most ``RECEIVE_DEPTH`` (compares at 16, 15 and 14, a 5-bit   (fails now, 14 of 16)
+                 the count runs two cycles ahead of the queue, so the count   count, the allocator's assertions moved up by two). On a
+                 peaks at 15 and the queue at 14. Entries 14 and 15 of all 16 copy of the RTL every entry is used and every directed run
+                 queues, 1,280 flops over the eight banks, never hold a pair. passes, and the cycle model with the same limit gives 2,733
+                                                                              to 2,761 cycles over seeds 1 to 8. Open.
+   ==== ======== ============================================================ ============================================================ ==========================================
+
+4.2 Cases without a fault
+-------------------------
+
+The directed runs drive the crossbar and eight banks from the request
+lanes, keep each lane's credits as the scatter queue does, and check
+every SRAM write against the pair sent, the crossbar's receive counts
+against the queues and the banks' final contents. They run outside CI
+with ``python3 -m unittest discover -s tests -p 'test_crossbar_review.py'``
+and need Verilator. The cases below were worked through and did not
+fail.
+
+.. table:: Crossbar cases checked without a fault
+
+   ================================== ======================================== ============================================================================
+   Case                               Run                                      Result
+   ================================== ======================================== ============================================================================
+   Four delivery lanes on one bank in ``four_lanes``: 512 pairs to bank 0,     13 cycles had all four lanes valid. No queue held more than 14 pairs, the
+   one cycle                          each lane mixing even and odd words      crossbar's count equalled the queue and its arrivals two cycles later in
+                                                                               every cycle, and every pair was written once, at its own word.
+   Stable order when both planes      ``four_lanes``, all pairs in bin 5 with  Positions are assigned at the source, so the order of arrival cannot reorder
+   bring equal bins to one bank in    IDs in word order                        a run. Every word held its own pair. The bench's workload runs check whole
+   one cycle                                                                   sorted chunks.
+   Starvation and deadlock under      ``one_queue`` (16 lanes on one queue);   The longest wait of a lane holding entries was 15 cycles, within the bound
+   grant by receive queue             ``random`` (4,096 positions, seeds 1 to  of 16: a saturated queue opens at least every other cycle, and a port
+                                      3)                                       reaches each lane of its plane within eight grants. No run locked up.
+   Lane credits                       every directed run                       No lane held more than 8 credits, and the lane buffer's assertion against a
+                                                                               write into a full buffer held.
+   Scatter latency at the farthest    ``latency``: a lone pair from bank 0 to  5 edges from the request lane register to the SRAM write (stages 3 to 8).
+   bank                               bank 7, then from bank 7 to bank 0       The scatter queue's assertion covers stages 0 to 3, so the total is 8.
+   Drain latency                      the bench's 12 runs                      The bank's assertion of its 4-cycle return held in every run, which with the
+                                                                               drain unit's command and input registers gives 6. The change does not touch
+                                                                               this path.
+   Pins on the bank's spine edge      count of the bank's ports                359 pins share the 96.06 um between the 3 um corner keep-outs, 0.268 um a
+                                                                               pin. Alternating between layers they take 180 of 2,001 M4 tracks (0.048 um
+                                                                               pitch) and 179 of 1,500 M6 tracks (0.064 um), before straps. The delivery
+                                                                               lanes are 168 of them.
+   Timing across the boundary         sign-off of top route 02                 No fault of the change shown. The worst setup path, -326.1 ps at SS, runs
+                                                                               from ``bank_1/request_valid[0]`` to a clock-gate enable in lane 2's buffer
+                                                                               whose RTL has only the write-slot gate on the top's side. That run carries
+                                                                               the first tree, whose clock-gate enables lose their gate's subtree latency,
+                                                                               an item already open.
+   Wiring in the spine                count; top route 02                      The four banks of one column bring 1,044 lane wires to a spine 55.32 um
+                                                                               wide, which has 1,536 M3, 1,152 M5 and 864 M7 tracks before straps. The top
+                                                                               routed with no violation.
+   ================================== ======================================== ============================================================================
+
+Not checked here are the scatter path from a corner bank at extracted
+timing on a repaired tree, and the timing of a two-round allocator,
+which was never synthesized.

@@ -223,11 +223,17 @@ input register.
 5. Crossbar
 ===========
 
+5.1 Ports and planes
+--------------------
+
 The crossbar has 16 lane buffers of 8 entries, one for each request
 lane, and 32 delivery ports, two for each receive queue. Port ``j`` of
 the queue for bank ``k`` and parity ``p`` drives delivery lane
 ``2p + j`` of bank ``k`` and serves lane ``j`` of every source bank, so
 the lanes form two planes of eight.
+
+5.2 Allocation
+--------------
 
 In each cycle the allocator matches lane buffers to delivery ports. Each
 port grants one lane of its plane among those that hold an eligible
@@ -239,11 +245,48 @@ The count of a queue rises with each grant for it and falls by one in
 every cycle in which it is not zero, which mirrors the queue's own
 occupancy a fixed number of cycles later, so no queue can overflow.
 
-Sixteen lanes that each send at most one pair a cycle can be matched in
-full only rarely. The cycle model gives 2,740 to 2,761 cycles a chunk on
-the reference scene with this allocator, against 2,908 to 2,951 with the
-plan's eight destination banks of two ports each (model figures,
-section 2).
+5.3 Departure from the requirements
+-----------------------------------
+
+The requirements ask for a 16x16 crossbar with two ports per bank, so
+that the two pairs a bank can write in a cycle arrive on two delivery
+lanes shared by its even and odd receive queues. The crossbar built
+departs from this. It has 16 request lanes and 32 delivery ports, four
+for each bank in the two lane planes of section 5.1, it grants by
+receive queue rather than by bank, and each receive queue holds 16
+entries. Every bank therefore takes four 41-bit delivery lanes, 168
+pins on its spine edge where the requirements' crossbar needs 84.
+
+The reason is the chunk period of 2,800 cycles. With one allocator round
+and 8-entry lane buffers, sixteen lanes that each send at most one pair
+a cycle are seldom matched in full to eight banks of two ports. The
+cycle model's periods on the reference scene over seeds 1 to 8 are
+listed below as the model figures give them in section 3, from the
+cycle model's run with ``--seed 1`` that generates that document.
+
+.. table:: Reference scene period in the cycle model, seeds 1 to 8 (cycles)
+
+   ==================================== ============ ====== ========== ============= ======= ===== =======
+   Model configuration                  Crossbar     Rounds LANE_DEPTH RECEIVE_DEPTH Minimum Mean  Maximum
+   ==================================== ============ ====== ========== ============= ======= ===== =======
+   ``bank ports``                       requirements 1      8          8             2,908   2,937 2,951
+   ``bank ports, LANE_DEPTH 16, 2 rds`` requirements 2      16         8             2,742   2,751 2,771
+   ``baseline``                         built        1      8          16            2,740   2,752 2,761
+   ==================================== ============ ====== ========== ============= ======= ===== =======
+
+The requirements' crossbar meets the period in the model only with a
+second allocator round and lane buffers of 16 entries. That option was
+not taken, because the one-round allocator that was built already fills
+its stage (938.3 ps against 935.0 ps required, top placement run 02). A
+second round cannot share that stage, and a stage of its own would take
+the scatter write past the 8-cycle bound of section 4. The two-round
+allocator was not synthesized, so its timing is an inference, not a
+measurement.
+
+The model does not carry the drain's stalls. On the RTL the testbench
+measures 2,849 cycles on the reference scene with the crossbar built
+(section 10), 98 cycles above the model and 49 above the limit, so the
+departure has not yet met the period that it was made for.
 
 6. Clocks and resets
 ====================
@@ -380,7 +423,7 @@ take 232 cycles, less than the 264 of a pass without contention. The
 radix is therefore 6, and the bank is about 30,000 cells. The offset
 table, the histogram and the scatter queue are each over their planned
 size (7,410, 7,294 and 6,051 cells against 4,500, 3,000 and 4,000), and
-the receive queues grew to 16 entries for the throughput of section 5.
+the receive queues grew to 16 entries for the throughput of section 5.3.
 
 9.2 Bank outline
 ----------------
