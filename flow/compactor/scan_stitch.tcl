@@ -31,11 +31,61 @@ if {$count > $chains * $::env(SCAN_CHAIN_MAX)} {
   error "$count flops exceed $chains chains of $::env(SCAN_CHAIN_MAX)"
 }
 
-# Each chain takes a vertical slice of the spine, runs north through the
-# west half of the slice and returns south through the east half. Both
-# ends then lie near the scan ports on the south edge, whose func budget
-# of 400 ps a chain ending at the north edge would miss.
-set flops [lsort -integer -index 1 $flops]
+# Flops behind the lite clock gate get chains of their own, so that no
+# shift path crosses between the core and lite branches of the tree, whose
+# insertion delays differ by the lite gate's subtree.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return core
+    }
+    if {[string match $::env(LITE_GATE_PATTERN) [$driver getName]]} {
+      return lite
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      error "clock of [$inst getName] passes through [$driver getName]"
+    }
+    set net [$input getNet]
+  }
+  return core
+}
+
+set domains [dict create core {} lite {}]
+foreach flop $flops {
+  dict lappend domains [clock_domain [lindex $flop 0]] $flop
+}
+set lite_count [llength [dict get $domains lite]]
+set lite_chains [expr {max(1, round(double($lite_count) * $chains / $count))}]
+if {$lite_count == 0} {
+  error "no flop found behind the lite clock gate ($::env(LITE_GATE_PATTERN))"
+}
+puts "Scan: [llength [dict get $domains core]] core and $lite_count lite flops, $lite_chains lite chains"
+
+# Each chain takes a vertical slice of its domain's flops, runs north
+# through the west half of the slice and returns south through the east
+# half. Both ends then lie near the scan ports on the south edge, whose
+# func budget of 400 ps a chain ending at the north edge would miss.
+set slices {}
+foreach {domain share} [list core [expr {$chains - $lite_chains}] lite $lite_chains] {
+  set members [lsort -integer -index 1 [dict get $domains $domain]]
+  set total [llength $members]
+  for {set slice 0} {$slice < $share} {incr slice} {
+    set low  [expr {$slice * $total / $share}]
+    set high [expr {($slice + 1) * $total / $share - 1}]
+    lappend slices [lrange $members $low $high]
+  }
+}
 
 proc loop_order {members} {
   set half  [expr {[llength $members] / 2}]
@@ -61,15 +111,26 @@ proc net_of {term name} {
 set buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port_bit [expr {$first + $chain}]
-  set low  [expr {$chain * $count / $chains}]
-  set high [expr {($chain + 1) * $count / $chains - 1}]
-  set order [loop_order [lrange $flops $low $high]]
+  set order [loop_order [lindex $slices $chain]]
 
-  set source [[$block findBTerm "scan_in\[$port_bit\]"] getNet]
-  if {$source eq "NULL"} {
-    set source [odb::dbNet_create $block "scan_in_net_$port_bit"]
-    [$block findBTerm "scan_in\[$port_bit\]"] connect $source
+  # The scan input enters through its own buffer at the port, as every
+  # other input does after buffer_ports.
+  set port [$block findBTerm "scan_in\[$port_bit\]"]
+  set input [$port getNet]
+  if {$input eq "NULL"} {
+    set input [odb::dbNet_create $block "scan_in_net_$port_bit"]
+    $port connect $input
+  } elseif {[llength [$input getITerms]]} {
+    error "scan_in\[$port_bit\] already drives [llength [$input getITerms]] pins"
   }
+  set source [odb::dbNet_create $block "scan_in_buffered_$port_bit"]
+  set driver [odb::dbInst_create $block $buffer "scan_in_buffer_$port_bit"]
+  [$driver findITerm A] connect $input
+  [$driver findITerm Y] connect $source
+  set pin [lindex [$port getBPins] 0]
+  set box [$pin getBBox]
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
   foreach flop $order {
     [$flop findITerm SI] connect $source
     set source [net_of [$flop findITerm QN] "[$flop getName]_scan"]
