@@ -75,6 +75,42 @@ banks that hold runs of equal digits then start at opposite ends of the
 destination range, which halves the demand on any one destination bank
 when the input is already in bin or mesh order.
 
+2.5 Offset table
+----------------
+
+Each bank holds its running offsets in a table of ``DIGIT_COUNT``
+entries of ``POSITION_BITS`` bits. In every cycle of a pass the two pairs
+of the read-data register select their digits, read their entries, and
+write back each entry advanced by one step (+1, or -1 in a descending
+bank). When both digits are equal, the entry is read once, the pair
+handled second takes the position one step past the first (bypass), and
+the entry advances by two steps. The select, the add and the bypass take
+one cycle, stage 2 of section 4, so a lookup can come every cycle and
+reads the entries that the previous cycle wrote.
+
+The entries are split into 8 groups of 8. Each group forms its own copy
+of both digits from a registered one-hot pass select, and decodes and
+reads its entries with that copy, so no digit net drives more than one
+group. Each word has one more copy, which selects among the group reads
+and feeds the equal-digit compare. The select copies are listed below.
+
+.. table:: Pass select copies
+
+   ======================== ====== ==================================================
+   Register                 Bits   Loads
+   ======================== ====== ==================================================
+   ``g_group[g].select``    2      both digits of group ``g`` (8 entries)
+   ``g_lookup[w].select``   2      group select and equal-digit compare of word ``w``
+   ======================== ====== ==================================================
+
+Every copy takes the decoded ``pass_index`` one cycle late. A PASS writes
+``pass_index`` in the first cycle in which the pass can issue a read, and
+that read's lookup comes two cycles later, so every copy holds the new
+index one cycle before the first lookup of the pass. An assertion checks
+that every copy equals the decoded index whenever a lookup is valid. The
+copies keep their own registers in synthesis, which would otherwise merge
+them into one register of full fanout.
+
 3. Partition interface
 ======================
 

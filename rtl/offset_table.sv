@@ -19,29 +19,97 @@ module offset_table
   output logic [1:0][REQUEST_BITS-1:0] request_word
 );
 
-  localparam int EXTENDED_BITS = 4 * RADIX_BITS;
   localparam int BEAT_LSB      = DIGITS_PER_LANE * POSITION_BITS;
+  localparam int GROUP_COUNT   = 8;
+  localparam int GROUP_ENTRIES = DIGIT_COUNT / GROUP_COUNT;
+  localparam int ENTRY_BITS    = $clog2(GROUP_ENTRIES);
+  localparam int COPY_COUNT    = GROUP_COUNT + 2;
 
-  logic [POSITION_BITS-1:0]      offset [DIGIT_COUNT];
-  logic [1:0][RADIX_BITS-1:0]    digit;
-  logic [1:0][POSITION_BITS-1:0] base;
-  logic [1:0][POSITION_BITS-1:0] position;
-  logic [1:0][POSITION_BITS-1:0] advanced;
-  logic                          same;
-  logic [POSITION_BITS-1:0]      step;
-  logic [POSITION_BITS-1:0]      double_step;
+  logic [POSITION_BITS-1:0]              offset [DIGIT_COUNT];
+  logic [PASS_COUNT-1:0]                 pass_decoded;
+  logic [COPY_COUNT-1:0][PASS_COUNT-1:0] select_copy;
+  logic [1:0][BIN_BITS-1:0]              lookup_bin;
+  logic [1:0][DIGIT_COUNT-1:0]           hit;
+  logic [1:0][RADIX_BITS-1:0]            digit;
+  logic [1:0][POSITION_BITS-1:0]         group_base [GROUP_COUNT];
+  logic [1:0][POSITION_BITS-1:0]         base;
+  logic [1:0][POSITION_BITS-1:0]         position;
+  logic [1:0][POSITION_BITS-1:0]         advanced;
+  logic                                  same;
+  logic [POSITION_BITS-1:0]              step;
+  logic [POSITION_BITS-1:0]              double_step;
+
+  // Digit of a bin under a one-hot pass select. Digits above the bin read
+  // as zero, and so does every digit when no select bit is set.
+  function automatic logic [RADIX_BITS-1:0] pick_digit(
+    input logic [BIN_BITS-1:0]   bin,
+    input logic [PASS_COUNT-1:0] select
+  );
+    logic [PASS_COUNT*RADIX_BITS-1:0] extended;
+
+    extended   = (PASS_COUNT*RADIX_BITS)'(bin);
+    pick_digit = '0;
+    for (int k = 0; k < PASS_COUNT; k++) begin
+      pick_digit |= {RADIX_BITS{select[k]}} & extended[k*RADIX_BITS +: RADIX_BITS];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Pass select
+  // ==========================================================================
+
+  for (genvar k = 0; k < PASS_COUNT; k++) begin : g_decode
+    assign pass_decoded[k] = pass_index == 2'(k);
+  end
+
+  // Each group of entries and each word's group select registers its own
+  // copy of the decoded index, one cycle behind pass_index (Checks). The
+  // copies carry keep, because synthesis merges equal registers and would
+  // leave one select net of full fanout.
 
   // ==========================================================================
   // Lookup
   // ==========================================================================
 
-  for (genvar w = 0; w < 2; w++) begin : g_lookup
-    logic [EXTENDED_BITS-1:0] extended;
+  for (genvar w = 0; w < 2; w++) begin : g_bin
+    assign lookup_bin[w] = lookup_pair[w][PAIR_BITS-1 -: BIN_BITS];
+  end
 
-    // Digits above the bin read as zero
-    assign extended = EXTENDED_BITS'(lookup_pair[w][PAIR_BITS-1 -: BIN_BITS]);
-    assign digit[w] = extended[pass_index * RADIX_BITS +: RADIX_BITS];
-    assign base[w]  = offset[digit[w]];
+  // Each group decodes and reads its entries from a digit of its own
+  for (genvar g = 0; g < GROUP_COUNT; g++) begin : g_group
+    logic [PASS_COUNT-1:0] select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= pass_decoded;
+    end
+
+    assign select_copy[g] = select;
+
+    for (genvar w = 0; w < 2; w++) begin : g_word
+      logic [RADIX_BITS-1:0] group_digit;
+
+      assign group_digit      = pick_digit(lookup_bin[w], select);
+      assign group_base[g][w] = offset[g*GROUP_ENTRIES + int'(group_digit[ENTRY_BITS-1:0])];
+
+      for (genvar i = 0; i < GROUP_ENTRIES; i++) begin : g_hit
+        assign hit[w][g*GROUP_ENTRIES + i] =
+          lookup_valid[w] && group_digit == RADIX_BITS'(g*GROUP_ENTRIES + i);
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_lookup
+    logic [PASS_COUNT-1:0] select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= pass_decoded;
+    end
+
+    assign select_copy[GROUP_COUNT + w] = select;
+    assign digit[w] = pick_digit(lookup_bin[w], select);
+    assign base[w]  = group_base[digit[w][RADIX_BITS-1:ENTRY_BITS]][w];
   end
 
   assign same        = &lookup_valid && digit[0] == digit[1];
@@ -75,9 +143,9 @@ module offset_table
     always_ff @(posedge clk) begin
       if (load_hit) begin
         offset[e] <= load_word[LANE][SLOT * POSITION_BITS +: POSITION_BITS];
-      end else if (lookup_valid[0] && digit[0] == RADIX_BITS'(e)) begin
+      end else if (hit[0][e]) begin
         offset[e] <= advanced[0];
-      end else if (lookup_valid[1] && digit[1] == RADIX_BITS'(e)) begin
+      end else if (hit[1][e]) begin
         offset[e] <= advanced[1];
       end
     end
@@ -87,6 +155,14 @@ module offset_table
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(|load_valid && |lookup_valid));
+    end
+
+    // pass_index takes a PASS's index in the first cycle in which the pass
+    // can issue a read, and that read's lookup comes two cycles later. The
+    // copies follow one cycle later, so they hold the new index a cycle
+    // before the first lookup of the pass.
+    if (rst_n && |lookup_valid) begin
+      assert (select_copy == {COPY_COUNT{pass_decoded}});
     end
   end
 
