@@ -11,6 +11,7 @@ PYTHON  ?= python3
 
 include flow/bank.mk
 include flow/compactor.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Tests run in continuous integration
