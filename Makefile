@@ -7,7 +7,7 @@ PYTHON  ?= python3
 
 .PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early \
         four-state script-tests flat-timing feed-points signoff scan-shift \
-        scan-shift-bank scan-shift-top check-targets
+        scan-shift-bank scan-shift-top check-targets views
 
 include flow/bank.mk
 include flow/compactor.mk
@@ -138,3 +138,4 @@ signoff:
 	$(MAKE) compactor-views compactor-final
 	signoff run signoff/compactor.toml
 	$(MAKE) flat-timing scan-shift check-targets four-state script-tests
+	$(MAKE) views
