@@ -61,10 +61,19 @@ on a 256-byte boundary.
 
 The shader cluster's L2 read-return bus crosses the block from the north
 edge to the south edge in exactly four cycles, bits [271:0] through the
-left column and [543:272] through the right. The block treats the bus as
-544 opaque bits, so the owner's format of data, tag and valid bits needs
-no agreement, but the owner must hold its valid signals low for the
-first four cycles after power-up, because the stages have no reset.
+left column and [543:272] through the right. Each bank holds one register
+stage for every bit, on the core clock with no reset, enable or clock
+gate, and the top adds none. The block treats the bus as 544 opaque bits,
+so the owner's format of data, tag and valid bits needs no agreement, but
+the owner must hold its valid signals low for the first four cycles after
+power-up, because the stages have no reset.
+
+Every through pin is on M5, the inputs on the north edge and the outputs
+on the south edge, and each bit leaves directly below where it enters.
+The position of every bit at the block edge and at each bank is given in
+the through-bus pin document (through-bus pins, section 3), which
+``make through-bus-pins`` generates from the routed databases of both
+levels. Its present table is a draft from the pins stage, and says so.
 
 6. Software
 ===========
@@ -82,28 +91,209 @@ The block has one supply pair, VDD and VSS, on M9 straps of 1.6 um at a
 21.6 um pitch. It expects bumps in rows 43.2 um apart, starting 21.6 um
 from its south edge, with sites 21.6 um apart along each row, starting
 10.8 um from the west edge, VDD and VSS alternating and each row starting
-with the other net (specification, section 8.4). The block's own static
-drop is held to 1.6% at the top and 0.4% in each bank.
+with the other net (specification, section 8.4).
 
-8. Hand-off views
+The static drop limit of 2% of the supply is shared between the levels
+as listed below. Each SRAM is taken as 3 mW, accessed in every cycle.
+
+.. table:: Static drop shares
+
+   ======== ======= ================================ ==================================
+   Level    Share   Fed at                           Last measured
+   ======== ======= ================================ ==================================
+   bank     0.4%    the top's M7 straps over its M6  0.56% VDD, 0.53% VSS (run bank
+                    straps                           route 01, open, estimate)
+   top      1.6%    the bump sites on its M9 straps  80.4% VSS, 68.5% VDD in the edge-band
+                                                     rows (run top route 02, open)
+   ======== ======= ================================ ==================================
+
+8. Bank partition
 =================
 
-The views below are built by ``make`` from this repository. The bank's
-views are written from its routed database, one corner a session.
+8.1 Outline and orientation
+---------------------------
+
+The bank is a hard macro of 101.928 by 102.060 um (10,403 um2), fixed at
+RTL freeze, placed eight times in two columns of four beside the spine.
+The rules for its placement are listed below.
+
+.. table:: Bank placement rules
+
+   ==================== ============================================================
+   Rule                 Value
+   ==================== ============================================================
+   Left column          ``bank_0`` (north) to ``bank_3`` (south), orientation R0
+   Right column         ``bank_4`` (north) to ``bank_7`` (south), orientation MY
+   Other orientations   Not allowed. The top's power grid for the bank is built for
+                        R0 and MY only, and R180 or MX would put the through inputs
+                        on the south edge.
+   Origin x             a multiple of the M5 pitch (0.048 um), on the site grid
+   Origin y             on a row boundary and on the common pitch of M4 and M6
+   Bank width           an odd multiple of half the M5 pitch, so that a mirrored
+                        bank's M5 pins fall on the top's M5 tracks
+   Channel              1.62 um between banks of a column, at most 10 um, with no
+                        rows, carrying only the through bus on M5
+   ==================== ============================================================
+
+The mirror turns the spine-side pins of the right column to face west,
+towards the spine, and keeps their order along y.
+
+8.2 Pins
+--------
+
+All signal pins are 0.4 um deep at the die edge. Their sides and layers
+are listed below.
+
+.. table:: Bank pin sides
+
+   ======================================== ======= ================================================
+   Pins                                     Side    Layer
+   ======================================== ======= ================================================
+   commands, lanes, drain, ``rst_n``,       east    M4 and M6 alternately, in data-flow order from
+   ``bank_index``, ``clk``, scan                    north to south
+   ``through_in[271:0]``                    north   M5, from x 26.9 to 98.3 um in bank coordinates
+   ``through_out[271:0]``                   south   M5, each directly below its ``through_in``
+   VDD, VSS                                 over    M6 straps of 0.288 um at a 5.4 um pitch
+                                                    across the whole bank
+   ======================================== ======= ================================================
+
+8.3 Clock pin
+-------------
+
+The bank clocks its registers one insertion delay after its ``clk`` pin.
+Its slow view gives this delay as ``max_clock_tree_path``. The view
+written from the bank's globally routed database gave 267.3 ps at SS
+(top tree runs 01 to 04), an estimate until the view of the routed bank
+replaces it.
+
+The top keeps the banks off its clock tree while the tree is built, and
+afterwards joins each bank at an early tap (``MACRO_TREE_EARLY = bank``,
+from ``EARLY_ROOT_CLOCK = clk``). The target arrival at a bank's pin is
+the mean arrival at the top's ``clk`` registers less the bank's
+insertion delay, read from ``EARLY_VIEW`` (the bank's slow view). Each
+bank pin gets its own ``BUFx12f_ASAP7_75t_L`` beside it, whose input
+joins the tree net, driven within 80 um of the pin
+(``EARLY_TAP_RADIUS``), for which the net's arrival plus 25 ps for the
+buffer and 0.25 ps for each micron of distance comes nearest that
+target. The lite clock gate is moved the same way, by the delay measured
+behind it. In top tree run 03 the bank pins arrived at 342 to 404 ps
+against a target of 343.2 ps, and the banks' registers came within 61 ps
+of the top's. The routed top of run top route 02 still carries tree 01,
+which has no early taps.
+
+8.4 Supply
+----------
+
+The bank's supply pins are its M6 straps, and the top lands its M7
+straps (10.8 um pitch) on them, so the bank is fed only where the two
+cross. The bank's own drop analysis is fed at exactly those points,
+which ``make feed-points`` writes into signoff/bank_feed.toml from the
+top's and the bank's databases. The points now in that file are given in
+the coordinates of the bank at the foot of the left column (R0) and are
+listed below. The
+mirrored column sees the same straps mirrored about the bank's centre
+line.
+
+.. table:: Bank feed points (um, M6)
+
+   ====== ============================== ============================== ========
+   Net    x                              y                              Points
+   ====== ============================== ============================== ========
+   VDD    2.520 + 10.8 i, i = 0 to 9     1.977 + 5.4 j, j = 0 to 18     190
+   VSS    1.784 + 10.8 i, i = 0 to 9     1.593 + 5.4 j, j = 0 to 18     190
+   ====== ============================== ============================== ========
+
+The bank's drop share is 0.4% of the supply (section 7). Its power on the
+sustained workload was 29.2 mW (run bank route 01, an estimate, since
+the SRAM is taken as 3 mW).
+
+8.5 Port budgets
+----------------
+
+Every lane, drain and command input is registered at the bank's edge and
+every output is a register output, so a boundary path gives 600 ps of
+the cycle to the top and 400 ps to the bank. The through bus crosses a
+channel from bank to bank and is split evenly. Delays count from the
+mean clock arrival at the bank's registers, and ``clk`` is the clock pin
+of section 8.3. The budgets of every port group are listed below, as
+``constraints/bank.sdc`` sets them and the bank's sign-off configuration
+requires them. ``scripts/check_budget_table.py`` compares this table
+with both and fails on any difference.
+
+.. table:: Bank port budgets
+
+   ================== ============================================= =============== ================ ================ ================= ================== =========
+   Group              Ports                                         Input, func     Output, func     Input, shift     Output, shift     Driver             Load (fF)
+                                                                    (ps)            (ps)             (ps)             (ps)
+   ================== ============================================= =============== ================ ================ ================= ================== =========
+   Lanes and commands ``control_valid``, ``control_opcode``,        0 to 600        0 to 600         0 to 3,000       0 to 3,000        BUFx2_ASAP7_75t_R  10
+                      ``control_argument``, ``control_busy``,
+                      ``request_valid``, ``request_data``,
+                      ``request_credit``, ``readout_valid``,
+                      ``deliver_valid``, ``deliver_data``,
+                      ``drain_valid``, ``drain_buffer``,
+                      ``drain_address``, ``drain_return_valid``,
+                      ``drain_return_data``
+   Top settings       ``rst_n``, ``bank_index``                     0 to 600        none             0 to 3,000       none              BUFx2_ASAP7_75t_R  none
+   Through bus        ``through_in``, ``through_out``               0 to 500        0 to 500         0 to 3,000       0 to 3,000        BUFx2_ASAP7_75t_R  10
+   Scan chains        ``scan_in``, ``scan_out``                     0 to 600        0 to 600         0 to 3,000       0 to 3,000        BUFx2_ASAP7_75t_R  10
+   Scan enable        ``scan_en``                                   held at 0       none             held at 1        none              BUFx2_ASAP7_75t_R  none
+   ================== ============================================= =============== ================ ================ ================= ================== =========
+
+In the flow's own mode, ``scan_en`` is timed from 0 ps instead, so that
+placement and repair also see the shift paths.
+
+9. Hand-off views
+=================
+
+``make views`` writes the views of both levels into build/views/ from the
+final databases and the sign-off runs, and ``make signoff`` ends with it.
+Each step stops if its input is missing or older than the layout that it
+must come from. The SPEF and the sign-off constraints exist only after
+``signoff run`` on that level, so the target then names the run to make.
+The views are listed below.
+
+No final database of either level exists in the current build, so no view
+has been written yet, and the run and commit of every view read "to be
+filled from the release run". The last routed databases (runs bank route
+01 and top route 02) predate ``make views``.
 
 .. table:: Views
 
-   ==================== ======================================= ==========================
-   View                 File                                    Target
-   ==================== ======================================= ==========================
-   Bank GDS and DEF     build/bank/final.gds, 6_final.def       ``bank-final``
-   Bank netlist, SPEF   6_final.v, 6_final.spef                 ``bank-final``
-   Bank abstract        build/compactor/views/bank.lef          ``compactor-views``
-   Bank timing views    bank_slow.lib, bank_typical.lib,        ``compactor-views``
-                        bank_fast.lib
-   Constraints          constraints/bank.sdc,                   (source)
-                        compactor_func.sdc, compactor_shift.sdc
-   Top GDS and netlist  build/compactor/final.gds, 6_final.v    ``compactor-final``
-   ==================== ======================================= ==========================
+   =========================== ===================================== =========================== ============================= ==================================================
+   View                        File in build/views/                  Target                      Run and commit                Rests on
+   =========================== ===================================== =========================== ============================= ==================================================
+   Top GDS, banks merged       compactor/compactor.gds               ``compactor-final``,        to be filled from the         the flow's 6_final.gds, which merges the bank's
+                                                                     ``views``                   release run                   GDS (``ADDITIONAL_GDS``) and fails on any other
+                                                                                                                               cell without layout; the SRAM cells are empty,
+                                                                                                                               since the kit's SRAM has no layout
+   Bank GDS                    bank/bank.gds                         ``bank-final``, ``views``   to be filled from the         the flow's 6_final.gds, SRAM cells empty
+                                                                                                 release run
+   Top netlist                 compactor/compactor.v                 ``compactor-final``,        to be filled from the         the flow's 6_final.v, placed and routed, with the
+                                                                     ``views``                   release run                   top's 20 scan chains; banks as cells
+   Bank netlist                bank/bank.v                           ``bank-final``, ``views``   to be filled from the         the flow's 6_final.v, with the bank's 4 chains
+                                                                                                 release run
+   Bank abstract               bank/bank.lef                         ``compactor-views``,        to be filled from the         write_abstract_lef of the routed bank, the one
+                                                                     ``views``                   release run                   the top was built with
+   Bank timing views           bank/bank_slow.lib, bank_typical.lib, ``compactor-views``,        to be filled from the         write_timing_model of the routed bank at SS, TT
+                               bank_fast.lib                         ``views``                   release run                   and FF, with the flow's extraction; the SRAM has
+                                                                                                                               a typical view only, so these are estimates
+   Top abstract                compactor/compactor.lef               ``views``                   to be filled from the         write_abstract_lef of the top's 6_final.odb
+                                                                                                 release run
+   Parasitics                  bank/bank_SS.spef, _TT, _FF;          ``signoff``, ``views``      to be filled from the         each level's sign-off extraction; ASAP7 has one
+                               compactor/compactor_SS.spef, _TT, _FF                             release run                   set of rules, so the three corners share it
+   Constraints, sign-off       bank/bank_func.sdc, bank_shift.sdc;   ``signoff``, ``views``      to be filled from the         the constraints as sign-off held them in its SS
+                               compactor/compactor_func.sdc,                                     release run                   session of each mode, written back by write_sdc
+                               compactor_shift.sdc
+   Constraints, flow           bank/bank_flow.sdc,                   ``bank-final``,             to be filled from the         the flow's 6_final.sdc, in its own mode
+                               compactor/compactor_flow.sdc          ``compactor-final``         release run
+   Through-bus pin table       doc/through_bus_pins.rst              ``through-bus-pins``        to be filled from the         both levels' 6_final.odb
+                                                                                                 release run
+   =========================== ===================================== =========================== ============================= ==================================================
 
-The top's views are not built yet, because the top is not routed.
+The sources of the constraints are constraints/bank.sdc (both modes, by
+``SIGNOFF_MODE``), compactor_func.sdc and compactor_shift.sdc. They take
+the port budgets' reference from the sign-off tool's helper, so a tool
+outside this flow should read the sign-off constraints of the views
+instead. Every timing and drop figure that involves the SRAM rests on its
+typical view and the 3 mW taken for it, so it is an estimate.

@@ -8,7 +8,7 @@ SIGNOFF_CORNERS := SS TT FF
 SIGNOFF_MODES   := func shift
 VIEW_CORNERS    := slow typical fast
 
-.PHONY: views views-bank views-compactor through-bus-pins views-tests
+.PHONY: views views-bank views-compactor through-bus-pins views-tests budget-table
 
 # An input that is missing, or older than the layout it must come from,
 # stops the step with the target that makes it.
@@ -33,9 +33,16 @@ through-bus-pins:
 	openroad -python -exit scripts/through_bus_pins.py $(THROUGH_TOP_DATABASE) $(THROUGH_BANK_DATABASE) \
 	  doc/through_bus_pins.rst --run '$(THROUGH_RUN)'
 
-# The pin table's script on good and damaged databases
+# The pin table's script and the bank's budget table check, each on good
+# and damaged inputs
 views-tests:
 	bash tests/through_bus_pins_bad.sh $(THROUGH_TOP_DATABASE) $(THROUGH_BANK_DATABASE)
+	bash tests/check_budget_table_bad.sh
+
+# The bank's port budget table in the integration notes against its SDC
+# and sign-off configuration
+budget-table:
+	$(PYTHON) scripts/check_budget_table.py
 
 # ----------------------------------------------------------------------------
 # Views
