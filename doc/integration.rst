@@ -265,8 +265,9 @@ filled from the release run". The last routed databases (runs bank route
    =========================== ===================================== =========================== ============================= ==================================================
    Top GDS, banks merged       compactor/compactor.gds               ``compactor-final``,        to be filled from the         the flow's 6_final.gds, which merges the bank's
                                                                      ``views``                   release run                   GDS (``ADDITIONAL_GDS``) and fails on any other
-                                                                                                                               cell without layout; the SRAM cells are empty,
-                                                                                                                               since the kit's SRAM has no layout
+                                                                                                                               cell without layout; ``views`` checks eight banks
+                                                                                                                               with layout and four SRAM cells in each, which are
+                                                                                                                               empty, since the kit's SRAM has no layout
    Bank GDS                    bank/bank.gds                         ``bank-final``, ``views``   to be filled from the         the flow's 6_final.gds, SRAM cells empty
                                                                                                  release run
    Top netlist                 compactor/compactor.v                 ``compactor-final``,        to be filled from the         the flow's 6_final.v, placed and routed, with the

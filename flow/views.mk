@@ -33,11 +33,12 @@ through-bus-pins:
 	openroad -python -exit scripts/through_bus_pins.py $(THROUGH_TOP_DATABASE) $(THROUGH_BANK_DATABASE) \
 	  doc/through_bus_pins.rst --run '$(THROUGH_RUN)'
 
-# The pin table's script and the bank's budget table check, each on good
-# and damaged inputs
+# The pin table's script, the budget table check and the GDS merge check,
+# each on good and damaged inputs
 views-tests:
 	bash tests/through_bus_pins_bad.sh $(THROUGH_TOP_DATABASE) $(THROUGH_BANK_DATABASE)
 	bash tests/check_budget_table_bad.sh
+	bash tests/check_gds_merge_bad.sh
 
 # The bank's port budget table in the integration notes against its SDC
 # and sign-off configuration
@@ -106,10 +107,12 @@ views-bank: $(SIGNOFF_WORK)/bank/report.json
 	$(foreach corner,$(VIEW_CORNERS),$(call library_view,$(corner)))
 
 # The top's GDS holds the banks' own, merged by the flow from
-# ADDITIONAL_GDS, so it must be newer than the bank's GDS.
+# ADDITIONAL_GDS, so it must be newer than the bank's GDS and hold eight
+# banks with their layout.
 views-compactor: $(SIGNOFF_WORK)/compactor/report.json
 	$(call level_views,compactor,$(COMPACTOR_WORK),$(COMPACTOR_RESULTS),compactor-final)
 	$(call newer,$(COMPACTOR_WORK)/final.gds,$(BANK_WORK)/final.gds,compactor-final)
+	klayout -zz -r scripts/check_gds_merge.py -rd gds=$(VIEWS_WORK)/compactor/compactor.gds
 	ABSTRACT_DATABASE=$(COMPACTOR_RESULTS)/6_final.odb ABSTRACT_LEF=$(VIEWS_WORK)/compactor/compactor.lef \
 	  openroad -exit -no_splash -threads 2 -log $(VIEWS_WORK)/compactor/abstract.log scripts/write_abstract.tcl
 	$(call need,$(VIEWS_WORK)/compactor/compactor.lef,views)
