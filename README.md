@@ -126,6 +126,12 @@ has a test that shows it failing on damaged input (`make script-tests`).
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Layout targets | `make check-targets` | both levels pass on their routed databases |
 | Flat timing across both levels | `make flat-timing` | fails, as the unrepaired top tree leads one to expect: func -295.7 ps setup and -289.2 ps hold at SS, +100.8 and -161.3 ps at FF; shift hold -495.0 ps at SS and -358.7 ps at FF |
+| Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the pins-stage databases of the build of commit c0ef8da (a labelled draft); not yet run on routed databases |
+| Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
+| Top GDS holds eight banks with their layout | in `make views` | tested on stand-in GDS files only; no merged top GDS exists yet |
+
+The tests of the last three checks on damaged inputs run with `make
+views-tests`.
 
 The bench's random draws differ between builds, so the chunk-period
 figures move by a few tens of cycles: the reference scene has read 2,849
@@ -179,6 +185,9 @@ own targets: `bank-synth`, `bank-floorplan`, `bank-place`, `bank-cts`,
 `compactor-synth`, `compactor-floorplan`, `compactor-place`,
 `compactor-cts`, `compactor-route` and `compactor-final`. The bank's
 supply feed points and the top's bump points for sign-off are generated
-into signoff/ by `make feed-points`. `make runs/bank_route.png`,
+into signoff/ by `make feed-points`. `make views`, the last step of `make
+signoff`, writes the hand-off views of both levels into build/views/ from
+the final databases and the sign-off runs, and `make through-bus-pins`
+generates the through-bus pin table in doc/. `make runs/bank_route.png`,
 `make runs/bank_place.png` and `make runs/compactor_place.png` draw the
 pictures.
