@@ -271,7 +271,7 @@ filled from the release run". The last routed databases (runs bank route
    Bank GDS                    bank/bank.gds                         ``bank-final``, ``views``   to be filled from the         the flow's 6_final.gds, SRAM cells empty
                                                                                                  release run
    Top netlist                 compactor/compactor.v                 ``compactor-final``,        to be filled from the         the flow's 6_final.v, placed and routed, with the
-                                                                     ``views``                   release run                   top's 20 scan chains; banks as cells
+                                                                     ``views``                   release run                   top's 20 scan chains and the banks as cells
    Bank netlist                bank/bank.v                           ``bank-final``, ``views``   to be filled from the         the flow's 6_final.v, with the bank's 4 chains
                                                                                                  release run
    Bank abstract               bank/bank.lef                         ``compactor-views``,        to be filled from the         write_abstract_lef of the routed bank, the one
@@ -281,15 +281,17 @@ filled from the release run". The last routed databases (runs bank route
                                                                                                                                a typical view only, so these are estimates
    Top abstract                compactor/compactor.lef               ``views``                   to be filled from the         write_abstract_lef of the top's 6_final.odb
                                                                                                  release run
-   Parasitics                  bank/bank_SS.spef, _TT, _FF;          ``signoff``, ``views``      to be filled from the         each level's sign-off extraction; ASAP7 has one
-                               compactor/compactor_SS.spef, _TT, _FF                             release run                   set of rules, so the three corners share it
+   Parasitics                  bank/bank_SS.spef, _TT, _FF;          ``signoff``, ``views``      to be filled from the         each level's sign-off extraction. ASAP7 has one
+                               compactor/compactor_SS.spef, _TT, _FF                             release run                   set of rules, so the three corners share it.
    Constraints, sign-off       bank/bank_func.sdc, bank_shift.sdc;   ``signoff``, ``views``      to be filled from the         the constraints as sign-off held them in its SS
                                compactor/compactor_func.sdc,                                     release run                   session of each mode, written back by write_sdc
                                compactor_shift.sdc
    Constraints, flow           bank/bank_flow.sdc,                   ``bank-final``,             to be filled from the         the flow's 6_final.sdc, in its own mode
-                               compactor/compactor_flow.sdc          ``compactor-final``         release run
-   Through-bus pin table       doc/through_bus_pins.rst              ``through-bus-pins``        to be filled from the         both levels' 6_final.odb
-                                                                                                 release run
+                               compactor/compactor_flow.sdc          ``compactor-final``,        release run
+                                                                     ``views``
+   Through-bus pin table       doc/through_bus_pins.rst              ``through-bus-pins``        to be filled from the         both levels' 6_final.odb. The table now in doc/ is
+                                                                                                 release run                   a draft from the pins stage of the build of commit
+                                                                                                                               c0ef8da.
    =========================== ===================================== =========================== ============================= ==================================================
 
 The sources of the constraints are constraints/bank.sdc (both modes, by

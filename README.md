@@ -23,7 +23,7 @@ them, routed on M2 to M7 with no violation left.
 
 The documents are in doc/: the specification (design, floorplan,
 clocking, sizes), the interface (ports, registers, output format,
-resets), the integration notes and the design review record. The run
+resets), the integration notes, the through-bus pin table and the design review record. The run
 records are in runs/.
 
 ## Status
