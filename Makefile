@@ -7,10 +7,11 @@ PYTHON  ?= python3
 
 .PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early \
         four-state script-tests flat-timing feed-points signoff scan-shift \
-        scan-shift-bank scan-shift-top check-targets
+        scan-shift-bank scan-shift-top check-targets views
 
 include flow/bank.mk
 include flow/compactor.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Tests run in continuous integration
@@ -137,3 +138,4 @@ signoff:
 	$(MAKE) compactor-views compactor-final
 	signoff run signoff/compactor.toml
 	$(MAKE) flat-timing scan-shift check-targets four-state script-tests
+	$(MAKE) views
