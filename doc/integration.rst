@@ -185,22 +185,23 @@ which has no early taps.
 ----------
 
 The bank's supply pins are its M6 straps, and the top lands its M7
-straps (10.8 um pitch) on them, so the bank is fed only where the two
-cross. The bank's own drop analysis is fed at exactly those points,
-which ``make feed-points`` writes into signoff/bank_feed.toml from the
-top's and the bank's databases. The points now in that file are given in
-the coordinates of the bank at the foot of the left column (R0) and are
-listed below. The
-mirrored column sees the same straps mirrored about the bank's centre
-line.
+straps on them, so the bank is fed only where the two cross. The top's
+M7 straps stand at a 5.4 um pitch for each net, VDD and VSS alternating
+every 2.7 um, and lie symmetric about the centre line between the
+columns, so a plain and a mirrored bank are fed at the same points in
+their own coordinates. ``make feed-points`` writes these points into
+signoff/bank_feed.toml from the top's and the bank's databases, and
+stops if the two columns differ by more than 2 nm. The points are listed
+below (top floorplan of the current flow, an estimate until the top is
+routed again).
 
 .. table:: Bank feed points (um, M6)
 
    ====== ============================== ============================== ========
    Net    x                              y                              Points
    ====== ============================== ============================== ========
-   VDD    2.520 + 10.8 i, i = 0 to 9     1.977 + 5.4 j, j = 0 to 18     190
-   VSS    1.784 + 10.8 i, i = 0 to 9     1.593 + 5.4 j, j = 0 to 18     190
+   VDD    2.688 + 5.4 i, i = 0 to 18     1.977 + 5.4 j, j = 0 to 18     361
+   VSS    5.388 + 5.4 i, i = 0 to 17     1.593 + 5.4 j, j = 0 to 18     342
    ====== ============================== ============================== ========
 
 The bank's drop share is 0.4% of the supply (section 7). Its power on the

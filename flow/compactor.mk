@@ -11,8 +11,10 @@ COMPACTOR_CORES   ?= 4
 # Views come from the latest bank stage that exists, unless one is named.
 # The database is named by its real path, which no rule of the bank's own
 # makefile matches, so that this file compares dates and never rebuilds the
-# bank.
-BANK_STAGES   := 2_5_pins 3_4_detail_place 6_final
+# bank. The top's clock tree needs views of a bank with its own tree, since
+# before it the bank's clock pin carries every register's clock pin (the
+# early taps then arrived 370 ps late).
+BANK_STAGES   := 2_5_pins 3_4_detail_place 4_1_cts 5_1_grt 6_final
 BANK_DATABASE ?= $(realpath $(lastword $(wildcard $(foreach stage,$(BANK_STAGES), \
                    $(CURDIR)/build/bank/results/asap7/bank/base/$(stage).odb))))
 
