@@ -20,6 +20,7 @@ module axi_write_master
 
   input  logic                          size_valid,
   input  logic [AXI_DATA_BITS-1:0]      size_data,
+  input  logic [SIZE_BURST_BITS-1:0]    size_burst,
   input  logic                          size_last,
   output logic                          size_ready,
 
@@ -45,11 +46,16 @@ module axi_write_master
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int STORE_DEPTH       = BURST_BEATS;
-  localparam int STORE_BITS        = $clog2(STORE_DEPTH);
+  localparam int BLOCK_BEATS       = 4;
+  localparam int BLOCK_COUNT       = 2 * BURST_BEATS / BLOCK_BEATS;
+  localparam int BLOCK_BITS        = $clog2(BLOCK_COUNT);
+  localparam int OFFSET_BITS       = $clog2(BLOCK_BEATS);
+  localparam int BURST_BLOCKS      = BURST_BEATS / BLOCK_BEATS;
+  localparam int BEAT_BITS         = $clog2(BURST_BEATS);
+  localparam int STORE_DEPTH       = BLOCK_COUNT * BLOCK_BEATS;
+  localparam int ENTRY_BITS        = BLOCK_BITS + OFFSET_BITS;
   localparam int OUTSTANDING_MAX   = 4;
   localparam int QUEUE_BITS        = $clog2(OUTSTANDING_MAX);
-  localparam int SIZE_BURSTS       = BIN_COUNT * SIZE_ENTRY_BITS / AXI_DATA_BITS / BURST_BEATS;
   localparam int STREAM_BURST_BITS = 7;
 
   localparam logic KIND_STREAM = 1'b0;
@@ -59,6 +65,12 @@ module axi_write_master
   // The coder makes stream and size beats in step, so a burst that waited
   // for beats of its own kind could block the beats of the other kind for
   // good. The stream burst length is also known only then.
+  //
+  // Both kinds share one store of eight blocks of four beats, so a kind
+  // whose full burst waits behind the other kind's burst goes on into a
+  // free block. A burst being collected holds at most four blocks, so a
+  // kind that needs a block finds one free or a committed burst that will
+  // free one.
 
   // --------------------------------------------------------------------------
   // Control
@@ -66,44 +78,83 @@ module axi_write_master
 
   logic                 commit;
   logic                 commit_kind;
-  logic [STORE_BITS:0]  commit_beats;
+  logic [BEAT_BITS:0]   commit_beats;
   logic                 load_beat;
+  logic                 release_block;
+  logic [BLOCK_BITS-1:0] head_block;
   logic                 response;
   logic [2:0]           outstanding;
   logic [QUEUE_BITS:0]  queue_count;
   logic                 clear;
 
   // Owed beats go out without data while the core is in reset, so the
-  // stores and the chunk state are dropped from its first edge. The
+  // store and the chunk state are dropped from its first edge. The
   // channel state drains by itself and is empty once busy falls.
   assign response = axi_bvalid && axi_bready;
   assign busy     = axi_awvalid || axi_wvalid || (queue_count != '0) || (outstanding != '0);
   assign clear    = both_reset || core_reset;
 
   // --------------------------------------------------------------------------
-  // Stream store
+  // Beat intake
   // --------------------------------------------------------------------------
 
-  logic [AXI_DATA_BITS-1:0]    stream_store      [STORE_DEPTH];
-  logic [STORE_DEPTH-1:0]      stream_store_last;
-  logic [AXI_STROBE_BITS-1:0]  final_strobe;
-  logic [STORE_BITS-1:0]       stream_write_pointer;
-  logic [STORE_BITS-1:0]       stream_read_pointer;
-  logic [STORE_BITS:0]         stream_count;
-  logic [STORE_BITS:0]         stream_reserved;
-  logic [STORE_BITS:0]         stream_free;
-  logic                        stream_end_stored;
-  logic                        stream_take;
-  logic                        stream_send;
+  logic                     stream_room;
+  logic                     size_room;
+  logic                     stream_take;
+  logic                     size_take;
+  logic                     take;
+  logic [BEAT_BITS:0]       stream_count;
+  logic [BEAT_BITS:0]       size_count;
+  logic [OFFSET_BITS-1:0]   take_offset;
+  logic                     take_new_block;
+  logic [BLOCK_BITS-1:0]    take_block;
+  logic [ENTRY_BITS-1:0]    take_entry;
+  logic [BLOCK_COUNT-1:0]   block_free;
+  logic [BLOCK_BITS-1:0]    free_block;
 
-  assign stream_ready = !core_reset && !both_reset && (stream_count != (STORE_BITS+1)'(STORE_DEPTH));
+  logic [BURST_BLOCKS-1:0][BLOCK_BITS-1:0]  stream_blocks;
+  logic [BURST_BLOCKS-1:0][BLOCK_BITS-1:0]  size_blocks;
+
+  // One beat is stored a cycle. A size beat gives way to a stream beat,
+  // because the size list keeps a spare beat and the packer does not.
+  assign stream_ready = !clear && stream_room;
+  assign size_ready   = !clear && size_room && !(stream_valid && stream_room);
   assign stream_take  = stream_valid && stream_ready;
-  assign stream_free  = stream_count - stream_reserved;
+  assign size_take    = size_valid && size_ready;
+  assign take         = stream_take || size_take;
+
+  always_comb begin
+    free_block = '0;
+    for (int b = BLOCK_COUNT - 1; b >= 0; b--) begin
+      if (block_free[b]) begin
+        free_block = BLOCK_BITS'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    take_offset    = size_take ? size_count[OFFSET_BITS-1:0] : stream_count[OFFSET_BITS-1:0];
+    take_new_block = (take_offset == '0);
+    if (take_new_block) begin
+      take_block = free_block;
+    end else if (size_take) begin
+      take_block = size_blocks[size_count[BEAT_BITS-1:OFFSET_BITS]];
+    end else begin
+      take_block = stream_blocks[stream_count[BEAT_BITS-1:OFFSET_BITS]];
+    end
+    take_entry = {take_block, take_offset};
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat store
+  // --------------------------------------------------------------------------
+
+  logic [AXI_DATA_BITS-1:0]    store [STORE_DEPTH];
+  logic [AXI_STROBE_BITS-1:0]  final_strobe;
 
   always_ff @(posedge clk) begin
-    if (stream_take) begin
-      stream_store[stream_write_pointer]      <= stream_data;
-      stream_store_last[stream_write_pointer] <= stream_last;
+    if (take) begin
+      store[take_entry] <= size_take ? size_data : stream_data;
     end
     if (stream_take && stream_last) begin
       final_strobe <= stream_strobe;
@@ -111,69 +162,75 @@ module axi_write_master
   end
 
   always_ff @(posedge clk) begin
+    if (stream_take && take_new_block) begin
+      stream_blocks[stream_count[BEAT_BITS-1:OFFSET_BITS]] <= free_block;
+    end
+    if (size_take && take_new_block) begin
+      size_blocks[size_count[BEAT_BITS-1:OFFSET_BITS]] <= free_block;
+    end
+  end
+
+  // Rooms are kept one cycle ahead from the next counts and free blocks
+  logic [BEAT_BITS:0]      stream_count_next;
+  logic [BEAT_BITS:0]      size_count_next;
+  logic [BLOCK_COUNT-1:0]  block_free_next;
+  logic                    stream_commit;
+  logic                    size_commit;
+
+  assign stream_commit = commit && (commit_kind == KIND_STREAM);
+  assign size_commit   = commit && (commit_kind == KIND_SIZE);
+
+  always_comb begin
+    stream_count_next = stream_commit ? '0 : stream_count + (BEAT_BITS+1)'(stream_take);
+    size_count_next   = size_commit ? '0 : size_count + (BEAT_BITS+1)'(size_take);
+    block_free_next   = block_free;
+    if (take && take_new_block) begin
+      block_free_next[free_block] = 1'b0;
+    end
+    if (release_block) begin
+      block_free_next[head_block] = 1'b1;
+    end
+  end
+
+  logic                    stream_end_stored;
+  logic                    size_end_stored;
+  logic [SIZE_BURST_BITS-1:0] size_number;
+
+  always_ff @(posedge clk) begin
     if (clear) begin
-      stream_write_pointer <= '0;
-      stream_read_pointer  <= '0;
-      stream_count         <= '0;
-      stream_reserved      <= '0;
-      stream_end_stored    <= 1'b0;
+      stream_count      <= '0;
+      size_count        <= '0;
+      block_free        <= '1;
+      stream_room       <= 1'b1;
+      size_room         <= 1'b1;
+      stream_end_stored <= 1'b0;
+      size_end_stored   <= 1'b0;
     end else begin
-      if (stream_take) begin
-        stream_write_pointer <= stream_write_pointer + 1'b1;
-      end
-      if (stream_send) begin
-        stream_read_pointer <= stream_read_pointer + 1'b1;
-      end
-      stream_count    <= stream_count + (STORE_BITS+1)'(stream_take) - (STORE_BITS+1)'(stream_send);
-      stream_reserved <= stream_reserved
-                       + ((commit && (commit_kind == KIND_STREAM)) ? commit_beats : '0)
-                       - (STORE_BITS+1)'(stream_send);
+      stream_count <= stream_count_next;
+      size_count   <= size_count_next;
+      block_free   <= block_free_next;
+      stream_room  <= (stream_count_next[OFFSET_BITS-1:0] != '0)
+                   || (!stream_count_next[BEAT_BITS] && (block_free_next != '0));
+      size_room    <= (size_count_next[OFFSET_BITS-1:0] != '0)
+                   || (!size_count_next[BEAT_BITS] && (block_free_next != '0));
       if (stream_take && stream_last) begin
         stream_end_stored <= 1'b1;
-      end else if (commit && (commit_kind == KIND_STREAM)) begin
+      end else if (stream_commit) begin
         stream_end_stored <= 1'b0;
       end
+      if (size_take && size_last) begin
+        size_end_stored <= 1'b1;
+      end else if (size_commit) begin
+        size_end_stored <= 1'b0;
+      end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Size store
-  // --------------------------------------------------------------------------
-
-  logic [AXI_DATA_BITS-1:0]  size_store [STORE_DEPTH];
-  logic [STORE_BITS-1:0]     size_write_pointer;
-  logic [STORE_BITS-1:0]     size_read_pointer;
-  logic [STORE_BITS:0]       size_count;
-  logic [STORE_BITS:0]       size_reserved;
-  logic                      size_take;
-  logic                      size_send;
-
-  assign size_ready = !core_reset && !both_reset && (size_count != (STORE_BITS+1)'(STORE_DEPTH));
-  assign size_take  = size_valid && size_ready;
-
+  // The size list may start at any burst, so each burst takes its number
+  // from its first beat
   always_ff @(posedge clk) begin
-    if (size_take) begin
-      size_store[size_write_pointer] <= size_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      size_write_pointer <= '0;
-      size_read_pointer  <= '0;
-      size_count         <= '0;
-      size_reserved      <= '0;
-    end else begin
-      if (size_take) begin
-        size_write_pointer <= size_write_pointer + 1'b1;
-      end
-      if (size_send) begin
-        size_read_pointer <= size_read_pointer + 1'b1;
-      end
-      size_count    <= size_count + (STORE_BITS+1)'(size_take) - (STORE_BITS+1)'(size_send);
-      size_reserved <= size_reserved
-                     + ((commit && (commit_kind == KIND_SIZE)) ? commit_beats : '0)
-                     - (STORE_BITS+1)'(size_send);
+    if (size_take && (size_count == '0)) begin
+      size_number <= size_burst;
     end
   end
 
@@ -184,22 +241,18 @@ module axi_write_master
   logic                          stream_burst_ready;
   logic                          size_burst_ready;
   logic [STREAM_BURST_BITS-1:0]  stream_burst;
-  logic [5:0]                    size_burst;
   logic                          stream_closed;
   logic                          size_closed;
 
-  assign stream_burst_ready = !stream_closed
-                           && (stream_end_stored ? (stream_free != '0)
-                                                 : (stream_free == (STORE_BITS+1)'(STORE_DEPTH)));
-  assign size_burst_ready   = !size_closed
-                           && ((size_count - size_reserved) == (STORE_BITS+1)'(STORE_DEPTH));
+  assign stream_burst_ready = stream_end_stored || stream_count[BEAT_BITS];
+  assign size_burst_ready   = size_count[BEAT_BITS];
 
-  assign commit = !core_reset && !both_reset
+  assign commit = !clear
                && (outstanding != 3'(OUTSTANDING_MAX))
                && (!axi_awvalid || axi_awready)
                && (stream_burst_ready || size_burst_ready);
   assign commit_kind  = stream_burst_ready ? KIND_STREAM : KIND_SIZE;
-  assign commit_beats = stream_burst_ready ? stream_free : (STORE_BITS+1)'(STORE_DEPTH);
+  assign commit_beats = stream_burst_ready ? stream_count : size_count;
 
   always_ff @(posedge clk) begin
     if (both_reset) begin
@@ -216,27 +269,26 @@ module axi_write_master
       if (commit_kind == KIND_STREAM) begin
         axi_awaddr <= {stream_base + (AXI_ADDRESS_BITS-8)'(stream_burst), 8'h00};
       end else begin
-        axi_awaddr <= {size_base + (AXI_ADDRESS_BITS-8)'(size_burst), 8'h00};
+        axi_awaddr <= {size_base + (AXI_ADDRESS_BITS-8)'(size_number), 8'h00};
       end
       axi_awlen <= 8'(commit_beats - 1'b1);
     end
   end
 
-  // Only one chunk is in the drain path, so the burst counts restart when
+  // Only one chunk is in the drain path, so the burst count restarts when
   // its last response has arrived.
   always_ff @(posedge clk) begin
     if (clear || chunk_written) begin
       stream_burst  <= '0;
-      size_burst    <= '0;
       stream_closed <= 1'b0;
       size_closed   <= 1'b0;
-    end else if (commit) begin
-      if (commit_kind == KIND_STREAM) begin
+    end else begin
+      if (stream_commit) begin
         stream_burst  <= stream_burst + 1'b1;
         stream_closed <= stream_end_stored;
-      end else begin
-        size_burst  <= size_burst + 1'b1;
-        size_closed <= (size_burst == 6'(SIZE_BURSTS - 1));
+      end
+      if (size_commit) begin
+        size_closed <= size_end_stored;
       end
     end
   end
@@ -245,24 +297,28 @@ module axi_write_master
   // W order queue
   // --------------------------------------------------------------------------
 
-  logic                   queue_kind [OUTSTANDING_MAX];
-  logic [3:0]             queue_last [OUTSTANDING_MAX];
+  logic                   queue_closes [OUTSTANDING_MAX];
+  logic [BEAT_BITS-1:0]   queue_last   [OUTSTANDING_MAX];
+  logic [BURST_BLOCKS-1:0][BLOCK_BITS-1:0]  queue_blocks [OUTSTANDING_MAX];
   logic [QUEUE_BITS-1:0]  queue_write_pointer;
   logic [QUEUE_BITS-1:0]  queue_read_pointer;
-  logic [3:0]             write_beat;
-  logic                   head_kind;
+  logic [BEAT_BITS-1:0]   write_beat;
   logic                   head_final;
+  logic                   head_closes;
+  logic [ENTRY_BITS-1:0]  head_entry;
 
-  assign head_kind  = queue_kind[queue_read_pointer];
-  assign head_final = (write_beat == queue_last[queue_read_pointer]);
-  assign load_beat  = (queue_count != '0) && (!axi_wvalid || axi_wready);
-  assign stream_send = load_beat && (head_kind == KIND_STREAM);
-  assign size_send   = load_beat && (head_kind == KIND_SIZE);
+  assign head_closes   = queue_closes[queue_read_pointer];
+  assign head_final    = (write_beat == queue_last[queue_read_pointer]);
+  assign head_block    = queue_blocks[queue_read_pointer][write_beat[BEAT_BITS-1:OFFSET_BITS]];
+  assign head_entry    = {head_block, write_beat[OFFSET_BITS-1:0]};
+  assign load_beat     = (queue_count != '0) && (!axi_wvalid || axi_wready);
+  assign release_block = load_beat && (head_final || (write_beat[OFFSET_BITS-1:0] == '1));
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      queue_kind[queue_write_pointer] <= commit_kind;
-      queue_last[queue_write_pointer] <= 4'(commit_beats - 1'b1);
+      queue_closes[queue_write_pointer] <= stream_end_stored;
+      queue_last[queue_write_pointer]   <= BEAT_BITS'(commit_beats - 1'b1);
+      queue_blocks[queue_write_pointer] <= (commit_kind == KIND_STREAM) ? stream_blocks : size_blocks;
     end
   end
 
@@ -308,12 +364,9 @@ module axi_write_master
       if (core_reset) begin
         axi_wdata <= '0;
         axi_wstrb <= '0;
-      end else if (head_kind == KIND_STREAM) begin
-        axi_wdata <= stream_store[stream_read_pointer];
-        axi_wstrb <= stream_store_last[stream_read_pointer] ? final_strobe : '1;
       end else begin
-        axi_wdata <= size_store[size_read_pointer];
-        axi_wstrb <= '1;
+        axi_wdata <= store[head_entry];
+        axi_wstrb <= (head_closes && head_final) ? final_strobe : '1;
       end
     end
   end
@@ -411,8 +464,11 @@ module axi_write_master
       end
       assert (issued <= 3'(OUTSTANDING_MAX));
       assert (!(response && (outstanding == '0)));
-      assert (!(size_take && size_last && !((size_burst == 6'(SIZE_BURSTS - 1))
-                                            && (size_count - size_reserved == 5'd15))));
+      assert (!(size_take && size_last && (size_count != (BEAT_BITS+1)'(BURST_BEATS - 1))));
+      assert (!(take && !take_new_block && block_free[take_block]));
+      assert (!(take && take_new_block && (block_free == '0)));
+      assert (!(release_block && !clear && block_free[head_block]));
+      assert (!(stream_take && size_take));
     end
   end
 

@@ -323,6 +323,7 @@ module compactor
   logic                              stream_ready;
   logic                              size_valid;
   logic [AXI_DATA_BITS-1:0]          size_data;
+  logic [SIZE_BURST_BITS-1:0]        size_burst;
   logic                              size_last;
   logic                              size_ready;
   logic                              master_awvalid;
@@ -361,6 +362,7 @@ module compactor
     .stream_ready    (stream_ready),
     .size_valid      (size_valid),
     .size_data       (size_data),
+    .size_burst      (size_burst),
     .size_last       (size_last),
     .size_ready      (size_ready),
     .duplicate_count (duplicate_count),
@@ -381,6 +383,7 @@ module compactor
     .stream_ready  (stream_ready),
     .size_valid    (size_valid),
     .size_data     (size_data),
+    .size_burst    (size_burst),
     .size_last     (size_last),
     .size_ready    (size_ready),
     .axi_awvalid   (master_awvalid),

@@ -72,5 +72,7 @@ package compactor_pkg;
   localparam int CODE_NIBBLES_MAX  = 7;
   localparam int SIZE_ENTRY_BITS   = 16;
   localparam int BIN_COUNT         = 1 << BIN_BITS;
+  localparam int SIZE_BURSTS       = BIN_COUNT * SIZE_ENTRY_BITS / AXI_DATA_BITS / BURST_BEATS;
+  localparam int SIZE_BURST_BITS   = $clog2(SIZE_BURSTS);
 
 endpackage

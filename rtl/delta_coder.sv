@@ -21,6 +21,7 @@ module delta_coder
 
   output logic                        size_valid,
   output logic [AXI_DATA_BITS-1:0]    size_data,
+  output logic [SIZE_BURST_BITS-1:0]  size_burst,
   output logic                        size_last,
   input  logic                        size_ready,
 
@@ -433,6 +434,7 @@ module delta_coder
     .group_room   (group_room),
     .size_valid   (size_valid),
     .size_data    (size_data),
+    .size_burst   (size_burst),
     .size_last    (size_last),
     .size_ready   (size_ready)
   );
