@@ -46,7 +46,7 @@ module axi_write_master
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int BLOCK_BEATS       = 4;
+  localparam int BLOCK_BEATS       = 2;
   localparam int BLOCK_COUNT       = 2 * BURST_BEATS / BLOCK_BEATS;
   localparam int BLOCK_BITS        = $clog2(BLOCK_COUNT);
   localparam int OFFSET_BITS       = $clog2(BLOCK_BEATS);
@@ -66,11 +66,12 @@ module axi_write_master
   // for beats of its own kind could block the beats of the other kind for
   // good. The stream burst length is also known only then.
   //
-  // Both kinds share one store of eight blocks of four beats, so a kind
+  // Both kinds share one store of sixteen blocks of two beats, so a kind
   // whose full burst waits behind the other kind's burst goes on into a
-  // free block. A burst being collected holds at most four blocks, so a
+  // free block. A burst being collected holds at most eight blocks, so a
   // kind that needs a block finds one free or a committed burst that will
-  // free one.
+  // free one. Blocks of four beats would also be free of deadlock, but
+  // they come back too late on heavy streams.
 
   // --------------------------------------------------------------------------
   // Control
