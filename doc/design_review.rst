@@ -87,5 +87,6 @@ floorplan check have run on the placed bank. On the routed bank
 (run bank route 01), the crossings check (C4) passed and the ``ir``
 check (R10), fed at the top's M7 crossings, read 0.56% against the
 bank's 0.4% share, so R10 stays open.
-Case C1 is only partly met: the mesh-order period is 2,830 cycles and the
-bin-order period 3,409, both above the limit and listed as open items.
+Case C1 is only partly met: the mesh-order period is 2,780 cycles, within
+the limit, but the bin-order period of 3,375 is above it and listed as an
+open item.

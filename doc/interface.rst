@@ -211,7 +211,9 @@ set and the others clear, so only its last beat can be partial. Bytes
 with a clear strobe are driven as zero.
 
 Stream and size-list bursts may interleave in any order, and the master
-may have up to four bursts whose response has not arrived. W beats follow
+may have up to four bursts whose response has not arrived. The size-list
+bursts of a chunk start with the burst that holds its first bin and wrap
+round to the burst before it, so they need not be in address order. W beats follow
 the order of the addresses, and WVALID may rise before AWVALID. Every
 burst uses one ID, so responses arrive in address order, and the master
 matches them by count.

@@ -75,6 +75,48 @@ banks that hold runs of equal digits then start at opposite ends of the
 destination range, which halves the demand on any one destination bank
 when the input is already in bin or mesh order.
 
+2.5 Drain path
+--------------
+
+The drain unit reads two pairs a cycle in position order and issues a
+read only against a free entry of its skid buffer, so every cycle in
+which the delta coder holds its input costs one read. The coder takes
+two pairs a cycle. The nibble packer turns their codes into stream beats
+and the size list turns closed runs into size-list beats, and both go to
+the AXI4 master, which writes them in the format of the interface
+document, section 5. The buffers of the path are listed below.
+
+.. table:: Drain path buffers
+
+   ==================== ============================ ==============
+   Buffer               Size                         Unit
+   ==================== ============================ ==============
+   skid buffer          8 reads of two pairs         drain unit
+   group queue          4 groups of two closed runs  size list
+   size spare           1 beat                       size list
+   beat store           16 blocks of 2 beats         AXI4 master
+   W order queue        4 bursts                     AXI4 master
+   ==================== ============================ ==============
+
+The size list starts at the burst that holds the chunk's first bin and
+wraps round to the burst before it. The empty bins ahead of the first run
+are therefore written after the last run, when they no longer hold the
+coder, and not at one beat a cycle before the first run. The spare
+register keeps a beat that the master turned away, so the size list goes
+on building the next one.
+
+The master commits a burst to the address and W order only once all its
+beats are stored, because the coder makes stream and size beats in step,
+and a burst committed early could wait for good on beats of its own kind
+while the other kind's store is full. Both kinds share one store of 32
+beats in blocks of two. A kind takes a free block for every second beat,
+and the block is free again once its second beat is loaded into the W
+register, so a kind whose full burst waits behind a burst of the other
+kind goes on into free blocks. A burst being collected holds at most
+eight blocks, so a kind that needs a block finds one free or a committed
+burst that will free one. The store takes one beat a cycle, and a size
+beat gives way to a stream beat.
+
 3. Partition interface
 ======================
 
@@ -397,9 +439,12 @@ column's M5 pins fall on the top's M5 tracks. This outline, 101.928 by
 The top's first synthesis in the flow gives 83,271 cells, against the
 planned 36,000. The crossbar with its lane buffers is 43,622 cells, with 10,529
 flops (lane buffers, queue and age state, lane outputs and port
-registers), and the AXI4 master is 14,370, because it stores a
-whole 16-beat burst of each kind before it commits the burst's address.
-Both are open items of the design.
+registers), and the AXI4 master is 14,370, because it holds a whole
+16-beat burst of each kind before it commits the burst's address. Its
+shared store (section 2.5) holds the same 32 beats as the two stores it
+replaced. A generic synthesis of the master alone (Yosys ``synth``)
+gives 13,283 cells against 12,751 for the two stores, and the flow's
+synthesis has not been run on it. Both are open items of the design.
 
 With two columns of four banks, channels of 1.62 um between banks, a
 spine of 55.32 um and edge bands of 7.56 um, the top's die is 261.576 by
@@ -409,26 +454,33 @@ spine of 55.32 um and edge bands of 7.56 um, the top's die is 261.576 by
 ==============
 
 The chunk period was measured by the testbench on every workload, with
-beats offered every cycle and an AXI4 slave that is always ready. The
-figures are listed below against the cycle model's.
+beats offered every cycle and an AXI4 slave that is always ready
+(``signoff run --only lock,design,bench,mutants,coverage`` on the RTL
+of commit 1a36423). The figures are listed below against the cycle
+model's.
 
 .. table:: Chunk period (cycles)
 
    ================ ========== ============ ===============
    Workload         Testbench  Cycle model  Limit
    ================ ========== ============ ===============
-   reference scene  2,849      2,751        2,800
-   uniform bins     2,796      2,723        2,800
-   mesh order       2,830      2,794        2,800
-   bin order        3,409      3,306        2,800
+   reference scene  2,759      2,751        2,800
+   uniform bins     2,728      2,723        2,800
+   mesh order       2,780      2,794        2,800
+   bin order        3,375      3,306        2,800
    ================ ========== ============ ===============
 
-The first chunk is faster, because no drain runs beside it. Later chunks take longer,
-because the drain of the previous chunk loses about 80 cycles to stalls
-of the delta coder and the AXI4 master's burst stores, and the next
-chunk's first pass must wait for the drain's last read (section 2.3).
+The first chunk has no drain beside it, and later chunks now take as
+long within the spread of their passes, because the drain keeps close
+to two pairs a cycle and ends before the next chunk's first pass needs
+its buffer (section 2.3). Before the drain path of section 2.5 the drain
+lost about 80 cycles a chunk, and the reference scene read 2,849 cycles
+and mesh order 2,830. Those stalls came from a burst store that could
+take no beat while its full burst waited behind a burst of the other
+kind, and from the empty bins ahead of a chunk's first run, which the
+size list wrote at one beat a cycle before any run of the chunk.
 A lane credit leaves the crossbar one cycle after its entry, because the
 credit register sits at the spine's edge, far from the allocator (top
-placement run 01). That costs about 19 cycles a chunk, 2,830 before.
+placement run 01). That costs about 19 cycles a chunk.
 In bin order the first pass takes about 860 cycles, because the banks
 that read in one direction keep at most two destination banks busy.
