@@ -442,9 +442,9 @@ flops (lane buffers, queue and age state, lane outputs and port
 registers), and the AXI4 master is 14,370, because it holds a whole
 16-beat burst of each kind before it commits the burst's address. Its
 shared store (section 2.5) holds the same 32 beats as the two stores it
-replaced. A generic synthesis of the master alone (Yosys ``synth``)
-gives 13,283 cells against 12,751 for the two stores, and the flow's
-synthesis has not been run on it. Both are open items of the design.
+replaced. A generic synthesis of the master alone (Yosys ``synth``,
+RTL of commit 1a36423) gives 13,283 cells against 12,751 for the two
+stores, and the flow's synthesis has not been run on it. Both are open items of the design.
 
 With two columns of four banks, channels of 1.62 um between banks, a
 spine of 55.32 um and edge bands of 7.56 um, the top's die is 261.576 by
