@@ -109,10 +109,10 @@ section 1.
    ==== ======== ============================================================ ============================================================ ==========================================
    Id   Severity Failing case                                                 Fix                                                          Cover
    ==== ======== ============================================================ ============================================================ ==========================================
-   X1   high     The reference scene takes 2,849 cycles a chunk on the RTL    None in the crossbar. The cycles are lost to the drain's     bench ``workload``, ``mesh``,
-                 with the crossbar built, mesh order 2,830 and bin order      stalls and to the first pass's wait for the drain's last     ``binorder``; listed as open
-                 3,409, against 2,800. The change rests on the model's 2,740  read (specification, section 10). The model should carry the
-                 to 2,761, but the model has no drain stalls and runs 98      drain before it is used to choose hardware again. Open.
+   X1   high     The reference scene takes 2,849 cycles a chunk on the RTL    None in the crossbar. The cycles were lost to the drain's    bench ``workload``, ``mesh``,
+                 with the crossbar built, mesh order 2,830 and bin order      stalls, which the drain path now removes (specification,     ``binorder``
+                 3,409, against 2,800. The change rests on the model's 2,740  section 2.6): 2,759, 2,780 and 3,375 cycles. Bin order stays
+                 to 2,761, but the model has no drain stalls and runs 98      open (section 11).
                  cycles under the testbench, more than its 39-cycle margin at
                  the worst seed.
    X2   medium   The specification gave the one-round bank-port figures       The specification, section 5.3, states the departure, the    model figures, section 3 (cycle model,
