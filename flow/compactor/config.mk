@@ -93,6 +93,10 @@ export LITE_GATE_PATTERN    = lite_gate/*
 # Clock tree, routing and finishing (the flow's own stages, with hooks)
 # ----------------------------------------------------------------------------
 
+# A clock gate with more than CLOCK_GATE_GROUP_MAX sinks is cloned for
+# groups of nearby sinks before the tree, so that its subtree, by which its
+# enable is clocked early, stays short (cts_pre.tcl).
+#
 # The tree builder puts the banks and the clock gates on one tree, and
 # clocked the gates as early as the banks' insertion delay asks (about
 # 300 ps before their registers). The banks leave the clock net before the
@@ -100,11 +104,14 @@ export LITE_GATE_PATTERN    = lite_gate/*
 # delay of their slow view meets the mean arrival at the top's registers.
 # The lite clock gate is moved the same way, by the delay measured behind it.
 export MACRO_TREE_KEEP        =
+export CLOCK_GATE_GROUP_MAX   = 32
+export CLOCK_GATE_KEEP        = lite_gate/*
 export MACRO_TREE_EARLY       = bank
 export EARLY_ROOT_CLOCK       = clk
 export EARLY_VIEW             = $(COMPACTOR_VIEWS)/bank_slow.lib
 export EARLY_TAP_RADIUS       = 80
 export EARLY_TAP_BUFFER       = BUFx12f_ASAP7_75t_L
+export EARLY_TAP_TOLERANCE    = 15
 export FLOW_SDC               = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMPACTOR_ROOT)/flow/scripts/cts_pre.tcl
@@ -131,9 +138,6 @@ export TNS_END_PERCENT = 20
 # database; global routing only routes and measures.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# With the early taps, setup repair after the tree still stalls at
-# -118 ps on clock-gate enables fed from the fill port and the core reset
-# synchronizer, each gate being clocked its own subtree ahead of its
-# registers. Until those enables are retimed, the tree is built without
-# repair, and the routed database is repaired instead.
-export TREE_REPAIR = none
+# With clock gates cloned for their register groups, the tree is repaired
+# for setup and hold at both corners.
+export TREE_REPAIR = both

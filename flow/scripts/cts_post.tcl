@@ -220,7 +220,40 @@ proc early_tap {block iterm target candidates index} {
   [$buffer findITerm Y] connect $output
   $iterm disconnect
   $iterm connect $output
-  return [list [[lindex $best 0] getName] [lindex $best 1]]
+  set distance [ord::dbu_to_microns [expr {abs([lindex $best 2] - $x) + abs([lindex $best 3] - $y)}]]
+  return [list [[lindex $best 0] getName] [lindex $best 1] $buffer \
+    [expr {[lindex $best 1] + 25.0 + 0.25 * $distance}]]
+}
+
+# After legalization a tap can miss its estimate, by the buffer's load and
+# the wire to it. The tap is then moved once to the net that meets the
+# target with the error measured at its first net added.
+proc early_retap {block buffer pin_name target estimate candidates} {
+  set error [expr {[early_arrival $pin_name] - $estimate}]
+  set box [[$buffer findITerm A] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_cost 0
+  foreach candidate $candidates {
+    lassign $candidate net arrival cx cy
+    set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+    if {$distance > $::env(EARLY_TAP_RADIUS)} {
+      continue
+    }
+    set cost [expr {abs($arrival + 25.0 + 0.25 * $distance + $error - $target)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  set input [$buffer findITerm A]
+  if {$best eq ""} {
+    return [[$input getNet] getName]
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  return [[lindex $best 0] getName]
 }
 
 set early_targets {}
@@ -258,9 +291,11 @@ if {[info exists ::env(EARLY_ROOT_CLOCK)]} {
       "$inst_name/$pin_name ($delay ps behind)"]
   }
   set index 0
+  set taps {}
   foreach entry $early_targets {
     lassign $entry iterm target label
-    lassign [early_tap $block $iterm $target $candidates $index] net arrival
+    lassign [early_tap $block $iterm $target $candidates $index] net arrival buffer estimate
+    lappend taps [list $iterm $target $buffer $estimate]
     incr index
     puts [format "Clock tree: %s on %s (arrival %.1f ps, target %.1f ps)" \
       $label $net $arrival $target]
@@ -268,8 +303,20 @@ if {[info exists ::env(EARLY_ROOT_CLOCK)]} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
-  foreach entry $early_targets {
-    lassign $entry iterm target label
+  set candidates [early_candidates $block $::env(EARLY_ROOT_CLOCK)]
+  foreach tap $taps {
+    lassign $tap iterm target buffer estimate
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [early_arrival $name]
+    if {abs($arrival - $target) > $::env(EARLY_TAP_TOLERANCE)} {
+      set net [early_retap $block $buffer $name $target $estimate $candidates]
+      puts [format "Clock tree: %s at %.1f ps (target %.1f ps) moved to %s" \
+        $name $arrival $target $net]
+    }
+  }
+  estimate_parasitics -placement
+  foreach tap $taps {
+    lassign $tap iterm target
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     puts [format "Clock tree: %s now arrives at %.1f ps (target %.1f ps)" \
       $name [early_arrival $name] $target]
@@ -280,6 +327,9 @@ if {[info exists ::env(EARLY_ROOT_CLOCK)]} {
       [early_mean_arrival [all_registers -clock $clock -clock_pins]]]
   }
 }
+
+# The tree before repair is kept for inspection.
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
 set repair both
