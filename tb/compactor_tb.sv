@@ -1575,7 +1575,7 @@ module compactor_tb;
     int    chunk_total;
 
     chunk_total = (scene == "workload") ? 5 : 4;
-    next_id  = $urandom_range((1 << ID_BITS) - 1);
+    next_id  = scene_range(0, (1 << ID_BITS) - 1);
     next_bin = 0;
     cursor   = 0;
     case (scene)
@@ -2090,12 +2090,12 @@ module compactor_tb;
     int     count;
     longint largest;
 
-    next_id = $urandom_range((1 << ID_BITS) - 1);
+    next_id = scene_range(0, (1 << ID_BITS) - 1);
     first   = chunks.size();
     count   = (scene == "single_bin") ? 3 : BANK_COUNT - 1;
     for (int chunk = 0; chunk < count; chunk++)
       if (scene == "single_bin")
-        single_bin_scene(pairs, CHUNK_PAIRS, $urandom_range(BIN_COUNT - 1), next_id);
+        single_bin_scene(pairs, CHUNK_PAIRS, scene_range(0, BIN_COUNT - 1), next_id);
       else
         check(crowded_scene(pairs, CROWD_PAIRS, chunk, next_id), $sformatf("crowded scene %0d breaks its layout", chunk));
     queue_pairs(pairs, 0);
@@ -2330,8 +2330,12 @@ module compactor_tb;
     watchdog_edges = 200_000;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // The scene seed is the run's own, 1 unless given
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    else
+      seed = 1;
+    seed_scene(seed);
     $display("test %s", test_name);
 
     reference_self_test();

@@ -12,6 +12,38 @@ package scene_generator;
 
   localparam int GRID_TILES = 64;
 
+  // ==========================================================================
+  // Scene draws
+  // ==========================================================================
+
+  // Scenes draw from their own xorshift generator. The simulator's generator
+  // is shared by every process of the bench, so the draws taken before a
+  // scene depend on process order, which changes between builds, and on the
+  // reseed of a gate-level run.
+  int unsigned scene_state = 32'h2545_F491;
+
+  function automatic int unsigned scene_draw();
+    scene_state ^= scene_state << 13;
+    scene_state ^= scene_state >> 17;
+    scene_state ^= scene_state << 5;
+    return scene_state;
+  endfunction
+
+  function automatic void seed_scene(int unsigned seed);
+    scene_state = seed ^ 32'h2545_F491;
+    if (scene_state == 0)
+      scene_state = 32'h2545_F491;
+    repeat (8)
+      void'(scene_draw());
+  endfunction
+
+  // Uniform in low to high, both included
+  function automatic int scene_range(int low, int high);
+    int unsigned span;
+    span = high - low + 1;
+    return low + int'(scene_draw() % span);
+  endfunction
+
   function automatic pair_t make_pair(int bin, int id);
     return {BIN_BITS'(bin), ID_BITS'(id)};
   endfunction
@@ -32,9 +64,9 @@ package scene_generator;
       int left;
       int top;
 
-      shape = $urandom_range(shapes_width.size() - 1);
-      left  = $urandom_range(GRID_TILES - shapes_width[shape]);
-      top   = $urandom_range(GRID_TILES - shapes_height[shape]);
+      shape = scene_range(0, shapes_width.size() - 1);
+      left  = scene_range(0, GRID_TILES - shapes_width[shape]);
+      top   = scene_range(0, GRID_TILES - shapes_height[shape]);
       for (int y = top; y < top + shapes_height[shape]; y++)
         for (int x = left; x < left + shapes_width[shape]; x++)
           if (pairs.size() < count)
@@ -46,7 +78,7 @@ package scene_generator;
   // Uniformly random bins, one ID a pair
   function automatic void uniform_scene(ref pair_t pairs[$], input int count, inout int next_id);
     repeat (count) begin
-      pairs.push_back(make_pair($urandom_range(BIN_COUNT - 1), next_id));
+      pairs.push_back(make_pair(scene_range(0, BIN_COUNT - 1), next_id));
       next_id = (next_id + 1) % (1 << ID_BITS);
     end
   endfunction
@@ -62,8 +94,8 @@ package scene_generator;
 
       x = (cursor / 2) % GRID_TILES;
       y = (cursor / 2 / GRID_TILES) % GRID_TILES;
-      width  = (x < GRID_TILES - 1) ? $urandom_range(1, 2) : 1;
-      height = (y < GRID_TILES - 1) ? $urandom_range(1, 2) : 1;
+      width  = (x < GRID_TILES - 1) ? scene_range(1, 2) : 1;
+      height = (y < GRID_TILES - 1) ? scene_range(1, 2) : 1;
       for (int row = y; row < y + height; row++)
         for (int column = x; column < x + width; column++)
           if (pairs.size() < count)

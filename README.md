@@ -94,9 +94,9 @@ times or feeds it is an estimate.
 | Testbench runs | all pass | 12 of 12 pass | bench |
 | Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.84% | coverage |
 | Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top 93.3% and 95% | mutants |
-| Chunk period, reference scene | at most 2,800 cycles | 2,849 (open) | bench `workload` |
-| Chunk period, uniform bins | at most 2,800 cycles | 2,796 | bench `uniform` |
-| Chunk period, mesh order | at most 2,800 cycles | 2,830 (open) | bench `mesh` |
+| Chunk period, reference scene | at most 2,800 cycles | 2,864 (open) | bench `workload` |
+| Chunk period, uniform bins | at most 2,800 cycles | 2,799 | bench `uniform` |
+| Chunk period, mesh order | at most 2,800 cycles | 2,845 (open) | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,409 (open) | bench `binorder` |
 | Bank setup slack, SS, extracted | at least 0 | -57.4 ps (open) | bank route 01 |
 | Bank hold slack, FF, extracted | at least 0 | +11.2 ps | bank route 01 |
@@ -127,9 +127,13 @@ has a test that shows it failing on damaged input (`make script-tests`).
 | Layout targets | `make check-targets` | both levels pass on their routed databases |
 | Flat timing across both levels | `make flat-timing` | fails, as the unrepaired top tree leads one to expect: func -295.7 ps setup and -289.2 ps hold at SS, +100.8 and -161.3 ps at FF; shift hold -495.0 ps at SS and -358.7 ps at FF |
 
-The bench's random draws differ between builds, so the chunk-period
-figures move by a few tens of cycles: the reference scene has read 2,849
-to 2,877 cycles on the same RTL.
+The test scenes are drawn from the testbench's own generator, seeded by
+the run (1 unless the run gives +seed), so every build draws the same
+scenes. They used to come from the simulator's generator, which every
+process of the bench shares, and the draws that the other processes took
+first depended on process order; the reference scene then read 2,849 to
+2,877 cycles on the same RTL. The chunk periods above come from the
+fixed draw.
 
 Open, besides the rows of signoff/pending:
 
