@@ -50,6 +50,7 @@
   "bench": {
     "top": "compactor_tb",
     "files": [
+      "tb/sram_probe.sv",
       "tb/chunk_reference.sv",
       "tb/scene_generator.sv",
       "tb/axi_slave_model.sv",
@@ -68,9 +69,9 @@
       "+test=binorder",
       "+test=shapes",
       "+test=axi +seed=3",
-      "+test=core_reset +seed=5",
-      "+test=lite_reset +seed=7",
-      "+test=reset_sweep",
+      "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=lite_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+9",
       "+test=latency",
       "+test=settings +seed=11",
       "+test=through +seed=13"

@@ -44,6 +44,7 @@
       "rtl/clock_gate.sv",
       "rtl/reset_synchronizer.sv",
       "rtl/compactor.sv",
+      "tb/sram_probe.sv",
       "tb/chunk_reference.sv",
       "tb/scene_generator.sv",
       "tb/axi_slave_model.sv",
@@ -56,7 +57,9 @@
     "data": null,
     "instance": "dut.bank_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,8 +21,11 @@ name = "shift"
 sdc  = ["constraints/bank.sdc"]
 
 # Macros
+# The SRAM model passes its accesses to the bench, which times the scatter
+# path at the macro pins
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
 
 # Port budgets: every lane, drain and control input is registered at the
 # partition edge and every output is a register output, so a boundary path

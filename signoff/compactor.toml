@@ -21,8 +21,11 @@ name = "shift"
 sdc  = ["constraints/compactor_shift.sdc"]
 
 # Macros
+# The SRAM model passes its accesses to the bench, which times the scatter
+# path at the macro pins
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
 
 # The bank partition's abstract and timing views, written by the top flow
 # from the routed bank, one corner a session

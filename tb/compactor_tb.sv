@@ -1311,7 +1311,8 @@ module compactor_tb;
       aborted = lite_reset_now;
       if (lite_arvalid && lite_arready) begin
         @(negedge clk);
-        lite_arvalid = 0;
+        lite_arvalid     = 0;
+        lite_accept_edge = edge_index - 1;
         break;
       end
       @(negedge clk);
@@ -1472,6 +1473,26 @@ module compactor_tb;
     return chunks.size() > 0 ? chunks[chunks.size() - 1] : null;
   endfunction
 
+  // The simulator may evaluate both sides of a || at once, so a handle or
+  // an index is tested here before it is used
+  function automatic bit started_writing(chunk_image chunk);
+    if (chunk == null)
+      return 0;
+    return chunk.first_address_edge >= 0;
+  endfunction
+
+  function automatic bit chunk_writing(int index);
+    if (index >= chunks.size())
+      return 0;
+    return started_writing(chunks[index]);
+  endfunction
+
+  function automatic int open_pairs();
+    if (open_chunk == null)
+      return -1;
+    return open_chunk.pairs.size();
+  endfunction
+
   function automatic void print_periods(string figure);
     longint largest;
     largest = 0;
@@ -1511,12 +1532,20 @@ module compactor_tb;
   longint watchdog_edges;
   bit     auto_bases;
 
-  task automatic power_up();
+  // Both resets together at power-up; with offer set, a register write and
+  // read wait at the port from inside the lite reset
+  task automatic power_up(int cycles, bit offer);
     rst_n      = 0;
     rst_lite_n = 0;
-    repeat (12) @(negedge clk);
-    rst_n      = 1;
-    rst_lite_n = 1;
+    fork
+      begin
+        repeat (cycles) @(negedge clk);
+        rst_n      = 1;
+        rst_lite_n = 1;
+      end
+      if (offer)
+        offer_across_lite_reset(SIZE_BASE, 32'h0BAD_C000, IRQ_ENABLE);
+    join
     repeat (8) @(negedge clk);
     power_up_edge = edge_index;
     check(fill_ready === 1'b0 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0,
@@ -1704,7 +1733,7 @@ module compactor_tb;
         int errors;
 
         // One SLVERR and one DECERR early in the first drain
-        while (chunks.size() == 0 || chunks[0].first_address_edge < 0)
+        while (!chunk_writing(0))
           @(posedge clk);
         errors = slave_errors;
         slverr_percent = 100;
@@ -1720,7 +1749,7 @@ module compactor_tb;
         decerr_percent = 3;
 
         // W held off for 200 cycles in the second drain
-        while (chunks.size() < 2 || chunks[1].first_address_edge < 0)
+        while (!chunk_writing(1))
           @(posedge clk);
         while (!axi_wvalid)
           @(posedge clk);
@@ -1729,7 +1758,7 @@ module compactor_tb;
         data_hold = 0;
 
         // AW held off in the third drain
-        while (chunks.size() < 3 || chunks[2].first_address_edge < 0)
+        while (!chunk_writing(2))
           @(posedge clk);
         wait_cycles(100);
         address_hold = 1;
@@ -1766,7 +1795,7 @@ module compactor_tb;
     reference_scene(pairs, CHUNK_PAIRS, next_id);
     queue_pairs(pairs, 0);
     pairs.delete();
-    while (open_chunk == null || open_chunk.pairs.size() < 1200)
+    while (open_pairs() < 1200)
       @(posedge clk);
     pulse_reset(1, 0, 4);
     release_edge = edge_index;
@@ -1805,7 +1834,7 @@ module compactor_tb;
     queue_pairs(pairs, 1);
     pairs.delete();
     chunk = null;
-    while (chunk == null || chunk.first_address_edge < 0 || !(axi_wvalid && axi_wready && !axi_wlast)) begin
+    while (!started_writing(chunk) || !(axi_wvalid && axi_wready && !axi_wlast)) begin
       @(posedge clk);
       if (chunks.size() > 0 && last_chunk().state == CHUNK_CLOSED)
         chunk = last_chunk();
@@ -1872,6 +1901,91 @@ module compactor_tb;
     lite_wvalid  = 0;
   endtask
 
+  // A register write and a read are raised inside the lite reset and held
+  // until taken, so that both stand at the first lite edge after the reset
+  // ends. The observer checks the answers against the reset values, and
+  // both must be taken within FIRST_ACCESS_LIMIT lite cycles of that edge.
+  localparam int FIRST_ACCESS_LIMIT = 8;
+
+  task automatic offer_across_lite_reset(logic [7:0] write_address, logic [31:0] data, logic [7:0] read_address);
+    bit     address_taken;
+    bit     data_taken;
+    bit     write_answered;
+    bit     read_answered;
+    longint exit_edge;
+    longint write_edge;
+    longint read_edge;
+    int     waited;
+
+    do
+      @(negedge clk);
+    while (!(reset_acted && lite_reset_now && lite_reset_before));
+    lite_awvalid   = 1;
+    lite_awaddr    = write_address;
+    lite_wvalid    = 1;
+    lite_wdata     = data;
+    lite_wstrb     = 4'hF;
+    lite_arvalid   = 1;
+    lite_araddr    = read_address;
+    lite_bready    = 1;
+    lite_rready    = 1;
+    address_taken  = 0;
+    data_taken     = 0;
+    write_answered = 0;
+    read_answered  = 0;
+    exit_edge      = -1;
+    write_edge     = -1;
+    read_edge      = -1;
+    waited         = 0;
+
+    while (!(write_answered && read_answered) && waited < LITE_WAIT_LIMIT) begin
+      bit address_now;
+      bit data_now;
+      bit read_now;
+
+      wait_lite_edge();
+      if (exit_edge < 0 && !lite_reset_now)
+        exit_edge = edge_index;
+      address_now = lite_awvalid && lite_awready;
+      data_now    = lite_wvalid && lite_wready;
+      read_now    = lite_arvalid && lite_arready;
+      if (lite_bvalid && lite_bready)
+        write_answered = 1;
+      if (lite_rvalid && lite_rready)
+        read_answered = 1;
+      if ((address_now || data_now || read_now) && lite_reset_now)
+        fail($sformatf("lite transfer taken at edge %0d inside the lite reset", edge_index));
+      @(negedge clk);
+      if (address_now) begin
+        address_taken = 1;
+        lite_awvalid  = 0;
+      end
+      if (data_now) begin
+        data_taken  = 1;
+        lite_wvalid = 0;
+      end
+      if (address_taken && data_taken && write_edge < 0)
+        write_edge = edge_index - 1;
+      if (read_now) begin
+        read_edge    = edge_index - 1;
+        lite_arvalid = 0;
+      end
+      waited++;
+    end
+    lite_awvalid = 0;
+    lite_wvalid  = 0;
+    lite_arvalid = 0;
+    lite_bready  = 0;
+    lite_rready  = 0;
+    $display("across the lite reset ending at edge %0d: write of 0x%02h taken at edge %0d, read of 0x%02h at edge %0d",
+             exit_edge, write_address, write_edge, read_address, read_edge);
+    check(write_answered && read_answered, "transfers held across the lite reset were not both answered");
+    check(write_edge >= 0 && write_edge <= exit_edge + 2 * FIRST_ACCESS_LIMIT,
+          $sformatf("write waiting at the end of the lite reset taken at edge %0d, reset ended at %0d", write_edge, exit_edge));
+    check(read_edge >= 0 && read_edge <= exit_edge + 2 * FIRST_ACCESS_LIMIT,
+          $sformatf("read waiting at the end of the lite reset taken at edge %0d, reset ended at %0d", read_edge, exit_edge));
+  endtask
+
   task automatic test_lite_reset();
     pair_t       pairs[$];
     int          next_id;
@@ -1887,7 +2001,7 @@ module compactor_tb;
     reference_scene(pairs, 1500, next_id);
     queue_pairs(pairs, 1);
     pairs.delete();
-    while (chunks.size() == 0 || chunks[0].first_address_edge < 0)
+    while (!chunk_writing(0))
       service_once(8);
     wait_cycles(40);
     fork
@@ -1907,7 +2021,7 @@ module compactor_tb;
     reference_scene(pairs, 1000, next_id);
     queue_pairs(pairs, 1);
     pairs.delete();
-    while (chunks.size() < 2 || chunks[1].first_address_edge < 0)
+    while (!chunk_writing(1))
       service_once(8);
     wait_cycles(20);
     fork
@@ -1926,13 +2040,49 @@ module compactor_tb;
     reference_scene(pairs, 1200, next_id);
     queue_pairs(pairs, 1);
     pairs.delete();
-    while (open_chunk == null || open_chunk.pairs.size() < 200)
+    while (open_pairs() < 200)
       @(posedge clk);
     pulse_reset(0, 1, 8);
     write_register(IRQ_ENABLE, 32'hF);
     run_until_idle();
     check(chunks[1].size_base == 0 && chunks[2].stream_base == 0 && chunks[2].size_base == size_base,
           "chunks after a lite reset did not take the reset bases");
+
+    // Minimum lite reset while a chunk fills, with a write and a read waiting
+    // at its end
+    prepare_bases(chunks.size());
+    fill_gap_percent = 20;
+    reference_scene(pairs, 1500, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    while (open_pairs() < 400)
+      @(posedge clk);
+    fork
+      pulse_reset(0, 1, 8);
+      offer_across_lite_reset(IRQ_ENABLE, 32'hF, STREAM_BASE);
+    join
+    run_until_idle();
+
+    // Both resets at the minimum length while a chunk drains, with transfers
+    // waiting at the end of the lite reset
+    fill_gap_percent = 0;
+    prepare_bases(chunks.size());
+    reference_scene(pairs, 1000, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    while (!(started_writing(last_chunk()) && last_chunk().state == CHUNK_CLOSED))
+      @(posedge clk);
+    wait_cycles(12);
+    fork
+      pulse_reset(1, 1, 8);
+      offer_across_lite_reset(IRQ_ENABLE, 32'hF, CONTROL);
+    join
+    wait_core_ready();
+    read_all_registers();
+    configure(4'hF);
+    reference_scene(pairs, 800, next_id);
+    queue_pairs(pairs, 1);
+    run_until_idle();
   endtask
 
   // Reset of one kind, first sampled at the predicted acceptance edge plus an offset
@@ -1966,6 +2116,53 @@ module compactor_tb;
     read_register(CONTROL, value);
     if (value[0])
       write_register(CONTROL, 32'h0);
+  endtask
+
+  // Read of STATUS, which holds CORE_RESET, with a reset of one kind first
+  // sampled at the predicted acceptance edge plus an offset. The core is idle,
+  // so the answer is 0 or, with the core in reset, 8. A read that the lite
+  // reset cuts off gets no answer.
+  task automatic sweep_read_point(int kind, int offset, longint start_delay, longint latency);
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          answered;
+    longint      base;
+
+    lite_slot();
+    base = edge_index;
+    fork
+      begin
+        repeat (4) wait_lite_edge();
+        lite_read(STATUS, value, response, answered);
+      end
+      begin
+        wait_for_edge(base + start_delay + latency + offset);
+        rst_n      = (kind == 1);
+        rst_lite_n = (kind == 0);
+        repeat (kind == 0 ? 4 : 8) @(negedge clk);
+        rst_n      = 1;
+        rst_lite_n = 1;
+      end
+    join
+    if (answered)
+      $display("sweep %s reset, read of STATUS, offset %0d: accepted at edge %0d, %s 0x%08h",
+               kind == 0 ? "core" : kind == 1 ? "lite" : "both", offset, lite_accept_edge,
+               response == OKAY ? "OKAY" : "SLVERR", value);
+    else
+      $display("sweep %s reset, read of STATUS, offset %0d: no answer",
+               kind == 0 ? "core" : kind == 1 ? "lite" : "both", offset);
+    if (answered) begin
+      check(response == OKAY, $sformatf("STATUS read with a reset at offset %0d answered %0d", offset, response));
+      if (kind == 1)
+        check(value == 32'h0, $sformatf("idle STATUS reads 0x%08h across a lite reset", value));
+      else
+        check(value == 32'h0 || value == 32'h8,
+              $sformatf("idle STATUS reads 0x%08h across a core reset at offset %0d", value, offset));
+    end else
+      check(kind != 0, $sformatf("STATUS read with a core reset at offset %0d not answered", offset));
+    wait_cycles(8);
+    if (kind == 0)
+      wait_core_ready();
   endtask
 
   task automatic sweep_fill_point(int kind, int offset);
@@ -2003,8 +2200,9 @@ module compactor_tb;
   endtask
 
   task automatic test_reset_sweep();
-    logic [1:0] response;
-    bit         answered;
+    logic [1:0]  response;
+    bit          answered;
+    logic [31:0] value;
     longint     base;
     longint     start_delay;
     longint     latency;
@@ -2027,6 +2225,18 @@ module compactor_tb;
         sweep_write_point(kind, offset, start_delay, latency, CONTROL);
     for (int offset = -6; offset <= 1; offset++)
       sweep_write_point(0, offset, start_delay, latency, IRQ_STATUS);
+
+    // Core-owned reads, from before the request to after the answer
+    lite_slot();
+    base = edge_index;
+    repeat (4) wait_lite_edge();
+    read_register(STATUS, value);
+    start_delay = lite_start_edge - base;
+    latency     = lite_accept_edge - lite_start_edge;
+    $display("core-owned read: valid from edge %0d after the slot, accepted %0d edges later", start_delay, latency);
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -8; offset <= 8; offset++)
+        sweep_read_point(kind, offset, start_delay, latency);
 
     // Fill beats under core, both, then lite resets
     prepare_bases(chunks.size());
@@ -2071,6 +2281,95 @@ module compactor_tb;
         largest = cycles;
     end
     $display("FIGURE single_pair_cycles %0d", largest);
+
+    test_scatter_latency();
+  endtask
+
+  // ==========================================================================
+  // Scatter latency at the SRAM pins
+  // ==========================================================================
+
+  localparam int SCATTER_LIMIT = 8;
+
+  // Edges from the source SRAM's read of a pair in the first pass to the
+  // destination SRAM's write of it, both taken at the macro pins. The read is
+  // the first read of the pair in its source bank after the fill wrote it
+  // there, and the write is the next write of the pair in the destination
+  // bank, which must land at the pair's sorted position.
+  function automatic int scatter_cycles(pair_t pair, int source, int position);
+    int      destination;
+    int      word;
+    int      stage;
+    realtime read_at;
+
+    destination = position / BANK_PAIRS;
+    word        = position % BANK_PAIRS;
+    stage       = 0;
+    foreach (sram_probe::accesses[i]) begin
+      sram_probe::access_t access;
+      access = sram_probe::accesses[i];
+      if (access.data != pair)
+        continue;
+      if (stage == 0 && access.write && access.bank == source)
+        stage = 1;
+      else if (stage == 1 && !access.write && access.bank == source) begin
+        read_at = access.at;
+        stage   = 2;
+      end else if (stage == 2 && access.write && access.bank == destination) begin
+        check(access.sram % 2 == word % 2 && access.address == word / 2,
+              $sformatf("pair from bank %0d written to SRAM %0d address %0d of bank %0d, expected word %0d",
+                        source, access.sram, access.address, destination, word));
+        return $rtoi((access.at - read_at) / period_ns + 0.5);
+      end
+    end
+    fail($sformatf("pair from bank %0d to bank %0d not seen at the SRAM pins (step %0d)", source, destination, stage));
+    return -1;
+  endfunction
+
+  // Two swap chunks move one pair each way between the corner banks of a
+  // diagonal (0 and 7) and across the spine at the bottom of the left column
+  // and the top of the right (3 and 4). Each moving pair is the first that
+  // its bank reads, since even banks read upwards from word 0 and odd banks
+  // downwards from word 511, and every other pair stays in its own bank.
+  task automatic test_scatter_latency();
+    int     lows[2]  = '{0, 3 * BANK_PAIRS + BANK_PAIRS - 1};
+    int     highs[2] = '{CHUNK_PAIRS - 1, 4 * BANK_PAIRS};
+    int     next_id;
+    longint largest;
+
+    next_id = scene_range(0, (1 << ID_BITS) - 1);
+    largest = 0;
+    foreach (lows[k]) begin
+      pair_t pairs[$];
+      int    ends[2];
+
+      pairs.delete();
+      swap_scene(pairs, lows[k], highs[k], next_id);
+      sram_probe::accesses.delete();
+      sram_probe::recording = 1;
+      queue_pairs(pairs, 0);
+      run_until_idle();
+      sram_probe::recording = 0;
+
+      ends = '{lows[k], highs[k]};
+      foreach (ends[e]) begin
+        int from;
+        int to;
+        int cycles;
+        from   = ends[e];
+        to     = ends[1 - e];
+        cycles = scatter_cycles(pairs[from], from / BANK_PAIRS, to);
+        $display("scatter from bank %0d word %0d to bank %0d word %0d: %0d edges from SRAM read to SRAM write",
+                 from / BANK_PAIRS, from % BANK_PAIRS, to / BANK_PAIRS, to % BANK_PAIRS, cycles);
+        check(cycles >= 0 && cycles <= SCATTER_LIMIT,
+              $sformatf("scatter to bank %0d takes %0d cycles, limit %0d", to / BANK_PAIRS, cycles, SCATTER_LIMIT));
+        $display("FIGURE scatter_bank%0d_cycles %0d", to / BANK_PAIRS, cycles);
+        if (cycles > largest)
+          largest = cycles;
+      end
+    end
+    sram_probe::accesses.delete();
+    $display("FIGURE scatter_cycles %0d", largest);
   endtask
 
   // Every bank sorts into itself when a chunk holds one bin, so no pass meets
@@ -2299,7 +2598,7 @@ module compactor_tb;
     fork
       run_until_idle();
       begin
-        while (chunks.size() < 2 || chunks[1].first_address_edge < 0)
+        while (!chunk_writing(1))
           @(posedge clk);
         pulse_reset(1, 1, 10);
       end
@@ -2338,8 +2637,13 @@ module compactor_tb;
     seed_scene(seed);
     $display("test %s", test_name);
 
+    // Reset runs start from random registers with the shortest power-up
+    // reset and transfers waiting at its end
     reference_self_test();
-    power_up();
+    if (test_name inside {"core_reset", "lite_reset", "reset_sweep"})
+      power_up(8, 1);
+    else
+      power_up(12, 0);
 
     // Directed chunks follow the run's own steps
     directed = (test_name == "binorder") ? "crowded" : (test_name == "latency") ? "single_bin" : "";

@@ -126,6 +126,29 @@ package scene_generator;
     end
   endfunction
 
+  // Full chunk whose first pass swaps the pairs at two positions and leaves
+  // every other pair where it is. The low position takes digit 2, the high
+  // one digit 0, the pairs between them digit 1, those before digit 0 and
+  // those after digit 2. The upper digit is zero, so the second pass moves
+  // nothing.
+  function automatic void swap_scene(ref pair_t pairs[$], input int low, input int high, inout int next_id);
+    for (int position = 0; position < CHUNK_PAIRS; position++) begin
+      int digit;
+      if (position == low)
+        digit = 2;
+      else if (position == high)
+        digit = 0;
+      else if (position < low)
+        digit = 0;
+      else if (position < high)
+        digit = 1;
+      else
+        digit = 2;
+      pairs.push_back(make_pair(digit, next_id));
+      next_id = (next_id + 1) % (1 << ID_BITS);
+    end
+  endfunction
+
   // Word of a bank read at a rank of a pass, and the rank of a word, because
   // odd banks read downwards
   function automatic int read_word(int bank, int rank);
