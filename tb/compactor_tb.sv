@@ -1620,6 +1620,40 @@ module compactor_tb;
     print_periods(scene == "workload" ? "chunk_cycles" : {scene, "_chunk_cycles"});
   endtask
 
+  // Among 24 drawn mesh scenes, the one of seed 10 is the chunk period that
+  // moves most with the receive queues' eligibility thresholds (specification,
+  // section 5). A threshold change alters no output and only this period
+  // shows it, so the period is held near its figure with the thresholds as
+  // specified.
+  localparam int THRESHOLD_SCENE_SEED  = 10;
+  localparam int THRESHOLD_SCENE_LIMIT = 2850;
+
+  task automatic test_threshold_scene();
+    pair_t  pairs[$];
+    int     next_id;
+    int     cursor;
+    int     first;
+    longint largest;
+
+    seed_scene(THRESHOLD_SCENE_SEED);
+    next_id = scene_range(0, (1 << ID_BITS) - 1);
+    cursor  = 0;
+    mesh_scene(pairs, 4 * CHUNK_PAIRS, next_id, cursor);
+    first = chunks.size();
+    queue_pairs(pairs, 0);
+    run_until_idle();
+    check(chunks.size() == first + 4, $sformatf("%0d threshold-scene chunks formed, expected 4", chunks.size() - first));
+
+    // The first chunk fills with no drain beside it, so its period is left out
+    largest = 0;
+    for (int i = first + 2; i < chunks.size(); i++)
+      if (chunks[i].first_edge - chunks[i - 1].first_edge > largest)
+        largest = chunks[i].first_edge - chunks[i - 1].first_edge;
+    check(largest > 0 && largest <= THRESHOLD_SCENE_LIMIT,
+          $sformatf("threshold-scene chunk period %0d cycles, limit %0d", largest, THRESHOLD_SCENE_LIMIT));
+    $display("FIGURE threshold_chunk_cycles %0d", largest);
+  endtask
+
   task automatic test_shapes();
     pair_t pairs[$];
     int    next_id;
@@ -2664,6 +2698,8 @@ module compactor_tb;
     endcase
     if (directed != "")
       test_directed_chunks(directed);
+    if (test_name == "mesh")
+      test_threshold_scene();
     final_checks();
     finish_run();
   end
