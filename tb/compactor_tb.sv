@@ -1620,29 +1620,27 @@ module compactor_tb;
     print_periods(scene == "workload" ? "chunk_cycles" : {scene, "_chunk_cycles"});
   endtask
 
-  // Among 24 drawn mesh scenes, the one of seed 10 is the chunk period that
-  // moves most with the receive queues' eligibility thresholds (specification,
-  // section 5). A threshold change alters no output and only this period
-  // shows it, so the period is held near its figure with the thresholds as
-  // specified.
-  localparam int THRESHOLD_SCENE_SEED  = 10;
-  localparam int THRESHOLD_SCENE_LIMIT = 2850;
+  // Among 60 drawn reference scenes and 30 mesh scenes, the reference scene
+  // of seed 33 is the one whose chunk period moves most with the eligibility
+  // thresholds of the receive queues (specification, section 5). A threshold
+  // change alters no output and only this period shows it, so the period is
+  // held near its figure with the thresholds as specified.
+  localparam int THRESHOLD_SCENE_SEED  = 33;
+  localparam int THRESHOLD_SCENE_LIMIT = 2838;
 
   task automatic test_threshold_scene();
     pair_t  pairs[$];
     int     next_id;
-    int     cursor;
     int     first;
     longint largest;
 
     seed_scene(THRESHOLD_SCENE_SEED);
     next_id = scene_range(0, (1 << ID_BITS) - 1);
-    cursor  = 0;
-    mesh_scene(pairs, 4 * CHUNK_PAIRS, next_id, cursor);
+    reference_scene(pairs, 5 * CHUNK_PAIRS, next_id);
     first = chunks.size();
     queue_pairs(pairs, 0);
     run_until_idle();
-    check(chunks.size() == first + 4, $sformatf("%0d threshold-scene chunks formed, expected 4", chunks.size() - first));
+    check(chunks.size() == first + 5, $sformatf("%0d threshold-scene chunks formed, expected 5", chunks.size() - first));
 
     // The first chunk fills with no drain beside it, so its period is left out
     largest = 0;

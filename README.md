@@ -114,8 +114,8 @@ times or feeds it is an estimate.
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | bank M2 to M6 routed; top M2 to M7 globally routed | check_targets.py, top route 02 |
 | Scan chains | at most 1,200 flops | bank 4 of 1,053 to 1,054; top 20 own chains of 965 to 966 | scan_shift.py |
-| Scatter latency | at most 8 cycles | 8 by construction, asserted | RTL assertions |
-| Drain latency | at most 6 cycles | 6, asserted | RTL assertions |
+| Scatter latency | at most 8 cycles | 8 into each corner bank (0, 3, 4, 7), asserted | bench `latency`, at the SRAM pins |
+| Drain latency | at most 6 cycles | 6, asserted (the bench cannot see the drain path) | RTL assertions |
 
 The project's own checks, and where each stands, are listed below. Each
 has a test that shows it failing on damaged input (`make script-tests`).
@@ -134,6 +134,24 @@ process of the bench shares, and the draws that the other processes took
 first depended on process order; the reference scene then read 2,849 to
 2,877 cycles on the same RTL. The chunk periods above come from the
 fixed draw.
+
+The scatter latency is timed at the SRAM macro pins, whose instance names
+stand in every netlist: the testbench's own model of the macro passes each
+access to the bench, which counts the edges from a pair's read in its
+source bank to its write in the destination bank. Two full chunks whose
+first pass swaps one pair between banks 0 and 7 and one between banks 3
+and 4, each the first pair that its bank reads, give the four corner
+figures with no contention. The drain's command and return registers lie
+inside the top, where the bench may not look, so its latency still rests
+on the design's assertions.
+
+The reset runs start from random registers (`+verilator+rand+reset+2`)
+with both resets held for the shortest power-up reset of 8 cycles, and a
+register write and read are raised inside the lite reset and held until
+taken. The lite reset alone and both resets together are applied for
+their minimum lengths in the middle of a fill and a drain with the same
+waiting transfers, and reads of STATUS are swept against each reset from
+before the request to after the answer.
 
 Open, besides the rows of signoff/pending:
 
