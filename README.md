@@ -83,7 +83,8 @@ figure in signoff/pending.
 
 The targets against the measured results are listed below. Bench,
 coverage and mutant figures come from `signoff run --only` on the RTL
-of commit 91fbedd with the testbench of commit 185d332, the bank's layout
+of commit 91fbedd with the testbench of commit 9f4e511 (the bank's
+mutant figures with that of commit 185d332), the bank's layout
 figures from run bank route 01 and its sign-off (flow of commit
 ab667b5), and the top's from runs top place 02, top tree 01 to 04 and
 top route 02 (flow of commits eab33e7 and e68de6b). The SRAM has a typical view only, so every figure that
@@ -93,7 +94,7 @@ times or feeds it is an estimate.
 |---|---|---|---|
 | Testbench runs | all pass | 12 of 12 pass | bench |
 | Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.84% | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top 93.3% and 95% | mutants |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top 96.7% and 95% | mutants |
 | Chunk period, reference scene | at most 2,800 cycles | 2,864 (open) | bench `workload` |
 | Chunk period, uniform bins | at most 2,800 cycles | 2,799 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,845 (open) | bench `mesh` |
@@ -165,10 +166,13 @@ Open, besides the rows of signoff/pending:
 - the bank's timing ECO on extracted parasitics (run bank ECO 02), and
   scan chains ordered by clock-gate branch, which would save most of the
   bank's 5,878 hold buffers;
-- three mutants that survive the top's bench: two change no output (a
+- two mutants that survive the top's bench and change no output: a
   bank's write-count reset value, which the first FILL command clears,
   and a receive queue's store condition, which only rewrites a free or
-  departing entry) and one changes only timing (an allocator threshold);
+  departing entry. A third, the two-grant compare of one receive
+  queue's eligibility, changes only timing; the mesh run now holds the
+  reference scene of seed 33 to 2,838 cycles (2,831 as specified, 2,845
+  with that mutant), which catches it;
 - one branch of the chunk sequencer (the coded-size arm of the written
   byte count) that no sequence can reach, since a chunk's drain starts
   only after the previous chunk's last response.
