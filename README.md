@@ -83,7 +83,8 @@ figure in signoff/pending.
 
 The targets against the measured results are listed below. Bench,
 coverage and mutant figures come from `signoff run --only` on the RTL
-of commit 91fbedd with the testbench of commit 185d332, the bank's layout
+of commit 91fbedd with the testbench of commit 9f4e511 (the bank's
+mutant figures with that of commit 185d332), the bank's layout
 figures from run bank route 01 and its sign-off (flow of commit
 ab667b5), and the top's from runs top place 02, top tree 01 to 04 and
 top route 02 (flow of commits eab33e7 and e68de6b). The SRAM has a typical view only, so every figure that
@@ -93,10 +94,10 @@ times or feeds it is an estimate.
 |---|---|---|---|
 | Testbench runs | all pass | 12 of 12 pass | bench |
 | Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.84% | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top 93.3% and 95% | mutants |
-| Chunk period, reference scene | at most 2,800 cycles | 2,849 (open) | bench `workload` |
-| Chunk period, uniform bins | at most 2,800 cycles | 2,796 | bench `uniform` |
-| Chunk period, mesh order | at most 2,800 cycles | 2,830 (open) | bench `mesh` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%; top 96.7% and 95% | mutants |
+| Chunk period, reference scene | at most 2,800 cycles | 2,864 (open) | bench `workload` |
+| Chunk period, uniform bins | at most 2,800 cycles | 2,799 | bench `uniform` |
+| Chunk period, mesh order | at most 2,800 cycles | 2,845 (open) | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,409 (open) | bench `binorder` |
 | Bank setup slack, SS, extracted | at least 0 | -57.4 ps (open) | bank route 01 |
 | Bank hold slack, FF, extracted | at least 0 | +11.2 ps | bank route 01 |
@@ -114,8 +115,8 @@ times or feeds it is an estimate.
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | bank M2 to M6 routed; top M2 to M7 globally routed | check_targets.py, top route 02 |
 | Scan chains | at most 1,200 flops | bank 4 of 1,053 to 1,054; top 20 own chains of 965 to 966 | scan_shift.py |
-| Scatter latency | at most 8 cycles | 8 by construction, asserted | RTL assertions |
-| Drain latency | at most 6 cycles | 6, asserted | RTL assertions |
+| Scatter latency | at most 8 cycles | 8 into each corner bank (0, 3, 4, 7), asserted | bench `latency`, at the SRAM pins |
+| Drain latency | at most 6 cycles | 6, asserted (the bench cannot see the drain path) | RTL assertions |
 
 The project's own checks, and where each stands, are listed below. Each
 has a test that shows it failing on damaged input (`make script-tests`).
@@ -133,9 +134,31 @@ has a test that shows it failing on damaged input (`make script-tests`).
 The tests of the last three checks on damaged inputs run with `make
 views-tests`.
 
-The bench's random draws differ between builds, so the chunk-period
-figures move by a few tens of cycles: the reference scene has read 2,849
-to 2,877 cycles on the same RTL.
+The test scenes are drawn from the testbench's own generator, seeded by
+the run (1 unless the run gives +seed), so every build draws the same
+scenes. They used to come from the simulator's generator, which every
+process of the bench shares, and the draws that the other processes took
+first depended on process order; the reference scene then read 2,849 to
+2,877 cycles on the same RTL. The chunk periods above come from the
+fixed draw.
+
+The scatter latency is timed at the SRAM macro pins, whose instance names
+stand in every netlist: the testbench's own model of the macro passes each
+access to the bench, which counts the edges from a pair's read in its
+source bank to its write in the destination bank. Two full chunks whose
+first pass swaps one pair between banks 0 and 7 and one between banks 3
+and 4, each the first pair that its bank reads, give the four corner
+figures with no contention. The drain's command and return registers lie
+inside the top, where the bench may not look, so its latency still rests
+on the design's assertions.
+
+The reset runs start from random registers (`+verilator+rand+reset+2`)
+with both resets held for the shortest power-up reset of 8 cycles, and a
+register write and read are raised inside the lite reset and held until
+taken. The lite reset alone and both resets together are applied for
+their minimum lengths in the middle of a fill and a drain with the same
+waiting transfers, and reads of STATUS are swept against each reset from
+before the request to after the answer.
 
 Open, besides the rows of signoff/pending:
 
@@ -149,10 +172,13 @@ Open, besides the rows of signoff/pending:
 - the bank's timing ECO on extracted parasitics (run bank ECO 02), and
   scan chains ordered by clock-gate branch, which would save most of the
   bank's 5,878 hold buffers;
-- three mutants that survive the top's bench: two change no output (a
+- two mutants that survive the top's bench and change no output: a
   bank's write-count reset value, which the first FILL command clears,
   and a receive queue's store condition, which only rewrites a free or
-  departing entry) and one changes only timing (an allocator threshold);
+  departing entry. A third, the two-grant compare of one receive
+  queue's eligibility, changes only timing; the mesh run now holds the
+  reference scene of seed 33 to 2,838 cycles (2,831 as specified, 2,845
+  with that mutant), which catches it;
 - the bin-order chunk period: with banks that read from one end of
   their buffer, runs of 64 pairs to one destination bank against at most
   34 pairs in flight in a bank keep at most four destination banks busy,
