@@ -15,6 +15,15 @@ one for each geometry pipeline. The ports, registers and output format
 are given in the interface document, and this note lists what the chip
 must provide around them.
 
+The scatter crossbar departs from the requirements' 16x16 crossbar with
+two ports per bank. It has 16 request lanes and 32 delivery ports, four
+a bank in two lane planes, and grants by receive queue, so each bank
+takes four 41-bit delivery lanes (168 spine-side pins instead of 84) into
+two 16-entry receive queues. The reason is the chunk period of 2,800
+cycles: in the cycle model on the reference scene (seeds 1 to 8) the
+required crossbar with one allocator round takes 2,908 to 2,951 cycles
+and the crossbar built 2,740 to 2,761 (specification, section 5.3).
+
 2. Clocks
 =========
 
