@@ -98,32 +98,25 @@ $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_1_cts.odb $(BANK_ROUTE_HOOKS)
 $(BANK_RESULTS)/5_2_route.odb: $(BANK_RESULTS)/5_1_grt.odb
 	$(BANK_ORFS) do-5_2_route
 
-$(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb
+# The routed database is finished by the flow, then by the timing ECO,
+# which swaps threshold voltages on the extraction and routes again only
+# what it has to (flow/scripts/eco.tcl). The ECO's result is the bank's
+# final database.
+BANK_ECO := $(BANK_WORK)/results/asap7/bank/eco
+
+bank-eco: $(BANK_WORK)/final.gds
+
+$(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb flow/scripts/eco.tcl
 	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	$(BANK_ORFS) do-gds
-	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
-
-# ----------------------------------------------------------------------------
-# Timing ECO on the routed database
-# ----------------------------------------------------------------------------
-
-# The ECO is a variant of its own, whose final report and GDS the flow
-# writes from its 6_1_fill database. Its repair times global-route
-# estimates, with margins set for their difference from extraction
-# (runs/bank_eco_02.rst). Until its result has passed sign-off, sign-off
-# reads the routed database itself.
-BANK_ECO := $(BANK_WORK)/results/asap7/bank/eco
-
-bank-eco: $(BANK_ECO)/6_final.gds
-
-$(BANK_ECO)/6_final.gds: $(BANK_WORK)/final.gds flow/scripts/eco.tcl
 	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_DATABASE=$(BANK_RESULTS)/6_final.odb ECO_PARASITICS=$(BANK_RESULTS)/6_final.spef \
 	  ECO_RESULTS=$(BANK_ECO)
 	$(BANK_ORFS) FLOW_VARIANT=eco do-6_report
 	$(BANK_ORFS) FLOW_VARIANT=eco do-gds
+	cp $(BANK_ECO)/6_final.odb $(BANK_WORK)/final.odb
+	cp $(BANK_ECO)/6_final.gds $(BANK_WORK)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -8,7 +8,8 @@ COMPACTOR_VIEWS   := $(COMPACTOR_WORK)/views
 COMPACTOR_RESULTS := $(COMPACTOR_WORK)/results/asap7/compactor/base
 COMPACTOR_CORES   ?= 4
 
-# Views come from the latest bank stage that exists, unless one is named.
+# Views come from the latest bank stage that exists, the ECO's final
+# database last, unless one is named.
 # The database is named by its real path, which no rule of the bank's own
 # makefile matches, so that this file compares dates and never rebuilds the
 # bank. The top's clock tree needs views of a bank with its own tree, since
@@ -16,7 +17,8 @@ COMPACTOR_CORES   ?= 4
 # early taps then arrived 370 ps late).
 BANK_STAGES   := 2_5_pins 3_4_detail_place 4_1_cts 5_1_grt 6_final
 BANK_DATABASE ?= $(realpath $(lastword $(wildcard $(foreach stage,$(BANK_STAGES), \
-                   $(CURDIR)/build/bank/results/asap7/bank/base/$(stage).odb))))
+                   $(CURDIR)/build/bank/results/asap7/bank/base/$(stage).odb) \
+                   $(CURDIR)/build/bank/results/asap7/bank/eco/6_final.odb)))
 
 # The platform assigns DONT_USE_CELLS after the design config, so the list
 # goes on the command line. DFFHQx4 has no scan twin.

@@ -95,11 +95,16 @@ export PRE_FINAL_REPORT_TCL   = $(BANK_ROOT)/flow/scripts/sdc_after_tree.tcl
 export ROUTE_SETUP_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 
-# The ECO on the routed bank repairs from global-route estimates, which
-# read 68 ps better than extraction (-57.4 ps at sign-off against +10.3 ps)
-# and miss 30 of the extracted slew violations.
+# The ECO on the routed bank first swaps threshold voltages, timed on the
+# extraction itself, then buffers any input that meets logic directly.
+# Repair after that works from global-route estimates: run bank route 01
+# read 68 ps worse after extraction than its estimate, run bank route 03
+# agreed within 0.5 ps (runs/bank_rc_01.rst), and the margins keep the
+# first case covered.
+export ECO_SWAP_MARGIN        = 5
 export ECO_SETUP_MARGIN       = 80
 export ECO_SLEW_MARGIN        = 30
+export ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

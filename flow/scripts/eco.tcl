@@ -20,12 +20,59 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# A swap keeps the cell's footprint and pins, so the routed wires stand and
+# the extracted parasitics stay valid. Swaps come first, on the extraction
+# itself, and the incremental route below runs only if they leave a miss.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SWAP_MARGIN) \
+  -repair_tns 100 -verbose
+report_worst_slack -max
+report_tns
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+puts [format "ECO: after swaps setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# Input ports that meet logic with no buffer, such as a scan input whose
+# first flop the stitch joined to the port directly.
+proc unbuffered_inputs {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] ||
+        [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+set block [block]
+set ports [unbuffered_inputs $block]
+set results $::env(ECO_RESULTS)
+file mkdir $results
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports]} {
+  puts "ECO: swaps alone meet timing, no net is routed again"
+  global_connect
+  write_db $results/6_1_fill.odb
+  write_sdc -no_timestamp $results/6_1_fill.sdc
+  file copy -force $results/6_1_fill.sdc $results/6_final.sdc
+  return
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Cells keep their places, so that only resized cells and new buffers move
-# and only their nets are routed again.
-set block [block]
+# Cells keep their places, so that only new and resized cells move and
+# only their nets are routed again.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -33,12 +80,36 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+set buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+foreach bterm $ports {
+  set name [$bterm getName]
+  set input [$bterm getNet]
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm [$input getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set driver [odb::dbInst_create $block $buffer "${name}_port_buffer"]
+  [$driver findITerm A] connect $input
+  [$driver findITerm Y] connect $net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
+  puts "ECO: buffer at input $name"
+}
+global_connect
+
 # Once the incremental router is started, the repair works from global-route
-# estimates, which read setup about 70 ps better than extraction on the
-# bank. The setup and slew margins cover that difference.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# estimates. The setup and slew margins cover their difference from
+# extraction.
+if {$setup_slack < 0} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+}
+if {$setup_slack < 0 || $hold_slack < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 
@@ -73,8 +144,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_supplies
 
-set results $::env(ECO_RESULTS)
-file mkdir $results
 write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc
 file copy -force $results/6_1_fill.sdc $results/6_final.sdc

@@ -95,7 +95,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
   }
 
-  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The scan input enters through its own buffer at the port, as every
+  # other input does after buffer_ports.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set input [$port getNet]
+  set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$input getITerms] {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  set driver [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+  [$driver findITerm A] connect $input
+  [$driver findITerm Y] connect $source
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
   foreach flop $order {
     [$flop findITerm SI] connect $source
     set source [net_of [$flop findITerm QN] "[$flop getName]_scan"]
