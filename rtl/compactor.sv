@@ -64,14 +64,16 @@ module compactor
   // ==========================================================================
 
   logic lite_clk;
-  logic core_sync_n;
+  logic core_seen_n;
+  logic core_hold;
+  logic core_next_n;
+  logic lite_seen_n;
   logic lite_rst_n;
   logic core_reset;
   logic core_rst_n;
   logic both_reset;
   logic master_busy;
   logic hold_first;
-  logic hold_second;
 
   clock_gate lite_gate (
     .clock       (clk),
@@ -81,27 +83,40 @@ module compactor
   );
 
   reset_synchronizer core_reset_sync (
-    .clock       (clk),
-    .reset_in_n  (rst_n),
-    .reset_out_n (core_sync_n)
+    .clock        (clk),
+    .reset_in_n   (rst_n),
+    .hold         (core_hold),
+    .reset_seen_n (core_seen_n),
+    .reset_out_n  (core_rst_n)
   );
 
   reset_synchronizer lite_reset_sync (
-    .clock       (lite_clk),
-    .reset_in_n  (rst_lite_n),
-    .reset_out_n (lite_rst_n)
+    .clock        (lite_clk),
+    .reset_in_n   (rst_lite_n),
+    .hold         (1'b0),
+    .reset_seen_n (lite_seen_n),
+    .reset_out_n  (lite_rst_n)
   );
 
   // The core stays in reset while the AXI4 master finishes its bursts, and
-  // leaves it two edges after the master is idle, as after a pin release
+  // leaves it two edges after the master is idle, as after a pin release.
+  // The hold acts ahead of the synchronizer's second stage, so the core
+  // reset is a flop output.
   always_ff @(posedge clk) begin
-    hold_first  <= core_reset & master_busy;
-    hold_second <= hold_first;
+    hold_first <= core_reset & master_busy;
   end
 
-  assign core_reset = ~core_sync_n | hold_first | hold_second;
-  assign core_rst_n = ~core_reset;
-  assign both_reset = ~core_sync_n & ~lite_rst_n;
+  assign core_hold   = (core_reset & master_busy) | hold_first;
+  assign core_next_n = core_seen_n & ~core_hold;
+  assign core_reset  = ~core_rst_n;
+
+  // Both resets together clear the master. The register takes both
+  // synchronizers' next values, so it asserts no later than they do. The
+  // next lite_clk edge is not known here, so a low in either lite stage
+  // counts, which can assert it one cycle early and release it one late.
+  always_ff @(posedge clk) begin
+    both_reset <= ~core_seen_n & ~(lite_seen_n & lite_rst_n);
+  end
 
   // ==========================================================================
   // Register slave
@@ -171,6 +186,7 @@ module compactor
   fill_distributor fill (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_next_n    (core_next_n),
     .enable_next   (enable_next),
     .fill_start    (fill_start),
     .fill_valid    (fill_valid),
@@ -625,5 +641,25 @@ module compactor
     .through_out        (through_out[THROUGH_HALF_BITS +: THROUGH_HALF_BITS])
   );
   assign scan_out[SCAN_CHAINS-1:BANK_COUNT*BANK_SCAN_CHAINS] = '0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The core synchronizer's output without the master's hold
+  logic core_sync_n;
+
+  always_ff @(posedge clk) begin
+    core_sync_n <= core_seen_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_sync_n && !lite_rst_n) begin
+      assert (both_reset && !axi_awvalid && !axi_wvalid && !axi_bready);
+    end
+    if (core_reset) begin
+      assert (!fill_ready);
+    end
+  end
 
 endmodule

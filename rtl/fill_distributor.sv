@@ -7,6 +7,7 @@ module fill_distributor
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               rst_next_n,
 
   input  logic                               enable_next,
   input  logic                               fill_start,
@@ -28,6 +29,32 @@ module fill_distributor
   output logic                               filling,
   output logic                               carry_waiting
 );
+
+  // ==========================================================================
+  // Port register
+  // ==========================================================================
+
+  // Every input of the port goes straight to a register, and the framing
+  // below takes each accepted beat one cycle later, never holding it.
+  // fill_ready is a register, so it drops for one cycle after any beat that
+  // may close the chunk: one with fill_last, or one that may bring the
+  // chunk to 4,096 pairs.
+  logic                     beat_valid;
+  logic [2*PAIR_BITS-1:0]   beat_data;
+  logic [1:0]               beat_keep;
+  logic                     beat_last;
+
+  always_ff @(posedge clk) begin
+    beat_valid <= fill_valid & fill_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_ready) begin
+      beat_data <= fill_data;
+      beat_keep <= fill_keep;
+      beat_last <= fill_last;
+    end
+  end
 
   // ==========================================================================
   // Chunk state
@@ -52,10 +79,12 @@ module fill_distributor
   logic [POSITION_BITS:0]   total;
   logic                     close_beat;
   logic                     open_next;
+  logic                     nearly_full;
+  logic                     may_close;
 
-  assign fill_ready       = ready & rst_n;
-  assign accept           = fill_valid & fill_ready;
-  assign kept             = fill_keep & {2{accept}};
+  assign fill_ready       = ready;
+  assign accept           = beat_valid;
+  assign kept             = beat_keep & {2{accept}};
   assign last_slot        = (count == POSITION_BITS'(CHUNK_PAIRS - 1));
   assign second_last_slot = (count == POSITION_BITS'(CHUNK_PAIRS - 2));
   assign empty_chunk      = (count == '0);
@@ -71,15 +100,18 @@ module fill_distributor
   // Two pairs against a chunk of 4,095 close it with pair 0 and carry pair 1
   assign split = kept[0] & kept[1] & last_slot;
 
-  // The close is decoded from count flags rather than the sum, which keeps
-  // the path from the fill pins short
   assign close_beat = accept & ~split
                     & ((last_slot & (kept[0] ^ kept[1]))
                        | (second_last_slot & kept[0] & kept[1])
-                       | (fill_last & ~(empty_chunk & (kept == 2'b00))));
+                       | (beat_last & ~(empty_chunk & (kept == 2'b00))));
 
   assign open_next  = fill_start ? ~(carry_valid & carry_closed)
                                  : open & ~(close_beat | split);
+
+  // The beat at the port is framed next cycle against the count that the
+  // beat framed now leaves
+  assign nearly_full = (total >= (POSITION_BITS+1)'(CHUNK_PAIRS - 2));
+  assign may_close   = fill_valid & fill_ready & (fill_last | nearly_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,7 +123,7 @@ module fill_distributor
       carry_go     <= 1'b0;
     end else begin
       // The carried pair takes the injection slot of the first cycle
-      ready    <= enable_next & open_next & ~(fill_start & carry_valid);
+      ready    <= enable_next & open_next & ~(fill_start & carry_valid) & ~may_close & rst_next_n;
       open     <= open_next;
       carry_go <= fill_start & carry_valid;
 
@@ -105,7 +137,7 @@ module fill_distributor
 
       if (split) begin
         carry_valid  <= 1'b1;
-        carry_closed <= fill_last;
+        carry_closed <= beat_last;
       end else if (carry_go) begin
         carry_valid  <= 1'b0;
       end
@@ -114,7 +146,7 @@ module fill_distributor
 
   always_ff @(posedge clk) begin
     if (split) begin
-      carry_pair <= fill_data[PAIR_BITS +: PAIR_BITS];
+      carry_pair <= beat_data[PAIR_BITS +: PAIR_BITS];
     end
   end
 
@@ -122,7 +154,7 @@ module fill_distributor
   // Chunk events
   // ==========================================================================
 
-  assign chunk_started = accept & empty_chunk & (fill_keep != 2'b00);
+  assign chunk_started = accept & empty_chunk & (beat_keep != 2'b00);
   assign carry_started = split;
   assign carry_held    = carry_valid;
   assign chunk_closed  = close_beat | split | (carry_go & carry_closed);
@@ -164,8 +196,8 @@ module fill_distributor
 
   assign first_valid  = kept[0] | kept[1];
   assign second_valid = kept[0] & kept[1] & ~split;
-  assign first_pair   = kept[0] ? fill_data[0 +: PAIR_BITS] : fill_data[PAIR_BITS +: PAIR_BITS];
-  assign second_pair  = fill_data[PAIR_BITS +: PAIR_BITS];
+  assign first_pair   = kept[0] ? beat_data[0 +: PAIR_BITS] : beat_data[PAIR_BITS +: PAIR_BITS];
+  assign second_pair  = beat_data[PAIR_BITS +: PAIR_BITS];
   assign odd_start    = count[0];
   assign even_line    = count[POSITION_BITS-1:1] + (POSITION_BITS-1)'(odd_start);
   assign odd_line     = count[POSITION_BITS-1:1];
