@@ -108,7 +108,13 @@ module compactor
 
   assign core_hold   = (core_reset & master_busy) | hold_first;
   assign core_next_n = core_seen_n & ~core_hold;
-  assign core_reset  = ~core_rst_n;
+
+  // A copy of the synchronizer's output for the master and the status,
+  // away from the fanout of core_rst_n, because the master's stall logic
+  // carries it on to clock-gate enables there and in the coder
+  always_ff @(posedge clk) begin
+    core_reset <= ~core_next_n;
+  end
 
   // Both resets together clear the master. The register takes both
   // synchronizers' next values, so it asserts no later than they do. The
@@ -657,6 +663,7 @@ module compactor
     if (!core_sync_n && !lite_rst_n) begin
       assert (both_reset && !axi_awvalid && !axi_wvalid && !axi_bready);
     end
+    assert (core_reset == !core_rst_n);
     if (core_reset) begin
       assert (!fill_ready);
     end
