@@ -99,6 +99,13 @@ accepted. The kept pairs of a beat enter the chunk in the order pair 0,
 pair 1, and their position in the chunk is the count of pairs accepted
 before them.
 
+``fill_ready`` is a register output, and every input of the link is
+registered at the port before any logic. A beat accepted at edge ``t``
+enters the chunk at edge ``t + 1``, so everything that a beat causes
+(the copy of the bases, ``CHUNK_STARTED``, ``STATUS.FILLING`` and the
+close of the chunk) takes effect one cycle after its acceptance. No
+accepted beat waits longer than that.
+
 3.2 Chunks
 ----------
 
@@ -117,6 +124,13 @@ with no pair held is ignored.
 close of a chunk and the end of its last sorting pass, when the buffer for
 the next chunk becomes free. The next chunk's fill then overlaps the
 previous chunk's drain.
+
+``fill_ready`` is also low in the cycle after the acceptance of a beat
+that may close the chunk, which is a beat with ``fill_last`` high or a
+beat accepted when the chunk, counting the beat accepted before it,
+holds at least 4,094 pairs. When such a beat does not close the chunk,
+the link loses that one cycle. Otherwise the link takes one beat in
+every cycle.
 
 3.3 Order within a chunk
 ------------------------
@@ -278,12 +292,12 @@ fill at the next beat, and the chunk in progress waits.
 from then to the chunk's completion. ``CORE_RESET`` is set while the core
 is in reset (section 7).
 
-``IRQ_STATUS.CHUNK_STARTED`` is set when a chunk's first beat is accepted,
-at which point the chunk has copied the bases, so software may write the
-next chunk's bases. ``DUPLICATE`` is set when a chunk that dropped pairs
-completes, in the cycle that sets ``CHUNK_DONE``, and ``DUPLICATE_COUNT``
-grows by the chunk's dropped pairs in that cycle. Writing
-a 1 to a bit clears it. A clear and a new event in the same cycle leave
+``IRQ_STATUS.CHUNK_STARTED`` is set one cycle after a chunk's first beat
+is accepted, at which point the chunk has copied the bases, so software
+may write the next chunk's bases. ``DUPLICATE`` is set when a chunk that
+dropped pairs completes, in the cycle that sets ``CHUNK_DONE``, and
+``DUPLICATE_COUNT`` grows by the chunk's dropped pairs in that cycle.
+Writing a 1 to a bit clears it. A clear and a new event in the same cycle leave
 the bit set.
 
 ``lite_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
@@ -292,11 +306,12 @@ It follows a change of either register within three ``lite_clk`` cycles.
 6.3 Lite and core on one setting
 --------------------------------
 
-A chunk copies ``STREAM_BASE`` and ``SIZE_BASE`` at the edge that accepts
-its first beat, and uses that copy until it completes, while the next
-chunk fills with its own copy. A write that completes before that edge
-is taken by the chunk, and a later one by the next chunk. A lite reset
-alone changes the bases of later chunks only.
+A chunk copies ``STREAM_BASE`` and ``SIZE_BASE`` at the edge after the
+one that accepts its first beat (section 3.1), and uses that copy until
+it completes, while the next chunk fills with its own copy. A write that
+completes at or before the accepting edge is taken by the chunk, and a
+later one by the next chunk. A lite reset alone changes the bases of
+later chunks only.
 
 A write to ``CONTROL`` or ``IRQ_STATUS`` that meets a core event in the
 same cycle (a chunk start against ENABLE, an event against its clear) is
@@ -348,7 +363,12 @@ by the slave alone: at most 64 W beats and 4 responses, each as slow as
 the slave makes it.
 
 When both resets are low together, the master is cleared at once,
-whatever it holds. Both resets must be asserted together at power-up,
+whatever it holds, and ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``
+are low in every cycle in which both synchronizers are in reset. The
+clear is a register fed from the first stages of both synchronizers, so
+it can begin one cycle before the lite synchronizer's output falls, and
+it ends one ``clk`` cycle after that output rises. Both resets must be
+asserted together at power-up,
 for at least 8 ``clk`` cycles with ``clk`` and ``clk_lite_en`` running.
 Asserting both together at another time abandons the bursts in flight,
 so it must come with a reset of the interconnect.

@@ -256,6 +256,17 @@ drain unit's command register, the bank's input register, the SRAM read,
 the read-data register, the drain lane register and the drain unit's
 input register.
 
+The fill link is registered at the port, so a beat reaches the fill
+distributor's framing one cycle after its acceptance, and its pairs
+reach the injection registers one cycle after that. ``fill_ready`` is
+the framing's ready register, formed one cycle ahead of the beat that it
+admits. It therefore drops for one cycle after any beat that may close
+the chunk (interface, section 3.2), and no accepted beat is ever held.
+The register stage added one cycle to the testbench's ``latency`` run,
+from a lone pair's beat to its first AXI4 address (87 cycles on the RTL
+of commit 0280318, 88 after, ``signoff run --only bench``), and left the
+chunk periods of section 10 unchanged.
+
 5. Crossbar
 ===========
 
@@ -338,8 +349,23 @@ none.
 
 The resets are described in the interface document, section 7. The
 core reset that the units see is the synchronizer's output, held while
-the AXI4 master finishes its bursts. The lite reset clears only the
-registers of the lite domain.
+the AXI4 master finishes its bursts. The hold is applied ahead of the
+synchronizer's second stage, so the core reset is a flop output and
+keeps the timing of the interface document, section 7.1. A second flop with the same input
+feeds the AXI4 master and the status, because the master's stall logic
+carries the reset on to clock-gate enables in the master and the delta
+coder. The lite reset clears only the registers of the lite domain.
+
+When both resets are asserted, the AXI4 master is cleared by a ``clk``
+register whose input is formed from the next values of both
+synchronizers: the core's first stage, and either lite stage, since the
+next ``lite_clk`` edge is not known in the ``clk`` domain. It therefore
+asserts no later than both synchronizer outputs are low, and an
+assertion checks that, and that the AXI4 handshakes are low then.
+Neither synchronizer output reaches a ``clk``-domain clock-gate enable or
+an output port of the ``clk`` domain through logic. The lite
+synchronizer's output still gates the lite port's handshakes and some
+enables of the lite registers, inside the lite domain.
 
 7. Modes and scan
 =================
