@@ -663,9 +663,11 @@ module compactor
     if (!core_sync_n && !lite_rst_n) begin
       assert (both_reset && !axi_awvalid && !axi_wvalid && !axi_bready);
     end
-    assert (core_reset == !core_rst_n);
     if (core_reset) begin
-      assert (!fill_ready);
+      assert (!core_rst_n && !fill_ready);
+    end
+    if (!core_reset) begin
+      assert (core_rst_n);
     end
   end
 
