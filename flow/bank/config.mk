@@ -55,7 +55,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-export BANK_UTILIZATION     = 54
+# Core at RTL freeze: 54% of it held the cells of the first placement.
+export BANK_CORE_WIDTH      = 99.738
+export BANK_CORE_HEIGHT     = 99.900
 export BANK_UTILIZATION_MAX = 60
 export CORE_MARGIN          = 1.08
 export SRAM_CHANNEL         = 6.0

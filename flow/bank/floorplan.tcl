@@ -35,8 +35,6 @@ foreach inst [[block] getInsts] {
   }
 }
 
-set utilization [expr {$::env(BANK_UTILIZATION) / 100.0}]
-set core_side   [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
 # ----------------------------------------------------------------------------
 # Die and core
@@ -47,8 +45,14 @@ set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
 set margin     $::env(CORE_MARGIN)
 
-set core_width  [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+# The core was sized at RTL freeze from the cell area at the planned
+# utilization, and stays at that size since the top is built around it.
+set core_width  $::env(BANK_CORE_WIDTH)
+set core_height $::env(BANK_CORE_HEIGHT)
+set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$used > $::env(BANK_UTILIZATION_MAX)} {
+  error [format "cells and macros fill %.1f%% of the frozen core, above %s%%" $used $::env(BANK_UTILIZATION_MAX)]
+}
 
 # Mirrored copies must land their M5 pins on the top's tracks, so the die
 # width is an odd multiple of half the M5 pitch (0.024 um modulo 0.048 um).
@@ -68,8 +72,8 @@ source $::env(MAKE_TRACKS)
 
 puts [format "Floorplan: cells %.1f um2 (%d flops as scan), macros %.1f um2" \
   $cell_area $flops $macro_area]
-puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um at %s%%" \
-  $die_width $die_height $core_width $core_height $::env(BANK_UTILIZATION)]
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um at %.1f%%" \
+  $die_width $die_height $core_width $core_height $used]
 
 repair_ties
 
