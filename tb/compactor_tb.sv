@@ -1621,12 +1621,14 @@ module compactor_tb;
   endtask
 
   // Among 60 drawn reference scenes and 30 mesh scenes, the reference scene
-  // of seed 33 is the one whose chunk period moves most with the eligibility
-  // thresholds of the receive queues (specification, section 5). A threshold
-  // change alters no output and only this period shows it, so the period is
-  // held near its figure with the thresholds as specified.
+  // of seed 33 was the one whose chunk period moved most with the eligibility
+  // thresholds of the receive queues (specification, section 5), measured
+  // before the drain path was reworked. A threshold change alters no output
+  // and only this period shows it. On the reworked drain path the scene reads
+  // 2,759 cycles as specified and 2,775 with bit 0 of queue 2's count inverted
+  // in the two-grant compare, so the limit is set midway between them.
   localparam int THRESHOLD_SCENE_SEED  = 33;
-  localparam int THRESHOLD_SCENE_LIMIT = 2838;
+  localparam int THRESHOLD_SCENE_LIMIT = 2767;
 
   task automatic test_threshold_scene();
     pair_t  pairs[$];

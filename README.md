@@ -177,8 +177,9 @@ Open, besides the rows of signoff/pending:
   and a receive queue's store condition, which only rewrites a free or
   departing entry. A third, the two-grant compare of one receive
   queue's eligibility, changes only timing; the mesh run now holds the
-  reference scene of seed 33 to 2,838 cycles (2,831 as specified, 2,845
-  with that mutant), which catches it;
+  reference scene of seed 33 to 2,767 cycles, which catches it (the
+  `mesh` run reads 2,759 as specified and 2,775 with that mutant, on the
+  RTL with the reworked drain path);
 - the bin-order chunk period: with banks that read from one end of
   their buffer, runs of 64 pairs to one destination bank against at most
   34 pairs in flight in a bank keep at most four destination banks busy,
