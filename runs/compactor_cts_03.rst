@@ -60,6 +60,7 @@ repair.
    tree 05 gates cloned, at most 32 sinks  -326.8       -102.0       lane buffer ``entry_valid``
    tree 06 at most 16 sinks                -465.9       stopped      prefix sum gate enables
    tree 07 32 sinks, enables buffered      -188.7       -73.4        ``sequencer/_2341_/ENA``
+   tree 08 as 07, repair on 5% of ends     -188.7       -73.4        ``sequencer/_2341_/ENA``
    ======= =============================== ============ ============ ==============================
 
 Run 05 cloned 251 gates into 673 and run 06 into 919. With 16 sinks the
@@ -120,10 +121,20 @@ registers sit at 689 to 772 ps. Insertion delay is about 710 ps, and the
 crossbar's spread of 240 ps is set by gated lane-buffer registers at
 the spine's far rows.
 
+Run 08 repeated run 07 with setup repair on 5% of the failing endpoints
+(``TNS_END_PERCENT=5`` on the command line) to reach hold repair sooner.
+Setup again stalled at -73.4 ps after 1,180 moves, with the total at
+-34.6 ns. Hold repair then found 14,892 endpoints, the worst at -264.7
+ps on the scan input of the lite chain's first register
+(``registers/held_data[20]``, clocked 120 ps after the core's mean), and
+was stopped after 5,317 buffers at -242.2 ps and -32.7 ns in all.
+
 4. Not checked
 ==============
 
-The repair after the tree ran on 5% of the failing endpoints in the last
-run, to reach hold repair and global routing in the time left; the
-trunk from the clock pin and the port registers' branches were not
-redesigned, and no tree of this pass has been routed.
+Runs 05 to 08 read bank views whose abstract has the bank's outline at
+RTL freeze, while run bank route 03 came out 0.1 by 0.27 um smaller (its
+floorplan then derived the core from the cell area; it now takes the
+frozen core). The trunk from the clock pin and the port registers'
+branches were not redesigned, run 08 was stopped in hold repair, and no
+tree of this pass has been routed globally or in detail.
