@@ -10,7 +10,7 @@ Bank partition: parasitic correlation run 01
 ======
 
 The bank was built by the flow from RTL to detailed routing at commit
-4ed39b6 (run bank route 03). Detailed routing took 1 h 39 min on 5
+19d95b3 (run bank route 03). Detailed routing took 1 h 39 min on 5
 threads and ended with no violation (12,680 after the first pass). Its
 global-routed database (``5_1_grt.odb``) and its routed database
 (``5_2_route.odb``) were copied and compared. Both hold 35,010 instances
