@@ -61,8 +61,8 @@ endpoint (``offsets/offset[32][11]``), where run 01 differed by 68 ps
 3. Sign-off
 ===========
 
-``signoff run signoff/bank.toml --record`` on the routed bank gave 25
-checks passed, among them DRC, LVS, routing, equivalence, RTL, gatesim,
+The first ``signoff run signoff/bank.toml --record`` on the routed bank
+gave 25 checks passed, among them DRC, LVS, routing, equivalence, RTL, gatesim,
 crossings, clocks, bench, coverage (100% and 100%) and mutants (90% and
 95%). Setup, slew and drop now pass: setup +10.0 ps at SS, hold +13.1 ps
 at FF, static drop 0.394% (2.76 mV) against the 0.4% share, and power
@@ -79,14 +79,26 @@ buffer:
 
 The stitch joined each chain's first flop to its scan input directly;
 the other three inputs happened to get hold buffers there. The stitch
-now buffers every scan input at its port, and for this database the
-timing ECO (``flow/scripts/eco.tcl``, now the last stage of
-``bank-final``) inserted the buffer. The ECO first made threshold-voltage
-swaps on the extraction (none were needed at +10.0 ps), then buffered
-the input and routed the two nets again. Its detailed route stopped
-once on a pin of an untouched net that had lost its access point next to
-the new buffer (DRT-1231 on ``histogram/count[14][4]/SE``); the script
-now destroys that net's wire and routes again, which it did here.
+now buffers every scan input at its port (run bank route 04 has it).
+
+The timing ECO (``flow/scripts/eco.tcl``, now the last stage of
+``bank-final``) was tried on this database to insert the buffer. Its
+threshold-voltage swaps on the extraction found nothing to do at +10.0
+ps. It then buffered the input and routed the two nets again. The first
+detailed route stopped on a pin of an untouched net that had lost its
+access point next to the new buffer (DRT-1231 on
+``histogram/count[14][4]/SE``); the script now destroys that net's wire
+and routes again, which it did. The second route, though, reported
+1,045 violations after its first pass, nearly all metal spacing on M1
+(317) and M2 (681), which the routed database did not have, and still
+1,001 after three more passes, so it was stopped. The cause is not
+known; the ECO's route runs without the flow's stage setup, which is the
+first suspect. The ECO skips routing when its swaps meet timing and no
+input lacks a buffer, so on run 04 it only checks.
+
+The verdict of run 03 after the pending row for ``scan_in[2]`` was added
+is SIGNOFF OPEN: 27 checks passed, and the port buffer is the one open
+item (``--record``, runs/signoff.csv).
 
 4. Not checked
 ==============

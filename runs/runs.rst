@@ -30,4 +30,10 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 04      setup repair, stopped -118.4    -18,399    n/a      n/a      n/a   n/a           compactor_cts_02.rst
    top route 02     GDS, full sign-off    -326.1    -84,500    -147.8   0        0     n/a           compactor_route_02.rst
    bank ECO 02      ECO route, stopped    +50.9 est n/a        n/a      n/a      8,937 n/a           bank_eco_02.rst
+   top place 03     detailed placement    -2.4      -9.4       -4.1     n/a      n/a   n/a           compactor_cts_03.rst
+   top tree 05      setup repair, stopped -102.0    n/a        n/a      n/a      n/a   n/a           compactor_cts_03.rst
+   top tree 06      tree, stopped         -465.9    n/a        n/a      n/a      n/a   n/a           compactor_cts_03.rst
+   top tree 07      setup repair, stopped -73.4     -15,173    n/a      n/a      n/a   n/a           compactor_cts_03.rst
+   top tree 08      hold repair, stopped  -73.4     -34,552    -242.2   n/a      n/a   n/a           compactor_cts_03.rst
+   bank route 03    GDS, sign-off open    +10.0     0          +13.1    0        0     4,506         bank_route_03.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

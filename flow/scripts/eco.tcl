@@ -110,7 +110,19 @@ if {$setup_slack < 0} {
 if {$setup_slack < 0 || $hold_slack < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+# Unchanged cells are locked while the new ones are legalized, so that no
+# routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched {}
@@ -139,7 +151,34 @@ global_route -end_incremental
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# The router can stop on a pin of an untouched net that lost its access
+# point next to a new cell (DRT-1231). That net's wire is destroyed too,
+# and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "ECO: detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set name $pin
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    puts "ECO: [$net getName] routed again for $name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_supplies
