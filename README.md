@@ -13,7 +13,7 @@ SRAMs each) around a crossbar spine.
 The picture is the assembled top as last routed (run top route 02): the
 eight banks in two columns under the M8 and M9 supply mesh, and the
 spine between them, routed on M2 to M7 with no violation left. The
-routed bank is in runs/bank_route.png.
+routed bank of run bank route 03 is in runs/bank_route.png.
 
 The documents are in doc/: the specification (design, floorplan,
 clocking, sizes), the interface (ports, registers, output format,
