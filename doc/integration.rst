@@ -110,8 +110,8 @@ as listed below. Each SRAM is taken as 3 mW, accessed in every cycle.
    ======== ======= ================================ ==================================
    Level    Share   Fed at                           Last measured
    ======== ======= ================================ ==================================
-   bank     0.4%    the top's M7 straps over its M6  0.56% VDD, 0.53% VSS (run bank
-                    straps                           route 01, open, estimate)
+   bank     0.4%    the top's M7 straps over its M6  0.394% (run bank route 03,
+                    straps                           estimate)
    top      1.6%    the bump sites on its M9 straps  80.4% VSS, 68.5% VDD in the edge-band
                                                      rows (run top route 02, open)
    ======== ======= ================================ ==================================
@@ -172,7 +172,9 @@ are listed below.
 The bank clocks its registers one insertion delay after its ``clk`` pin.
 Its slow view gives this delay as ``max_clock_tree_path``. The view
 written from the bank's globally routed database gave 267.3 ps at SS
-(top tree runs 01 to 04), an estimate until the view of the routed bank
+(top tree runs 01 to 04) and 302.0 ps for the bank of top tree runs 05
+to 08; sign-off of run bank route 03 reads a mean clock arrival of 279.9
+ps at SS. The figure is an estimate until the view of the final bank
 replaces it.
 
 The top keeps the banks off its clock tree while the tree is built, and
@@ -214,7 +216,7 @@ routed again).
    ====== ============================== ============================== ========
 
 The bank's drop share is 0.4% of the supply (section 7). Its power on the
-sustained workload was 29.2 mW (run bank route 01, an estimate, since
+sustained workload was 29.3 mW (run bank route 03, an estimate, since
 the SRAM is taken as 3 mW).
 
 8.5 Port budgets
