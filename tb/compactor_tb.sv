@@ -2020,6 +2020,99 @@ module compactor_tb;
           $sformatf("read waiting at the end of the lite reset taken at edge %0d, reset ended at %0d", read_edge, exit_edge));
   endtask
 
+  // The clear of the master can begin a cycle early only when the lite
+  // synchronizer falls last. With the core reset asserted inside the lite
+  // reset, the first cycle with both in reset is also the first of the clear.
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int LITE_RESET_CYCLES = 8;
+  localparam int BOTH_RESET_LIMIT  = 24;
+
+  task automatic core_reset_inside_lite_reset();
+    longint      lite_first_edge;
+    longint      core_first_edge;
+    longint      core_release_edge;
+    int          window_cycles;
+    bit          entered_in_order;
+    bit          status_read;
+    logic [31:0] value;
+
+    // Lite reset alone, then the core reset once the lite domain is in reset
+    @(negedge clk);
+    rst_lite_n      = 0;
+    lite_first_edge = edge_index;
+    do
+      @(negedge clk);
+    while (!lite_reset_now);
+    check(core_sync[1] === 1'b1, "core synchronizer in reset before rst_n was asserted");
+    check(data_bursts_done > response_handshakes,
+          "no AXI4 burst waits for its response when the core reset is asserted");
+    $display("rst_n asserted at edge %0d inside the lite reset from edge %0d: AWVALID %b, WVALID %b, %0d responses outstanding",
+             edge_index, lite_first_edge, axi_awvalid, axi_wvalid, address_handshakes - response_handshakes);
+    rst_n            = 0;
+    core_first_edge  = edge_index;
+    window_cycles    = 0;
+    entered_in_order = 0;
+
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        rst_n             = 1;
+        core_release_edge = edge_index;
+      end
+      begin
+        wait_for_edge(lite_first_edge + LITE_RESET_CYCLES);
+        rst_lite_n = 1;
+      end
+
+      // Outputs are sampled at falling edges, where they hold for the next
+      // rising edge, together with the synchronizers as that edge sees them
+      begin
+        bit core_before;
+        bit lite_before;
+
+        core_before = core_sync[1];
+        lite_before = lite_sync[1];
+        while ((window_cycles == 0 || !core_sync[1] || !lite_sync[1]) &&
+               edge_index < core_first_edge + BOTH_RESET_LIMIT) begin
+          @(negedge clk);
+          if (!core_sync[1] && !lite_sync[1]) begin
+            if (window_cycles == 0)
+              entered_in_order = core_before && !lite_before;
+            window_cycles++;
+            check(axi_awvalid === 1'b0 && axi_wvalid === 1'b0 && axi_bready === 1'b0,
+                  $sformatf("core reset inside the lite reset: AWVALID %b, WVALID %b, BREADY %b at edge %0d",
+                            axi_awvalid, axi_wvalid, axi_bready, edge_index));
+          end
+          core_before = core_sync[1];
+          lite_before = lite_sync[1];
+        end
+      end
+    join
+
+    $display("both synchronizers in reset for %0d cycles, from rst_n asserted before edge %0d to released before edge %0d",
+             window_cycles, core_first_edge, core_release_edge);
+    check(entered_in_order, "core synchronizer did not enter reset while the lite synchronizer was in reset");
+    check(window_cycles >= CORE_RESET_CYCLES,
+          $sformatf("both synchronizers in reset for %0d cycles, expected at least %0d", window_cycles, CORE_RESET_CYCLES));
+
+    // The slave still holds its channels, so a master that kept the abandoned
+    // bursts would hold the core in reset here
+    status_read = 0;
+    fork
+      begin
+        wait_for_edge(core_release_edge + 8);
+        read_register(STATUS, value);
+        check(!value[3], "STATUS.CORE_RESET set after both resets, with the abandoned responses never given");
+        status_read = 1;
+      end
+      while (!status_read) begin
+        @(negedge clk);
+        check(axi_awvalid === 1'b0 && axi_wvalid === 1'b0,
+              $sformatf("AXI4 master resumes an abandoned burst at edge %0d after both resets", edge_index));
+      end
+    join
+  endtask
+
   task automatic test_lite_reset();
     pair_t       pairs[$];
     int          next_id;
@@ -2111,6 +2204,25 @@ module compactor_tb;
       pulse_reset(1, 1, 8);
       offer_across_lite_reset(IRQ_ENABLE, 32'hF, CONTROL);
     join
+    wait_core_ready();
+    read_all_registers();
+    configure(4'hF);
+
+    // Core reset inside the lite reset while a chunk drains, with a burst
+    // waiting for its response and the address and data channels stalled
+    reference_scene(pairs, 1000, next_id);
+    queue_pairs(pairs, 1);
+    pairs.delete();
+    response_hold = 1;
+    while (!(started_writing(last_chunk()) && data_bursts_done > response_handshakes))
+      @(posedge clk);
+    address_hold = 1;
+    data_hold    = 1;
+    wait_cycles(6);
+    core_reset_inside_lite_reset();
+    response_hold = 0;
+    address_hold  = 0;
+    data_hold     = 0;
     wait_core_ready();
     read_all_registers();
     configure(4'hF);
