@@ -68,19 +68,19 @@ on the reference scene and meets 2,800 there, on uniform bins and in
 mesh order; bin order (3,376 cycles) stays open, with its bound from
 the cycle model.
 
-The targets against the measured results are listed below. Bench,
-coverage and mutant figures come from `signoff run --only` on commit
-7bf4b47, the bank's layout figures from run bank route 03 and its
-sign-off, and the top's from runs top tree 07 and 08 at placement
-parasitics (commit 8cd263b) and top route 02 (commit e68de6b). The SRAM
-has a typical view only, so every figure that times or feeds it is an
-estimate.
+The targets against the measured results are listed below. The top's
+bench, coverage and mutant figures come from `signoff run --only` on
+commit 1b96048 and the bank's on commit 7bf4b47. The bank's layout
+figures come from run bank route 03 and its sign-off, and the top's
+from runs top tree 07 and 08 at placement parasitics (commit 8cd263b)
+and top route 02 (commit e68de6b). The SRAM has a typical view only, so
+every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Testbench runs | all pass | 12 of 12 pass | bench, 7bf4b47 |
+| Testbench runs | all pass | 12 of 12 pass | bench, 1b96048 |
 | Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.85% | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%; top 96.7% and 95% | mutants |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%; top 100% and 95% | mutants |
 | Chunk period, reference scene | at most 2,800 cycles | 2,771 | bench `workload` |
 | Chunk period, uniform bins | at most 2,800 cycles | 2,731 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,744 | bench `mesh` |
@@ -134,7 +134,12 @@ latency still rests on the design's assertions. The reset runs start
 from random registers (`+verilator+rand+reset+2`) with both resets held
 for the shortest power-up reset of 8 cycles, apply the lite reset alone
 and both resets together for their minimum lengths in the middle of a
-fill and a drain, and sweep reads of STATUS against each reset.
+fill and a drain, and sweep reads of STATUS against each reset. The
+lite reset run also asserts the core reset inside a lite reset, while a
+burst waits for its response and both write channels are stalled, so
+that the first cycle with both synchronizers in reset is the first of
+the master's clear. Both resets end at their minimum lengths, and the
+core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
@@ -143,12 +148,13 @@ Open, besides the rows of signoff/pending:
   final databases;
 - the bank with its frozen outline (run bank route 04), to be signed
   off again before the top's views are taken from it;
-- two mutants that survive the top's bench (commit 7bf4b47): a receive
+- one mutant that survives the top's bench (commit 1b96048): a receive
   queue's store condition (rtl/receive_queue.sv:74), which only
-  rewrites a free or departing entry and so changes no output, and the
-  both-resets gate on axi_bready (rtl/compactor.sv:432), which the bench
-  does not reach, since it never asserts the core reset while the lite
-  reset is already in effect. The two-grant compare of one receive
+  rewrites a free or departing entry and so changes no output. The
+  both-resets gate on axi_bready (rtl/compactor.sv:432) is now caught
+  by the lite reset run, where the core reset asserted inside the lite
+  reset finds axi_bready high in the first cycle with both
+  synchronizers in reset. The two-grant compare of one receive
   queue's eligibility, which changes only timing, is now caught: the
   mesh run holds the reference scene of seed 33 to 2,767 cycles (2,759
   as specified, 2,775 with that mutant);
