@@ -156,8 +156,9 @@ Open, besides the rows of signoff/pending:
   reset finds axi_bready high in the first cycle with both
   synchronizers in reset. The two-grant compare of one receive
   queue's eligibility, which changes only timing, is now caught: the
-  mesh run holds the reference scene of seed 33 to 2,767 cycles (2,759
-  as specified, 2,775 with that mutant);
+  mesh run holds the reference scene of seed 33 to 2,767 cycles (2,760
+  as specified with the registered fill port, 2,759 before it, and 2,775
+  with that mutant before it);
 - four mutants that survive the bank's own draw in run bank route 03
   (rtl/bank_control.sv:147 and :239, rtl/scatter_queue.sv:59 and :143),
   not yet argued or given tests;
