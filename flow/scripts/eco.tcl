@@ -64,7 +64,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports]} {
   write_db $results/6_1_fill.odb
   write_sdc -no_timestamp $results/6_1_fill.sdc
   file copy -force $results/6_1_fill.sdc $results/6_final.sdc
-  return
+  exit
 }
 
 # ----------------------------------------------------------------------------
