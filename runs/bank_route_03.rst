@@ -110,3 +110,47 @@ top is built around the frozen outline, so the floorplan now takes the
 frozen core (99.738 by 99.900 um, 53.8% filled) and run bank route 04
 repeats the bank with it. The fast corner was extracted with the same
 RC rules as the slow one (the kit has one set).
+
+5. Run bank route 04
+====================
+
+Run 04 repeats the bank with the frozen core and the scan inputs
+buffered by the stitch (``make bank-final`` with 6 threads, commit
+f159ac2's flow with the floorplan and stitch changes of commit
+2234237 and the ECO script fixed in the commit that adds this section).
+The die is 101.928 by 102.060 um, the cells fill 53.8% of the core at
+placement, the tree took 2,190 hold buffers and global routing 58 more,
+and detailed routing took 1 h 25 min (10,376 violations after the first
+pass, then 2,102, 1,532, 86, 10, 9, 9 and none, 243,369 um). The ECO's
+swaps found setup met (+6.0 ps on its extraction) and no unbuffered
+input, so it routed nothing. Its first try stopped on a ``return`` at
+the script's top level, which the flow's runner does not allow; the
+script now exits there.
+
+``signoff run signoff/bank.toml`` on it read SIGNOFF FAIL with 26 checks
+passed (not recorded in runs/signoff.csv, which keeps run 03):
+
+.. table:: Run 04 against run 03
+
+   ============== ============================== ==============================
+   Figure         Run 03                         Run 04
+   ============== ============================== ==============================
+   Die            101.832 by 101.790 um          101.928 by 102.060 um (frozen)
+   Setup, SS      +10.0 ps                       +6.0 ps
+   Hold, FF       +13.1 ps                       +9.9 ps
+   Slew           none over                      15 pins over at SS, worst 339.6 ps
+   Static drop    0.394%                         0.422% VSS, 0.405% VDD
+   Port buffers   scan_in[2] without             all buffered
+   ============== ============================== ==============================
+
+::
+
+    fail slew/func/SS: 15 pins over; worst scatter/_10671_/B 0.3396 ns (at most 0.32)
+    fail drop/VSS: 0.42157 % (at most 0.4), 2.95 mV at clkbuf_leaf_4_clk_regs (46.494, 99.36)
+
+The slew misses sit on one net of the scatter queue, and the drop peaks
+at two clock leaf buffers by the north edge, 0.6 um under the top row of
+straps' reach. Neither is repaired by threshold-voltage swaps; the
+first needs a buffer, which brings back the ECO's incremental route that
+did not converge on run 03. Run 03 therefore stays the bank's sign-off
+of record, and run 04 is the base for the next pass.

@@ -36,4 +36,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 07      setup repair, stopped -73.4     -15,173    n/a      n/a      n/a   n/a           compactor_cts_03.rst
    top tree 08      hold repair, stopped  -73.4     -34,552    -242.2   n/a      n/a   n/a           compactor_cts_03.rst
    bank route 03    GDS, sign-off open    +10.0     0          +13.1    0        0     4,506         bank_route_03.rst
+   bank route 04    GDS, sign-off fail    +6.0      0          +9.9     0        0     4,485         bank_route_03.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -38,9 +38,11 @@ timing ECO that buffered the input on the routed database was stopped,
 since its detailed route did not converge (runs/bank_route_03.rst). The
 die came out 101.832 by 101.790 um, slightly under the outline at RTL
 freeze (101.928 by 102.060 um), because that floorplan still sized the
-core from the cell area. The floorplan now keeps the frozen core, and
-run bank route 04 repeats the bank with it and with the buffered scan
-inputs (not finished).
+core from the cell area. The floorplan now keeps the frozen core. Run
+bank route 04 repeated the bank with it and with the buffered scan
+inputs: the port buffers pass, but 15 pins of one scatter-queue net
+exceed the slew limit (339.6 ps) and the drop reads 0.422%, so its
+sign-off failed and run 03 stays the bank's sign-off of record.
 
 The top was last routed and signed off in run top route 02, whose
 figures stand in signoff/pending (SIGNOFF FAIL). Since then, at its
@@ -146,8 +148,10 @@ Open, besides the rows of signoff/pending:
 - the top's rebuild from synthesis with the current RTL, its route,
   sign-off and flat timing, and the hand-off views, which need both
   final databases;
-- the bank with its frozen outline (run bank route 04), to be signed
-  off again before the top's views are taken from it;
+- the bank with its frozen outline (run bank route 04): a slew miss on
+  one scatter-queue net and a drop of 0.422% at two clock leaf buffers
+  by the north edge, which need a buffer and a grid change, and the
+  ECO's incremental route, which did not converge on run 03;
 - one mutant that survives the top's bench (commit 1b96048): a receive
   queue's store condition (rtl/receive_queue.sv:74), which only
   rewrites a free or departing entry and so changes no output. The
