@@ -115,9 +115,9 @@ RC rules as the slow one (the kit has one set).
 ====================
 
 Run 04 repeats the bank with the frozen core and the scan inputs
-buffered by the stitch (``make bank-final`` with 6 threads, commit
-f159ac2's flow with the floorplan and stitch changes of commit
-2234237 and the ECO script fixed in the commit that adds this section).
+buffered by the stitch (``make bank-place`` and ``make bank-final`` with 4 and 6 threads on
+the flow and RTL of commit 27b9336, the ECO stage repeated with the
+script fixed in the commit that adds this section).
 The die is 101.928 by 102.060 um, the cells fill 53.8% of the core at
 placement, the tree took 2,190 hold buffers and global routing 58 more,
 and detailed routing took 1 h 25 min (10,376 violations after the first
