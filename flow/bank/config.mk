@@ -68,6 +68,8 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 export PLACE_DENSITY        = 0.62
 export SETUP_SLACK_MARGIN   = 0
+# Repair keeps 20% of the slew limit in hand (flow/scripts/repair.tcl).
+export SLEW_MARGIN          = 20
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -22,19 +22,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-
-# The SRAMs draw most of the bank's current through their M4 bars, so the
-# M5 straps over their columns stand at half the pitch.
-set sram_east 0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
-    set sram_east [expr {max($sram_east, [microns [[$inst getBBox] xMax]])}]
-  }
-}
-set sram_straps [expr {int(($sram_east - [microns [[[block] getCoreArea] xMin]] - 3.0) / 5.4) + 1}]
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 3.000 \
-  -number_of_straps $sram_straps
+# M5 straps stand at half the M6 pitch over the whole core. Over the SRAM
+# columns the SRAMs draw through their M4 bars; over the logic the rows are
+# fed only where an M5 strap lands on the M1 and M2 rails, and at 5.4 um the
+# rails' own resistance gave the drop of run bank route 04 (0.422% at the
+# clock leaf buffers and through-stage registers in the north row).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

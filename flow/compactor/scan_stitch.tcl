@@ -87,11 +87,51 @@ foreach {domain share} [list core [expr {$chains - $lite_chains}] lite $lite_cha
   }
 }
 
-proc loop_order {members} {
+# Within each half, flops are grouped by the net on their clock pin in
+# 20 um bands, so that a chain stays on one clock-gate branch as long as it
+# can and shift paths between branches, which need hold buffers once the
+# tree is built, are few (the bank's chains, so ordered, took 2,465 hold
+# buffers against 5,878). The groups of a band follow each other by their
+# mean x, in alternate directions, and each group runs through its flops
+# by y.
+set band [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+
+proc branch_order {members band north} {
+  set groups [dict create]
+  foreach member $members {
+    lassign $member inst x_low y_low x_high y_high
+    set net [[$inst findITerm CLK] getNet]
+    set row [expr {$y_low / $band}]
+    dict lappend groups [list $row [expr {$net eq "NULL" ? "" : [$net getName]}]] $member
+  }
+  set keyed {}
+  dict for {key group} $groups {
+    set x 0
+    foreach member $group {
+      set x [expr {$x + ([lindex $member 1] + [lindex $member 3]) / 2}]
+    }
+    set order [lsort -integer -index 2 $group]
+    if {!$north} {
+      set order [lreverse $order]
+    }
+    set row [lindex $key 0]
+    set x [expr {$x / [llength $group]}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $order]
+  }
+  # lsort is a stable merge sort, so the second sort keeps the x order.
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 {*}[expr {$north ? {} : {-decreasing}}] $keyed]
+  set ordered {}
+  foreach entry $keyed {
+    lappend ordered {*}[lmap member [lindex $entry 2] {lindex $member 0}]
+  }
+  return $ordered
+}
+
+proc loop_order {members band} {
   set half  [expr {[llength $members] / 2}]
-  set west  [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set east  [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-  return [lmap member [concat $west $east] {lindex $member 0}]
+  return [concat [branch_order [lrange $members 0 [expr {$half - 1}]] $band 1] \
+                 [branch_order [lrange $members $half end] $band 0]]
 }
 
 proc net_of {term name} {
@@ -111,7 +151,7 @@ proc net_of {term name} {
 set buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port_bit [expr {$first + $chain}]
-  set order [loop_order [lindex $slices $chain]]
+  set order [loop_order [lindex $slices $chain] $band]
 
   # The scan input enters through its own buffer at the port, as every
   # other input does after buffer_ports.
