@@ -30,8 +30,19 @@ set lite_gate [get_cells -hierarchical -filter "ref_name =~ ICGx1* && full_name 
 if {[llength $lite_gate] != 1} {
   error "compactor_func.sdc: expected one lite clock gate, found [llength $lite_gate]"
 }
-create_generated_clock -name lite_clk -source [get_ports clk] -edges {1 2 5} \
-  [get_pins -of_objects $lite_gate -filter "lib_pin_name == GCLK"]
+
+# The flow loads the slow and the fast corner in one session, and OpenSTA
+# then gives a generated clock the other corner's latency up to its source
+# (lite registers read 170 ps early at SS after run top tree 09, with
+# phantom misses of -196 ps setup and -253 ps hold between the
+# domains). In the flow the lite registers therefore stay on clk behind an
+# ordinary clock gate. Paths between the domains keep their worst case of
+# one clk period, lite-to-lite paths are timed at one period instead of
+# two, and the lite ports get the two periods that sign-off gives them.
+if {$mode ne "flow"} {
+  create_generated_clock -name lite_clk -source [get_ports clk] -edges {1 2 5} \
+    [get_pins -of_objects $lite_gate -filter "lib_pin_name == GCLK"]
+}
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -63,7 +74,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set lite [at_mean_arrival lite_clk]
+if {$mode eq "flow"} {
+  set lite $core
+} else {
+  set lite [at_mean_arrival lite_clk]
+}
 
 # ----------------------------------------------------------------------------
 # AXI4-Lite slave
@@ -76,6 +91,12 @@ set_input_delay  {*}$lite -max 1000 $lite_inputs
 set_input_delay  {*}$lite -min 0    $lite_inputs
 set_output_delay {*}$lite -max 1000 $lite_outputs
 set_output_delay {*}$lite -min 0    $lite_outputs
+if {$mode eq "flow"} {
+  set_multicycle_path 2 -setup      -from $lite_inputs
+  set_multicycle_path 1 -hold  -end -from $lite_inputs
+  set_multicycle_path 2 -setup      -to   $lite_outputs
+  set_multicycle_path 1 -hold  -end -to   $lite_outputs
+}
 
 # ----------------------------------------------------------------------------
 # AXI4 master

@@ -10,6 +10,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+# Routing layers and adjustments are session settings, not kept in the
+# database.
+source $::env(FASTROUTE_TCL)
 
 # The kit has one set of extraction rules, so the routed database's own
 # extraction serves both corners.
