@@ -7,7 +7,7 @@ PYTHON  ?= python3
 
 .PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early \
         four-state script-tests flat-timing feed-points signoff scan-shift \
-        scan-shift-bank scan-shift-top check-targets views
+        scan-shift-bank scan-shift-top check-targets views drain-latency
 
 include flow/bank.mk
 include flow/compactor.mk
@@ -90,6 +90,12 @@ scan-shift-top:
 check-targets:
 	openroad -python -exit scripts/check_targets.py bank $(BANK_WORK)/final.odb --routed
 	openroad -python -exit scripts/check_targets.py compactor $(COMPACTOR_WORK)/final.odb --routed
+
+# Drain read latency of the corner banks, from the top's bench on the RTL
+# with a probe bound to the banks. The build takes about 17 minutes on one
+# thread.
+drain-latency:
+	$(PYTHON) -m unittest discover -s tests -p 'test_drain_latency.py'
 
 # Each own check is shown failing on damaged inputs.
 script-tests:

@@ -88,7 +88,7 @@ every figure that times or feeds it is an estimate.
 | Chunk period, mesh order | at most 2,800 cycles | 2,744 | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,376 (open) | bench `binorder` |
 | Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency` |
-| Drain latency | at most 6 cycles | 6, asserted in the RTL | RTL assertions |
+| Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 4efe199 |
 | Bank setup slack, SS, extracted | at least 0 | +10.0 ps | bank route 03 |
 | Bank hold slack, FF, extracted | at least 0 | +13.1 ps | bank route 03 |
 | Bank slew | at most 320 ps | no pin over | bank route 03 |
@@ -114,6 +114,7 @@ and `make views-tests`).
 |---|---|---|
 | Scan shift through every chain | `make scan-shift` | passed on both final netlists of the last routed pair (bank route 01, top route 02); not run on bank route 03 |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
+| Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passed on both routed databases of the last routed pair |
 | Flat timing across both levels | `make flat-timing` | fails on the last routed pair: func -295.7 ps setup and -289.2 ps hold at SS; shift hold -495.0 ps at SS; not run since |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the pins-stage databases (a labelled draft); not yet run on routed databases |
@@ -131,8 +132,17 @@ The scatter latency is timed at the SRAM macro pins, whose instance names
 stand in every netlist: the testbench's own model of the macro passes each
 access to the bench, which counts the edges from a pair's read in its
 source bank to its write in the destination bank. The drain's command and
-return registers lie inside the top, where the bench may not look, so its
-latency still rests on the design's assertions. The reset runs start
+input registers lie inside the top, where the sign-off bench may not
+look, so `make drain-latency` builds the same bench with a probe bound to
+every bank and repeats its latency run. The command register drives each
+bank's drain_valid pin and the input register takes drain_return_valid
+from the pin, so the probe counts the edges from a read's command to its
+return at those pins. All 10,244 drain reads of the run took 5 edges,
+one for each register after the command register (specification,
+section 4), and the corner banks print drain_bank0_cycles,
+drain_bank3_cycles, drain_bank4_cycles and drain_bank7_cycles. These
+figures come from the project's own test and are not in the sign-off
+report. The reset runs start
 from random registers (`+verilator+rand+reset+2`) with both resets held
 for the shortest power-up reset of 8 cycles, apply the lite reset alone
 and both resets together for their minimum lengths in the middle of a
