@@ -10,6 +10,19 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The tree's non-default rules ask for double spacing, which the routed
+# clock nets keep from other signals but not from the rails next to their
+# gate pins. A detailed route on the routed database then found 1,049 M1
+# and M2 spacing violations between the rails and 389 such nets, none of
+# which it could clear (run bank route 04, one scan input unbuffered by
+# hand). Sign-off holds these nets to the LEF's spacing, so the rules are
+# taken off before the repair.
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 # Routing layers and adjustments are session settings, not kept in the
 # database.
 source $::env(FASTROUTE_TCL)
