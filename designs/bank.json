@@ -59,7 +59,9 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=shapes",
+      "+test=binorder"
     ],
     "timescale": "1ns/1ps"
   },

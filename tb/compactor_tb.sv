@@ -1655,6 +1655,7 @@ module compactor_tb;
   endtask
 
   task automatic test_shapes();
+    int    odd_counts[4] = '{3, 2 * BANK_PAIRS + 255, 4 * BANK_PAIRS + 129, 6 * BANK_PAIRS + 77};
     pair_t pairs[$];
     int    next_id;
     int    held;
@@ -1727,6 +1728,15 @@ module compactor_tb;
     reference_scene(pairs, CHUNK_PAIRS, next_id);
     queue_pairs(pairs, 0);
     pairs.delete();
+    run_until_idle();
+
+    // Odd counts below 256 in the even banks, whose last read takes its even
+    // word alone several cycles into the pass
+    foreach (odd_counts[i]) begin
+      reference_scene(pairs, odd_counts[i], next_id);
+      queue_pairs(pairs, 1);
+      pairs.delete();
+    end
     run_until_idle();
 
     // Status while a chunk waits half filled
@@ -2528,6 +2538,76 @@ module compactor_tb;
   // other bank.
   localparam int CROWD_PAIRS = 64;
 
+  // The two lane planes carry mirror traffic in a crowded pass, so the two
+  // lone pairs of a bank, read together, leave on its two lanes together and
+  // are written in the same cycle. A lane that leaves one of its 8 credits
+  // unused falls out of step with the other.
+  function automatic void check_lone_pairs(ref pair_t pairs[$], input int first_chunk, input int count);
+    pair_t   lone[][BANK_COUNT][2];
+    int      source[pair_t];
+    int      step[pair_t];
+    realtime read_at[pair_t];
+    int      edges[pair_t];
+    int      fewest;
+    int      most;
+
+    lone = new[count];
+    for (int chunk = 0; chunk < count; chunk++)
+      for (int bank = 0; bank < BANK_COUNT; bank++)
+        for (int k = 0; k < 2; k++) begin
+          pair_t pair;
+          pair = pairs[chunk * CHUNK_PAIRS + bank * BANK_PAIRS + read_word(bank, CROWD_PAIRS + k)];
+          lone[chunk][bank][k] = pair;
+          source[pair] = bank;
+          step[pair]   = 0;
+        end
+
+    // Fill write, then the first pass's read in the source bank, then the
+    // write in the lone bank
+    foreach (sram_probe::accesses[i]) begin
+      sram_probe::access_t access;
+      pair_t               pair;
+      access = sram_probe::accesses[i];
+      pair   = access.data;
+      if (!step.exists(pair))
+        continue;
+      if (step[pair] == 0 && access.write && access.bank == source[pair])
+        step[pair] = 1;
+      else if (step[pair] == 1 && !access.write && access.bank == source[pair]) begin
+        read_at[pair] = access.at;
+        step[pair]    = 2;
+      end else if (step[pair] == 2 && access.write) begin
+        edges[pair] = $rtoi((access.at - read_at[pair]) / period_ns + 0.5);
+        step[pair]  = 3;
+      end
+    end
+
+    for (int chunk = 0; chunk < count; chunk++) begin
+      fewest = -1;
+      most   = -1;
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        pair_t first_pair;
+        pair_t second_pair;
+        first_pair  = lone[chunk][bank][0];
+        second_pair = lone[chunk][bank][1];
+        if (!edges.exists(first_pair) || !edges.exists(second_pair)) begin
+          fail($sformatf("crowded chunk %0d: a lone pair of bank %0d not seen at the SRAM pins", first_chunk + chunk, bank));
+          continue;
+        end
+        check(edges[first_pair] == edges[second_pair],
+              $sformatf("crowded chunk %0d: lone pairs of bank %0d written %0d and %0d edges after their read",
+                        first_chunk + chunk, bank, edges[first_pair], edges[second_pair]));
+        foreach (lone[chunk][bank][k]) begin
+          if (fewest < 0 || edges[lone[chunk][bank][k]] < fewest)
+            fewest = edges[lone[chunk][bank][k]];
+          if (edges[lone[chunk][bank][k]] > most)
+            most = edges[lone[chunk][bank][k]];
+        end
+      end
+      $display("crowded chunk %0d: lone pairs written %0d to %0d edges after their read", first_chunk + chunk, fewest, most);
+    end
+  endfunction
+
   task automatic test_directed_chunks(string scene);
     pair_t  pairs[$];
     int     next_id;
@@ -2543,9 +2623,19 @@ module compactor_tb;
         single_bin_scene(pairs, CHUNK_PAIRS, scene_range(0, BIN_COUNT - 1), next_id);
       else
         check(crowded_scene(pairs, CROWD_PAIRS, chunk, next_id), $sformatf("crowded scene %0d breaks its layout", chunk));
+    if (scene == "crowded") begin
+      sram_probe::accesses.delete();
+      sram_probe::recording = 1;
+    end
     queue_pairs(pairs, 0);
     run_until_idle();
     check(chunks.size() == first + count, $sformatf("%0d %s chunks formed, expected %0d", chunks.size() - first, scene, count));
+
+    if (scene == "crowded") begin
+      sram_probe::recording = 0;
+      check_lone_pairs(pairs, first, count);
+      sram_probe::accesses.delete();
+    end
 
     // The first of them has no drain beside its fill
     if (scene == "single_bin") begin
