@@ -70,9 +70,10 @@ on the reference scene and meets 2,800 there, on uniform bins and in
 mesh order; bin order (3,376 cycles) stays open, with its bound from
 the cycle model.
 
-The targets against the measured results are listed below. The top's
-bench, coverage and mutant figures come from `signoff run --only` on
-commit 1b96048 and the bank's on commit 7bf4b47. The bank's layout
+The targets against the measured results are listed below. The bench
+and mutant figures of both levels come from `signoff run --only` on
+commit e374483, and the coverage figures from commit 1b96048 for the top
+and commit 7bf4b47 for the bank. The bank's layout
 figures come from run bank route 03 and its sign-off, and the top's
 from runs top tree 07 and 08 at placement parasitics (commit 8cd263b)
 and top route 02 (commit e68de6b). The SRAM has a typical view only, so
@@ -80,9 +81,9 @@ every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Testbench runs | all pass | 12 of 12 pass | bench, 1b96048 |
+| Testbench runs | all pass | top 12 of 12, bank 5 of 5 | bench, e374483 |
 | Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.85% | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 95%; top 100% and 95% | mutants |
+| Mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 100%; top 100% and 95% | mutants |
 | Chunk period, reference scene | at most 2,800 cycles | 2,771 | bench `workload` |
 | Chunk period, uniform bins | at most 2,800 cycles | 2,731 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,744 | bench `mesh` |
@@ -152,8 +153,9 @@ Open, besides the rows of signoff/pending:
   one scatter-queue net and a drop of 0.422% at two clock leaf buffers
   by the north edge, which need a buffer and a grid change, and the
   ECO's incremental route, which did not converge on run 03;
-- one mutant that survives the top's bench (commit 1b96048): a receive
-  queue's store condition (rtl/receive_queue.sv:74), which only
+- one mutant that survives the top's bench (commit 1b96048, and again
+  on commit e374483): a receive queue's store condition
+  (rtl/receive_queue.sv:74), which only
   rewrites a free or departing entry and so changes no output. The
   both-resets gate on axi_bready (rtl/compactor.sv:432) is now caught
   by the lite reset run, where the core reset asserted inside the lite
@@ -163,9 +165,26 @@ Open, besides the rows of signoff/pending:
   mesh run holds the reference scene of seed 33 to 2,767 cycles (2,760
   as specified with the registered fill port, 2,759 before it, and 2,775
   with that mutant before it);
-- four mutants that survive the bank's own draw in run bank route 03
-  (rtl/bank_control.sv:147 and :239, rtl/scatter_queue.sv:59 and :143),
-  not yet argued or given tests;
+- one mutant that survives the bank's own draw (commit e374483): the
+  scatter queue's pending flag without request lane 0
+  (rtl/scatter_queue.sv:143). The bank's busy then falls one cycle
+  earlier when a pass ends with its last pair on lane 0, in the cycle
+  after that pair is on the lane, which still meets the specification,
+  section 3.3. The top reads busy only together with the crossbar's
+  empty flag, and that flag is low in the same cycle, since the crossbar
+  has just registered the pair from the lane. The chunk sequencer
+  therefore settles in the same cycle and no output of the top changes.
+  The bank's other three survivors of run bank route 03 are now caught,
+  since the bank's bench also runs shapes and binorder. The odd limit
+  of the pass reads (rtl/bank_control.sv:147) fails in shapes, whose new
+  chunks leave each even bank an odd count below 256, so that its last
+  read takes the even word alone. Busy decoded from the PASS command at
+  the pins (rtl/bank_control.sv:239) fails in shapes, where the first
+  pass of a one-pair chunk waits for the drain of the 1,000 pairs before
+  it (design review, R1). The zero test of lane 1's credits
+  (rtl/scatter_queue.sv:59), which leaves one of its eight credits
+  unused, fails in binorder, whose crowded passes now require each
+  bank's two lone pairs to be written in the same cycle;
 - the receive queues use at most 14 of their 16 entries (design review,
   X3), shown by tests/test_crossbar_review.py, which fails and stays in
   as a listed miss;
