@@ -14,9 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The tree's non-default rules ask for double spacing, which the routed
 # clock nets keep from other signals but not from the rails next to their
 # gate pins. A detailed route on the routed database then found 1,049 M1
-# and M2 spacing violations between the rails and 389 such nets, none of
-# which it could clear (run bank route 04, one scan input unbuffered by
-# hand). Sign-off holds these nets to the LEF's spacing, so the rules are
+# and M2 spacing violations between the rails and 389 such nets, and still
+# 991 after its second pass (run bank route 04, one scan input unbuffered
+# by hand). Sign-off holds these nets to the LEF's spacing, so the rules are
 # taken off before the repair.
 foreach net [[block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
