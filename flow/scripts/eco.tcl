@@ -23,9 +23,6 @@ foreach net [[block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-# Routing layers and adjustments are session settings, not kept in the
-# database.
-source $::env(FASTROUTE_TCL)
 
 # The kit has one set of extraction rules, so the routed database's own
 # extraction serves both corners.
@@ -94,6 +91,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Routing layers and adjustments are session settings, not kept in the
+# database. They are set only here, since with the router set up a swap
+# above stops the session (GRT addDirtyNet, signal 11).
+source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
