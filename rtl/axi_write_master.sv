@@ -248,9 +248,12 @@ module axi_write_master
   assign stream_burst_ready = stream_end_stored || stream_count[BEAT_BITS];
   assign size_burst_ready   = size_count[BEAT_BITS];
 
+  // A burst commits only while the address channel is empty, so that
+  // axi_awready reaches registers alone and no clock-gate enable. Bursts of
+  // 16 beats need one address in 16 cycles.
   assign commit = !clear
                && (outstanding != 3'(OUTSTANDING_MAX))
-               && (!axi_awvalid || axi_awready)
+               && !axi_awvalid
                && (stream_burst_ready || size_burst_ready);
   assign commit_kind  = stream_burst_ready ? KIND_STREAM : KIND_SIZE;
   assign commit_beats = stream_burst_ready ? stream_count : size_count;
