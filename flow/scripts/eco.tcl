@@ -36,9 +36,19 @@ report_tns
 # Threshold-voltage swaps
 # ----------------------------------------------------------------------------
 
-# A swap keeps the cell's footprint and pins, so the routed wires stand and
-# the extracted parasitics stay valid. Swaps come first, on the extraction
-# itself, and the incremental route below runs only if they leave a miss.
+# A swap keeps the cell's footprint, so the extracted parasitics stay valid
+# and swaps come first, on the extraction itself. Its pin shapes differ
+# between flavors, though: run bank route 05 left 9 nets open at the two
+# swapped cells, so their nets are routed again below.
+# The router is set up first, since a swap in a session without it stops
+# the session (signal 11 in GRT addDirtyNet, run bank route 05). Its
+# layers and adjustments are session settings, not kept in the database.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set masters {}
+foreach inst [[block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SWAP_MARGIN) \
   -repair_tns 100 -verbose
 report_worst_slack -max
@@ -46,6 +56,13 @@ report_tns
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "ECO: after swaps setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set swapped {}
+foreach inst [[block] getInsts] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend swapped $inst
+  }
+}
+puts "ECO: [llength $swapped] cells swapped"
 
 # Input ports that meet logic with no buffer, such as a scan input whose
 # first flop the stitch joined to the port directly.
@@ -71,8 +88,8 @@ set block [block]
 set ports [unbuffered_inputs $block]
 set results $::env(ECO_RESULTS)
 file mkdir $results
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports]} {
-  puts "ECO: swaps alone meet timing, no net is routed again"
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports] && ![llength $swapped]} {
+  puts "ECO: timing met, no net is routed again"
   global_connect
   write_db $results/6_1_fill.odb
   write_sdc -no_timestamp $results/6_1_fill.sdc
@@ -91,12 +108,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Routing layers and adjustments are session settings, not kept in the
-# database. They are set only here, since with the router set up a swap
-# above stops the session (GRT addDirtyNet, signal 11).
-source $::env(FASTROUTE_TCL)
 remove_fillers
-global_route -start_incremental
 
 set buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 foreach bterm $ports {
@@ -145,7 +157,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
+  if {$inst ni $swapped && [dict exists $before $name] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
@@ -176,6 +188,10 @@ for {set attempt 1} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
+    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+    if {[llength $counts] && [lindex $counts end] != 0} {
+      error "ECO: detailed route ended with [lindex $counts end] violations"
+    }
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
