@@ -1,4 +1,5 @@
 name,figure,value
+bank,bench_binorder_chunk_cycles,3376
 bank,bench_chunk_cycles,2771
 bank,bench_scatter_bank0_cycles,8
 bank,bench_scatter_bank3_cycles,8
@@ -7,18 +8,18 @@ bank,bench_scatter_bank7_cycles,8
 bank,bench_scatter_cycles,8
 bank,bench_single_bin_chunk_cycles,2628
 bank,bench_single_pair_cycles,88
-bank,cell_area_um2,4505.89
-bank,core_area_um2,9926.14
-bank,die_area_um2,10365.5
+bank,cell_area_um2,4514.35
+bank,core_area_um2,9963.83
+bank,die_area_um2,10402.8
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.013119
+bank,hold_slack_ns,0.010865
 bank,period_ns,1
-bank,power_mw,29.2618
-bank,setup_slack_ns,0.009962
+bank,power_mw,29.3413
+bank,setup_slack_ns,0.00715
 bank,synth_cells,29841
 bank,timed_endpoints,18516
-bank,wire_length_um,241133
+bank,wire_length_um,245946
 compactor,bench_binorder_chunk_cycles,3409
 compactor,bench_chunk_cycles,2849
 compactor,bench_mesh_chunk_cycles,2830

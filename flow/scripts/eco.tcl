@@ -36,10 +36,12 @@ report_tns
 # Threshold-voltage swaps
 # ----------------------------------------------------------------------------
 
-# A swap keeps the cell's footprint, so the extracted parasitics stay valid
-# and swaps come first, on the extraction itself. Its pin shapes differ
-# between flavors, though: run bank route 05 left 9 nets open at the two
-# swapped cells, so their nets are routed again below.
+# A swap keeps the cell's footprint and pin shapes, so the extracted
+# parasitics stay valid and swaps come first, on the extraction itself.
+# With the incremental router started, though, the 9 nets at two swapped
+# cells of run bank route 05 came out open when the database was written
+# without a route (the cause inside the router was not traced), so the
+# nets of swapped cells are routed again below.
 # The router is set up first, since a swap in a session without it stops
 # the session (signal 11 in GRT addDirtyNet, run bank route 05). Its
 # layers and adjustments are session settings, not kept in the database.
