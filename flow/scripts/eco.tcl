@@ -36,35 +36,60 @@ report_tns
 # Threshold-voltage swaps
 # ----------------------------------------------------------------------------
 
-# A swap keeps the cell's footprint and pin shapes, so the extracted
-# parasitics stay valid and swaps come first, on the extraction itself.
-# With the incremental router started, though, the 9 nets at two swapped
-# cells of run bank route 05 came out open when the database was written
-# without a route (the cause inside the router was not traced), so the
-# nets of swapped cells are routed again below.
-# The router is set up first, since a swap in a session without it stops
-# the session (signal 11 in GRT addDirtyNet, run bank route 05). Its
-# layers and adjustments are session settings, not kept in the database.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set masters {}
-foreach inst [[block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# A swap keeps the cell's footprint and pin shapes, so the routed wires
+# stand and the extracted parasitics stay valid. The cells of the worst
+# path are swapped one flavor faster (R to L to SL) until setup meets the
+# margin. repair_timing's own swaps stop the session in the router's
+# callback (signal 11 in GRT addDirtyNet), and with the incremental router
+# started first they left 9 nets open (run bank route 05).
+proc faster_master {master} {
+  set name [$master getName]
+  foreach {flavor faster} {_R _L _L _SL} {
+    if {[string match *$flavor $name]} {
+      set faster_name "[string range $name 0 end-[string length $flavor]]$faster"
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $faster_name]} {
+          return NULL
+        }
+      }
+      return [[ord::get_db] findMaster $faster_name]
+    }
+  }
+  return NULL
 }
-repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SWAP_MARGIN) \
-  -repair_tns 100 -verbose
+
+set swapped {}
+set margin $::env(ECO_SWAP_MARGIN)
+while {[sta::worst_slack -max] < $margin && [llength $swapped] < 500} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set changed 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set faster [faster_master [$inst getMaster]]
+    if {$faster ne "NULL" && $faster ne ""} {
+      $inst swapMaster $faster
+      lappend swapped $inst
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
 report_worst_slack -max
 report_tns
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-puts [format "ECO: after swaps setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-set swapped {}
-foreach inst [[block] getInsts] {
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    lappend swapped $inst
-  }
-}
-puts "ECO: [llength $swapped] cells swapped"
+puts [format "ECO: %d cells swapped, setup %.1f ps, hold %.1f ps" \
+  [llength [lsort -unique $swapped]] $setup_slack $hold_slack]
 
 # Input ports that meet logic with no buffer, such as a scan input whose
 # first flop the stitch joined to the port directly.
@@ -90,7 +115,7 @@ set block [block]
 set ports [unbuffered_inputs $block]
 set results $::env(ECO_RESULTS)
 file mkdir $results
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports] && ![llength $swapped]} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports]} {
   puts "ECO: timing met, no net is routed again"
   global_connect
   write_db $results/6_1_fill.odb
@@ -110,6 +135,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Routing layers and adjustments are session settings, not kept in the
+# database.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 remove_fillers
 
 set buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]

@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. compactor_cts_04.rst : top clock trees 09 to 11
+.. ===========================================================================
+
+===============================================
+Compactor top level: clock tree runs 09 to 11
+===============================================
+
+1. Placement
+============
+
+Run top place 04 built the top from the RTL of commit cc14203 with bank
+views written from run bank route 04 (frozen outline, with its tree).
+Synthesis gave 80,570 cells. The scan chains now follow the clock
+branches inside each vertical slice (20 um bands, grouped by the net on
+the clock pin), and 884 of the 999 neighbours in a sample chain share
+their clock net before the tree. Placement and its repair ended at
++0.08 ps of setup at SS with ideal clocks and no failing endpoint.
+
+Sign-off's ``rtl`` check was run on this placed database alone
+(``--only rtl``, configuration copied with the placed database as
+``files.odb``): it passed all 6 items, so the netlist matches the RTL
+on every output and register, including ``axi_awlen`` and the nibble
+packer, which differed in run top route 02.
+
+2. Generated clock with two corners
+===================================
+
+Tree 09 read -196.2 ps of setup and -253.2 ps of hold before repair,
+almost all between ``lite_clk`` and ``clk``. The launch of a
+``lite_clk`` path at SS took the clock port and the first buffers with
+the fast corner's delays, for example:
+
+::
+
+    lite_clk launch:  clkbuf_1_0_1_clk/Y  179.8 ps
+    clk capture:      clkbuf_1_0_1_clk/Y  292.6 ps  (same buffer, same corner)
+
+The flow loads the slow and the fast corner in one session, and OpenSTA
+then takes a generated clock's source latency from the other corner.
+Sign-off times one corner at a time and does not see these misses, but
+the flow's repair would have chased them with hold buffers on paths of
+one clk period. The flow mode of the top's SDC therefore leaves the lite
+registers on ``clk`` behind an ordinary clock gate. Paths between the
+domains keep their worst case of one period, lite-to-lite paths are
+timed at one period instead of two, and the lite ports get the two
+periods that sign-off gives them by a multicycle path. The func and
+shift modes are unchanged.
+
+3. Tree 10 and tree 11
+======================
+
+Tree 10 is tree 09 with the flow-mode SDC. The table gives the worst
+setup paths by group before repair (placement parasitics, SS).
+
+.. table:: Setup before repair, tree 10
+
+   ========================================================== ========= ===========
+   Startpoint and endpoint                                    Endpoints Worst (ps)
+   ========================================================== ========= ===========
+   ``axi_awready`` to AXI4 master gate enables                 9         -206.5
+   lane buffer ``entry_valid`` to lane buffer ``entry_valid``  27        -120.8
+   ``both_reset`` to AXI4 master gate enables                  23        -117.7
+   ``axi_awready`` to ``master/outstanding``                   3         -115.1
+   lane buffer ``entry_valid`` to lane buffer ``selected``     25        -104.7
+   ``coder/packer/stream_valid`` to gate enables               90        -70.3
+   ========================================================== ========= ===========
+
+The AXI4 master committed a burst in the cycle that ``axi_awready``
+accepted the previous one, so the port's input, with its budget of
+550 ps, ran through seven gates to the enables of the store's clock
+gates, which are clocked about 185 ps ahead of the registers. A burst
+now commits only while the address channel is empty. Bursts have 16
+beats, so one address in two cycles is enough, and the bench figures
+are unchanged (reference 2,771, uniform 2,731, mesh 2,744 cycles).
+
+Hold before repair read -183.8 ps on ``scan_in[32]`` into the sequencer,
+whose leaf buffer ``clkbuf_leaf_153_clk_regs`` took 199.3 ps: its
+driver at (104, 42) um feeds leaves along the south edge band from
+x = 7 to 70 um. In all, 3,544 scan inputs, 2,440 data inputs and 198
+other endpoints failed hold before repair.
+
+Tree 11 repeated tree 10 with a buffer every 50 um of tree wire and
+clock gates clustered at most 8 within 60 um (the tree builder had
+clustered them 4 to a leaf over 204 um). Its mean arrival at the
+registers fell from 680.4 to 635.8 ps.
+
+.. table:: Trees 10 and 11 before repair, SS
+
+   ========================= ========== ==========
+   Figure                    Tree 10    Tree 11
+   ========================= ========== ==========
+   Mean register arrival     680.4 ps   635.8 ps
+   Worst setup               -206.5 ps  -188.0 ps
+   Worst hold                -183.8 ps  -176.5 ps
+   Hold endpoints failing    6,182      5,961
+   ========================= ========== ==========
+
+Setup repair of tree 10 reached -27.3 ps after about 1,850 moves and
+two hours, on lane-buffer ``entry_valid`` paths through the crossbar
+allocator. Tree 11's repair reached -29.3 ps after 560 moves and was
+stopped, so that its settings could go into the next build.
