@@ -37,4 +37,9 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 08      hold repair, stopped  -73.4     -34,552    -242.2   n/a      n/a   n/a           compactor_cts_03.rst
    bank route 03    GDS, sign-off open    +10.0     0          +13.1    0        0     4,506         bank_route_03.rst
    bank route 04    GDS, sign-off fail    +6.0      0          +9.9     0        0     4,485         bank_route_03.rst
+   top place 04     detailed placement    +0.1      0          n/a      n/a      n/a   n/a           compactor_cts_04.rst
+   top tree 09      tree, stopped         -196.2    n/a        -253.2   n/a      n/a   n/a           compactor_cts_04.rst
+   top tree 10      hold repair           -13.5     -14,749    -108.4   n/a      n/a   n/a           compactor_cts_04.rst
+   top tree 11      setup repair, stopped -29.3     n/a        -176.5   n/a      n/a   n/a           compactor_cts_04.rst
+   bank route 05    GDS, SIGNOFF PASS     +8.3      0          +10.8    0        0     4,514         bank_route_05.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -13,13 +13,13 @@ bank,core_area_um2,9963.83
 bank,die_area_um2,10402.8
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.010865
+bank,hold_slack_ns,0.010804
 bank,period_ns,1
-bank,power_mw,29.3413
-bank,setup_slack_ns,0.00715
+bank,power_mw,29.3433
+bank,setup_slack_ns,0.008286
 bank,synth_cells,29841
 bank,timed_endpoints,18516
-bank,wire_length_um,245946
+bank,wire_length_um,246151
 compactor,bench_binorder_chunk_cycles,3409
 compactor,bench_chunk_cycles,2849
 compactor,bench_mesh_chunk_cycles,2830

@@ -13,7 +13,7 @@ SRAMs each) around a crossbar spine.
 The picture is the assembled top as last routed (run top route 02): the
 eight banks in two columns under the M8 and M9 supply mesh, and the
 spine between them, routed on M2 to M7 with no violation left. The
-routed bank of run bank route 03 is in runs/bank_route.png.
+routed bank of run bank route 05 is in runs/bank_route.png.
 
 The documents are in doc/: the specification (design, floorplan,
 clocking, sizes), the interface (ports, registers, output format,
@@ -23,44 +23,42 @@ runs/runs.rst.
 
 ## Status
 
-The design is not signed off. The bank partition's sign-off is open on
-one listed item, the top has not been routed since its rework, and flat
-timing has not run on the reworked design.
+The design is not signed off. The bank partition is signed off
+(SIGNOFF PASS, run bank route 05); the top has not been routed since its
+rework, so its sign-off, flat timing and the hand-off views are open.
 
-The bank (run bank route 03, flow and RTL of commit 19d95b3) went
-through `signoff run signoff/bank.toml` in full, in both modes, with
-`--record`: 27 checks passed and the verdict is SIGNOFF OPEN, since one
-scan input (scan_in[2]) meets its chain's first flop with no port
-buffer. Setup is +10.0 ps at SS after extraction, hold +13.1 ps at FF,
-the static drop 0.394% against the bank's 0.4% share, and no pin
-exceeds the slew limit. The scan stitch now buffers every scan input; a
-timing ECO that buffered the input on the routed database was stopped,
-since its detailed route did not converge (runs/bank_route_03.rst). The
-die came out 101.832 by 101.790 um, slightly under the outline at RTL
-freeze (101.928 by 102.060 um), because that floorplan still sized the
-core from the cell area. The floorplan now keeps the frozen core. Run
-bank route 04 repeated the bank with it and with the buffered scan
-inputs: the port buffers pass, but 15 pins of one scatter-queue net
-exceed the slew limit (339.6 ps) and the drop reads 0.422%, so its
-sign-off failed and run 03 stays the bank's sign-off of record.
+The bank (run bank route 05, flow of commit cc14203 with the timing ECO
+of commit 66e9944) went through `signoff run signoff/bank.toml --record`
+in full, in both modes: **SIGNOFF PASS bank: 28 passed**. Setup is
++8.3 ps at SS after extraction, hold +10.8 ps at FF, no pin exceeds the
+slew limit (worst 289.5 ps), and the static drop is 0.376% against the
+bank's 0.4% share. Against run 04, the M5 straps stand every 2.7 um over
+the whole core, and repair keeps 20% of the slew limit in hand. The
+timing ECO swapped 15 cells to faster flavors on the routed database and
+routed nothing again; it now makes its own swaps, since the tool's swaps
+stopped the session or left nets open, and it takes the tree's
+non-default rules off, which had kept its incremental route from
+converging (runs/bank_route_05.rst).
 
 The top was last routed and signed off in run top route 02, whose
 figures stand in signoff/pending (SIGNOFF FAIL). Since then, at its
-cause in each case: synthesis sweeps constants across the units (81,418
-cells, within the corrected limit of 166,000), the tie-fanout repair
-leaves no tie with more than one load, the grid reaches the edge-band
-rows and feeds both bank columns at the same points, the lite registers
-have a scan chain of their own and every scan input a port buffer, and
-the clock gates are cloned for groups of at most 32 registers with their
-enables buffered. On that tree the setup repair reached -73.4 ps, on two
-enable paths that sizing cannot close (runs/compactor_cts_03.rst), and
-both are now taken into registers in the RTL: the fill link is
-registered at its port and the both-resets clear comes from a clk
-register. The burst length is now computed in eight bits, the likely
-cause of the netlist's difference from the RTL on axi_awlen[7:6]. None
-of this has been routed: the next top run starts from synthesis with
-this RTL and the bank's frozen outline, and its detailed route took
-5 h 51 min last time.
+cause in each case: synthesis sweeps constants across the units (80,570
+cells in run top place 04, within the corrected limit of 166,000), the
+tie-fanout repair leaves no tie with more than one load, the grid
+reaches the edge-band rows and feeds both bank columns at the same
+points, the lite registers have a scan chain of their own, every scan
+input a port buffer, and the chains follow the clock branches, the
+clock gates are cloned for groups of at most 32 registers, the fill link
+and the both-resets clear are registered, and a burst commits only while
+the AXI4 address channel is empty. Sign-off's `rtl` check passes on the
+placed top of run top place 04, so the differences on axi_awlen and the
+nibble packer are gone. With both corners loaded, the flow gave
+`lite_clk` the fast corner's latency at SS, so the flow mode of the SDC
+now keeps the lite registers on `clk` (runs/compactor_cts_04.rst). On
+tree 10 the setup repair reached -13.5 ps, on the address-channel path
+that the RTL has since removed, and hold repair started from -108.4 ps,
+on shift paths between gated and ungated branches whose skew is about
+150 ps at FF while it is balanced at SS. None of this has been routed.
 
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
@@ -70,13 +68,13 @@ on the reference scene and meets 2,800 there, on uniform bins and in
 mesh order; bin order (3,376 cycles) stays open, with its bound from
 the cycle model.
 
-The targets against the measured results are listed below. The bench
-and mutant figures of both levels come from `signoff run --only` on
-commit e374483, and the coverage figures from commit 1b96048 for the top
-and commit 7bf4b47 for the bank. The bank's layout
-figures come from run bank route 03 and its sign-off, and the top's
-from runs top tree 07 and 08 at placement parasitics (commit 8cd263b)
-and top route 02 (commit e68de6b). The SRAM has a typical view only, so
+The targets against the measured results are listed below. The bank's
+figures, bench, mutants and coverage included, come from the sign-off of
+run bank route 05 (commit 66e9944). The top's bench and mutant figures
+come from `signoff run --only` on commit e374483 and its coverage from
+commit 1b96048; its layout figures come from runs top place 04 and top
+tree 10 at placement parasitics (commits cc14203 and 2921633) and from
+top route 02 (commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -90,16 +88,16 @@ every figure that times or feeds it is an estimate.
 | Chunk period, bin order | at most 2,800 cycles | 3,376 (open) | bench `binorder` |
 | Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency` |
 | Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 4efe199 |
-| Bank setup slack, SS, extracted | at least 0 | +10.0 ps | bank route 03 |
-| Bank hold slack, FF, extracted | at least 0 | +13.1 ps | bank route 03 |
-| Bank slew | at most 320 ps | no pin over | bank route 03 |
-| Bank static drop | at most 0.4% | 0.394% (estimate) | bank route 03 |
-| Bank DRC and LVS | clean | clean | bank route 03 |
-| Bank power, sustained workload | none set | 29.3 mW (estimate) | bank route 03 |
+| Bank setup slack, SS, extracted | at least 0 | +8.3 ps | bank route 05 |
+| Bank hold slack, FF, extracted | at least 0 | +10.8 ps | bank route 05 |
+| Bank slew | at most 320 ps | no pin over (worst 289.5 ps) | bank route 05 |
+| Bank static drop | at most 0.4% | 0.376% (estimate) | bank route 05 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank route 05 |
+| Bank power, sustained workload | none set | 29.3 mW (estimate) | bank route 05 |
 | Bank utilization | 54% at freeze | 53.8% of the frozen core placed; 60.1% routed (run 03) | bank route 03, 04 |
-| Bank cells | about 21,000 | 29,841 at synthesis | bank route 03 |
-| Top cells | at most 1.5 times 166,000 | 81,418 at synthesis | top place 03 |
-| Top setup after the tree | at least 0 | -73.4 ps after repair, at placement (open, estimate) | top tree 07, 08 |
+| Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
+| Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
+| Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
 | Top setup and hold, routed | at least 0 | -326.1 ps and -147.8 ps at FF (open) | top route 02 |
 | Top static drop | at most 1.6% | 80.4% in the edge-band rows (open; grid extended since) | top route 02 |
 | SLVT share | at most 35% | bank 1.3%, top 1.5% | check_targets.py |
@@ -113,7 +111,7 @@ and `make views-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | passed on both final netlists of the last routed pair (bank route 01, top route 02); not run on bank route 03 |
+| Scan shift through every chain | `make scan-shift` | passed on both final netlists of the last routed pair (bank route 01, top route 02); not run on bank route 05 |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passed on both routed databases of the last routed pair |
@@ -159,10 +157,13 @@ Open, besides the rows of signoff/pending:
 - the top's rebuild from synthesis with the current RTL, its route,
   sign-off and flat timing, and the hand-off views, which need both
   final databases;
-- the bank with its frozen outline (run bank route 04): a slew miss on
-  one scatter-queue net and a drop of 0.422% at two clock leaf buffers
-  by the north edge, which need a buffer and a grid change, and the
-  ECO's incremental route, which did not converge on run 03;
+- the top's clock tree: gated branches and the ungated register tree
+  are balanced at SS but differ by about 150 ps at FF, which leaves
+  hold paths between them that repair fixes only with many buffers; the
+  trunk from the clock pin still carries three wire buffers and eight
+  delay buffers ahead of the register tree;
+- the ECO's incremental route after the change to the non-default
+  rules, which has not run on a routed database since;
 - one mutant that survives the top's bench (commit 1b96048, and again
   on commit e374483): a receive queue's store condition
   (rtl/receive_queue.sv:74), which only
