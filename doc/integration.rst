@@ -110,7 +110,7 @@ as listed below. Each SRAM is taken as 3 mW, accessed in every cycle.
    ======== ======= ================================ ==================================
    Level    Share   Fed at                           Last measured
    ======== ======= ================================ ==================================
-   bank     0.4%    the top's M7 straps over its M6  0.394% (run bank route 03,
+   bank     0.4%    the top's M7 straps over its M6  0.376% (run bank route 05,
                     straps                           estimate)
    top      1.6%    the bump sites on its M9 straps  80.4% VSS, 68.5% VDD in the edge-band
                                                      rows (run top route 02, open)
@@ -174,8 +174,10 @@ Its slow view gives this delay as ``max_clock_tree_path``. The view
 written from the bank's globally routed database gave 267.3 ps at SS
 (top tree runs 01 to 04) and 302.0 ps for the bank of top tree runs 05
 to 08; sign-off of run bank route 03 reads a mean clock arrival of 279.9
-ps at SS. The figure is an estimate until the view of the final bank
-replaces it.
+ps at SS. The view written from the routed bank of run bank route 05,
+before its timing ECO, gives 293.9 to 309.7 ps at SS, and the top built
+from commit 0937b1b reads it. The figure is an estimate until the view
+of the final bank replaces it.
 
 The top keeps the banks off its clock tree while the tree is built, and
 afterwards joins each bank at an early tap (``MACRO_TREE_EARLY = bank``,
@@ -186,8 +188,9 @@ bank pin gets its own ``BUFx12f_ASAP7_75t_L`` beside it, whose input
 joins the tree net, driven within 80 um of the pin
 (``EARLY_TAP_RADIUS``), for which the net's arrival plus 25 ps for the
 buffer and 0.25 ps for each micron of distance comes nearest that
-target. The lite clock gate is moved the same way, by the delay measured
-behind it. In top tree run 03 the bank pins arrived at 342 to 404 ps
+target. Under the flow's SDC the lite clock gate is an ordinary gate of
+the tree, since with both corners loaded OpenSTA gave the generated
+``lite_clk`` the fast corner's latency at SS (run top tree 09). In top tree run 03 the bank pins arrived at 342 to 404 ps
 against a target of 343.2 ps, and the banks' registers came within 61 ps
 of the top's. The routed top of run top route 02 still carries tree 01,
 which has no early taps.
@@ -216,7 +219,7 @@ routed again).
    ====== ============================== ============================== ========
 
 The bank's drop share is 0.4% of the supply (section 7). Its power on the
-sustained workload was 29.3 mW (run bank route 03, an estimate, since
+sustained workload was 29.3 mW (run bank route 05, an estimate, since
 the SRAM is taken as 3 mW).
 
 8.5 Port budgets
