@@ -24,7 +24,7 @@ newer = @test $(1) -nt $(2) || { echo "views: $(1) is older than $(2) (make $(3)
 # names the run that made them.
 THROUGH_STAGE         ?= 6_final
 THROUGH_TOP_DATABASE  ?= $(COMPACTOR_RESULTS)/$(THROUGH_STAGE).odb
-THROUGH_BANK_DATABASE ?= $(BANK_RESULTS)/$(THROUGH_STAGE).odb
+THROUGH_BANK_DATABASE ?= $(BANK_ECO)/$(THROUGH_STAGE).odb
 THROUGH_RUN           ?=
 
 through-bus-pins:
@@ -77,7 +77,7 @@ define library_view
 	@grep -q "bank_$(1).lib from .*/6_final.odb (routed 1)" \
 	  $(COMPACTOR_WORK)/logs/asap7/compactor/base/bank_views_$(1).log || \
 	  { echo "views: bank_$(1).lib was not written from the routed bank (make compactor-views)"; exit 1; }
-	$(call newer,$(COMPACTOR_VIEWS)/bank_$(1).lib,$(BANK_RESULTS)/6_final.odb,compactor-views)
+	$(call newer,$(COMPACTOR_VIEWS)/bank_$(1).lib,$(BANK_ECO)/6_final.odb,compactor-views)
 	cp $(COMPACTOR_VIEWS)/bank_$(1).lib $(VIEWS_WORK)/bank/bank_$(1).lib
 
 endef
@@ -100,9 +100,9 @@ endef
 # The bank's abstract and Liberty are the ones the top was built with, so
 # they must have been written from the routed bank and its extraction.
 views-bank: $(SIGNOFF_WORK)/bank/report.json
-	$(call level_views,bank,$(BANK_WORK),$(BANK_RESULTS),bank-final)
+	$(call level_views,bank,$(BANK_WORK),$(BANK_ECO),bank-final)
 	$(call need,$(COMPACTOR_VIEWS)/bank.lef,compactor-views)
-	$(call newer,$(COMPACTOR_VIEWS)/bank.lef,$(BANK_RESULTS)/6_final.odb,compactor-views)
+	$(call newer,$(COMPACTOR_VIEWS)/bank.lef,$(BANK_ECO)/6_final.odb,compactor-views)
 	cp $(COMPACTOR_VIEWS)/bank.lef $(VIEWS_WORK)/bank/bank.lef
 	$(foreach corner,$(VIEW_CORNERS),$(call library_view,$(corner)))
 
