@@ -96,7 +96,48 @@ registers fell from 680.4 to 635.8 ps.
    Hold endpoints failing    6,182      5,961
    ========================= ========== ==========
 
-Setup repair of tree 10 reached -27.3 ps after about 1,850 moves and
-two hours, on lane-buffer ``entry_valid`` paths through the crossbar
-allocator. Tree 11's repair reached -29.3 ps after 560 moves and was
-stopped, so that its settings could go into the next build.
+Setup repair of tree 10 ended at -13.5 ps after two and a half hours
+(1,870 cells resized, 346 buffers), on ``master/_20883__group1/ENA``,
+the address-channel path that the RTL has since removed. Its hold
+repair then started from -108.4 ps on 7,654 endpoints. Tree 11's repair
+reached -29.3 ps after 560 moves and was stopped, so that its settings
+could go into the next build.
+
+4. Tree 12
+==========
+
+Run top place 05 rebuilt the top from commit c8e4fe9 (the address
+channel fix and the tree settings of tree 11) with bank views written
+from the routed bank of run bank route 05, before its timing ECO.
+Synthesis gave 80,762 cells, and placement ended at +0.07 ps. Tree
+12 read -197.1 ps of setup before repair, now from the core reset copy
+of the AXI4 master (``core_reset``) through 13 gates of its clear logic
+to the enable of a store gate clocked 270 ps ahead of the register.
+Setup repair ended at -9.0 ps after half an hour (2,532 cells resized,
+102 buffers), and hold repair started on 7,908 endpoints.
+
+Hold before repair is set by skew between the gated branches and the
+ungated register tree, which the tree builder balances at SS only. For
+one shift path of tree 10 the launch register, behind a lane buffer's
+gate, is clocked at 683.3 ps at SS and 399.5 ps at FF, and the capture
+register on the register tree at 686.4 ps and 553.0 ps: balanced at SS
+and 154 ps apart at FF. The register tree carries eight delay buffers
+at its root and leaves with long wires (``clkbuf_leaf_9_clk_regs``,
+86.3 ps at FF), so it scales less with the corner than the gated
+branches. Three trees were built from the placement of tree 12 without
+repair to test this, and none changed the picture.
+
+.. table:: Trees before repair, both corners
+
+   ======= ======================================= ============ ============ ==========
+   Tree    Settings beyond tree 12's               Worst setup  Worst hold   Hold ends
+   ======= ======================================= ============ ============ ==========
+   12      (buffers every 50 um, gates 8 in 60 um) -197.1 ps    -175.2 ps    6,532
+   13      register clusters 16 within 25 um       -189.8 ps    -206.3 ps    6,599
+   14      register clusters 12 within 15 um       -191.6 ps    -188.1 ps    6,686
+   15      tree levels balanced                    -197.1 ps    -175.2 ps    6,532
+   ======= ======================================= ============ ============ ==========
+
+Shorter leaves did not reduce the failing hold endpoints, and balancing
+the levels gave the same tree. The split between the gates' tree and
+the register tree, with its delay buffers, is the next thing to change.
