@@ -54,11 +54,14 @@ the AXI4 address channel is empty. Sign-off's `rtl` check passes on the
 placed top of run top place 04, so the differences on axi_awlen and the
 nibble packer are gone. With both corners loaded, the flow gave
 `lite_clk` the fast corner's latency at SS, so the flow mode of the SDC
-now keeps the lite registers on `clk` (runs/compactor_cts_04.rst). On
-tree 10 the setup repair reached -13.5 ps, on the address-channel path
-that the RTL has since removed, and hold repair started from -108.4 ps,
-on shift paths between gated and ungated branches whose skew is about
-150 ps at FF while it is balanced at SS. None of this has been routed.
+now keeps the lite registers on `clk` (runs/compactor_cts_04.rst). The
+top rebuilt from commit c8e4fe9 (run top place 05, 80,762 cells) placed
+at +0.07 ps, and on its tree (tree 12) setup repair ended at -9.0 ps on
+lane-buffer gate enables, with placement parasitics. Hold repair then
+started on 7,908 endpoints, mostly shift paths between gated branches
+and the ungated register tree, which the tree builder balances at SS
+but which lie about 150 ps apart at FF; three trees with shorter leaves
+or balanced levels did not change that. None of this has been routed.
 
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
