@@ -99,7 +99,8 @@ registers fell from 680.4 to 635.8 ps.
 Setup repair of tree 10 ended at -13.5 ps after two and a half hours
 (1,870 cells resized, 346 buffers), on ``master/_20883__group1/ENA``,
 the address-channel path that the RTL has since removed. Its hold
-repair then started from -108.4 ps on 7,654 endpoints. Tree 11's repair
+repair then started from -108.4 ps on 7,654 endpoints and ended at
+-8.7 ps with 5,036 hold buffers; the whole repair took 3 h 35 min. Tree 11's repair
 reached -29.3 ps after 560 moves and was stopped, so that its settings
 could go into the next build.
 
@@ -124,7 +125,7 @@ register on the register tree at 686.4 ps and 553.0 ps: balanced at SS
 and 154 ps apart at FF. The register tree carries eight delay buffers
 at its root and leaves with long wires (``clkbuf_leaf_9_clk_regs``,
 86.3 ps at FF), so it scales less with the corner than the gated
-branches. Three trees were built from the placement of tree 12 without
+branches. Four trees were built from the placement of tree 12 without
 repair to test this, and none changed the picture.
 
 .. table:: Trees before repair, both corners
@@ -136,8 +137,11 @@ repair to test this, and none changed the picture.
    13      register clusters 16 within 25 um       -189.8 ps    -206.3 ps    6,599
    14      register clusters 12 within 15 um       -191.6 ps    -188.1 ps    6,686
    15      tree levels balanced                    -197.1 ps    -175.2 ps    6,532
+   16      clock gates in LVT (ICGx1_ASAP7_75t_L)  -150.5 ps    -171.7 ps    7,622
    ======= ======================================= ============ ============ ==========
 
-Shorter leaves did not reduce the failing hold endpoints, and balancing
-the levels gave the same tree. The split between the gates' tree and
+Shorter leaves did not reduce the failing hold endpoints, balancing the
+levels gave the same tree, and faster gates, whose delay scales less
+between the corners than the RVT gate's (14.6 ps at FF against 39.5 ps
+at SS), helped setup but failed more data inputs on hold. The split between the gates' tree and
 the register tree, with its delay buffers, is the next thing to change.

@@ -39,7 +39,7 @@ and sign-off's DRC deck found none in the bank's GDS.
    bank route 04    GDS, sign-off fail    +6.0      0          +9.9     0        0     4,485         bank_route_03.rst
    top place 04     detailed placement    +0.1      0          n/a      n/a      n/a   n/a           compactor_cts_04.rst
    top tree 09      tree, stopped         -196.2    n/a        -253.2   n/a      n/a   n/a           compactor_cts_04.rst
-   top tree 10      hold repair           -13.5     -14,749    -108.4   n/a      n/a   n/a           compactor_cts_04.rst
+   top tree 10      tree, repaired        -13.5     -134       -8.7     n/a      n/a   n/a           compactor_cts_04.rst
    top tree 11      setup repair, stopped -29.3     n/a        -176.5   n/a      n/a   n/a           compactor_cts_04.rst
    bank route 05    GDS, SIGNOFF PASS     +8.3      0          +10.8    0        0     4,514         bank_route_05.rst
    top place 05     detailed placement    +0.1      0          n/a      n/a      n/a   n/a           compactor_cts_04.rst
@@ -47,4 +47,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 13      tree, no repair       -189.8    n/a        -206.3   n/a      n/a   n/a           compactor_cts_04.rst
    top tree 14      tree, no repair       -191.6    n/a        -188.1   n/a      n/a   n/a           compactor_cts_04.rst
    top tree 15      tree, no repair       -197.1    n/a        -175.2   n/a      n/a   n/a           compactor_cts_04.rst
+   top tree 16      tree, no repair       -150.5    n/a        -171.7   n/a      n/a   n/a           compactor_cts_04.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================
