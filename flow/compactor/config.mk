@@ -141,9 +141,10 @@ export GDS_ALLOW_EMPTY = fakeram7_256x32
 # since a full pass over the spine takes most of an hour.
 export TNS_END_PERCENT = 20
 
-# The top's timing is repaired after the tree and then on the routed
-# database; global routing only routes and measures.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after the tree stops at 10,000 moves, and tree 12 still missed
+# hold by 65.1 ps after 5,222 buffers, so repair runs again on the
+# global-route parasitics, where new buffers are still routed in one pass.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # With clock gates cloned for their register groups, the tree is repaired
 # for setup and hold at both corners.
