@@ -145,3 +145,30 @@ levels gave the same tree, and faster gates, whose delay scales less
 between the corners than the RVT gate's (14.6 ps at FF against 39.5 ps
 at SS), helped setup but failed more data inputs on hold. The split between the gates' tree and
 the register tree, with its delay buffers, is the next thing to change.
+
+5. Global route
+===============
+
+Tree 10's database (old RTL) and tree 12's were routed globally with
+the platform's layer adjustments, tree 12's with repair on global-route
+parasitics. Neither had ended when this record was written: tree 10's
+global route had run its 30 extra iterations against overflow, taken the
+non-default rule off one clock net of the AXI4 master, and started a
+second round of 30 (45 minutes after pin access), and tree 12's had run
+26 extra iterations in 27 minutes. The congestion reports place the
+overflow in the edge bands, where the port registers stand.
+
+.. table:: Overflowing global-route cells by area
+
+   ======= =============================== ========== ==========================
+   Tree    Area (x, y in um, 20 um bins)   Cells      Nets named
+   ======= =============================== ========== ==========================
+   10      160 to 200, 0 to 20 (south)     364 of 388 mostly ``master/``
+   12      40 to 80, 420 to 430 (north)    338 of 583 mostly ``crossbar_spine/``
+   12      160 to 180, 0 to 20 (south)     146 of 583 ``master/``
+   ======= =============================== ========== ==========================
+
+Almost all are horizontal. The south band holds the AXI4 master's port
+registers and the north band the ends of the crossbar spine, both in
+rows 7.5 um deep (``EDGE_BAND``), so the next placement has to spread
+the port logic of these two places before a detailed route is started.
