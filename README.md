@@ -157,9 +157,13 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- the top's rebuild from synthesis with the current RTL, its route,
-  sign-off and flat timing, and the hand-off views, which need both
-  final databases;
+- the top's route, sign-off and flat timing, and the hand-off views,
+  which need both final databases. The top rebuilt from commit c8e4fe9
+  has its tree and repair (tree 12: setup -11.0 ps, hold -65.1 ps with
+  5,222 hold buffers, placement parasitics); its global route, with
+  repair, overflows in the edge bands by the AXI4 master's ports and
+  at the crossbar spine's north end, so the port logic there has to be
+  spread before a detailed route (runs/compactor_cts_04.rst);
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
