@@ -159,7 +159,8 @@ Open, besides the rows of signoff/pending:
 
 - the top's route, sign-off and flat timing, and the hand-off views,
   which need both final databases. The top rebuilt from commit c8e4fe9
-  has its tree and repair (tree 12: setup -11.0 ps, hold -65.1 ps with
+  has its tree and repair (tree 12, after legalization: setup -11.0 ps,
+  hold -65.1 ps with
   5,222 hold buffers, placement parasitics); its global route, with
   repair, overflows in the edge bands by the AXI4 master's ports and
   at the crossbar spine's north end, so the port logic there has to be
