@@ -151,12 +151,13 @@ the register tree, with its delay buffers, is the next thing to change.
 
 Tree 10's database (old RTL) and tree 12's were routed globally with
 the platform's layer adjustments, tree 12's with repair on global-route
-parasitics. Neither had ended when this record was written: tree 10's
-global route had run its 30 extra iterations against overflow, taken the
-non-default rule off one clock net of the AXI4 master, and started a
-second round of 30 (45 minutes after pin access), and tree 12's had run
-26 extra iterations in 27 minutes. The congestion reports place the
-overflow in the edge bands, where the port registers stand.
+parasitics. Neither removed its overflow: tree 10's global route ran
+133 extra iterations in about 2 h 20 min after pin access, taking the
+non-default rule off clock nets of the AXI4 master between rounds of
+30, and tree 12's ran 83 in about 2 h, and both were still running when
+the stop came, so neither reached repair or a saved database. The
+congestion reports place the overflow in the edge bands, where the port
+registers stand.
 
 .. table:: Overflowing global-route cells by area
 
