@@ -48,4 +48,6 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 14      tree, no repair       -191.6    n/a        -188.1   n/a      n/a   n/a           compactor_cts_04.rst
    top tree 15      tree, no repair       -197.1    n/a        -175.2   n/a      n/a   n/a           compactor_cts_04.rst
    top tree 16      tree, no repair       -150.5    n/a        -171.7   n/a      n/a   n/a           compactor_cts_04.rst
+   top place 06     detailed placement    -2.6      -6.1       -4.0     0 (GRT)  n/a   n/a           compactor_place_06.rst
+   top place 07     detailed placement    -2.4      -4.4       -3.0     0 (GRT)  n/a   n/a           compactor_place_06.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -64,6 +64,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(COMPACTOR_VIEWS)/bank_fast.lib
 export SPINE_WIDTH       = 55.0
 export BANK_CHANNEL_MAX  = 10.0
 export EDGE_BAND         = 7.5
+# Beyond 20 um of the spine the edge bands take cells only up to 20% of
+# their area: placed so, the top routed globally with no overflow and 10%
+# less wire (runs top place 06 and 07, against 11 overflowing cells on top
+# place 05 and several hundred once its tree and hold buffers were in).
+export EDGE_BAND_REACH   ?= 20.0
+export EDGE_BAND_DENSITY ?= 20
 export CORE_MARGIN       = 1.08
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -74,7 +80,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.62
+# The edge bands' blockages take about 2,000 um2 of rows from placement.
+export PLACE_DENSITY      = 0.65
 export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------
@@ -149,3 +156,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # With clock gates cloned for their register groups, the tree is repaired
 # for setup and hold at both corners.
 export TREE_REPAIR = both
+
+# Scan chains are ordered again by clock leaf once the tree is built
+# (scan_restitch.tcl). On tree 12's database, bands of 40 um took the
+# failing scan-input hold endpoints at the fast corner from 2,423 to 1,205
+# for 22 mm more chain wire; bands of 20 um reached 1,588.
+export SCAN_RESTITCH      = 1
+export SCAN_RESTITCH_KEY  = both
+export SCAN_RESTITCH_BAND = 40

@@ -7,6 +7,15 @@ load_stage 3_3_repair
 
 source $::env(FASTROUTE_TCL)
 
+# The detailed placer takes every blockage as hard, even a partial one, and
+# the edge bands' port buffers would find no row; global placement has
+# already kept the bands sparse, so their blockages go before legalization.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0 && [$blockage getMaxDensity] > 0.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

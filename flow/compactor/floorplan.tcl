@@ -116,6 +116,38 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
 }
 check_macros
 
+# ----------------------------------------------------------------------------
+# Edge bands
+# ----------------------------------------------------------------------------
+
+# The banks block M1 to M6, so a net in an edge band runs east or west only
+# in the band's own 7.5 um of M2, M4 and M6. Placed without limit, the AXI4
+# master's and the crossbar spine's cells spread along the whole band, and
+# global routing overflowed there on every tree of the reworked top (runs
+# top tree 10 and 12, and their placement alone). Beyond EDGE_BAND_REACH of
+# the spine a partial blockage caps the band at EDGE_BAND_DENSITY percent,
+# which leaves room for the through bus's port buffers under the columns.
+# The detailed placer takes a partial blockage as hard, so detail_place.tcl
+# removes these before legalization.
+set reach [dbu $::env(EDGE_BAND_REACH)]
+set core  [$block getCoreArea]
+set spine_low  [expr {$left_x + $width}]
+set spine_high $right_x
+set band_blockages 0
+foreach {y_low y_high} [list [$core yMin] $south_y \
+                          [expr {$south_y + 3 * $step + $height}] [$core yMax]] {
+  foreach {x_low x_high} [list [$core xMin] [expr {$spine_low - $reach}] \
+                            [expr {$spine_high + $reach}] [$core xMax]] {
+    if {$x_high > $x_low && $y_high > $y_low} {
+      set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+      $blockage setMaxDensity $::env(EDGE_BAND_DENSITY)
+      incr band_blockages
+    }
+  }
+}
+puts [format "Edge bands: %d blockages of %s%% beyond %.1f um of the spine" \
+  $band_blockages $::env(EDGE_BAND_DENSITY) [microns $reach]]
+
 puts [format "Floorplan: die %.3f x %.3f um, spine %.3f um, channels %.3f um, bands %.3f um" \
   [microns $die_width] [microns $die_height] [microns [expr {$right_x - $left_x - $width}]] \
   [microns [expr {$step - $height}]] [microns [expr {$south_y - $margin}]]]

@@ -328,6 +328,16 @@ if {[info exists ::env(EARLY_ROOT_CLOCK)]} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains on the built tree
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source $::env(BANK_SCRIPTS)/scan_restitch.tcl
+  restitch_chains $::env(SCAN_CHAIN_FIRST) $::env(SCAN_CHAIN_COUNT)
+  estimate_parasitics -placement
+}
+
 # The tree before repair is kept for inspection.
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 

@@ -61,7 +61,14 @@ lane-buffer gate enables, with placement parasitics. Hold repair then
 started on 7,908 endpoints, mostly shift paths between gated branches
 and the ungated register tree, which the tree builder balances at SS
 but which lie about 150 ps apart at FF; three trees with shorter leaves
-or balanced levels did not change that. None of this has been routed.
+or balanced levels did not change that. The edge bands now take cells
+only near the spine (partial blockages beyond 20 um, capped at 20%), and
+the same synthesis placed so (run top place 06) routed globally with no
+overflow and 10% less wire, against 11 overflowing cells on run top
+place 05's placement alone. The scan chains are ordered again by clock
+leaf once the tree is built, which on tree 12 halved the failing
+scan-input hold endpoints at FF (runs/compactor_place_06.rst). None of
+this has been routed in detail.
 
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
@@ -162,9 +169,11 @@ Open, besides the rows of signoff/pending:
   has its tree and repair (tree 12, after legalization: setup -11.0 ps,
   hold -65.1 ps with
   5,222 hold buffers, placement parasitics); its global route, with
-  repair, overflows in the edge bands by the AXI4 master's ports and
-  at the crossbar spine's north end, so the port logic there has to be
-  spread before a detailed route (runs/compactor_cts_04.rst);
+  repair, overflowed in the edge bands by the AXI4 master's ports and
+  at the crossbar spine's north end (runs/compactor_cts_04.rst); the
+  bands are now kept sparse beyond 20 um of the spine, and run top
+  place 06 routes globally with no overflow before its tree
+  (runs/compactor_place_06.rst);
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
