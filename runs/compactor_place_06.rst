@@ -98,6 +98,12 @@ and was not repaired, so where they lie is not known.
 4. Tree 17
 ==========
 
+On run top place 06's tree the stage moved 19,086 flops and took the
+chains' links from 99,426 um to 138,259 um. The tree's database before
+repair (``4_0_tree.odb``), written as a netlist, passes the project's
+scan shift simulation with the bank's final netlist: 52 chains, 53,554
+flops, every chain PASS.
+
 Tree 17 is built on run top place 06 with the restitch stage, both
 corners repaired after the tree. Its figures are in the run table once
 the stage has ended.
