@@ -105,5 +105,30 @@ scan shift simulation with the bank's final netlist: 52 chains, 53,554
 flops, every chain PASS.
 
 Tree 17 is built on run top place 06 with the restitch stage, both
-corners repaired after the tree. Its figures are in the run table once
-the stage has ended.
+corners repaired after the tree. Before repair it read -161.7 ps of
+setup at SS on 802 endpoints (tree 12: -229.1 ps on 736), again on
+store gate enables of the AXI4 master.
+
+Setup repair then stopped improving the worst path at -71.6 ps, on
+``scan_out[3]``, the output of ``bank_0``'s last scan chain, which runs
+from the north-west bank to the scan ports on the south edge. On the
+tree's database before repair:
+
+::
+
+    471.0   bank_0/clk (early tap)
+   1009.0   bank_0/scan_out[3]    538.0 ps, 49.5 fF, 303.9 ps slew
+   1285.8   scan_out[3]           three repair buffers over 320 um
+   1168.9   required: mean capture 598.9 ps, uncertainty 30 ps,
+            output delay 400 ps
+   -116.9   slack
+
+A buffer beside the bank's pin (tried on that database for every bank
+output whose nearest load lay over 20 um away, 2,609 buffers) took the
+bank's arc only from 538.0 to 497.7 ps and the path to -114.6 ps, and
+was not kept. The bank's own budget leaves 600 ps outside it for its
+scan outputs in the func mode, of which the top's port budget takes
+400 ps; the pin is reached 410 ps after the mean capture edge, so about
+160 ps remain for the 400 um from the north banks to the south edge.
+This is a budget between the two levels, not a fault of the tree, and
+is set out for the next pass rather than eased.
