@@ -67,8 +67,12 @@ the same synthesis placed so (run top place 06) routed globally with no
 overflow and 10% less wire, against 11 overflowing cells on run top
 place 05's placement alone. The scan chains are ordered again by clock
 leaf once the tree is built, which on tree 12 halved the failing
-scan-input hold endpoints at FF (runs/compactor_place_06.rst). None of
-this has been routed in detail.
+scan-input hold endpoints at FF (runs/compactor_place_06.rst). On that
+placement, tree 17 read -161.7 ps of setup before repair (tree 12:
+-229.1 ps); setup repair then held at -71.6 ps on `scan_out[3]`, the
+output of `bank_0`'s last chain, which has about 160 ps left for the
+400 um to the south edge between the bank's and the top's func-mode
+budgets. None of this has been routed in detail.
 
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
@@ -83,8 +87,9 @@ figures, bench, mutants and coverage included, come from the sign-off of
 run bank route 05 (commit 66e9944). The top's bench and mutant figures
 come from `signoff run --only` on commit e374483 and its coverage from
 commit 1b96048; its layout figures come from runs top place 04 and top
-tree 10 at placement parasitics (commits cc14203 and 2921633) and from
-top route 02 (commit e68de6b). The SRAM has a typical view only, so
+tree 10 at placement parasitics (commits cc14203 and 2921633), runs top
+place 06 and tree 17 (flow of commit fb6566e on the synthesis of commit
+c8e4fe9) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -174,6 +179,11 @@ Open, besides the rows of signoff/pending:
   bands are now kept sparse beyond 20 um of the spine, and run top
   place 06 routes globally with no overflow before its tree
   (runs/compactor_place_06.rst);
+- the scan outputs of the north banks' chains: the bank's func-mode
+  budget for `scan_out` (600 ps outside it) and the top's (400 ps)
+  leave about 160 ps for the route from `bank_0` to the south edge,
+  where tree 17 reads -116.9 ps before repair and -71.6 ps during it;
+  a buffer at the bank pin gains 2 ps (runs/compactor_place_06.rst);
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
