@@ -132,3 +132,26 @@ scan outputs in the func mode, of which the top's port budget takes
 160 ps remain for the 400 um from the north banks to the south edge.
 This is a budget between the two levels, not a fault of the tree, and
 is set out for the next pass rather than eased.
+
+The stage ended after 1 h 45 min on 8 threads (repair 6,018 s). Its own
+lines, placement parasitics, after legalization:
+
+::
+
+    [INFO RSZ-0040] Inserted 508 buffers.
+    [INFO RSZ-0051] Resized 2183 instances: 130 up, 4 up match, 0 down, 2049 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 7224 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 11244 hold buffers.
+    worst slack max -49.08
+    worst slack min 9.40
+    tns max -480.49
+    Total cells:                  100471
+
+Hold is met at both corners within the 10 ps margin for the first time
+on the top, but with 11,244 hold buffers against tree 12's 5,222 (which
+stopped at -65.1 ps), and repair found 7,224 failing endpoints against
+tree 12's 7,908, so the new scan order did not lower the count that
+repair met with its margin of 10 ps. Setup misses on 18 endpoints,
+worst ``scan_out[3]`` (-49.1 ps). The cell count, 100,471, stays within
+the limit of 166,000.

@@ -50,5 +50,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 16      tree, no repair       -150.5    n/a        -171.7   n/a      n/a   n/a           compactor_cts_04.rst
    top place 06     detailed placement    -2.6      -6.1       -4.0     0 (GRT)  n/a   n/a           compactor_place_06.rst
    top place 07     detailed placement    -2.4      -4.4       -3.0     0 (GRT)  n/a   n/a           compactor_place_06.rst
-   top tree 17      setup repair, unended -71.6     -17,725    n/a      n/a      n/a   n/a           compactor_place_06.rst
+   top tree 17      tree, repaired        -49.1     -480       +9.4     n/a      n/a   n/a           compactor_place_06.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

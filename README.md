@@ -69,10 +69,12 @@ place 05's placement alone. The scan chains are ordered again by clock
 leaf once the tree is built, which on tree 12 halved the failing
 scan-input hold endpoints at FF (runs/compactor_place_06.rst). On that
 placement, tree 17 read -161.7 ps of setup before repair (tree 12:
--229.1 ps); setup repair then held at -71.6 ps on `scan_out[3]`, the
-output of `bank_0`'s last chain, which has about 160 ps left for the
-400 um to the south edge between the bank's and the top's func-mode
-budgets. None of this has been routed in detail.
+-229.1 ps) and after repair -49.1 ps on 18 endpoints with hold met
+(+9.4 ps, 11,244 hold buffers, 100,471 cells, placement parasitics).
+The worst is `scan_out[3]`, the output of `bank_0`'s last chain, which
+has about 160 ps left for the 400 um to the south edge between the
+bank's and the top's func-mode budgets. None of this has been routed in
+detail.
 
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
@@ -182,7 +184,7 @@ Open, besides the rows of signoff/pending:
 - the scan outputs of the north banks' chains: the bank's func-mode
   budget for `scan_out` (600 ps outside it) and the top's (400 ps)
   leave about 160 ps for the route from `bank_0` to the south edge,
-  where tree 17 reads -116.9 ps before repair and -71.6 ps during it;
+  where tree 17 reads -116.9 ps before repair and -49.1 ps after it;
   a buffer at the bank pin gains 2 ps (runs/compactor_place_06.rst);
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
