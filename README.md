@@ -173,14 +173,14 @@ Open, besides the rows of signoff/pending:
 
 - the top's route, sign-off and flat timing, and the hand-off views,
   which need both final databases. The top rebuilt from commit c8e4fe9
-  has its tree and repair (tree 12, after legalization: setup -11.0 ps,
-  hold -65.1 ps with
-  5,222 hold buffers, placement parasitics); its global route, with
-  repair, overflowed in the edge bands by the AXI4 master's ports and
-  at the crossbar spine's north end (runs/compactor_cts_04.rst); the
-  bands are now kept sparse beyond 20 um of the spine, and run top
-  place 06 routes globally with no overflow before its tree
-  (runs/compactor_place_06.rst);
+  overflowed in global routing in the edge bands by the AXI4 master's
+  ports and at the crossbar spine's north end (trees 10 and 12,
+  runs/compactor_cts_04.rst); the bands are now kept sparse beyond
+  20 um of the spine, run top place 06 routes globally with no
+  overflow before its tree, and its tree 17 is repaired to -49.1 ps of
+  setup with hold met (placement parasitics,
+  runs/compactor_place_06.rst); its global and detailed routes have
+  not run;
 - the scan outputs of the north banks' chains: the bank's func-mode
   budget for `scan_out` (600 ps outside it) and the top's (400 ps)
   leave about 160 ps for the route from `bank_0` to the south edge,
