@@ -155,3 +155,14 @@ tree 12's 7,908, so the new scan order did not lower the count that
 repair met with its margin of 10 ps. Setup misses on 18 endpoints,
 worst ``scan_out[3]`` (-49.1 ps). The cell count, 100,471, stays within
 the limit of 166,000.
+
+5. Global route of tree 17
+==========================
+
+The global route of tree 17 (12 threads, repair after it enabled) was
+started once the tree stage had ended. Unlike the placed database
+alone, it did not route in its first pass: it entered the router's extra
+iterations to remove overflow, and was at iteration 14 of 30, with no
+congestion report yet, when this record was written. The tree's buffers
+and the 11,244 hold buffers are the difference from the placed database;
+where the overflow lies is not known yet.
