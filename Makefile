@@ -82,7 +82,7 @@ scan-shift-bank:
 	  --set rst_n=1 --build build/scan_shift/bank
 
 scan-shift-top:
-	$(PYTHON) scripts/scan_shift.py $(COMPACTOR_RESULTS)/6_final.v $(BANK_ECO)/6_final.v \
+	$(PYTHON) scripts/scan_shift.py $(COMPACTOR_ECO)/6_final.v $(BANK_ECO)/6_final.v \
 	  --top compactor --chains 52 --set rst_n=1 --set rst_lite_n=1 --build build/scan_shift/compactor
 
 # Targets that sign-off does not measure: SLVT share, utilization,

@@ -35,7 +35,7 @@ COMPACTOR_STAGE = $(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_S
 COMPACTOR_COMMON := flow/scripts/stage.tcl constraints/compactor_func.sdc $(COMPACTOR_CONFIG)
 
 .PHONY: compactor-views compactor-synth compactor-floorplan compactor-place \
-        compactor-cts compactor-route compactor-final compactor-early \
+        compactor-cts compactor-route compactor-final compactor-eco compactor-early \
         compactor-clean compactor-run
 
 # ----------------------------------------------------------------------------
@@ -141,12 +141,24 @@ $(COMPACTOR_RESULTS)/5_1_grt.odb: $(COMPACTOR_RESULTS)/4_1_cts.odb $(COMPACTOR_R
 $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 	$(COMPACTOR_ORFS) do-5_2_route
 
-$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb
+# The routed database is finished by the flow and extracted, then the
+# timing ECO swaps threshold voltages on the extraction and routes again
+# only what it has to (flow/scripts/eco.tcl), as on the bank. The ECO's
+# result is the top's final database.
+COMPACTOR_ECO := $(COMPACTOR_WORK)/results/asap7/compactor/eco
+
+compactor-eco: $(COMPACTOR_WORK)/final.gds
+
+$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco.tcl
 	$(COMPACTOR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
-	$(COMPACTOR_ORFS) do-gds
-	cp $(COMPACTOR_RESULTS)/6_final.odb $(COMPACTOR_WORK)/final.odb
-	cp $(COMPACTOR_RESULTS)/6_final.gds $(COMPACTOR_WORK)/final.gds
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_DATABASE=$(COMPACTOR_RESULTS)/6_final.odb ECO_PARASITICS=$(COMPACTOR_RESULTS)/6_final.spef \
+	  ECO_RESULTS=$(COMPACTOR_ECO)
+	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-6_report
+	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-gds
+	cp $(COMPACTOR_ECO)/6_final.odb $(COMPACTOR_WORK)/final.odb
+	cp $(COMPACTOR_ECO)/6_final.gds $(COMPACTOR_WORK)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -23,7 +23,7 @@ newer = @test $(1) -nt $(2) || { echo "views: $(1) is older than $(2) (make $(3)
 # build names its databases, and says so in its first lines. THROUGH_RUN
 # names the run that made them.
 THROUGH_STAGE         ?= 6_final
-THROUGH_TOP_DATABASE  ?= $(COMPACTOR_RESULTS)/$(THROUGH_STAGE).odb
+THROUGH_TOP_DATABASE  ?= $(COMPACTOR_ECO)/$(THROUGH_STAGE).odb
 THROUGH_BANK_DATABASE ?= $(BANK_ECO)/$(THROUGH_STAGE).odb
 THROUGH_RUN           ?=
 
@@ -110,9 +110,9 @@ views-bank: $(SIGNOFF_WORK)/bank/report.json
 # ADDITIONAL_GDS, so it must be newer than the bank's GDS and hold eight
 # banks with their layout.
 views-compactor: $(SIGNOFF_WORK)/compactor/report.json
-	$(call level_views,compactor,$(COMPACTOR_WORK),$(COMPACTOR_RESULTS),compactor-final)
+	$(call level_views,compactor,$(COMPACTOR_WORK),$(COMPACTOR_ECO),compactor-final)
 	$(call newer,$(COMPACTOR_WORK)/final.gds,$(BANK_WORK)/final.gds,compactor-final)
 	klayout -zz -r scripts/check_gds_merge.py -rd gds=$(VIEWS_WORK)/compactor/compactor.gds
-	ABSTRACT_DATABASE=$(COMPACTOR_RESULTS)/6_final.odb ABSTRACT_LEF=$(VIEWS_WORK)/compactor/compactor.lef \
+	ABSTRACT_DATABASE=$(COMPACTOR_ECO)/6_final.odb ABSTRACT_LEF=$(VIEWS_WORK)/compactor/compactor.lef \
 	  openroad -exit -no_splash -threads 2 -log $(VIEWS_WORK)/compactor/abstract.log scripts/write_abstract.tcl
 	$(call need,$(VIEWS_WORK)/compactor/compactor.lef,views)

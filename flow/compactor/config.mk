@@ -136,6 +136,14 @@ export PRE_FINAL_REPORT_TCL   = $(COMPACTOR_ROOT)/flow/scripts/sdc_after_tree.tc
 export ROUTE_SETUP_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# The routed top's ECO works as the bank's (flow/scripts/eco.tcl):
+# threshold-voltage swaps timed on the extraction, then repair from
+# global-route estimates with the same margins.
+export ECO_SWAP_MARGIN        = 5
+export ECO_SETUP_MARGIN       = 80
+export ECO_SLEW_MARGIN        = 30
+export ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_R
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1
@@ -148,10 +156,23 @@ export GDS_ALLOW_EMPTY = fakeram7_256x32
 # since a full pass over the spine takes most of an hour.
 export TNS_END_PERCENT = 20
 
-# Repair after the tree stops at 10,000 moves, and tree 12 still missed
-# hold by 65.1 ps after 5,222 buffers, so repair runs again on the
-# global-route parasitics, where new buffers are still routed in one pass.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Tree 17 met hold after the tree's repair (+9.4 ps at placement
+# parasitics) and missed setup only on scan outputs of the north banks,
+# whose fix is a change of chain order that repair cannot make. Repair on
+# global-route parasitics is therefore left out, and the routed database's
+# ECO stage repairs on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Global-route capacity by layer. The stock 0.25 on every layer left tree
+# 17 with 11,216 cells of overflow before the extra iterations, 11,067 of
+# them vertical and in the spine, where every lane, drain and control wire
+# runs north and south beside the crossbar (M3 67%, M5 61% used); the extra
+# iterations had not removed it after 14 of 30 (about 20 minutes). M5 and
+# M7 carry no cell pins, so less is held back there: with 0.15 and 0.10
+# the overflow before the extra iterations was 5,263, and none remained
+# after four (2 min, runs/compactor_route_03.rst). M2 to M4 keep the stock
+# share, since the detailed router needs their room for pin access.
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.25 M7 0.10
 
 # With clock gates cloned for their register groups, the tree is repaired
 # for setup and hold at both corners.
@@ -164,3 +185,10 @@ export TREE_REPAIR = both
 export SCAN_RESTITCH      = 1
 export SCAN_RESTITCH_KEY  = both
 export SCAN_RESTITCH_BAND = 40
+
+# Bank chains whose bank lies more than 150 um from the south edge (the
+# north half, 16 chains) end on the last flop of one of the top's own core
+# chains before global routing (scan_tails.tcl), since their scan outputs
+# cannot cross the top within the func-mode port budget.
+export SCAN_TAILS      = 1
+export SCAN_TAIL_REACH = 150

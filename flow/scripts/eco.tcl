@@ -138,6 +138,11 @@ foreach inst [$block getInsts] {
 # Routing layers and adjustments are session settings, not kept in the
 # database.
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 global_route -start_incremental
 remove_fillers
 
