@@ -1,0 +1,153 @@
+.. ===========================================================================
+.. compactor_route_03.rst : global and detailed route of tree 17
+.. ===========================================================================
+
+=============================================================
+Compactor top level: route 03 (tree 17, placement of run 06)
+=============================================================
+
+Run top route 03 takes tree 17 (runs/compactor_place_06.rst, section 4)
+to global and detailed routing, in the build folder of run top place 06,
+with 14 threads for both stages. Global routing runs the flow of commit
+1c8fb7c.
+
+1. Overflow of tree 17 at the stock layer adjustments
+=====================================================
+
+The first global route of tree 17 (12 threads, the platform's adjustment
+of 0.25 on every layer, repair on global-route parasitics) entered the
+router's extra iterations and had not left them after 14 of 30, about 20
+minutes in. A global route of the same database without extra
+iterations (``-congestion_iterations 0``, 4 threads, 19 s of routing)
+showed where:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              690919        251484           36.40%             2 /  0 / 18
+   M3             1028822        688900           66.96%             0 /  7 / 6547
+   M4              770640        191281           24.82%             2 /  0 / 79
+   M5              760290        465282           61.20%             0 /  4 / 4060
+   M6              478978         37209            7.77%             2 /  0 / 52
+   M7              417340        216563           51.89%             0 /  4 / 460
+   Total          4146989       1850719           44.63%             6 / 15 / 11216
+
+11,067 of the 11,216 overflowing cells are vertical, and counted in
+bins of 20 by 40 um they lie in the spine (x = 80 to 160 um), the most at
+x = 140 to 160 um and y = 160 to 320 um. The same route of the databases
+before them gives the share of each step:
+
+.. table:: Overflow before the extra iterations, stock adjustments
+
+   ============================================ ========== ============
+   Database of run top place 06                 Overflow   Wire (um)
+   ============================================ ========== ============
+   3_place (placement, 0 after iterations)      5,445      1,136,017
+   4_0_tree (tree and scan restitch)            10,482     1,240,042
+   4_cts (after repair, 11,244 hold buffers)    11,216     1,261,763
+   ============================================ ========== ============
+
+The tree and the restitched chains bring the added demand (104 mm of
+wire, 39 mm of it chain links); the hold buffers add 734 cells. The nets
+in the hot bins are the spine's own lane, delivery and request wires,
+with the clock nets of the lane buffers' gated branches among them: the
+spine runs every lane, drain and control wire north and south beside
+the crossbar, as the specification's floorplan section plans, and its
+vertical layers are the limit (M3 67% and M5 61% used over the whole
+die).
+
+2. Layer adjustments
+====================
+
+M5 and M7 carry no cell pins, so the detailed router needs less of their
+room than of M2 to M4, where it finds pin access. With the adjustment
+on M5 lowered to 0.15 and on M7 to 0.10, and the stock 0.25 kept on M2
+to M4 and M6, the same route without extra iterations overflowed in
+5,263 cells (3 threads), as the placement alone did, and with 30 extra
+iterations allowed (8 threads) it ended after four with none:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M3             1028822        656137           63.78%             0 /  0 /  0
+   M5              846342        464698           54.91%             0 /  0 /  0
+   M7              531513        233844           44.00%             0 /  0 /  0
+   Total          4347214       1854886           42.67%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1263848 um
+   [INFO GRT-0303] Global routing runtime = 00:02:01
+
+A second setting (0.35, 0.30, 0.20, 0.15, 0.15 and 0.10 on M2 to M7)
+overflowed in 6,495 cells before the iterations and was not taken
+further. The flow now sets the adjustments before global routing
+(``GRT_LAYER_ADJUSTMENTS`` in the top's configuration, applied by
+flow/scripts/grt_pre.tcl and by the ECO's incremental route).
+
+3. Scan outputs of the north banks
+==================================
+
+Tree 17's worst setup path after repair was ``scan_out[3]``, from
+``bank_0``'s last chain to the south edge: the bank's output arrives
+471 ps (early tap) plus 538 ps (its clock-to-output arc) after the edge,
+and the top's func-mode budget of 400 ps outside the port leaves about
+160 ps for 400 um (-116.9 ps before repair, -49.1 ps after it; a buffer
+at the bank pin gained 2 ps). The budgets are the locked port limits and
+the bank's own, so the chain order changes instead: before global
+routing, each bank chain whose bank lies more than 150 um from the south
+edge (``bank_0``, ``bank_1``, ``bank_4`` and ``bank_5``, 16 chains) ends
+on the last flop of one of the top's own core chains, which end near the
+scan ports, and that own chain ends one flop earlier
+(flow/scripts/scan_tails.tcl). No cell is added or moved. The flop takes
+the bank's output in a full cycle and drives the port from 9.6 to
+35.3 um away:
+
+.. code-block:: text
+
+   Scan tail: scan_out[3] ends on sequencer/drain_size_base\[25\]$_DFFE_PP_ of scan_out[38] (26.8 um from its port buffer); scan_out[38] ends one flop earlier
+   Scan tails: 16 bank chains end on a flop of the top
+
+4. Global route
+===============
+
+The flow's global route (pin access 4 min 24 s, 30 extra iterations
+allowed, no repair on its parasitics since ``SKIP_INCREMENTAL_REPAIR``
+is now 1, antenna check) took 9 min 13 s at 14 threads and 5.2 GB:
+
+.. code-block:: text
+
+   M2              690919        266817           38.62%             0 /  0 /  0
+   M3             1028822        646826           62.87%             0 /  0 /  0
+   M4              770640        189149           24.54%             0 /  0 /  0
+   M5              846342        463638           54.78%             0 /  0 /  0
+   M6              478978         49391           10.31%             0 /  0 /  0
+   M7              531513        246266           46.33%             0 /  0 /  0
+   Total          4347214       1862087           42.83%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1269411 um
+   [INFO ANT-0002] Found 0 net violations.
+
+Timed on its own global route (the flow's SDC read again on the tree,
+both corners loaded, one thread):
+
+.. code-block:: text
+
+   worst slack max -46.2
+   worst slack min -22.6
+   tns max -2251.7
+   setup violating endpoints 149
+   hold violating endpoints 346
+
+The scan outputs now meet setup with room (``scan_out[3]`` +458.2 ps).
+The worst setup path runs inside the AXI4 master, from a burst-state
+register through a BUFx24 with 93 loads to ``axi_wdata[40]``, with its
+launch clock at 619.9 ps and its capture clock at 498.6 ps, so that
+121 ps of the miss is the tree's skew between the master's groups. The
+hold misses are at FF, on scan inputs of delivery registers and on data
+inputs of lane buffer 12 (at most -22.6 ps). 294 pins exceed the
+320 ps slew limit in this session, 225 of them the test enables of the
+AXI4 master's clock gates, which the flow's SDC leaves switching and
+sign-off holds constant in both modes. These misses are left to the
+routed database's ECO, on extracted parasitics.
+
+5. Detailed route
+=================
+
+The detailed route started at 17:40 on 14 threads.
