@@ -178,3 +178,31 @@ fail.
 Not checked here are the scatter path from a corner bank at extracted
 timing on a repaired tree, and the timing of a two-round allocator,
 which was never synthesized.
+
+5. Scan port budget of the north banks
+======================================
+
+The plan gives the scan ports the south edge and states their budget
+only for the shift mode (3.0 ns at 10 ns). In the func mode the locked
+port limits give every other port, the scan outputs included, 400 ps
+outside the top, and the bank's own SDC keeps 600 ps outside the bank
+for its scan outputs. A bank chain that runs from the south edge through
+a bank in the north half and straight back to its port then has about
+160 ps for the 400 um from ``bank_0`` to the south edge: the bank's
+output arrives 471 ps (early tap) plus 538 ps (clock-to-output) after
+the edge.
+
+.. table:: Scan port budget
+
+   ==== ======== ============================================================ ============================================================ ==========================================
+   Id   Severity Failing case                                                 Fix                                                          Cover
+   ==== ======== ============================================================ ============================================================ ==========================================
+   P1   medium   Tree 17: ``scan_out[3]`` from ``bank_0``'s last chain        Before global routing, each bank chain of a bank more than   run top route 03 (``scan_out[3]``
+                 misses setup by 116.9 ps before repair and 49.1 ps after     150 um from the south edge ends on the last flop of one of   +458.2 ps at global-route parasitics);
+                 it; a buffer at the bank pin gains 2 ps.                     the top's own core chains, near the ports, which the own     scan shift simulation of the routed top
+                                                                              chain gives up (flow/scripts/scan_tails.tcl). No budget or
+                                                                              limit changes.
+   ==== ======== ============================================================ ============================================================ ==========================================
+
+The scan shift simulation has not yet run on a top netlist with the new
+chain ends, so the cover of P1 is open until it does.
