@@ -204,5 +204,7 @@ the edge.
                                                                               limit changes.
    ==== ======== ============================================================ ============================================================ ==========================================
 
-The scan shift simulation has not yet run on a top netlist with the new
-chain ends, so the cover of P1 is open until it does.
+The project's scan shift simulation passes on the netlist of run top
+route 03's global route with the bank views' netlist (52 chains, 53,554
+flops; the new chain ends at 1,059 and 1,060 flops, the shortened own
+chains at 1,027 and 1,028). The routed top's sign-off has not run yet.

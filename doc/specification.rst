@@ -423,6 +423,11 @@ Scan is full. Every flop becomes an ``SDFHx1`` by script after synthesis,
 and chains are stitched by location after global placement, at most
 1,200 flops each. The bank has four chains and the top twenty of its
 own (about 19,300 flops), and every bank chain is a chain of the block, so the block has 52.
+A chain through a bank in the north half (``bank_0``, ``bank_1``,
+``bank_4`` and ``bank_5``) ends on one flop of the top near the scan
+ports, the last flop of one of the top's own chains, which then ends
+one flop earlier: the bank's scan output could not reach the south edge
+within the func mode's port budget otherwise (design review, P1).
 The synchronizer flops are left out of the chains by name, and every
 clock gate's test enable is tied to ``scan_en``. Scan ports are declared
 in the RTL of both levels, so that the partition's abstract and RTL

@@ -147,6 +147,18 @@ AXI4 master's clock gates, which the flow's SDC leaves switching and
 sign-off holds constant in both modes. These misses are left to the
 routed database's ECO, on extracted parasitics.
 
+The project's scan shift simulation (scripts/scan_shift.py, one job)
+passes on the netlist written from this global route, with the bank's
+final netlist:
+
+.. code-block:: text
+
+   Chains traced: 52 of 52 ports, 53554 of 53554 scan flops on a chain (13.2 s)
+       0    1059       1     1059/1  PASS
+       3    1060       0     1060/0  PASS
+      38    1027       1     1027/1  PASS
+   PASS  scan shift of compactor: 52 chains, 53554 flops (276.9 s)
+
 5. Detailed route
 =================
 
