@@ -162,4 +162,59 @@ final netlist:
 5. Detailed route
 =================
 
-The detailed route started at 17:40 on 14 threads.
+The flow's detailed route (14 threads, up to 64 iterations) ended with
+no violation after 28 iterations and 4 h 35 min in all (16,457 s in the
+router), at 35.1 GB of peak memory:
+
+.. table:: Detailed routing of the top, 14 threads
+
+   ============================ ============ ================ ============
+   Iteration                    Violations   Elapsed (h:mm)   Memory (GB)
+   ============================ ============ ================ ============
+   0                            50,837       0:42             29.4
+   1                            10,546       1:05             30.6
+   2                            8,263        0:53             30.2
+   3                            733          0:37             30.0
+   4                            182          0:17             29.9
+   5 and 6                      75           0:18             29.8
+   7 to 11 (guide tiles)        6            0:33             29.8
+   12 to 27                     3            0:05             29.8
+   28 (stubborn tiles)          0            0:00             29.8
+   ============================ ============ ================ ============
+
+.. code-block:: text
+
+   Total wire length = 1069044 um.
+   Total number of vias = 1244638.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The last violations of iterations 5 to 27 lay at x = 131 to 147 um and
+y = 72 to 74 um, in the AXI4 master, between signal nets and the
+double-spaced root nets of its gated clock groups
+(``clknet_0_master/_12788__group2`` and its neighbours), on M3.
+Against run top route 02 (10 threads, 41,797 violations after the first
+iteration, 5 h 51 min, 1,038,264 um), the first iteration left more
+violations and the route took less time on four more threads.
+
+6. Extraction and ECO
+=====================
+
+The flow's finishing stages (fill, final report with extraction) took
+7 min. The ECO stage (flow/scripts/eco.tcl, 14 threads) read the
+extraction at both corners and swapped cells to faster flavors on the
+worst paths:
+
+.. code-block:: text
+
+   worst slack max -84.85
+   worst slack min -15.06
+   tns max -5701.69
+   worst slack max -14.23
+   tns max -424.95
+   ECO: 499 cells swapped, setup -14.2 ps, hold -15.1 ps
+
+The loop stopped at its limit of 500 swaps. Repair then went on from
+global-route estimates after the incremental router started, where the
+worst setup slack read +10.4 ps at its first iteration, 24.6 ps better
+than the extraction after the swaps.
