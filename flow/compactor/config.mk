@@ -138,9 +138,17 @@ export HOLD_SLACK_MARGIN      = 10
 
 # The routed top's ECO works as the bank's (flow/scripts/eco.tcl):
 # threshold-voltage swaps timed on the extraction, then repair from
-# global-route estimates with the same margins.
+# global-route estimates. On run top route 03 the swaps stopped at the
+# bank's limit of 500 with setup at -14.2 ps, and the estimate then read
+# the worst path 24.6 ps better than the extraction; with the bank's
+# setup margin of 80 ps, repair worked on 1,073 endpoints and gained
+# about 0.05 ps an iteration. The top therefore swaps further on the
+# extraction itself, where no wire changes, and repairs to a 40 ps margin
+# over the worst fifth of the failing endpoints, as after the tree.
+export ECO_SWAP_LIMIT         = 2000
+export ECO_REPAIR_TNS         = 20
 export ECO_SWAP_MARGIN        = 5
-export ECO_SETUP_MARGIN       = 80
+export ECO_SETUP_MARGIN       = 40
 export ECO_SLEW_MARGIN        = 30
 export ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 

@@ -60,7 +60,11 @@ proc faster_master {master} {
 
 set swapped {}
 set margin $::env(ECO_SWAP_MARGIN)
-while {[sta::worst_slack -max] < $margin && [llength $swapped] < 500} {
+set swap_limit 500
+if {[info exists ::env(ECO_SWAP_LIMIT)]} {
+  set swap_limit $::env(ECO_SWAP_LIMIT)
+}
+while {[sta::worst_slack -max] < $margin && [llength $swapped] < $swap_limit} {
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
   set changed 0
   foreach point [get_property $path points] {
@@ -170,7 +174,11 @@ global_connect
 # extraction.
 if {$setup_slack < 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  set repair_tns 100
+  if {[info exists ::env(ECO_REPAIR_TNS)]} {
+    set repair_tns $::env(ECO_REPAIR_TNS)
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $repair_tns -verbose
 }
 if {$setup_slack < 0 || $hold_slack < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
