@@ -24,8 +24,9 @@ runs/runs.rst.
 ## Status
 
 The design is not signed off. The bank partition is signed off
-(SIGNOFF PASS, run bank route 05); the top has not been routed since its
-rework, so its sign-off, flat timing and the hand-off views are open.
+(SIGNOFF PASS, run bank route 05); the top is routed in detail with no
+router violation (run top route 03), but its sign-off, flat timing and
+the hand-off views have not run on it, so they are open.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
@@ -71,10 +72,25 @@ scan-input hold endpoints at FF (runs/compactor_place_06.rst). On that
 placement, tree 17 read -161.7 ps of setup before repair (tree 12:
 -229.1 ps) and after repair -49.1 ps on 18 endpoints with hold met
 (+9.4 ps, 11,244 hold buffers, 100,471 cells, placement parasitics).
-The worst is `scan_out[3]`, the output of `bank_0`'s last chain, which
+The worst was `scan_out[3]`, the output of `bank_0`'s last chain, which
 has about 160 ps left for the 400 um to the south edge between the
-bank's and the top's func-mode budgets. None of this has been routed in
-detail.
+bank's and the top's func-mode budgets; the 16 chains of the north
+banks now end on a flop of the top near the scan ports instead
+(design review, P1), and `scan_out[3]` then meets setup by 458.2 ps at
+global route.
+
+Run top route 03 took tree 17 through global and detailed routing
+(runs/compactor_route_03.rst). The spine's vertical layers overflowed
+in 11,216 global-route cells at the platform's layer adjustments; with
+less capacity held back on M5 and M7, which carry no cell pins, the
+global route ended with no overflow in four extra iterations, and the
+detailed route with no violation after 28 iterations (4 h 35 min on 14
+threads, 1,069,044 um of wire, no antenna violation). The scan shift
+simulation passes on the globally routed netlist with the new chain
+ends. On the extraction, setup was -84.9 ps and hold -15.1 ps at FF;
+499 threshold-voltage swaps on the extraction took setup to -14.2 ps.
+The ECO's repair and its incremental route, and the sign-off of the
+routed top, are still to run.
 
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
@@ -91,7 +107,8 @@ come from `signoff run --only` on commit e374483 and its coverage from
 commit 1b96048; its layout figures come from runs top place 04 and top
 tree 10 at placement parasitics (commits cc14203 and 2921633), runs top
 place 06 and tree 17 (flow of commit fb6566e on the synthesis of commit
-c8e4fe9) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
+c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17) and
+top route 02 (commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -115,7 +132,8 @@ every figure that times or feeds it is an estimate.
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
 | Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
-| Top setup and hold, routed | at least 0 | -326.1 ps and -147.8 ps at FF (open) | top route 02 |
+| Top setup and hold, routed | at least 0 | -84.9 ps at SS and -15.1 ps at FF on the extraction, -14.2 ps setup after 499 swaps (open, estimate) | top route 03 |
+| Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
 | Top static drop | at most 1.6% | 80.4% in the edge-band rows (open; grid extended since) | top route 02 |
 | SLVT share | at most 35% | bank 1.3%, top 1.5% | check_targets.py |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
@@ -171,21 +189,11 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- the top's route, sign-off and flat timing, and the hand-off views,
-  which need both final databases. The top rebuilt from commit c8e4fe9
-  overflowed in global routing in the edge bands by the AXI4 master's
-  ports and at the crossbar spine's north end (trees 10 and 12,
-  runs/compactor_cts_04.rst); the bands are now kept sparse beyond
-  20 um of the spine, run top place 06 routes globally with no
-  overflow before its tree, and its tree 17 is repaired to -49.1 ps of
-  setup with hold met (placement parasitics,
-  runs/compactor_place_06.rst); its global and detailed routes have
-  not run;
-- the scan outputs of the north banks' chains: the bank's func-mode
-  budget for `scan_out` (600 ps outside it) and the top's (400 ps)
-  leave about 160 ps for the route from `bank_0` to the south edge,
-  where tree 17 reads -116.9 ps before repair and -49.1 ps after it;
-  a buffer at the bank pin gains 2 ps (runs/compactor_place_06.rst);
+- the routed top's timing ECO, sign-off and flat timing, and the
+  hand-off views, which need both final databases. Run top route 03
+  is routed in detail with no violation and reads -84.9 ps of setup
+  and -15.1 ps of hold on its extraction before the ECO
+  (runs/compactor_route_03.rst);
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
