@@ -146,6 +146,11 @@ export HOLD_SLACK_MARGIN      = 10
 # extraction itself, where no wire changes, and repairs to a 40 ps margin
 # over the worst fifth of the failing endpoints, as after the tree.
 export ECO_SWAP_LIMIT         = 2000
+# With every routed cell locked, the detailed placer found no legal site
+# for 93 of the 1,510 buffers that repair added on run top route 03
+# (DPL-0033), since the spine's rows are nearly full. Until the repair
+# lets neighbouring cells move, the top's ECO is the swaps alone.
+export ECO_REPAIR             = 0
 export ECO_REPAIR_TNS         = 20
 export ECO_SWAP_MARGIN        = 5
 export ECO_SETUP_MARGIN       = 40

@@ -119,8 +119,18 @@ set block [block]
 set ports [unbuffered_inputs $block]
 set results $::env(ECO_RESULTS)
 file mkdir $results
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports]} {
-  puts "ECO: timing met, no net is routed again"
+# Where the design turns repair off (ECO_REPAIR = 0), the swaps are the
+# whole ECO and the misses that remain are left to be listed.
+set repair 1
+if {[info exists ::env(ECO_REPAIR)]} {
+  set repair $::env(ECO_REPAIR)
+}
+if {!$repair || ($setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports])} {
+  if {$repair} {
+    puts "ECO: timing met, no net is routed again"
+  } else {
+    puts [format "ECO: repair left out (ECO_REPAIR = 0), %d unbuffered inputs, no net is routed again" [llength $ports]]
+  }
   global_connect
   write_db $results/6_1_fill.odb
   write_sdc -no_timestamp $results/6_1_fill.sdc
