@@ -217,4 +217,34 @@ worst paths:
 The loop stopped at its limit of 500 swaps. Repair then went on from
 global-route estimates after the incremental router started, where the
 worst setup slack read +10.4 ps at its first iteration, 24.6 ps better
-than the extraction after the swaps.
+than the extraction after the swaps. With the bank's setup margin of
+80 ps it worked on 1,073 endpoints and gained about 0.05 ps an
+iteration (+35.9 ps after 630 iterations, 17 minutes), so it was
+stopped. The top's ECO now swaps up to 2,000 cells and repairs to a
+40 ps margin over the worst fifth of the failing endpoints.
+
+The second ECO stopped its swaps when the worst path had no faster
+flavor left:
+
+.. code-block:: text
+
+   worst slack max -7.26
+   tns max -132.34
+   ECO: 689 cells swapped, setup -7.3 ps, hold -15.1 ps
+
+Repair then resized 144 cells and added 496 buffers for slew and load
+(repair_design), met setup on its estimate to +27.7 ps with 1,504 cells
+resized (1,368 of them to a faster flavor), and added 1,014 hold buffers
+for 1,204 endpoints. With every routed cell locked, the detailed placer
+then found no legal site for 93 of the new buffers:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (93).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The spine's rows are nearly full (the flow reports 89% utilization of
+the rows outside the banks), so new buffers there need neighbouring
+cells to move, and their nets to be routed again. Until the ECO allows
+that, the top's ECO is the swaps alone (``ECO_REPAIR = 0``), which
+change no wire, and the misses that remain are listed.
