@@ -243,8 +243,11 @@ then found no legal site for 93 of the new buffers:
    [WARNING DPL-0005] Overlap check failed (93).
    [ERROR DPL-0033] detailed placement checks failed.
 
-The spine's rows are nearly full (the flow reports 89% utilization of
-the rows outside the banks), so new buffers there need neighbouring
-cells to move, and their nets to be routed again. Until the ECO allows
-that, the top's ECO is the swaps alone (``ECO_REPAIR = 0``), which
-change no wire, and the misses that remain are listed.
+The flow reports 99,308 um2 of design area, 89% of the core with the
+eight banks counted, so about 16,100 um2 of cells lie in the spine and
+the edge bands. Where the 93 buffers were to go was not looked at in
+this run; hold buffers gather at the sinks that need them, and with
+their neighbours locked they can only use free sites nearby. Until the
+ECO lets neighbouring cells move (and routes their nets again), the
+top's ECO is the swaps alone (``ECO_REPAIR = 0``), which change no wire,
+and the misses that remain are listed.

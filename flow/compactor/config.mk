@@ -148,8 +148,8 @@ export HOLD_SLACK_MARGIN      = 10
 export ECO_SWAP_LIMIT         = 2000
 # With every routed cell locked, the detailed placer found no legal site
 # for 93 of the 1,510 buffers that repair added on run top route 03
-# (DPL-0033), since the spine's rows are nearly full. Until the repair
-# lets neighbouring cells move, the top's ECO is the swaps alone.
+# (DPL-0033). Until the repair lets neighbouring cells move, the top's
+# ECO is the swaps alone.
 export ECO_REPAIR             = 0
 export ECO_REPAIR_TNS         = 20
 export ECO_SWAP_MARGIN        = 5
