@@ -251,3 +251,44 @@ their neighbours locked they can only use free sites nearby. Until the
 ECO lets neighbouring cells move (and routes their nets again), the
 top's ECO is the swaps alone (``ECO_REPAIR = 0``), which change no wire,
 and the misses that remain are listed.
+
+7. Sign-off
+===========
+
+The swaps-only ECO (689 cells, no wire changed) was finished by the
+flow's final report and GDS merge (5 min), and ``signoff run
+signoff/compactor.toml -j 15 --record`` ran on it in full, both modes,
+in 2,093 s (runs/signoff.csv holds its figures):
+
+.. code-block:: text
+
+   SIGNOFF FAIL compactor (not signed off): 22 passed; failed: rtl, structure, slack, clocks; open: ir, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, placement, size, design, grid, crossings, bench, equiv,
+coverage, macros, parasitics, corners, gatesim (24 of 24, random starts
+included), lvs, power (258.1 mW, estimate), routing, mutants,
+exceptions, constrained, sdc, drc and levels. ``rtl`` and ``structure``
+failed only on their pending rows, which nothing fails under any more
+(rtl: 6 of 7 items; structure: 10 constant outputs and 9 unread inputs,
+all listed), and ``clocks`` also on the port-skew row, which passes now;
+those rows are removed. The misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.007262 ns (at least 0), master/_21290_/QN to master/axi_wdata[36]$_SDFFCE_PP0P_/D; 39 of 43772 endpoints miss, by 0.1323 ns in all
+   fail hold/func/TT: -0.006019 ns (at least 0), crossbar_spine/lane[1].buffer/entry_queue[44]$_DFFE_PP_/QN to crossbar_spine/allocator/last_accept[61]$_SDFFE_PN0P_/SI; 4 of 43772 endpoints miss
+   fail hold/func/FF: -0.015061 ns (at least 0), crossbar_spine/lane[1].buffer/entry_queue[44]$_DFFE_PP_/QN to crossbar_spine/allocator/last_accept[61]$_SDFFE_PN0P_/SI; 90 of 43772 endpoints miss, by 0.3244 ns in all
+   fail slew/func/SS: 454 pins over; worst master/_21256_/SE 0.5901 ns (at most 0.32)
+   fail slew/func/TT: 139.83 ps (at most 60), crossbar_spine/deliver_valid[20]$_SDFF_PN0_/CLK; 9 of 19694 pins over
+   fail drop/VSS: 3.5397 % (at most 1.6), 24.8 mV at bank_5 (209.523, 266.193)
+   fail drop/VDD: 4.0519 % (at most 1.6), 28.4 mV at bank_7 (209.523, 59.217)
+   fail bench_binorder_chunk_cycles: 3376 (at most 2800)
+
+The shift mode gives the same hold and slew misses. Against run top
+route 02 (SIGNOFF FAIL, 20 passed): setup -326.1 to -7.3 ps, hold at
+FF -147.8 to -15.1 ps, 4,669 to 454 pins over the slew limit, drop
+80.4% to 4.05%, port skew 82.5 ps to within its 50 ps, and the rtl
+difference gone. The clock-slew miss on nine pins is new and has not
+been analysed. The project's scan shift simulation passes on the final
+netlist (``make scan-shift-top``, 52 chains, 53,554 flops, 138.8 s).
+Flat timing was not run on this pair.

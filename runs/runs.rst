@@ -53,5 +53,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 17      tree, repaired        -49.1     -480       +9.4     n/a      n/a   n/a           compactor_place_06.rst
    top route 03     global route          -46.2     -2,252     -22.6    0        n/a   n/a           compactor_route_03.rst
    top route 03     detailed route        -84.9     -5,702     -15.1    0        0     n/a           compactor_route_03.rst
-   top route 03     ECO swaps (499)       -14.2     -425       -15.1    0        n/a   n/a           compactor_route_03.rst
+   top route 03     sign-off (swaps)      -7.3      -132.3     -15.1    0        0     15,941 (std)  compactor_route_03.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

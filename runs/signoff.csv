@@ -20,21 +20,27 @@ bank,setup_slack_ns,0.008286
 bank,synth_cells,29841
 bank,timed_endpoints,18516
 bank,wire_length_um,246151
-compactor,bench_binorder_chunk_cycles,3409
-compactor,bench_chunk_cycles,2849
-compactor,bench_mesh_chunk_cycles,2830
-compactor,bench_single_bin_chunk_cycles,2657
-compactor,bench_single_pair_cycles,87
-compactor,bench_uniform_chunk_cycles,2796
-compactor,cell_area_um2,15042.9
+compactor,bench_binorder_chunk_cycles,3376
+compactor,bench_chunk_cycles,2771
+compactor,bench_mesh_chunk_cycles,2744
+compactor,bench_scatter_bank0_cycles,8
+compactor,bench_scatter_bank3_cycles,8
+compactor,bench_scatter_bank4_cycles,8
+compactor,bench_scatter_bank7_cycles,8
+compactor,bench_scatter_cycles,8
+compactor,bench_single_bin_chunk_cycles,2628
+compactor,bench_single_pair_cycles,88
+compactor,bench_threshold_chunk_cycles,2760
+compactor,bench_uniform_chunk_cycles,2731
+compactor,cell_area_um2,15941.1
 compactor,core_area_um2,111087
 compactor,die_area_um2,112577
 compactor,excepted_endpoints,0
 compactor,exceptions,2
-compactor,hold_slack_ns,-0.257846
+compactor,hold_slack_ns,-0.015061
 compactor,period_ns,1
-compactor,power_mw,255.551
-compactor,setup_slack_ns,-0.326109
-compactor,synth_cells,83847
-compactor,timed_endpoints,86790
-compactor,wire_length_um,1.03826e+06
+compactor,power_mw,258.146
+compactor,setup_slack_ns,-0.007262
+compactor,synth_cells,80754
+compactor,timed_endpoints,89178
+compactor,wire_length_um,1.06936e+06

@@ -24,9 +24,12 @@ runs/runs.rst.
 ## Status
 
 The design is not signed off. The bank partition is signed off
-(SIGNOFF PASS, run bank route 05); the top is routed in detail with no
-router violation (run top route 03), but its sign-off, flat timing and
-the hand-off views have not run on it, so they are open.
+(SIGNOFF PASS, run bank route 05). The top is routed in detail (run top
+route 03) and its full sign-off reads **SIGNOFF FAIL compactor: 22
+passed**, with setup -7.3 ps, hold -15.1 ps at FF, 454 pins over the
+slew limit, nine clock pins over the clock-slew limit and a static drop
+of 4.05% left open; DRC, LVS, routing, equivalence, rtl, gatesim and
+the bench pass. Flat timing and the hand-off views have not run on it.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
@@ -89,8 +92,14 @@ threads, 1,069,044 um of wire, no antenna violation). The scan shift
 simulation passes on the globally routed netlist with the new chain
 ends. On the extraction, setup was -84.9 ps and hold -15.1 ps at FF;
 499 threshold-voltage swaps on the extraction took setup to -14.2 ps.
-The ECO's repair and its incremental route, and the sign-off of the
-routed top, are still to run.
+The ECO's repair met setup on its estimate, but 93 of its buffers
+found no legal site with the routed cells locked, so the top's ECO is
+the 689 swaps alone for now (setup -7.3 ps). `signoff run
+signoff/compactor.toml --record` on that database, in full (2,093 s):
+SIGNOFF FAIL, 22 passed; failed slack, clocks (slew on nine clock pins),
+and rtl and structure only on pending rows that no longer fail (removed
+since); open electrical, ir and goals (bin order). The scan shift
+simulation passes on the final netlist.
 
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
@@ -107,8 +116,9 @@ come from `signoff run --only` on commit e374483 and its coverage from
 commit 1b96048; its layout figures come from runs top place 04 and top
 tree 10 at placement parasitics (commits cc14203 and 2921633), runs top
 place 06 and tree 17 (flow of commit fb6566e on the synthesis of commit
-c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17) and
-top route 02 (commit e68de6b). The SRAM has a typical view only, so
+c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17, the
+swaps-only ECO of the commit that follows this README's last change to
+them, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -132,9 +142,11 @@ every figure that times or feeds it is an estimate.
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
 | Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
-| Top setup and hold, routed | at least 0 | -84.9 ps at SS and -15.1 ps at FF on the extraction, -14.2 ps setup after 499 swaps (open, estimate) | top route 03 |
+| Top setup and hold, routed | at least 0 | -7.3 ps at SS and -15.1 ps at FF after 689 swaps (open, estimate) | top route 03 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; DRC, LVS and routing pass | top route 03 sign-off |
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
-| Top static drop | at most 1.6% | 80.4% in the edge-band rows (open; grid extended since) | top route 02 |
+| Top static drop | at most 1.6% | 4.05% on VDD, 3.54% on VSS, over the east banks (open, estimate) | top route 03 sign-off |
+| Top slew | at most 320 ps, clocks 60 ps | 454 pins over (worst 590.1 ps, clock-gate test enables), 9 clock pins at 139.8 ps (open) | top route 03 sign-off |
 | SLVT share | at most 35% | bank 1.3%, top 1.5% | check_targets.py |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | as required | check_targets.py |
@@ -146,7 +158,7 @@ and `make views-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | passed on both final netlists of the last routed pair (bank route 01, top route 02); not run on bank route 05 |
+| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top route 03 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passed on both routed databases of the last routed pair |
@@ -189,11 +201,13 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- the routed top's timing ECO, sign-off and flat timing, and the
-  hand-off views, which need both final databases. Run top route 03
-  is routed in detail with no violation and reads -84.9 ps of setup
-  and -15.1 ps of hold on its extraction before the ECO
-  (runs/compactor_route_03.rst);
+- the routed top's remaining misses (signoff/pending): setup -7.3 ps
+  and hold -15.1 ps at FF, which the ECO's repair meets on its
+  estimate but whose buffers cannot be legalized with the routed cells
+  locked; 454 slew misses on the AXI4 master's clock-gate test enables;
+  nine clock pins at 139.8 ps; and the 4.05% static drop over the east
+  banks (runs/compactor_route_03.rst). Flat timing and the hand-off
+  views have not run on run top route 03;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
