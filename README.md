@@ -117,8 +117,7 @@ commit 1b96048; its layout figures come from runs top place 04 and top
 tree 10 at placement parasitics (commits cc14203 and 2921633), runs top
 place 06 and tree 17 (flow of commit fb6566e on the synthesis of commit
 c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17, the
-swaps-only ECO of the commit that follows this README's last change to
-them, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
+swaps-only ECO of commit 75030f1, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
