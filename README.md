@@ -162,7 +162,7 @@ and `make views-tests`).
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passed on both routed databases of the last routed pair |
 | Flat timing across both levels | `make flat-timing` | fails on the last routed pair: func -295.7 ps setup and -289.2 ps hold at SS; shift hold -495.0 ps at SS; not run since |
-| Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the pins-stage databases (a labelled draft); not yet run on routed databases |
+| Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top route 03 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
 | Top GDS holds eight banks with their layout | in `make views` | tested on stand-in GDS files only |
 | Bank feed points equal in both columns | `make feed-points` | passes on the new top grid; stopped on the first grid, whose straps were not symmetric |
