@@ -82,7 +82,8 @@ on the south edge, and each bit leaves directly below where it enters.
 The position of every bit at the block edge and at each bank is given in
 the through-bus pin document (through-bus pins, section 3), which
 ``make through-bus-pins`` generates from the routed databases of both
-levels. Its present table is a draft from the pins stage, and says so.
+levels. Its present table comes from runs top route 03 and bank route
+05, before the release run.
 
 6. Software
 ===========
@@ -305,8 +306,7 @@ filled from the release run". The last routed databases (runs bank route
                                compactor/compactor_flow.sdc          ``compactor-final``,        release run
                                                                      ``views``
    Through-bus pin table       doc/through_bus_pins.rst              ``through-bus-pins``        to be filled from the         both levels' 6_final.odb. The table now in doc/ is
-                                                                                                 release run                   a draft from the pins stage of the build of commit
-                                                                                                                               c0ef8da.
+                                                                                                 release run                   from runs top route 03 and bank route 05.
    =========================== ===================================== =========================== ============================= ==================================================
 
 The sources of the constraints are constraints/bank.sdc (both modes, by
