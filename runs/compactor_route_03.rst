@@ -291,4 +291,20 @@ FF -147.8 to -15.1 ps, 4,669 to 454 pins over the slew limit, drop
 difference gone. The clock-slew miss on nine pins is new and has not
 been analysed. The project's scan shift simulation passes on the final
 netlist (``make scan-shift-top``, 52 chains, 53,554 flops, 138.8 s).
-Flat timing was not run on this pair.
+Flat timing (``make flat-timing``, both netlists with sign-off's
+parasitics, one mode and corner a session) on this pair:
+
+.. code-block:: text
+
+   func SS setup -7.3 ps tns -140.2 ps hold 1.6 ps
+   func FF setup 187.9 ps tns 0.0 ps hold -16.5 ps
+   shift SS setup 6499.8 ps tns 0.0 ps hold -273.4 ps
+   shift FF setup 6722.3 ps tns 0.0 ps hold -204.8 ps
+
+The func figures agree with the top's sign-off (hold 1.4 ps worse flat).
+The shift hold misses start at lite_clk registers (``scan_out[51]`` from
+``registers/size_base[30]``, and ``registers/core_request`` to
+``core_request_seen``), where the flat session gives lite_clk 134.6 ps
+of network delay against 525.8 ps for clk; the top's own shift sign-off
+found hold misses of 15.1 ps at most. Whether the flat script's lite
+clock or the top's view hides a real miss has not been looked into.

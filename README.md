@@ -29,7 +29,8 @@ route 03) and its full sign-off reads **SIGNOFF FAIL compactor: 22
 passed**, with setup -7.3 ps, hold -15.1 ps at FF, 454 pins over the
 slew limit, nine clock pins over the clock-slew limit and a static drop
 of 4.05% left open; DRC, LVS, routing, equivalence, rtl, gatesim and
-the bench pass. Flat timing and the hand-off views have not run on it.
+the bench pass. Flat timing fails (shift hold), and the hand-off views
+have not run on it.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
@@ -161,7 +162,7 @@ and `make views-tests`).
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passed on both routed databases of the last routed pair |
-| Flat timing across both levels | `make flat-timing` | fails on the last routed pair: func -295.7 ps setup and -289.2 ps hold at SS; shift hold -495.0 ps at SS; not run since |
+| Flat timing across both levels | `make flat-timing` | fails on runs top route 03 and bank route 05: func -7.3 ps setup at SS and -16.5 ps hold at FF; shift hold -273.4 ps at SS and -204.8 ps at FF on lite_clk registers, not yet explained |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top route 03 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
 | Top GDS holds eight banks with their layout | in `make views` | tested on stand-in GDS files only |
@@ -205,8 +206,10 @@ Open, besides the rows of signoff/pending:
   estimate but whose buffers cannot be legalized with the routed cells
   locked; 454 slew misses on the AXI4 master's clock-gate test enables;
   nine clock pins at 139.8 ps; and the 4.05% static drop over the east
-  banks (runs/compactor_route_03.rst). Flat timing and the hand-off
-  views have not run on run top route 03;
+  banks (runs/compactor_route_03.rst). Flat timing fails in shift by
+  273.4 ps of hold on lite_clk registers, which the top's own shift
+  sign-off does not show, and the hand-off views have not run on run
+  top route 03;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
