@@ -58,6 +58,26 @@ foreach instance $banks {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1. With the shift mode's constant on scan_en, the lite clock,
+# generated at its gate's output, kept only the 134.6 ps of tree behind
+# its gate (against 525.8 ps for clk, run top route 03), and the registers
+# behind every other clock gate, in the top and in the banks, had no
+# clock at all. In shift mode the constant therefore goes on the scan
+# enables of the scan registers, where it selects the scan input as the
+# port's constant does, and the clock gates' test enables stay free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_registers [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set scan_enables [get_pins -of_objects $scan_registers -filter "lib_pin_name == SE"]
+  if {![llength $scan_enables] || [llength $scan_enables] != [llength $scan_registers]} {
+    error "flat_timing.tcl: [llength $scan_enables] scan enables on [llength $scan_registers] scan registers"
+  }
+  set_case_analysis 1 $scan_enables
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  puts "Flat timing: scan_en held at 1 on [llength $scan_enables] scan registers, [llength $gates] clock gates left free"
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
