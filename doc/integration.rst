@@ -97,8 +97,8 @@ exactly 8,192 bytes of size list.
 7. Power and bumps
 ==================
 
-The block has one supply pair, VDD and VSS, on M9 straps of 1.6 um at a
-21.6 um pitch. It expects bumps in rows 43.2 um apart, starting 21.6 um
+The block has one supply pair, VDD and VSS, on M9 straps of 1.6 um,
+each net every 5.4 um with VDD and VSS 2.7 um apart. It expects bumps in rows 43.2 um apart, starting 21.6 um
 from its south edge, with sites 21.6 um apart along each row, starting
 10.8 um from the west edge, VDD and VSS alternating and each row starting
 with the other net (specification, section 8.4).

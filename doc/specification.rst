@@ -493,8 +493,16 @@ grid is on M8 and M9, and reaches each bank's M6 straps with via stacks.
 
 The bank's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch and M6
 straps at a 5.4 um pitch, which are its supply pins. The top adds M7
-straps at a 10.8 um pitch over the whole die, and M8 and M9 straps of
-1.6 um at a 21.6 um pitch. The M7 straps land on the banks' M6 straps,
+straps of 0.544 um over the whole die, each net every 5.4 um with VDD
+and VSS 2.7 um apart, and M8 and M9 straps of 1.6 um in the same
+pattern. The M9
+straps' centres stand on the centre line between the columns (modulo
+2.7 um), so that a plain and a mirrored bank see them at the same local
+x. Until run top route 03 the M8 and M9 straps stood every 21.6 um, and
+the top dropped 4.05% on VDD, most of it in spreading from each bump
+along these two layers; the grid ECO on the routed top builds the
+denser grid without touching a routed net, since the top routes no
+signal above M7. The M7 straps land on the banks' M6 straps,
 so each bank is fed where they cross, and its own drop analysis is fed at
 exactly those points.
 

@@ -93,7 +93,7 @@ $(COMPACTOR_RESULTS)/2_2_scan.odb: $(COMPACTOR_RESULTS)/2_1_floorplan.odb flow/c
 $(COMPACTOR_RESULTS)/2_3_taps.odb: $(COMPACTOR_RESULTS)/2_2_scan.odb flow/compactor/taps.tcl
 	$(call COMPACTOR_STAGE,flow/compactor/taps.tcl)
 
-$(COMPACTOR_RESULTS)/2_4_pdn.odb: $(COMPACTOR_RESULTS)/2_3_taps.odb flow/compactor/pdn.tcl
+$(COMPACTOR_RESULTS)/2_4_pdn.odb: $(COMPACTOR_RESULTS)/2_3_taps.odb flow/compactor/pdn.tcl flow/compactor/pdn_grid.tcl
 	$(call COMPACTOR_STAGE,flow/compactor/pdn.tcl)
 
 $(COMPACTOR_RESULTS)/2_5_pins.odb: $(COMPACTOR_RESULTS)/2_4_pdn.odb flow/compactor/pins.tcl
@@ -144,17 +144,22 @@ $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 # The routed database is finished by the flow and extracted, then the
 # timing ECO swaps threshold voltages on the extraction and routes again
 # only what it has to (flow/scripts/eco.tcl), as on the bank. The ECO's
-# result is the top's final database.
+# result is the top's final database. The grid ECO then builds the power
+# grid of pdn_grid.tcl again on it (flow/compactor/pdn_eco.tcl): M8 and M9
+# changed after the top was routed, and carry no signal.
 COMPACTOR_ECO := $(COMPACTOR_WORK)/results/asap7/compactor/eco
 
 compactor-eco: $(COMPACTOR_WORK)/final.gds
 
-$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco.tcl
+$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco.tcl \
+  flow/compactor/pdn_grid.tcl flow/compactor/pdn_eco.tcl
 	$(COMPACTOR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_DATABASE=$(COMPACTOR_RESULTS)/6_final.odb ECO_PARASITICS=$(COMPACTOR_RESULTS)/6_final.spef \
 	  ECO_RESULTS=$(COMPACTOR_ECO)
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/pdn_eco.tcl RUN_LOG_NAME_STEM=pdn_eco \
+	  PDN_ECO_INPUT=$(COMPACTOR_ECO)/6_1_fill.odb PDN_ECO_OUTPUT=$(COMPACTOR_ECO)/6_1_fill.odb
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-6_report
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-gds
 	cp $(COMPACTOR_ECO)/6_final.odb $(COMPACTOR_WORK)/final.odb
