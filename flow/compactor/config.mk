@@ -148,9 +148,36 @@ export HOLD_SLACK_MARGIN      = 10
 export ECO_SWAP_LIMIT         = 2000
 # With every routed cell locked, the detailed placer found no legal site
 # for 93 of the 1,510 buffers that repair added on run top route 03
-# (DPL-0033). Until the repair lets neighbouring cells move, the top's
-# ECO is the swaps alone.
-export ECO_REPAIR             = 0
+# (DPL-0033), within the legalizer's default search of 27 um. The ECO
+# searches up to ECO_MAX_DISPLACEMENT um (x, y); all of the 2,329 cells
+# of the next trial found a site, none further than 8.9 um.
+export ECO_REPAIR             = 1
+export ECO_MAX_DISPLACEMENT   = 40 20
+# The ECO's route keeps the wires of untouched nets, and stopped at 1,027
+# violations against them (M2 and M3); rounds of six iterations each give
+# the nets named in the remaining violations to the router together.
+export ECO_DRT_ROUNDS         = 3
+export ECO_DRT_ITERATIONS     = 6
+# The top's slew misses (clock-gate test enables on a scan_en branch) do
+# not follow its setup misses, so design repair always runs.
+export ECO_DESIGN_REPAIR      = 1
+# Threshold-voltage flavors share their pin shapes, so swapped cells keep
+# their wires.
+export ECO_KEEP_SWAPPED_WIRES = 1
+# Hold repair on the extraction: untouched nets keep their extracted
+# parasitics, so the flow's 10 ps margin for the estimate before routing
+# is not needed; at 10 ps the repair added 1,014 buffers for 90 failing
+# endpoints (run top route 03). 5 ps covers the global-route estimate of
+# the nets that the ECO routes again.
+export ECO_HOLD_MARGIN        = 5
+# Registers whose clock slew at SS exceeds 55 ps (60 ps at TT is the limit;
+# SS read 3 to 6% above TT on the nine failing registers of run top route
+# 03) get a clock buffer for those of their leaf's loads beyond 20 um,
+# grouped within 15 um (flow/scripts/eco.tcl, far clock sinks).
+export ECO_CLOCK_SLEW         = 55
+export ECO_CLOCK_REACH        = 20
+export ECO_CLOCK_GROUP        = 15
+export ECO_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_L
 export ECO_REPAIR_TNS         = 20
 export ECO_SWAP_MARGIN        = 5
 export ECO_SETUP_MARGIN       = 40

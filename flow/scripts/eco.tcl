@@ -144,9 +144,43 @@ if {!$repair || ($setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports])} {
 
 # Cells keep their places, so that only new and resized cells move and
 # only their nets are routed again.
+# A threshold-voltage flavor keeps the cell's footprint and pin shapes
+# (the kit's flavors differ only in their implant layers). Where
+# ECO_KEEP_SWAPPED_WIRES is 1, a cell whose flavor alone changed, by the
+# swaps above or by repair, counts as unchanged: it is not legalized and
+# its nets keep their wires. On run top route 03, repair's 1,341 flavor
+# changes otherwise sent about 4,000 nets of the crossbar spine to the
+# router, which then stopped at 1,027 violations against routed wires.
+# The bank's route 05 counted them as changed.
+set keep_swapped [expr {[info exists ::env(ECO_KEEP_SWAPPED_WIRES)] && $::env(ECO_KEEP_SWAPPED_WIRES)}]
+proc cell_key {inst} {
+  set master [[$inst getMaster] getName]
+  if {$::keep_swapped} {
+    regsub {_(R|L|SL)$} $master {} master
+  }
+  return [list $master [$inst getLocation]]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_key $inst]
+}
+# Each net's pins, since a buffer that repair removes joins two nets whose
+# cells all stay in place.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Routing layers and adjustments are session settings, not kept in the
@@ -179,40 +213,273 @@ foreach bterm $ports {
 }
 global_connect
 
+# ----------------------------------------------------------------------------
+# Far clock sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder left a few registers far from their leaf buffer: on run
+# top route 03 one register sat 93 um from its leaf (139.8 ps of clock
+# slew at TT against 60), and a clock gate's leaf spread over 72 um (60 to
+# 70 ps on eight registers). On a clock net with a register whose clock
+# slew at the slow corner exceeds ECO_CLOCK_SLEW, the loads farther than
+# ECO_CLOCK_REACH um from the driver get, in groups within ECO_CLOCK_GROUP
+# um, a clock buffer of their own halfway between the driver and the
+# group, so that neither wire is longer than about half the old one.
+proc split_far_clock_sinks {block limit reach group_reach master} {
+  set units [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set count 0
+  foreach net [dict values $nets] {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    # Loads by distance from the driver, farthest first
+    set far {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+    set remaining {}
+    foreach entry $far {
+      if {[lindex $entry 0] > $reach * $units} {
+        lappend remaining $entry
+      }
+    }
+    set k 0
+    while {[llength $remaining]} {
+      lassign [lindex $remaining 0] distance seed sx sy
+      set group {}
+      set rest {}
+      foreach entry $remaining {
+        lassign $entry d iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= $group_reach * $units} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set remaining $rest
+      set cx 0
+      set cy 0
+      foreach entry $group {
+        set cx [expr {$cx + [lindex $entry 2]}]
+        set cy [expr {$cy + [lindex $entry 3]}]
+      }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      set name "[$net getName]_far$k"
+      incr k
+      set new_net [odb::dbNet_create $block $name]
+      $new_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr count
+      puts [format "ECO: clock buffer %s for %d registers %.1f um from %s" $name \
+        [llength $group] [expr {double($distance) / $units}] [[$driver getInst] getName]]
+    }
+  }
+  return $count
+}
+
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set clock_buffers [split_far_clock_sinks $block $::env(ECO_CLOCK_SLEW) \
+    $::env(ECO_CLOCK_REACH) $::env(ECO_CLOCK_GROUP) [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]]
+  puts "ECO: $clock_buffers clock buffers for far registers"
+  global_connect
+}
+
 # Once the incremental router is started, the repair works from global-route
 # estimates. The setup and slew margins cover their difference from
 # extraction.
-if {$setup_slack < 0} {
+# Design repair runs with setup repair, or always where ECO_DESIGN_REPAIR
+# is 1 (the top, whose slew misses do not follow its setup misses).
+set design_repair [expr {$setup_slack < 0}]
+if {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR)} {
+  set design_repair 1
+}
+if {$design_repair} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+}
+if {$setup_slack < 0} {
   set repair_tns 100
   if {[info exists ::env(ECO_REPAIR_TNS)]} {
     set repair_tns $::env(ECO_REPAIR_TNS)
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $repair_tns -verbose
 }
-if {$setup_slack < 0 || $hold_slack < 0} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The hold margin of the flow (HOLD_SLACK_MARGIN) covers the estimate
+# before routing; on the extraction a smaller one may serve, and each ps
+# of margin adds buffers that must find a site among routed cells.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-# Unchanged cells are locked while the new ones are legalized, so that no
-# routed cell moves.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Cells that the tree or a clock pin joins never move, so that no clock
+# wire is routed again.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# New and resized cells that overlap another cell or stand off the rows'
+# sites: an index of every placed cell by row and by bins of 2 um.
+proc illegal_cells {block cells} {
+  set units [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $units}]
+  set row [lindex [$block getRows] 0]
+  set height [[$row getSite] getHeight]
+  set origin_y [lindex [$row getOrigin] 1]
+  set site_width [[$row getSite] getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set index [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {([$box yMin] - $origin_y) / $height}]
+    set y1 [expr {([$box yMax] - $origin_y - 1) / $height}]
+    set x0 [expr {[$box xMin] / $bin}]
+    set x1 [expr {([$box xMax] - 1) / $bin}]
+    for {set y $y0} {$y <= $y1} {incr y} {
+      for {set x $x0} {$x <= $x1} {incr x} {
+        dict lappend index $y,$x $inst
+      }
+    }
+  }
+  set illegal {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || ([$box yMin] - $origin_y) % $height ||
+        ([$box xMin] - $origin_x) % $site_width} {
+      lappend illegal $inst
+      continue
+    }
+    set y [expr {([$box yMin] - $origin_y) / $height}]
+    set overlap 0
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= ([$box xMax] - 1) / $bin && !$overlap} {incr x} {
+      if {![dict exists $index $y,$x]} {
+        continue
+      }
+      foreach other [dict get $index $y,$x] {
+        if {$other eq $inst} {
+          continue
+        }
+        set o [$other getBBox]
+        if {[$o xMin] < [$box xMax] && [$box xMin] < [$o xMax] &&
+            [$o yMin] < [$box yMax] && [$box yMin] < [$o yMax]} {
+          set overlap 1
+          break
+        }
+      }
+    }
+    if {$overlap} {
+      lappend illegal $inst
+    }
+  }
+  return $illegal
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that routed cells keep their places. With the legalizer's default
+# search of 27 um, 93 of 1,510 repair buffers on run top route 03 found no
+# site (DPL-0033); ECO_MAX_DISPLACEMENT widens the search.
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_key $inst]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-detailed_placement
+puts "ECO: [llength $changed] new or changed cells to legalize"
+set displacement {0 0}
+if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
+  set displacement $::env(ECO_MAX_DISPLACEMENT)
+}
+catch {detailed_placement -max_displacement $displacement} message
+set illegal [illegal_cells $block $changed]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+if {[llength $illegal]} {
+  foreach inst [lrange $illegal 0 19] {
+    puts "ECO: no legal site for [$inst getName] at [$inst getLocation]"
+  }
+  error "ECO: [llength $illegal] cells found no legal site"
+}
 check_placement -verbose
+puts "ECO: [llength $changed] new or changed cells legalized"
+report_worst_slack -max
+report_worst_slack -min
+write_db $results/eco_placed.odb
+# A trial can stop here and be judged at placement.
+if {[info exists ::env(ECO_STOP_AFTER_PLACEMENT)] && $::env(ECO_STOP_AFTER_PLACEMENT)} {
+  puts "ECO: stopped after placement (ECO_STOP_AFTER_PLACEMENT)"
+  exit
+}
 
+# Nets of new, resized and moved cells, and nets whose pins changed, are
+# routed again. A threshold-voltage swap keeps the cell's pin shapes (the
+# kit's flavors differ only in their implant layers), so where
+# ECO_KEEP_SWAPPED_WIRES is 1 swapped cells' nets keep their wires; the
+# bank's route 05 routed them again.
 set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] &&
+      (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+puts "ECO: [dict size $touched] nets with changed pins"
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$inst ni $swapped && [dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {($keep_swapped || $inst ni $swapped) && [dict exists $before $name] &&
+      [dict get $before $name] eq [cell_key $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -237,34 +504,88 @@ global_route -end_incremental
 # The router can stop on a pin of an untouched net that lost its access
 # point next to a new cell (DRT-1231). That net's wire is destroyed too,
 # and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-    if {[llength $counts] && [lindex $counts end] != 0} {
-      error "ECO: detailed route ended with [lindex $counts end] violations"
+proc route_once {block report iterations} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    if {$iterations > 0} {
+      set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    } else {
+      set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     }
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      if {![llength $counts]} {
+        error "ECO: no violation count in the detailed route's log"
+      }
+      return [lindex $counts end]
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || ![llength $pins]} {
+      error "ECO: detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set name $pin
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      puts "ECO: [$net getName] routed again for $name"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# The router keeps the wires of the nets that it was not given, so a
+# violation between a new wire and an old one can stay: on run top route
+# 03 the ECO's route stopped at 1,027 (M2 and M3 shorts and spacing) for
+# 20 iterations. Each round therefore runs ECO_DRT_ITERATIONS iterations;
+# if violations remain, every net that the router's report names in one
+# loses its wire, and the next round routes them together, up to
+# ECO_DRT_ROUNDS rounds. The last round runs to the router's own end.
+set report $::env(REPORTS_DIR)/eco_drc.rpt
+set rounds 1
+set iterations 0
+if {[info exists ::env(ECO_DRT_ROUNDS)]} {
+  set rounds $::env(ECO_DRT_ROUNDS)
+  set iterations $::env(ECO_DRT_ITERATIONS)
+}
+for {set round 1} {1} {incr round} {
+  set violations [route_once $block $report [expr {$round < $rounds ? $iterations : 0}]]
+  puts "ECO: detailed route round $round ended with $violations violations"
+  if {$violations == 0} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "ECO: detailed route failed: $message"
+  if {$round >= $rounds} {
+    error "ECO: detailed route ended with $violations violations"
   }
-  foreach {match pin} $pins {
-    set name $pin
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO: no instance for pin $name"
+  set source [open $report]
+  set text [read $source]
+  close $source
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "ECO: the router's report names net $name, which the database lacks"
+      continue
     }
-    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    puts "ECO: [$net getName] routed again for $name"
+    if {![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  if {![dict size $nets]} {
+    error "ECO: $violations violations, but the report names no signal net"
+  }
+  foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "ECO: [dict size $nets] nets in violations routed again"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
