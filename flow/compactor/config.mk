@@ -151,7 +151,12 @@ export ECO_SWAP_LIMIT         = 2000
 # (DPL-0033), within the legalizer's default search of 27 um. The ECO
 # searches up to ECO_MAX_DISPLACEMENT um (x, y); all of the 2,329 cells
 # of the next trial found a site, none further than 8.9 um.
-export ECO_REPAIR             = 1
+# The ECO with repair (runs/compactor_eco_03.rst) legalized all its cells,
+# but its route was restarted twice by DRT-1231 on scan inputs of the AXI4
+# master's store, at about 22 minutes an attempt, and was stopped for time
+# in its third attempt. Until it routes, the top's ECO is the swaps alone,
+# followed by the grid ECO.
+export ECO_REPAIR             = 0
 export ECO_MAX_DISPLACEMENT   = 40 20
 # The ECO's route keeps the wires of untouched nets, and stopped at 1,027
 # violations against them (M2 and M3); rounds of six iterations each give
