@@ -37,10 +37,10 @@ compactor,core_area_um2,111087
 compactor,die_area_um2,112577
 compactor,excepted_endpoints,0
 compactor,exceptions,2
-compactor,hold_slack_ns,-0.015061
+compactor,hold_slack_ns,-0.014925
 compactor,period_ns,1
-compactor,power_mw,258.146
-compactor,setup_slack_ns,-0.007262
+compactor,power_mw,258.153
+compactor,setup_slack_ns,-0.009883
 compactor,synth_cells,80754
 compactor,timed_endpoints,89178
 compactor,wire_length_um,1.06936e+06

@@ -10,10 +10,12 @@ SRAMs each) around a crossbar spine.
 
 ![Top level after routing: eight banks in two columns beside the routed spine](runs/compactor_route.png)
 
-The picture is the assembled top as last routed (run top route 02): the
-eight banks in two columns under the M8 and M9 supply mesh, and the
-spine between them, routed on M2 to M7 with no violation left. The
-routed bank of run bank route 05 is in runs/bank_route.png.
+The picture is the flow's final image of the routed top of run top
+route 03, before the grid ECO: the eight banks in two columns, the M8
+and M9 supply mesh at its old pitch of 21.6 um, and the spine between
+the columns, routed on M2 to M7 with no violation left. The final
+database's mesh stands every 5.4 um and would cover the whole image.
+The routed bank of run bank route 05 is in runs/bank_route.png.
 
 The documents are in doc/: the specification (design, floorplan,
 clocking, sizes), the interface (ports, registers, output format,
@@ -25,12 +27,14 @@ runs/runs.rst.
 
 The design is not signed off. The bank partition is signed off
 (SIGNOFF PASS, run bank route 05). The top is routed in detail (run top
-route 03) and its full sign-off reads **SIGNOFF FAIL compactor: 22
-passed**, with setup -7.3 ps, hold -15.1 ps at FF, 454 pins over the
-slew limit, nine clock pins over the clock-slew limit and a static drop
-of 4.05% left open; DRC, LVS, routing, equivalence, rtl, gatesim and
-the bench pass. Flat timing fails (shift hold), and the hand-off views
-have not run on it.
+route 03) and, after its ECOs (run top ECO 03: 689 threshold-voltage
+swaps and a denser M8 and M9 grid), its full sign-off reads **SIGNOFF
+OPEN compactor: 24 passed** (every failing item on a pending row), with setup -9.9 ps at SS, hold -14.9 ps at FF, 460
+pins over the slew limit, nine clock pins over the clock-slew limit
+and a static drop of 2.94% left open; DRC, LVS, routing, equivalence,
+rtl, gatesim and the bench pass. Flat timing shows the same misses as
+the top's sign-off in both modes. The hand-off views have not been
+written from these databases.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
@@ -102,6 +106,28 @@ and rtl and structure only on pending rows that no longer fail (removed
 since); open electrical, ir and goals (bin order). The scan shift
 simulation passes on the final netlist.
 
+Run top ECO 03 worked on that routed database
+(runs/compactor_eco_03.rst). The ECO's repair cells now all find a
+site: the legalizer's search was the limit, not the room (2,329 cells,
+none moved more than 8.9 um). Repair met setup (+4.3 ps) and hold
+(+5.0 ps) on its estimate with 496 design-repair buffers, 271 hold
+buffers at a 5 ps margin and 13 buffers for registers far from their
+clock leaf, but its route did not finish: it kept 1,027 violations
+against wires that it had not been given in the first trial, and in the
+second the router stopped twice on scan inputs of the AXI4 master's
+store (DRT-1231), at about 22 minutes an attempt, and was stopped for
+time. The top's final database is therefore the swaps of run top route
+03 with a grid ECO: M8 and M9 carry no signal, so their straps were
+built again every 5.4 um for each net in place of 21.6 um, with M1 to
+M7 unchanged shape for shape. The drop fell from 4.05% to 2.94% on VDD
+and from 3.54% to 2.04% on VSS, now worst at clock leaf buffers in the
+spine; an own estimate puts about 1.6 points of it in M7 and below.
+The denser M8 over the M7 routes cost 2.6 ps of setup (-7.3 to
+-9.9 ps). The shift-mode miss of flat timing (-273.4 ps) came from the
+flat script, which held scan_en at the port so that OpenSTA passed no
+clock through the clock gates; with the constant on the scan registers'
+enables, flat timing shows the sign-off's own misses.
+
 The drain path was reworked, since the coder and the AXI4 master's
 store handoff stalled the drain: the master now keeps one store of 16
 two-beat blocks for both kinds, and the size list starts at the burst of
@@ -118,7 +144,8 @@ commit 1b96048; its layout figures come from runs top place 04 and top
 tree 10 at placement parasitics (commits cc14203 and 2921633), runs top
 place 06 and tree 17 (flow of commit fb6566e on the synthesis of commit
 c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17, the
-swaps-only ECO of commit 75030f1, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
+swaps-only ECO of commit 75030f1), top ECO 03 (the same swaps with the
+grid ECO of commit 156d16b, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -142,12 +169,12 @@ every figure that times or feeds it is an estimate.
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
 | Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
-| Top setup and hold, routed | at least 0 | -7.3 ps at SS and -15.1 ps at FF after 689 swaps (open, estimate) | top route 03 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; DRC, LVS and routing pass | top route 03 sign-off |
+| Top setup and hold, routed | at least 0 | -9.9 ps at SS and -14.9 ps at FF after 689 swaps and the grid ECO (open, estimate) | top ECO 03 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open: slack, electrical, clocks, ir, goals; DRC, LVS and routing pass | top ECO 03 sign-off |
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
-| Top static drop | at most 1.6% | 4.05% on VDD, 3.54% on VSS, over the east banks (open, estimate) | top route 03 sign-off |
-| Top slew | at most 320 ps, clocks 60 ps | 454 pins over (worst 590.1 ps, clock-gate test enables), 9 clock pins at 139.8 ps (open) | top route 03 sign-off |
-| SLVT share | at most 35% | bank 1.3%, top 1.5% | check_targets.py |
+| Top static drop | at most 1.6% | 2.94% on VDD, 2.04% on VSS, at clock leaf buffers in the spine (open, estimate) | top ECO 03 sign-off |
+| Top slew | at most 320 ps, clocks 60 ps | 460 pins over (worst 590.0 ps, clock-gate test enables), 9 clock pins at 139.8 ps (open) | top ECO 03 sign-off |
+| SLVT share | at most 35% | bank 1.3%, top 3.4% (after 689 swaps) | check_targets.py, top ECO 03 |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | as required | check_targets.py |
 | Scan chains | at most 1,200 flops | bank 4 of 1,058 to 1,059; top 19 of 1,009 to 1,010 and one of 142 | scan stitch logs |
@@ -158,11 +185,11 @@ and `make views-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top route 03 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
+| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 03 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
-| Layout targets | `make check-targets` | passed on both routed databases of the last routed pair |
-| Flat timing across both levels | `make flat-timing` | fails on runs top route 03 and bank route 05: func -7.3 ps setup at SS and -16.5 ps hold at FF; shift hold -273.4 ps at SS and -204.8 ps at FF on lite_clk registers, not yet explained |
+| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 03 and bank route 05 (top SLVT 3.4%, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
+| Flat timing across both levels | `make flat-timing` | fails on runs top ECO 03 and bank route 05: func -9.9 ps setup at SS and -16.4 ps hold at FF, shift +9.2 ps hold at SS and -16.4 ps at FF, the sign-off's own paths |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top route 03 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
 | Top GDS holds eight banks with their layout | in `make views` | tested on stand-in GDS files only |
