@@ -132,14 +132,17 @@ Each attempt takes about 4 minutes of pin access and 10 minutes for
 each of its first two iterations, at 38.6 GB of peak memory. The third
 attempt was stopped in its second iteration so that the sign-off of the
 grid ECO could run in the session; neither the rounds nor the result of
-the repair have been seen. What blocks the access to those scan inputs
-(a new cell beside them, or a wire kept from the routed database) has
-not been looked at. The top's configuration sets ECO_REPAIR = 0 again,
+the repair have been seen. On the ECO's legalized database, the cells within 1.5 um across
+and 0.6 um up and down of both registers are all unchanged, or changed
+in flavor alone (four in the first trial's case, which that trial still
+routed again); no new cell stands beside them, and the nets on their
+scan inputs (net34723, net31133) were not among those the ECO routed
+again. What blocks the access has not been found. The top's configuration sets ECO_REPAIR = 0 again,
 so that its final database is the 689 swaps of run top route 03 with
 the grid ECO of section 5; the repair, the far clock sinks and the
-route in rounds wait for the next attempt, which should remove the
-wires of the nets at each new cell's neighbours' pins before the first
-route.
+route in rounds wait for the next attempt, which should free the wires on
+every pin that the router has refused once before its first route,
+since each refusal costs an attempt of about 22 minutes.
 
 5. Power grid
 =============
