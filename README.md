@@ -228,22 +228,24 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- the routed top's remaining misses (signoff/pending): setup -7.3 ps
-  and hold -15.1 ps at FF, which the ECO's repair meets on its
-  estimate but whose buffers cannot be legalized with the routed cells
-  locked; 454 slew misses on the AXI4 master's clock-gate test enables;
-  nine clock pins at 139.8 ps; and the 4.05% static drop over the east
-  banks (runs/compactor_route_03.rst). Flat timing fails in shift by
-  273.4 ps of hold on lite_clk registers, which the top's own shift
-  sign-off does not show, and the hand-off views have not run on run
-  top route 03;
+- the routed top's remaining misses (signoff/pending, run top ECO 03):
+  setup -9.9 ps and hold -14.9 ps at FF, 460 slew misses on the AXI4
+  master's clock-gate test enables, and nine clock pins at 139.8 ps,
+  all of which the ECO's repair meets on its estimate and whose cells
+  now all find a site, but whose route was stopped after the router
+  twice refused access to scan inputs of the AXI4 master's store
+  (DRT-1231; cause not found, runs/compactor_eco_03.rst); and the
+  static drop of 2.94%, about 1.6 points of which an own estimate puts
+  in M7 and below, which the routed top cannot change;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
   trunk from the clock pin still carries three wire buffers and eight
   delay buffers ahead of the register tree;
-- the ECO's incremental route after the change to the non-default
-  rules, which has not run on a routed database since;
+- the ECO's incremental route on the top, which kept 1,027 violations
+  against wires it had not been given in its first trial; its rounds
+  that free the nets named in remaining violations have not yet run to
+  their end;
 - one mutant that survives the top's bench (commit 1b96048, and again
   on commit e374483): a receive queue's store condition
   (rtl/receive_queue.sv:74), which only
