@@ -163,6 +163,11 @@ export ECO_MAX_DISPLACEMENT   = 40 20
 # the nets named in the remaining violations to the router together.
 export ECO_DRT_ROUNDS         = 3
 export ECO_DRT_ITERATIONS     = 6
+# The router refused access to the scan inputs of two registers of the
+# AXI4 master's store (DRT-1231) on nets that the ECO had not touched;
+# with their wires freed before the first route, the trial of run top ECO
+# 03 passed its third iteration at 39 violations (runs/compactor_eco_03.rst).
+export ECO_FREE_NETS          = net34723 net31133
 # The top's slew misses (clock-gate test enables on a scan_en branch) do
 # not follow its setup misses, so design repair always runs.
 export ECO_DESIGN_REPAIR      = 1

@@ -494,6 +494,21 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Nets on pins that the router refused in an earlier attempt (DRT-1231),
+# whose wires are freed before the first route so that no attempt is
+# spent on them.
+if {[info exists ::env(ECO_FREE_NETS)]} {
+  foreach name $::env(ECO_FREE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no net $name in ECO_FREE_NETS"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+  }
+}
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
