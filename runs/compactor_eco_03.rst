@@ -139,12 +139,64 @@ routed again); no new cell stands beside them, and the nets on their
 scan inputs (net34723, net31133) were not among those the ECO routed
 again. What blocks the access has not been found. The top's configuration sets ECO_REPAIR = 0 again,
 so that its final database is the 689 swaps of run top route 03 with
-the grid ECO of section 5; the repair, the far clock sinks and the
+the grid ECO of section 6; the repair, the far clock sinks and the
 route in rounds wait for the next attempt, which should free the wires on
 every pin that the router has refused once before its first route,
 since each refusal costs an attempt of about 22 minutes.
 
-5. Power grid
+5. Third trial: routed, timed in part
+=====================================
+
+The third trial freed the wires of the two nets on the refused scan
+inputs before its first route (ECO_FREE_NETS = net34723 net31133) and
+otherwise repeated the second. Its first round of six iterations ended
+with no violation, 51 minutes after the start and 27 minutes of routing
+on 14 threads:
+
+.. code-block:: text
+
+   ECO: 1045 new or changed cells legalized
+   ECO: 2199 nets to route again
+   [INFO DRT-0199]   Number of violations = 31218.
+   [INFO DRT-0199]   Number of violations = 2323.
+   [INFO DRT-0199]   Number of violations = 1199.
+   [INFO DRT-0199]   Number of violations = 39.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: detailed route round 1 ended with 0 violations
+
+The grid ECO of section 6 then ran on it. Only part of sign-off fitted
+in the session: ``signoff run`` with ``--only slack,electrical,clocks``
+and its own ``--out``, on a copy of the configuration that names this
+database (SIGNOFF PARTIAL, no sign-off; no DRC, LVS or drop was run on
+it):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 387 s
+           fail slew/func/SS: 46 pins over; worst crossbar_spine/_19269_/B1 0.4126 ns (at most 0.32), crossbar_spine/_19007_/B1 0.4125 ns (at most 0.32)
+   OPEN  slack        25 of 30 items passed, 388 s
+           fail setup/func/SS: -0.051261 ns (at least 0), crossbar_spine/lane[10].buffer/selected[6]$_DFF_P_/QN to crossbar_spine/deliver_data[1006]$_DFFE_PP_/D; 16 of 43772 endpoints miss, by 0.1381 ns in all
+           fail hold/func/FF: -0.015218 ns (at least 0), prefix/single_total[13]$_DFFE_PP_/QN to prefix/load_data[863]$_DFFE_PP_/SI; 49 of 43772 endpoints miss, by 0.2653 ns in all
+
+The ``clocks`` check had not ended 28 minutes in and was stopped at the
+end of the session, so the clock slew of this database is not known.
+
+Against run top ECO 03 the slew misses fall from 460 to 46 pins at SS
+and the hold misses at FF from 89 to 49 endpoints, but setup falls from
+-9.9 to -51.3 ps on a crossbar path whose nets the ECO routed again:
+the repair's estimate read +4.3 ps. On the worst path the last stage,
+a BUFx2 that the ECO's design repair put on the net (``wire38705``),
+drives 36.1 fF and its load pin sees 341 ps of slew and 106 ps of wire
+delay, so the routed wire is much heavier than the global-route
+estimate that repair sized it for.
+The hold misses now lie on ``prefix`` registers, whose leaf the far
+clock sinks split. This database is not the top's final one; its
+figures are for the next attempt, which should repair setup again on
+its own extraction (the swaps need no route) before it is signed off.
+
+6. Power grid
 =============
 
 Sign-off of run top route 03 read 4.05% on VDD and 3.54% on VSS against
@@ -182,7 +234,7 @@ routed signals may use; the M8 strap groups now end at least 1 um inside
 the core, and with that M7 is unchanged. The bump points
 (signoff/compactor_bumps.toml) were generated again for the new straps.
 
-6. Sign-off
+7. Sign-off
 ===========
 
 The grid ECO ran on the ECO database of run top route 03 (the 689 swaps),
@@ -234,7 +286,7 @@ own estimate had put it too; the estimate read 2.19% there, since its
 cells ran at a default activity below that of the clock buffers, which
 switch every cycle.
 
-7. Flat timing
+8. Flat timing
 ==============
 
 ``make flat-timing`` (scripts/flat_timing.tcl, OpenSTA, each level's

@@ -56,4 +56,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    top route 03     sign-off (swaps)      -7.3      -132.3     -15.1    0        0     15,941 (std)  compactor_route_03.rst
    top ECO 03       repair ECO, stopped   +4.3 est  n/a        +5.0 est n/a      1,027 n/a           compactor_eco_03.rst
    top ECO 03       sign-off (grid ECO)   -9.9      -150.2     -14.9    0        0     n/a           compactor_eco_03.rst
+   top ECO 03       repair ECO, routed    -51.3     -138.1     -15.2    n/a      0     n/a           compactor_eco_03.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -232,9 +232,14 @@ Open, besides the rows of signoff/pending:
   setup -9.9 ps and hold -14.9 ps at FF, 460 slew misses on the AXI4
   master's clock-gate test enables, and nine clock pins at 139.8 ps,
   all of which the ECO's repair meets on its estimate and whose cells
-  now all find a site, but whose route was stopped after the router
-  twice refused access to scan inputs of the AXI4 master's store
-  (DRT-1231; cause not found, runs/compactor_eco_03.rst); and the
+  now all find a site. Its route was stopped twice when the router
+  refused access to scan inputs of the AXI4 master's store (DRT-1231,
+  cause not found); in a third trial, with those two nets freed first,
+  it routed with no violation, and a partial sign-off of that database
+  (slack, electrical and clocks only) read 46 slew pins and hold
+  -15.2 ps on 49 endpoints, but setup -51.3 ps, where a repair buffer
+  drives a routed wire much heavier than its estimate; that database
+  is not the final one (runs/compactor_eco_03.rst); and the
   static drop of 2.94%, about 1.6 points of which an own estimate puts
   in M7 and below, which the routed top cannot change;
 - the top's clock tree: gated branches and the ungated register tree
