@@ -106,7 +106,7 @@ BANK_ECO := $(BANK_WORK)/results/asap7/bank/eco
 
 bank-eco: $(BANK_WORK)/final.gds
 
-$(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb flow/scripts/eco.tcl
+$(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl
 	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	$(BANK_ORFS) do-gds

@@ -142,24 +142,38 @@ $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 	$(COMPACTOR_ORFS) do-5_2_route
 
 # The routed database is finished by the flow and extracted, then the
-# timing ECO swaps threshold voltages on the extraction and routes again
-# only what it has to (flow/scripts/eco.tcl), as on the bank. The ECO's
-# result is the top's final database. The grid ECO then builds the power
-# grid of pdn_grid.tcl again on it (flow/compactor/pdn_eco.tcl): M8 and M9
-# changed after the top was routed, and carry no signal.
-COMPACTOR_ECO := $(COMPACTOR_WORK)/results/asap7/compactor/eco
+# timing ECO swaps threshold voltages on the extraction, repairs, and
+# routes again only what it has to (flow/scripts/eco.tcl), as on the bank.
+# The grid ECO then builds the power grid of pdn_grid.tcl again on its
+# result (flow/compactor/pdn_eco.tcl): M8 and M9 changed after the top was
+# routed and carry no signal, and the spine's M5 straps now reach its east
+# edge, so the signal nets that meet the new M5 straps and their vias lose
+# their wires and are routed again (flow/scripts/route_open.tcl). A second
+# timing ECO works on the extraction of that database, so that the misses
+# left by the first one's estimates (new nets, new clock buffers) and by
+# the rerouted nets are repaired on real parasitics. Its result is the
+# top's final database.
+COMPACTOR_ECO1 := $(COMPACTOR_WORK)/results/asap7/compactor/eco1
+COMPACTOR_ECO  := $(COMPACTOR_WORK)/results/asap7/compactor/eco
 
 compactor-eco: $(COMPACTOR_WORK)/final.gds
 
 $(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco.tcl \
-  flow/compactor/pdn_grid.tcl flow/compactor/pdn_eco.tcl
+  flow/scripts/eco_route.tcl flow/scripts/route_open.tcl flow/compactor/pdn_grid.tcl \
+  flow/compactor/pdn_eco.tcl
 	$(COMPACTOR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
-	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco1 \
 	  ECO_DATABASE=$(COMPACTOR_RESULTS)/6_final.odb ECO_PARASITICS=$(COMPACTOR_RESULTS)/6_final.spef \
-	  ECO_RESULTS=$(COMPACTOR_ECO)
+	  ECO_RESULTS=$(COMPACTOR_ECO1)
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/pdn_eco.tcl RUN_LOG_NAME_STEM=pdn_eco \
-	  PDN_ECO_INPUT=$(COMPACTOR_ECO)/6_1_fill.odb PDN_ECO_OUTPUT=$(COMPACTOR_ECO)/6_1_fill.odb
+	  PDN_ECO_INPUT=$(COMPACTOR_ECO1)/6_1_fill.odb PDN_ECO_OUTPUT=$(COMPACTOR_ECO1)/6_1_fill.odb
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_open.tcl RUN_LOG_NAME_STEM=route_open \
+	  ROUTE_INPUT=$(COMPACTOR_ECO1)/6_1_fill.odb ROUTE_OUTPUT=$(COMPACTOR_ECO1)/6_1_fill.odb
+	$(COMPACTOR_ORFS) FLOW_VARIANT=eco1 do-6_report
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco2 \
+	  ECO_DATABASE=$(COMPACTOR_ECO1)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO1)/6_final.spef \
+	  ECO_RESULTS=$(COMPACTOR_ECO) ECO_FREE_NETS=
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-6_report
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-gds
 	cp $(COMPACTOR_ECO)/6_final.odb $(COMPACTOR_WORK)/final.odb

@@ -151,12 +151,18 @@ export ECO_SWAP_LIMIT         = 2000
 # (DPL-0033), within the legalizer's default search of 27 um. The ECO
 # searches up to ECO_MAX_DISPLACEMENT um (x, y); all of the 2,329 cells
 # of the next trial found a site, none further than 8.9 um.
-# The ECO with repair (runs/compactor_eco_03.rst) legalized all its cells,
-# but its route was restarted twice by DRT-1231 on scan inputs of the AXI4
-# master's store, at about 22 minutes an attempt, and was stopped for time
-# in its third attempt. Until it routes, the top's ECO is the swaps alone,
-# followed by the grid ECO.
-export ECO_REPAIR             = 0
+# The ECO with repair routed with no violation once the refused nets were
+# freed first (ECO_FREE_NETS, runs/compactor_eco_03.rst), and with the
+# changed nets estimated (ECO_PARASITICS_SOURCE) its setup came within
+# 7 ps of its estimate (+1.2 to -5.8 ps) and its hold 24 ps under it, on
+# registers behind its new clock buffers (runs/compactor_eco_04.rst); the
+# second ECO of flow/compactor.mk repairs these on the extraction.
+export ECO_REPAIR             = 1
+# Nets that repair makes or changes have no extracted parasitics; without
+# an estimate source they count no wire at all, and the trial of run top
+# ECO 03 read -51.3 ps on the extraction against +4.3 ps estimated. The
+# placement source estimates them from their Steiner trees.
+export ECO_PARASITICS_SOURCE  = placement
 export ECO_MAX_DISPLACEMENT   = 40 20
 # The ECO's route keeps the wires of untouched nets, and stopped at 1,027
 # violations against them (M2 and M3); rounds of six iterations each give

@@ -28,6 +28,20 @@ foreach net [[block] getNets] {
 # extraction serves both corners.
 read_spef -corner slow $::env(ECO_PARASITICS)
 read_spef -corner fast $::env(ECO_PARASITICS)
+# Nets that repair makes or changes have no extracted parasitics, and with
+# no estimate source the estimator gives them no wire at all: a buffer
+# inserted on a routed net of the bank read 0.00 fF of wire, and 0.06 fF
+# with the placement source, while the nets left alone kept their
+# extraction through repair_design and repair_timing. On the top's third
+# repair trial (run top ECO 03) repair met setup at +4.3 ps on such
+# estimates, and the extraction read -51.3 ps where a repair buffer drives
+# 36.1 fF. ECO_PARASITICS_SOURCE = placement estimates the changed nets
+# from their Steiner trees and the layer RC of SET_RC_TCL. The bank's
+# signed-off ECO (run bank route 05) ran without it and keeps that setting.
+if {[info exists ::env(ECO_PARASITICS_SOURCE)]} {
+  est::set_parasitics_src $::env(ECO_PARASITICS_SOURCE)
+  puts "ECO: parasitics of changed nets estimated from $::env(ECO_PARASITICS_SOURCE)"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -516,52 +530,7 @@ global_route -end_incremental
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-# The router can stop on a pin of an untouched net that lost its access
-# point next to a new cell (DRT-1231). That net's wire is destroyed too,
-# and the route is run again.
-proc route_once {block report iterations} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    if {$iterations > 0} {
-      set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
-    } else {
-      set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-    }
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-      if {![llength $counts]} {
-        error "ECO: no violation count in the detailed route's log"
-      }
-      return [lindex $counts end]
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || ![llength $pins]} {
-      error "ECO: detailed route failed: $message"
-    }
-    foreach {match pin} $pins {
-      set name $pin
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for pin $name"
-      }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      puts "ECO: [$net getName] routed again for $name"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-
-# The router keeps the wires of the nets that it was not given, so a
-# violation between a new wire and an old one can stay: on run top route
-# 03 the ECO's route stopped at 1,027 (M2 and M3 shorts and spacing) for
-# 20 iterations. Each round therefore runs ECO_DRT_ITERATIONS iterations;
-# if violations remain, every net that the router's report names in one
-# loses its wire, and the next round routes them together, up to
-# ECO_DRT_ROUNDS rounds. The last round runs to the router's own end.
+source $::env(BANK_SCRIPTS)/eco_route.tcl
 set report $::env(REPORTS_DIR)/eco_drc.rpt
 set rounds 1
 set iterations 0
@@ -569,39 +538,7 @@ if {[info exists ::env(ECO_DRT_ROUNDS)]} {
   set rounds $::env(ECO_DRT_ROUNDS)
   set iterations $::env(ECO_DRT_ITERATIONS)
 }
-for {set round 1} {1} {incr round} {
-  set violations [route_once $block $report [expr {$round < $rounds ? $iterations : 0}]]
-  puts "ECO: detailed route round $round ended with $violations violations"
-  if {$violations == 0} {
-    break
-  }
-  if {$round >= $rounds} {
-    error "ECO: detailed route ended with $violations violations"
-  }
-  set source [open $report]
-  set text [read $source]
-  close $source
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      puts "ECO: the router's report names net $name, which the database lacks"
-      continue
-    }
-    if {![$net isSpecial]} {
-      dict set nets $name $net
-    }
-  }
-  if {![dict size $nets]} {
-    error "ECO: $violations violations, but the report names no signal net"
-  }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [dict size $nets] nets in violations routed again"
-}
+route_in_rounds $block $report $rounds $iterations
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_supplies
