@@ -146,9 +146,10 @@ $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 # routes again only what it has to (flow/scripts/eco.tcl), as on the bank.
 # The grid ECO then builds the power grid of pdn_grid.tcl again on its
 # result (flow/compactor/pdn_eco.tcl): M8 and M9 changed after the top was
-# routed and carry no signal, and the spine's M5 straps now reach its east
-# edge, so the signal nets that meet the new M5 straps and their vias lose
-# their wires and are routed again (flow/scripts/route_open.tcl). A second
+# routed and carry no signal. Supply shapes that the grid gains on M1 to
+# M7 (the spine's M5 straps to its east edge, SPINE_M5_EAST_EDGE) would
+# free the signal nets that they meet, which flow/scripts/route_open.tcl
+# routes again; with that setting at 0 the grid ECO frees none. A second
 # timing ECO works on the extraction of that database, so that the misses
 # left by the first one's estimates (new nets, new clock buffers) and by
 # the rerouted nets are repaired on real parasitics. Its result is the

@@ -164,6 +164,11 @@ export ECO_REPAIR             = 1
 # placement source estimates them from their Steiner trees.
 export ECO_PARASITICS_SOURCE  = placement
 export ECO_MAX_DISPLACEMENT   = 40 20
+# The spine's M5 straps to its east edge (flow/compactor/pdn_grid.tcl):
+# off for the routed top of run top route 03, whose grid ECO with them
+# did not finish its routing (runs/compactor_eco_04.rst); on for the next
+# route from the floorplan.
+export SPINE_M5_EAST_EDGE     = 0
 # The ECO's route keeps the wires of untouched nets, and stopped at 1,027
 # violations against them (M2 and M3); rounds of six iterations each give
 # the nets named in the remaining violations to the router together.

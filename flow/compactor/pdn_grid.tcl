@@ -41,15 +41,19 @@ foreach inst [[block] getInsts] {
   }
 }
 # The spine's M5 straps start 1 um inside its west edge and run at the
-# pitch across it, and one more pair stands 1.2 um inside its east edge.
-# Until run top ECO 04 the count was rounded down and the last pair stood
-# 11 um short of the east edge: the rows there were fed along their M1 and
-# M2 rails alone, and every point of the top over 1.6% of drop, on both
-# nets, lay in that strip (run top ECO 03: VDD 2.94% at a clock leaf
-# buffer 6.8 um east of the last strap).
+# pitch across it. Their count is rounded down, so on the routed top the
+# last pair stands at 147.4 um, 11 um short of the east edge at 158.5 um:
+# the rows there are fed along their M1 and M2 rails alone, and every point
+# of the top over 1.6% of drop, on both nets, lies in that strip (run top
+# ECO 03: VDD 2.94% at a clock leaf buffer 6.8 um east of the last strap).
+# Where SPINE_M5_EAST_EDGE is 1, the count is rounded up and one more pair
+# stands 1.2 um inside the east edge. It is 0 for the routed top: built
+# by the grid ECO there (run top ECO 04), the new straps met 2,569 routed
+# nets, whose routing did not converge in the session.
 set m5_pitch  5.4
 set m5_offset [expr {$spine_low + 1.0 - [microns [$core xMin]]}]
-set m5_straps [expr {int(($spine_high - $spine_low - 2.0) / $m5_pitch) + 1}]
+set m5_east_edge [expr {[info exists ::env(SPINE_M5_EAST_EDGE)] && $::env(SPINE_M5_EAST_EDGE)}]
+set m5_straps [expr {int(($spine_high - $spine_low - 2.0) / $m5_pitch) + $m5_east_edge}]
 set m5_east   [expr {$spine_high - 1.2 - 0.312 - [microns [$core xMin]]}]
 set band_pitch [expr {2 * $m5_pitch}]
 set band_west  [expr {int(($spine_low - [microns [$core xMin]] - 2.0) / $band_pitch)}]
@@ -84,8 +88,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch \
   -offset $m5_offset -number_of_straps $m5_straps
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch \
-  -offset $m5_east -number_of_straps 1
+if {$m5_east_edge} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch \
+    -offset $m5_east -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $band_pitch \
   -offset 1.0 -number_of_straps $band_west
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $band_pitch \
