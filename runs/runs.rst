@@ -57,4 +57,7 @@ and sign-off's DRC deck found none in the bank's GDS.
    top ECO 03       repair ECO, stopped   +4.3 est  n/a        +5.0 est n/a      1,027 n/a           compactor_eco_03.rst
    top ECO 03       sign-off (grid ECO)   -9.9      -150.2     -14.9    0        0     n/a           compactor_eco_03.rst
    top ECO 03       repair ECO, routed    -51.3     -138.1     -15.2    n/a      0     n/a           compactor_eco_03.rst
+   top ECO 04       first ECO, extracted  -5.8      -6.7       -19.3    n/a      0     n/a           compactor_eco_04.rst
+   top ECO 04       grid ECO, M5 to edge  n/a       n/a        n/a      n/a      3     n/a           compactor_eco_04.rst
+   top ECO 04       sign-off (2nd ECO)    +3.2      0          +1.9     0        0     n/a           compactor_eco_04.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

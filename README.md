@@ -27,14 +27,18 @@ runs/runs.rst.
 
 The design is not signed off. The bank partition is signed off
 (SIGNOFF PASS, run bank route 05). The top is routed in detail (run top
-route 03) and, after its ECOs (run top ECO 03: 689 threshold-voltage
-swaps and a denser M8 and M9 grid), its full sign-off reads **SIGNOFF
-OPEN compactor: 24 passed** (every failing item on a pending row), with setup -9.9 ps at SS, hold -14.9 ps at FF, 460
-pins over the slew limit, nine clock pins over the clock-slew limit
-and a static drop of 2.94% left open; DRC, LVS, routing, equivalence,
-rtl, gatesim and the bench pass. Flat timing shows the same misses as
-the top's sign-off in both modes. The hand-off views have not been
-written from these databases.
+route 03) and, after its ECOs (run top ECO 04: two timing ECOs with
+repair and a denser M8 and M9 grid), setup, hold, slew and clock slew
+pass in its full sign-off (setup +3.2 ps at SS, hold +1.9 ps at FF,
+worst slew 279.3 ps), and DRC, LVS, routing, equivalence, rtl, gatesim
+and the bench pass. Two items stay open: the static drop (2.96% on VDD
+and 2.07% on VSS against 1.6%, cause found, fix waiting for a route)
+and the bin-order chunk period (3,376 cycles against 2,800). The
+recorded run read **SIGNOFF FAIL compactor: 24 passed**, failed only on
+the four pending rows of the misses that it no longer found (removed
+since); runs/signoff.csv holds that run's record (runs/compactor_eco_04.rst). Flat timing misses hold by
+6.5 ps at FF on paths from the banks into the crossbar, which the top's
+sign-off, reading the bank's timing view, passes at +1.9 ps.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
@@ -106,6 +110,24 @@ and rtl and structure only on pending rows that no longer fail (removed
 since); open electrical, ir and goals (bin order). The scan shift
 simulation passes on the final netlist.
 
+Run top ECO 04 worked on the same routed database
+(runs/compactor_eco_04.rst). The ECO's repair had counted no wire on
+the nets that it made, since no estimate source was set once the
+extraction was read (a buffer's new net read 0.00 fF of wire): that
+was the cause of run top ECO 03's -51.3 ps against +4.3 ps estimated.
+With the placement source for changed nets, the first ECO (689 swaps,
+13 clock buffers for far registers, 513 design-repair buffers, 94
+setup and 250 hold buffers, 2,307 nets routed again in one round)
+came to -5.8 ps of setup and -19.3 ps of hold on its extraction, and a
+second ECO on that extraction (24 swaps, 26 buffers, 123 hold buffers,
+300 nets routed again) closed both. Every point of the top over 1.6% of
+drop lies within 11 um of the spine's east edge, where the spine's M5
+straps stop; with a pair at the pitch and one 1.2 um inside that edge,
+built by the grid ECO, sign-off's drop check read 1.51% and 1.53%, but
+the 2,569 routed nets that the new straps met did not finish routing in
+the session, so those straps wait for the next route from the floorplan
+(SPINE_M5_EAST_EDGE).
+
 Run top ECO 03 worked on that routed database
 (runs/compactor_eco_03.rst). The ECO's repair cells now all find a
 site: the legalizer's search was the limit, not the room (2,329 cells,
@@ -145,7 +167,9 @@ tree 10 at placement parasitics (commits cc14203 and 2921633), runs top
 place 06 and tree 17 (flow of commit fb6566e on the synthesis of commit
 c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17, the
 swaps-only ECO of commit 75030f1), top ECO 03 (the same swaps with the
-grid ECO of commit 156d16b, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
+grid ECO of commit 156d16b, and its sign-off), top ECO 04 (the timing
+ECO of commit 03dcc11 run twice with the grid ECO, as the ECO rule of
+commit 9d33dd7 makes it, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -169,12 +193,12 @@ every figure that times or feeds it is an estimate.
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
 | Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
-| Top setup and hold, routed | at least 0 | -9.9 ps at SS and -14.9 ps at FF after 689 swaps and the grid ECO (open, estimate) | top ECO 03 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open: slack, electrical, clocks, ir, goals; DRC, LVS and routing pass | top ECO 03 sign-off |
+| Top setup and hold, routed | at least 0 | +3.2 ps at SS and +1.9 ps at FF after two timing ECOs (estimate) | top ECO 04 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed, failing only on four pending rows of misses that it no longer found; open: ir, goals; DRC, LVS and routing pass | top ECO 04 sign-off |
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
-| Top static drop | at most 1.6% | 2.94% on VDD, 2.04% on VSS, at clock leaf buffers in the spine (open, estimate) | top ECO 03 sign-off |
-| Top slew | at most 320 ps, clocks 60 ps | 460 pins over (worst 590.0 ps, clock-gate test enables), 9 clock pins at 139.8 ps (open) | top ECO 03 sign-off |
-| SLVT share | at most 35% | bank 1.3%, top 3.4% (after 689 swaps) | check_targets.py, top ECO 03 |
+| Top static drop | at most 1.6% | 2.96% on VDD, 2.07% on VSS, within 11 um of the spine's east edge (open, estimate); 1.51% and 1.53% with M5 straps to that edge, nets not yet routed | top ECO 04 sign-off, grid ECO trial |
+| Top slew | at most 320 ps, clocks 60 ps | no pin over (worst 279.3 ps), no clock pin over | top ECO 04 sign-off |
+| SLVT share | at most 35% | bank 1.3%, top 4.6% | check_targets.py, top ECO 04 |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | as required | check_targets.py |
 | Scan chains | at most 1,200 flops | bank 4 of 1,058 to 1,059; top 19 of 1,009 to 1,010 and one of 142 | scan stitch logs |
@@ -185,11 +209,11 @@ and `make views-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 03 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
+| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 04 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
-| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 03 and bank route 05 (top SLVT 3.4%, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
-| Flat timing across both levels | `make flat-timing` | fails on runs top ECO 03 and bank route 05: func -9.9 ps setup at SS and -16.4 ps hold at FF, shift +9.2 ps hold at SS and -16.4 ps at FF, the sign-off's own paths |
+| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 04 and bank route 05 (top SLVT 4.6%, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
+| Flat timing across both levels | `make flat-timing` | fails on runs top ECO 04 and bank route 05: hold -6.5 ps at FF in both modes on paths from the banks into the crossbar's lane buffers, which the top's sign-off passes on the bank's timing view; func setup +6.2 ps and hold +9.3 ps at SS |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top route 03 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
 | Top GDS holds eight banks with their layout | in `make views` | tested on stand-in GDS files only |
@@ -228,29 +252,26 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- the routed top's remaining misses (signoff/pending, run top ECO 03):
-  setup -9.9 ps and hold -14.9 ps at FF, 460 slew misses on the AXI4
-  master's clock-gate test enables, and nine clock pins at 139.8 ps,
-  all of which the ECO's repair meets on its estimate and whose cells
-  now all find a site. Its route was stopped twice when the router
-  refused access to scan inputs of the AXI4 master's store (DRT-1231,
-  cause not found); in a third trial, with those two nets freed first,
-  it routed with no violation, and a partial sign-off of that database
-  (slack, electrical and clocks only) read 46 slew pins and hold
-  -15.2 ps on 49 endpoints, but setup -51.3 ps, where a repair buffer
-  drives a routed wire much heavier than its estimate; that database
-  is not the final one (runs/compactor_eco_03.rst); and the
-  static drop of 2.94%, about 1.6 points of which an own estimate puts
-  in M7 and below, which the routed top cannot change;
+- the top's static drop, 2.96% on VDD and 2.07% on VSS against its
+  share of 1.6% (run top ECO 04): every point over 1.6% lies within
+  11 um of the spine's east edge, where the spine's M5 straps stop, so
+  those rows are fed along their rails alone. With a pair at the pitch
+  and one 1.2 um inside that edge (SPINE_M5_EAST_EDGE), built on the
+  routed top by the grid ECO, sign-off's drop check read 1.51% and
+  1.53%; the 2,569 routed nets that the new straps met kept one M3
+  violation against a new supply pad through two rounds of routing,
+  also once that pad's stack was removed from the database (the router
+  seems to keep its first reading of the supply shapes in a session),
+  so the straps wait for the next route from the floorplan;
+- flat timing's hold at FF, -6.5 ps on paths from the banks into the
+  crossbar's lane buffers, which the top's sign-off passes at +1.9 ps on
+  the bank's timing view: the top's hold repair keeps no margin for the
+  view's difference from flat timing;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
   trunk from the clock pin still carries three wire buffers and eight
   delay buffers ahead of the register tree;
-- the ECO's incremental route on the top, which kept 1,027 violations
-  against wires it had not been given in its first trial; its rounds
-  that free the nets named in remaining violations have not yet run to
-  their end;
 - one mutant that survives the top's bench (commit 1b96048, and again
   on commit e374483): a receive queue's store condition
   (rtl/receive_queue.sv:74), which only
