@@ -236,6 +236,22 @@ at TT, hold +1.9 ps at FF (``prefix/prefix_3[173]`` to
 ``prefix/load_data[879]``), +11.0 ps at TT and +15.3 ps at SS in both
 modes; the worst slew is 279.3 ps at SS against 320 ps.
 
+A second full run on the same database with those rows removed
+(``signoff run signoff/compactor.toml -j 10 --record``, 13:02 to 13:47,
+DRC 2,716 s) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 494 s
+   PASS  slack        30 of 30 items passed, 503 s
+   PASS  clocks       16 of 16 items passed, 2059 s
+   PASS  drc          3 of 3 items passed, 2716 s
+   OPEN  ir           0 of 2 items passed, 1502 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF OPEN compactor (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures in runs/signoff.csv equal the first run's.
+
 .. table:: Top before and after (sign-off, extracted)
 
    ================== ======================= =======================
@@ -247,8 +263,7 @@ modes; the worst slew is 279.3 ps at SS against 320 ps.
    clock slew, TT     9 pins, 139.8 ps        none
    drop, VDD          2.94%                   2.96%
    drop, VSS          2.04%                   2.07%
-   verdict            OPEN, 24 passed         FAIL, 24 passed (four
-                                              stale pending rows)
+   verdict            OPEN, 24 passed         OPEN, 27 passed
    ================== ======================= =======================
 
 6. Flat timing

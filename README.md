@@ -33,10 +33,12 @@ pass in its full sign-off (setup +3.2 ps at SS, hold +1.9 ps at FF,
 worst slew 279.3 ps), and DRC, LVS, routing, equivalence, rtl, gatesim
 and the bench pass. Two items stay open: the static drop (2.96% on VDD
 and 2.07% on VSS against 1.6%, cause found, fix waiting for a route)
-and the bin-order chunk period (3,376 cycles against 2,800). The
-recorded run read **SIGNOFF FAIL compactor: 24 passed**, failed only on
-the four pending rows of the misses that it no longer found (removed
-since); runs/signoff.csv holds that run's record (runs/compactor_eco_04.rst). Flat timing misses hold by
+and the bin-order chunk period (3,376 cycles against 2,800). The full
+sign-off of that database reads **SIGNOFF OPEN compactor: 27 passed;
+open: ir, goals** (`signoff run signoff/compactor.toml --record` on
+commit c22efce, after
+a first run on the same database that failed only on the four pending
+rows of the misses that it no longer found, removed since). Flat timing misses hold by
 6.5 ps at FF on paths from the banks into the crossbar, which the top's
 sign-off, reading the bank's timing view, passes at +1.9 ps.
 
@@ -194,7 +196,7 @@ every figure that times or feeds it is an estimate.
 | Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
 | Top setup and hold, routed | at least 0 | +3.2 ps at SS and +1.9 ps at FF after two timing ECOs (estimate) | top ECO 04 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed, failing only on four pending rows of misses that it no longer found; open: ir, goals; DRC, LVS and routing pass | top ECO 04 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: ir, goals; DRC, LVS and routing pass | top ECO 04 sign-off |
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
 | Top static drop | at most 1.6% | 2.96% on VDD, 2.07% on VSS, within 11 um of the spine's east edge (open, estimate); 1.51% and 1.53% with M5 straps to that edge, nets not yet routed | top ECO 04 sign-off, grid ECO trial |
 | Top slew | at most 320 ps, clocks 60 ps | no pin over (worst 279.3 ps), no clock pin over | top ECO 04 sign-off |
