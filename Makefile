@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 
-.PHONY: test model-test bench-top bench-bank bank-early floorplan-tests top-early \
+.PHONY: test view-script-test model-test bench-top bench-bank bank-early floorplan-tests top-early \
         four-state script-tests flat-timing feed-points signoff scan-shift \
         scan-shift-bank scan-shift-top check-targets views drain-latency
 
@@ -18,7 +18,11 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 
 test: model-test bench-top bench-bank bank-check bank-early floorplan-tests top-early \
-      four-state
+      four-state view-script-test
+
+# The fast view's min-arc rewrite, on good and damaged inputs
+view-script-test:
+	bash tests/view_min_arcs_bad.sh
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model.py'
@@ -102,6 +106,7 @@ script-tests:
 	bash tests/four_state_bad.sh
 	bash tests/scan_shift_bad.sh $(BANK_WORK)/placed.odb
 	bash tests/check_targets_bad.sh
+	bash tests/view_min_arcs_bad.sh
 
 # Flat timing of the top with its eight banks, from each level's sign-off
 # netlist and parasitics, one corner and mode a session.

@@ -50,9 +50,10 @@ $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank.lef &: $(BANK_DATABASE)
 	  RUN_LOG_NAME_STEM=bank_views_slow VIEW_CORNER=slow \
 	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
 
-$(COMPACTOR_VIEWS)/bank_fast.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
+$(COMPACTOR_VIEWS)/bank_fast.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl \
+    scripts/view_min_arcs.py
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
-	  RUN_LOG_NAME_STEM=bank_views_fast VIEW_CORNER=fast \
+	  RUN_LOG_NAME_STEM=bank_views_fast VIEW_CORNER=fast VIEW_MIN_ARCS=$(CURDIR)/scripts/view_min_arcs.py \
 	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
 
 $(COMPACTOR_VIEWS)/bank_typical.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
@@ -154,6 +155,9 @@ $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 # left by the first one's estimates (new nets, new clock buffers) and by
 # the rerouted nets are repaired on real parasitics. Its result is the
 # top's final database.
+# The routing of the nets that the grid ECO frees runs in up to
+# ROUTE_SESSIONS sessions (flow/scripts/route_open.tcl).
+ROUTE_SESSIONS ?= 3
 COMPACTOR_ECO1 := $(COMPACTOR_WORK)/results/asap7/compactor/eco1
 COMPACTOR_ECO  := $(COMPACTOR_WORK)/results/asap7/compactor/eco
 
@@ -169,8 +173,15 @@ $(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco
 	  ECO_RESULTS=$(COMPACTOR_ECO1)
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/pdn_eco.tcl RUN_LOG_NAME_STEM=pdn_eco \
 	  PDN_ECO_INPUT=$(COMPACTOR_ECO1)/6_1_fill.odb PDN_ECO_OUTPUT=$(COMPACTOR_ECO1)/6_1_fill.odb
-	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_open.tcl RUN_LOG_NAME_STEM=route_open \
-	  ROUTE_INPUT=$(COMPACTOR_ECO1)/6_1_fill.odb ROUTE_OUTPUT=$(COMPACTOR_ECO1)/6_1_fill.odb
+	rm -f $(COMPACTOR_ECO1)/route_again
+	for session in $$(seq 1 $(ROUTE_SESSIONS)); do \
+	  $(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_open.tcl RUN_LOG_NAME_STEM=route_open_$$session \
+	    ROUTE_INPUT=$(COMPACTOR_ECO1)/6_1_fill.odb ROUTE_OUTPUT=$(COMPACTOR_ECO1)/6_1_fill.odb \
+	    ROUTE_AGAIN=$(COMPACTOR_ECO1)/route_again || exit 1; \
+	  test -f $(COMPACTOR_ECO1)/route_again || break; \
+	done; \
+	if test -f $(COMPACTOR_ECO1)/route_again; then \
+	  echo "route_open: nets still open after $(ROUTE_SESSIONS) sessions"; exit 1; fi
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco1 do-6_report
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco2 \
 	  ECO_DATABASE=$(COMPACTOR_ECO1)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO1)/6_final.spef \

@@ -71,6 +71,60 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name bank_$corner -cell_name bank $views/bank_$corner.lib
+
+# write_timing_model gives each clock-to-output arc one table, from its
+# max analysis without derates: on the routed bank of run bank route 05
+# the fast view read 21 ps over the bank's own min analysis on every
+# request and drain output (drain_return_data[31]: 201.7 ps against 179.5
+# derated, 212.1 derated max), so the top's hold on paths from the banks
+# read about 11 ps better than flat timing. The fast view serves hold at
+# the top, so its clock-to-output tables are replaced by the min analysis
+# without derates (the top applies its own) at each load of the table,
+# written by scripts/view_min_arcs.py.
+if {$corner eq "fast"} {
+  # Each derate of the bank's SDC is set back to 1.
+  set derates 0
+  foreach line $kept {
+    if {[regexp {^\s*set_timing_derate\M} $line]} {
+      set undo [regsub {\s[0-9]*\.[0-9]+(\s|$)} $line { 1.0\1}]
+      if {$undo eq $line} {
+        error "bank_views.tcl: no derate value in '$line'"
+      }
+      eval $undo
+      incr derates
+    }
+  }
+  if {!$derates} {
+    error "bank_views.tcl: no set_timing_derate in $::env(BANK_SDC)"
+  }
+  set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+  set table [open $views/bank_${corner}_min_arcs.txt w]
+  puts $table "# pin edge load_fF min_arrival_ps (bank_views.tcl, $::env(BANK_DATABASE))"
+  foreach load $loads {
+    set_load $load [all_outputs]
+    foreach edge {rise fall} {
+      set report $views/bank_${corner}_min_report.txt
+      report_checks -path_delay min -${edge}_to [all_outputs] -group_path_count 100000 \
+        -endpoint_path_count 1 -format end -digits 4 -no_line_splits > $report
+      set source [open $report]
+      set text [read $source]
+      close $source
+      file delete $report
+      set rows 0
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+) \(output\)\s+(\S+)\s+(\S+)\s+(\S+)} $line match pin required arrival]} {
+          puts $table "$pin $edge $load $arrival"
+          incr rows
+        }
+      }
+      if {$rows != [llength [all_outputs]]} {
+        error "bank_views.tcl: $rows min arrivals for [llength [all_outputs]] outputs ($edge, $load fF); report begins:\n[join [lrange [split $text "\n"] 0 8] "\n"]"
+      }
+    }
+  }
+  close $table
+  puts [exec python3 $::env(VIEW_MIN_ARCS) $views/bank_$corner.lib $views/bank_${corner}_min_arcs.txt]
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bank.lef
 }

@@ -164,11 +164,12 @@ export ECO_REPAIR             = 1
 # placement source estimates them from their Steiner trees.
 export ECO_PARASITICS_SOURCE  = placement
 export ECO_MAX_DISPLACEMENT   = 40 20
-# The spine's M5 straps to its east edge (flow/compactor/pdn_grid.tcl):
-# off for the routed top of run top route 03, whose grid ECO with them
-# did not finish its routing (runs/compactor_eco_04.rst); on for the next
-# route from the floorplan.
-export SPINE_M5_EAST_EDGE     = 0
+# The spine's M5 straps to its east edge (flow/compactor/pdn_grid.tcl),
+# where every point of the drop over 1.6% lay (runs/compactor_eco_04.rst).
+# On the routed top of run top route 03 the grid ECO adds them and frees
+# the signal nets that they meet, which route_open.tcl routes again
+# (run top ECO 05); a route from the floorplan has them from the start.
+export SPINE_M5_EAST_EDGE     = 1
 # The ECO's route keeps the wires of untouched nets, and stopped at 1,027
 # violations against them (M2 and M3); rounds of six iterations each give
 # the nets named in the remaining violations to the router together.

@@ -54,11 +54,22 @@ proc route_once {block report iterations} {
 # loses its wire, and the next round routes them together, up to
 # ECO_DRT_ROUNDS rounds. The last round runs to the router's own end.
 # Where drop_vias is 1 (the grid ECO's routing), a violation that remains
-# after a round between a signal net and a supply via that the grid ECO
-# added costs that via: a net of run top ECO 04 kept an M3 spacing and
-# end-of-line violation against one pad of a new M2 to M5 via stack for
-# twelve iterations in two rounds. The via is removed; the rail keeps the
-# stacks of its other straps, and the strap those of its other rails.
+# after a round between a signal net and the supply costs the supply's via
+# stack at that spot: a net of run top ECO 04 kept an M3 spacing and
+# end-of-line violation against the M3 pad of a new M2 to M5 stack for
+# twelve iterations in two rounds, and in run top ECO 05 removing only
+# the via that touched the violation left the pad, which the violation
+# named. Every via of the named supply net whose origin lies within
+# 0.3 um of the violation, and every shape of it there under 1 um on both
+# sides (the stack's pads), on M2 to M4 and their cuts, is removed; rails
+# and straps stay, the rail keeps the stacks of its other straps, and the
+# strap those of its other rails (0.54 um away for the same net).
+# The router keeps the supply shapes that it read first for the rest of
+# the session (the violation stood at the same place, against the removed
+# pad, for another round of 21 minutes in run top ECO 04), so once a
+# supply shape has been removed the proc returns "again" with the named
+# nets' wires destroyed: the caller writes the database, and the next
+# session routes them.
 proc violations_of {report} {
   set source [open $report]
   set text [read $source]
@@ -71,43 +82,51 @@ proc violations_of {report} {
   return $found
 }
 
-proc drop_supply_vias {block report} {
+proc drop_supply_stacks {block report} {
   set units [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.3 * $units)}]
+  set small $units
+  set stack_layers {M2 V2 M3 V3 M4 V4}
   set dropped 0
   foreach violation [violations_of $report] {
     lassign $violation srcs x0 y0 x1 y1 layer
+    set cx [expr {round(($x0 + $x1) / 2.0 * $units)}]
+    set cy [expr {round(($y0 + $y1) / 2.0 * $units)}]
     foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
       set net [$block findNet $name]
       if {$net eq "NULL" || ![$net isSpecial]} {
         continue
       }
-      set a0 [expr {round($x0 * $units)}]
-      set b0 [expr {round($y0 * $units)}]
-      set a1 [expr {round($x1 * $units)}]
-      set b1 [expr {round($y1 * $units)}]
       foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-          if {![$box isVia]} {
-            continue
-          }
-          lassign [$box getViaXY] x y
-          if {abs($x - $a0) > $units || abs($y - $b0) > $units} {
-            continue
-          }
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
-          foreach part [$via getBoxes] {
-            if {[[$part getTechLayer] getName] eq $layer &&
-                $x + [$part xMin] <= $a1 && $a0 <= $x + [$part xMax] &&
-                $y + [$part yMin] <= $b1 && $b0 <= $y + [$part yMax]} {
-              puts [format "ECO: supply via %s of %s at %.3f, %.3f removed for a violation on %s" \
-                [$via getName] $name [expr {double($x) / $units}] [expr {double($y) / $units}] $layer]
-              odb::dbSBox_destroy $box
-              incr dropped
-              break
+          if {[$box isVia]} {
+            lassign [$box getViaXY] x y
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
             }
+            set near [expr {abs($x - $cx) <= $reach && abs($y - $cy) <= $reach}]
+            set in_stack 1
+            foreach part [$via getBoxes] {
+              set l [[$part getTechLayer] getName]
+              if {$l ni $stack_layers && $l ne "M5"} {
+                set in_stack 0
+              }
+            }
+            set what "via [$via getName]"
+          } else {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set near [expr {abs($x - $cx) <= $reach && abs($y - $cy) <= $reach &&
+                            [$box getDX] < $small && [$box getDY] < $small}]
+            set in_stack [expr {[[$box getTechLayer] getName] in $stack_layers}]
+            set what "pad on [[$box getTechLayer] getName]"
+          }
+          if {$near && $in_stack} {
+            puts [format "ECO: supply %s of %s at %.3f, %.3f removed for a violation on %s" \
+              $what $name [expr {double($x) / $units}] [expr {double($y) / $units}] $layer]
+            odb::dbSBox_destroy $box
+            incr dropped
           }
         }
       }
@@ -126,8 +145,10 @@ proc route_in_rounds {block report rounds iterations {drop_vias 0}} {
     if {$round >= $rounds} {
       error "ECO: detailed route ended with $violations violations"
     }
+    set dropped 0
     if {$drop_vias} {
-      puts "ECO: [drop_supply_vias $block $report] supply vias removed"
+      set dropped [drop_supply_stacks $block $report]
+      puts "ECO: $dropped supply shapes removed"
     }
     set source [open $report]
     set text [read $source]
@@ -151,6 +172,11 @@ proc route_in_rounds {block report rounds iterations {drop_vias 0}} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    if {$dropped} {
+      puts "ECO: [dict size $nets] nets in violations left for the next session"
+      return again
+    }
     puts "ECO: [dict size $nets] nets in violations routed again"
   }
+  return done
 }
