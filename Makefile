@@ -60,8 +60,10 @@ build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb scripts/dump_placem
 runs/bank_route.png: $(BANK_WORK)/final.gds
 	convert $(BANK_WORK)/reports/asap7/bank/base/final_all.webp.png -resize 560x -colors 64 $@
 
-runs/compactor_route.png: $(COMPACTOR_WORK)/final.gds
-	convert $(COMPACTOR_WORK)/reports/asap7/compactor/base/final_all.webp.png -resize 560x -colors 64 $@
+# The top's picture is drawn from its final GDS without the M8 and M9
+# mesh, which would cover the whole die.
+runs/compactor_route.png: $(COMPACTOR_WORK)/final.gds scripts/route_picture.py
+	klayout -zz -r scripts/route_picture.py -rd gds=$< -rd image=$@
 
 build/bank_route.boxes: $(BANK_WORK)/final.gds scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/final.odb $@
@@ -107,6 +109,7 @@ script-tests:
 	bash tests/scan_shift_bad.sh $(BANK_WORK)/placed.odb
 	bash tests/check_targets_bad.sh
 	bash tests/view_min_arcs_bad.sh
+	bash tests/route_picture_bad.sh
 
 # Flat timing of the top with its eight banks, from each level's sign-off
 # netlist and parasitics, one corner and mode a session.

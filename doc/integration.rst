@@ -316,3 +316,21 @@ the port budgets' reference from the sign-off tool's helper, so a tool
 outside this flow should read the sign-off constraints of the views
 instead. Every timing and drop figure that involves the SRAM rests on its
 typical view and the 3 mW taken for it, so it is an estimate.
+
+The bank's timing views give one table for each clock-to-output arc.
+OpenSTA's ``write_timing_model`` fills it from its max analysis without
+derates, which on the routed bank of run bank route 05 at FF lay about
+21 ps over the bank's own min analysis on every request and drain output
+(``drain_return_data[31]``: 201.7 ps at 1.44 fF against 179.5 ps by the
+min analysis with the bank's derates and 212.1 ps by the max analysis),
+so the top read hold from the banks about 11 ps better than flat timing
+did. The fast view serves hold at the top, so ``bank_views.tcl`` replaces
+its clock-to-output tables by the min analysis without derates at each
+of the table's loads (``scripts/view_min_arcs.py``, whose first line in
+the view says so); the top applies its own derate. Setup at FF then
+reads these arcs about 11 ps early at the top, where FF setup has
+hundreds of picoseconds to spare. The slow and typical views keep the
+max analysis, which setup at SS needs; hold at SS on bank outputs is
+therefore judged by flat timing. The setup and hold constraints at the
+bank's inputs are as ``write_timing_model`` writes them in all three
+views.

@@ -493,12 +493,12 @@ grid is on M8 and M9, and reaches each bank's M6 straps with via stacks.
 
 The bank's grid has M1 and M2 rails, M5 straps at a 5.4 um pitch and M6
 straps at a 5.4 um pitch, which are its supply pins. In the spine the
-top's M5 straps stand at the same pitch from 1 um inside its west edge;
-on the routed top the last pair stands 11 um short of the east edge,
-and every point over the top's drop share lies in that strip (2.94% on
-VDD, run top ECO 03). The grid script adds a pair at the pitch and one
-1.2 um inside the east edge where SPINE_M5_EAST_EDGE is 1, for the next
-route from the floorplan. The top adds M7
+top's M5 straps stand at the same pitch from 1 um inside its west edge,
+with a pair at the pitch and one 1.2 um inside the east edge
+(SPINE_M5_EAST_EDGE = 1). Without those two pairs the last pair stood
+11 um short of the east edge, and every point over the top's drop share
+lay in that strip (2.96% on VDD, run top ECO 04); with them the drop is
+1.51% on VDD and 1.53% on VSS (run top ECO 05). The top adds M7
 straps of 0.544 um over the whole die, each net every 5.4 um with VDD
 and VSS 2.7 um apart, and M8 and M9 straps of 1.6 um in the same
 pattern. The M9

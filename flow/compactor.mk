@@ -153,12 +153,15 @@ $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 # routes again; with that setting at 0 the grid ECO frees none. A second
 # timing ECO works on the extraction of that database, so that the misses
 # left by the first one's estimates (new nets, new clock buffers) and by
-# the rerouted nets are repaired on real parasitics. Its result is the
-# top's final database.
+# the rerouted nets are repaired on real parasitics, and a third on the
+# second's extraction mends what the second's own new nets left (run top
+# ECO 05: two hold endpoints at -0.9 ps and two slew pins). Its result is
+# the top's final database.
 # The routing of the nets that the grid ECO frees runs in up to
 # ROUTE_SESSIONS sessions (flow/scripts/route_open.tcl).
 ROUTE_SESSIONS ?= 3
 COMPACTOR_ECO1 := $(COMPACTOR_WORK)/results/asap7/compactor/eco1
+COMPACTOR_ECO2 := $(COMPACTOR_WORK)/results/asap7/compactor/eco2
 COMPACTOR_ECO  := $(COMPACTOR_WORK)/results/asap7/compactor/eco
 
 compactor-eco: $(COMPACTOR_WORK)/final.gds
@@ -185,6 +188,10 @@ $(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco1 do-6_report
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco2 \
 	  ECO_DATABASE=$(COMPACTOR_ECO1)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO1)/6_final.spef \
+	  ECO_RESULTS=$(COMPACTOR_ECO2) ECO_FREE_NETS=
+	$(COMPACTOR_ORFS) FLOW_VARIANT=eco2 do-6_report
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco3 \
+	  ECO_DATABASE=$(COMPACTOR_ECO2)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO2)/6_final.spef \
 	  ECO_RESULTS=$(COMPACTOR_ECO) ECO_FREE_NETS=
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-6_report
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-gds

@@ -25,7 +25,15 @@ runs/runs.rst.
 
 ## Status
 
-The design is not signed off. The bank partition is signed off
+The design is not signed off. Run top ECO 05 (runs/compactor_eco_05.rst)
+is in progress on the routed top: with the spine's M5 straps to its
+east edge routed by the grid ECO, the drop is 1.51% on VDD and 1.53% on
+VSS against 1.6% (an estimate), and the bank's fast view now gives its
+clock-to-output arcs from the min analysis. The sign-off of its second
+timing ECO (commit 31df57b's flow) read SIGNOFF FAIL, failing only on
+hold (-0.9 ps at FF on two endpoints), slew (two pins) and the drop's
+now removed pending row, with goals (bin order) open; a third timing ECO
+on its extraction follows. The paragraphs below describe run top ECO 04. The bank partition is signed off
 (SIGNOFF PASS, run bank route 05). The top is routed in detail (run top
 route 03) and, after its ECOs (run top ECO 04: two timing ECOs with
 repair and a denser M8 and M9 grid), setup, hold, slew and clock slew
