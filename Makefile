@@ -61,9 +61,11 @@ runs/bank_route.png: $(BANK_WORK)/final.gds
 	convert $(BANK_WORK)/reports/asap7/bank/base/final_all.webp.png -resize 560x -colors 64 $@
 
 # The top's picture is drawn from its final GDS without the M8 and M9
-# mesh, which would cover the whole die.
-runs/compactor_route.png: $(COMPACTOR_WORK)/final.gds scripts/route_picture.py
-	klayout -zz -r scripts/route_picture.py -rd gds=$< -rd image=$@
+# mesh, which would cover the whole die. The GDS is not a prerequisite,
+# so that drawing the picture never starts the flow.
+runs/compactor_route.png: scripts/route_picture.py
+	test -f $(COMPACTOR_WORK)/final.gds || { echo "$(COMPACTOR_WORK)/final.gds is missing (make compactor-final)"; exit 1; }
+	klayout -zz -r scripts/route_picture.py -rd gds=$(COMPACTOR_WORK)/final.gds -rd image=$@
 
 build/bank_route.boxes: $(BANK_WORK)/final.gds scripts/dump_placement.py
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/final.odb $@

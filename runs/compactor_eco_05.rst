@@ -189,3 +189,100 @@ The route took 16 min 41 s in four iterations at 40.2 GB of peak
 memory; the stage took 25 minutes. The make rule of the top's ECO now
 runs this third ECO after the second (flow/compactor.mk), so that
 ``make compactor-final`` gives this database.
+
+6. Sign-off
+===========
+
+``signoff run signoff/compactor.toml -j 10 --record`` on the third
+ECO's database, with the flow of commit 5841ee1 and the drop's pending
+row removed (41 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 455 s
+   PASS  slack        30 of 30 items passed, 461 s
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed, 1320 s
+   PASS  routing      6 of 6 items passed, 1617 s
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail bench_binorder_chunk_cycles: 3376 (at most 2800) [open: ...]
+   figures: ... wire_length_um=1.0791e+06 power_mw=258.37 period_ns=1 setup_slack_ns=0.006171 hold_slack_ns=0.003491 ...
+   SIGNOFF OPEN compactor (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passes, among them lock, size, placement, design,
+structure, crossings, grid, equiv, bench, coverage, macros, parasitics,
+corners, power, gatesim, rtl, exceptions, constrained, sdc, mutants and
+levels. From its reports: setup +6.2 ps at SS (func), hold +3.5 ps at
+FF (both modes), worst slew 279.9 ps on
+``crossbar_spine/deliver_data[1093]$_DFFE_PP_/D`` against 320 ps, clock
+slew 48.5 ps, port skew 46.9 ps, and a static drop of 1.51% on VDD and
+1.53% on VSS against 1.6% (an estimate, since the SRAM has a typical
+view and is taken as 3 mW).
+
+.. table:: Top, before and after (sign-off of each final database)
+
+   =================== ======================= =======================
+   Figure              run top ECO 04          run top ECO 05
+   =================== ======================= =======================
+   verdict             OPEN, 27 passed,        OPEN, 28 passed,
+                       open ir, goals          open goals
+   setup, SS           +3.2 ps                 +6.2 ps
+   hold, FF            +1.9 ps (max-arc view)  +3.5 ps (min-arc view)
+   worst slew          279.3 ps                279.9 ps
+   drop, VDD / VSS     2.96% / 2.07%           1.51% / 1.53%
+   wire                1,075,110 um            1,079,050 um
+   power, TT           258.3 mW                258.4 mW (estimate)
+   =================== ======================= =======================
+
+7. Flat timing
+==============
+
+``make flat-timing`` (own script, OpenSTA, both levels' sign-off
+netlists and extractions, one corner and mode a session) on runs top
+ECO 05 and bank route 05:
+
+.. code-block:: text
+
+   func SS setup 7.9 ps tns 0.0 ps hold 11.5 ps
+   func FF setup 180.3 ps tns 0.0 ps hold -4.9 ps
+   shift SS setup 6428.6 ps tns 0.0 ps hold 11.5 ps
+   shift FF setup 6655.4 ps tns 0.0 ps hold 0.6 ps
+
+The paths from the banks' outputs into the crossbar, -6.5 ps in run top
+ECO 04, now pass: none of the 20 worst hold paths at FF ends in a lane
+buffer. The 20 worst at FF in func mode now run from the top's
+``through_in`` ports into ``bank_4``'s through registers (-4.9 ps on
+``through_in[382]`` to ``bank_4/through/through_out[110]``, down to
+-1.7 ps), and the worst in shift mode from the crossbar into
+``bank_4``'s delivery registers (+0.6 ps). On the input side the view's
+hold constraint is the bank's min analysis without its derates
+(78.6 ps for ``through_in[110]`` falling, equal to the bank alone
+without derates), while flat timing puts the bank's 5% on the clock
+inside the bank (161 ps) and on its data path (89 ps); the top applies
+no derate to a constraint, so the top read these paths about 12 ps
+better than flat timing did. With the bank's derates the requirement
+is 91.1 ps.
+
+8. Scan shift, layout targets and views
+=======================================
+
+On the final database: ``make scan-shift-top`` passes (52 chains,
+53,554 flops, 111.8 s); ``scripts/check_targets.py`` passes its six
+targets (SLVT 4.6% of 101,765 cells, channels 1.62 um, signal wires on
+M2 to M7, pins on M5, straps up to M9, 156 M8 and 96 M9 mesh straps);
+``make views`` wrote both levels' views, and its GDS check found 8
+banks with their layout and 4 empty SRAM cells in each.
+
+Drawing the routed picture with the first form of its make rule, whose
+prerequisite was the top's final GDS, started the top's flow from its
+views (the flow scripts were newer than that GDS): before it was
+stopped, it had written the fast bank view with the new hold
+constraints (section 7; the slow view and the abstract came out
+identical to those the run used), synthesized the top again into
+build/compactor/synth.v, and rebuilt the top's base stages from
+synthesis to the clock tree's first step, in place of those of run top
+route 03. The ECO databases were not touched. The rule now only checks
+that the GDS exists, and the picture was drawn from run top ECO 05's
+final GDS.

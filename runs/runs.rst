@@ -60,4 +60,7 @@ and sign-off's DRC deck found none in the bank's GDS.
    top ECO 04       first ECO, extracted  -5.8      -6.7       -19.3    n/a      0     n/a           compactor_eco_04.rst
    top ECO 04       grid ECO, M5 to edge  n/a       n/a        n/a      n/a      3     n/a           compactor_eco_04.rst
    top ECO 04       sign-off (2nd ECO)    +3.2      0          +1.9     0        0     n/a           compactor_eco_04.rst
+   top ECO 05       grid ECO, routed      n/a       n/a        n/a      n/a      0     n/a           compactor_eco_05.rst
+   top ECO 05       sign-off (2nd ECO)    +2.3      0          -0.9     0        0     n/a           compactor_eco_05.rst
+   top ECO 05       sign-off (3rd ECO)    +6.2      0          +3.5     0        0     n/a           compactor_eco_05.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -81,7 +81,44 @@ write_timing_model -library_name bank_$corner -cell_name bank $views/bank_$corne
 # the top, so its clock-to-output tables are replaced by the min analysis
 # without derates (the top applies its own) at each load of the table,
 # written by scripts/view_min_arcs.py.
+# Its hold constraints at the inputs are written without the bank's
+# derates too, but the top applies none to a constraint: flat timing of
+# run top ECO 05 missed hold by 4.9 ps at FF from the top's through_in
+# ports into bank_4's through registers, whose view constraint (78.6 ps
+# for through_in[110] falling) is the bank's min analysis without its
+# 5% on the clock inside the bank (161 ps) and on the data path (89 ps).
+# They are replaced by the requirement of the min analysis with the
+# bank's derates and without clock uncertainty (the top adds its own):
+# the capture time at the register, less the data path's delay from the
+# pin, for each input and edge.
 if {$corner eq "fast"} {
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set holds [open $views/bank_${corner}_hold.txt w]
+  puts $holds "# pin edge hold_ps (bank_views.tcl, $::env(BANK_DATABASE), min analysis with derates)"
+  set inputs 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]]} {
+      continue
+    }
+    foreach edge {rise fall} {
+      set paths [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1]
+      if {![llength $paths]} {
+        continue
+      }
+      set path [lindex $paths 0]
+      # The requirement less the data's delay from the pin is the launch
+      # time less the slack (for hold, slack = arrival - required).
+      set launch [get_property [lindex [get_property $path points] 0] arrival]
+      set hold [expr {$launch - [get_property $path slack]}]
+      puts $holds [format "%s %s %.4f" $name $edge $hold]
+      incr inputs
+    }
+  }
+  close $holds
+  if {!$inputs} {
+    error "bank_views.tcl: no hold requirement found at any input"
+  }
   # Each derate of the bank's SDC is set back to 1.
   set derates 0
   foreach line $kept {
@@ -123,7 +160,8 @@ if {$corner eq "fast"} {
     }
   }
   close $table
-  puts [exec python3 $::env(VIEW_MIN_ARCS) $views/bank_$corner.lib $views/bank_${corner}_min_arcs.txt]
+  puts [exec python3 $::env(VIEW_MIN_ARCS) $views/bank_$corner.lib $views/bank_${corner}_min_arcs.txt \
+    $views/bank_${corner}_hold.txt]
 }
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bank.lef

@@ -33,9 +33,11 @@ library (case_fast) {
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
-        rise_constraint(template_1) {
-          index_1("1.44000,  2.88000");
-          values("5.00000,6.00000");
+        rise_constraint(scalar) {
+          values("5.00000");
+        }
+        fall_constraint(scalar) {
+          values("6.00000");
         }
       }
     }

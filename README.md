@@ -10,12 +10,13 @@ SRAMs each) around a crossbar spine.
 
 ![Top level after routing: eight banks in two columns beside the routed spine](runs/compactor_route.png)
 
-The picture is the flow's final image of the routed top of run top
-route 03, before the grid ECO: the eight banks in two columns, the M8
-and M9 supply mesh at its old pitch of 21.6 um, and the spine between
-the columns, routed on M2 to M7 with no violation left. The final
-database's mesh stands every 5.4 um and would cover the whole image.
-The routed bank of run bank route 05 is in runs/bank_route.png.
+The picture is the final GDS of run top ECO 05, drawn by
+scripts/route_picture.py on M2 to M7 only (`make
+runs/compactor_route.png`), since the M8 and M9 mesh, every 5.4 um,
+would cover the whole die: the eight banks in two columns with their
+SRAMs at the outer edges, and the spine between the columns, whose M7
+routing and straps fill it. The routed bank of run bank route 05 is in
+runs/bank_route.png.
 
 The documents are in doc/: the specification (design, floorplan,
 clocking, sizes), the interface (ports, registers, output format,
@@ -25,30 +26,40 @@ runs/runs.rst.
 
 ## Status
 
-The design is not signed off. Run top ECO 05 (runs/compactor_eco_05.rst)
-is in progress on the routed top: with the spine's M5 straps to its
-east edge routed by the grid ECO, the drop is 1.51% on VDD and 1.53% on
-VSS against 1.6% (an estimate), and the bank's fast view now gives its
-clock-to-output arcs from the min analysis. The sign-off of its second
-timing ECO (commit 31df57b's flow) read SIGNOFF FAIL, failing only on
-hold (-0.9 ps at FF on two endpoints), slew (two pins) and the drop's
-now removed pending row, with goals (bin order) open; a third timing ECO
-on its extraction follows. The paragraphs below describe run top ECO 04. The bank partition is signed off
-(SIGNOFF PASS, run bank route 05). The top is routed in detail (run top
-route 03) and, after its ECOs (run top ECO 04: two timing ECOs with
-repair and a denser M8 and M9 grid), setup, hold, slew and clock slew
-pass in its full sign-off (setup +3.2 ps at SS, hold +1.9 ps at FF,
-worst slew 279.3 ps), and DRC, LVS, routing, equivalence, rtl, gatesim
-and the bench pass. Two items stay open: the static drop (2.96% on VDD
-and 2.07% on VSS against 1.6%, cause found, fix waiting for a route)
-and the bin-order chunk period (3,376 cycles against 2,800). The full
-sign-off of that database reads **SIGNOFF OPEN compactor: 27 passed;
-open: ir, goals** (`signoff run signoff/compactor.toml --record` on
-commit c22efce, after
-a first run on the same database that failed only on the four pending
-rows of the misses that it no longer found, removed since). Flat timing misses hold by
-6.5 ps at FF on paths from the banks into the crossbar, which the top's
-sign-off, reading the bank's timing view, passes at +1.9 ps.
+The design is not signed off: one item stays open at the top, the
+bin-order chunk period (3,376 cycles against 2,800), listed with its
+bound and cause below. Everything else that sign-off judges passes at
+both levels.
+
+The top's final database is run top ECO 05 (runs/compactor_eco_05.rst):
+the routed top of run top route 03, a first timing ECO and the M8 and
+M9 grid ECO of run top ECO 04, the spine's M5 straps to its east edge
+added by the grid ECO, whose 2,569 freed nets routed in two sessions
+with no violation, and a second and third timing ECO on the
+extractions. Its full sign-off, `signoff run signoff/compactor.toml
+--record` on the flow of commit 5841ee1 (41 minutes), reads
+**SIGNOFF OPEN compactor (not signed off): 28 passed; open: goals**:
+setup +6.2 ps at SS, hold +3.5 ps at FF, worst slew 279.9 ps, clock
+slew 48.5 ps, port skew 46.9 ps, static drop 1.51% on VDD and 1.53% on
+VSS against 1.6% (an estimate, the SRAM having a typical view only),
+and DRC, LVS, routing, equivalence, rtl, gatesim, bench, coverage and
+mutants pass. The drop, open at 2.96% in run top ECO 04, fell once the
+spine's last 11 um got M5 straps. The bank's fast timing view now
+gives its clock-to-output arcs from the min analysis, since
+`write_timing_model` wrote its max analysis there, 21 ps over the
+bank's own min (doc/integration.rst, section 9); the top's hold repair
+then saw the paths from the banks as flat timing does.
+Flat timing (`make flat-timing`, own script) on the final databases
+of runs top ECO 05 and bank route 05 passes setup in both modes and
+hold at SS, and the paths from the banks into the crossbar that missed
+by 6.5 ps now pass; it misses hold at FF by up to 4.9 ps in func mode
+on paths from the top's `through_in` ports into `bank_4`'s through
+registers (shift mode +0.6 ps). The view's hold constraints at the
+bank's inputs are the bank's min analysis without its derates, which
+the top does not apply to a constraint, so the top read these paths
+about 12 ps better than flat timing; the fast view now takes them with
+the bank's derates (91.1 ps in place of 78.6 ps for `through_in[110]`),
+and a timing ECO against that view is the next step.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
@@ -135,8 +146,17 @@ drop lies within 11 um of the spine's east edge, where the spine's M5
 straps stop; with a pair at the pitch and one 1.2 um inside that edge,
 built by the grid ECO, sign-off's drop check read 1.51% and 1.53%, but
 the 2,569 routed nets that the new straps met did not finish routing in
-the session, so those straps wait for the next route from the floorplan
-(SPINE_M5_EAST_EDGE).
+the session.
+
+Run top ECO 05 routed them (runs/compactor_eco_05.rst). The router
+keeps the supply shapes that it read first for the rest of a session,
+so the routing stage now writes its database once it has removed a
+supply via stack that a violation names, and the next session routes
+the nets left open: the first session ended with the one M3 violation
+of run top ECO 04, the second routed with none. A second timing ECO on
+the extraction (43 swaps, 45 design-repair and 313 hold buffers) and a
+third on its extraction (50 hold and 16 design-repair buffers) closed
+setup, hold and slew at sign-off.
 
 Run top ECO 03 worked on that routed database
 (runs/compactor_eco_03.rst). The ECO's repair cells now all find a
@@ -179,7 +199,10 @@ c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17, the
 swaps-only ECO of commit 75030f1), top ECO 03 (the same swaps with the
 grid ECO of commit 156d16b, and its sign-off), top ECO 04 (the timing
 ECO of commit 03dcc11 run twice with the grid ECO, as the ECO rule of
-commit 9d33dd7 makes it, and its sign-off) and top route 02 (commit e68de6b). The SRAM has a typical view only, so
+commit 9d33dd7 makes it, and its sign-off), top ECO 05 (the grid ECO
+with the M5 straps, its routing in two sessions and two timing ECOs,
+flow of commits 31df57b and 5841ee1, and its sign-off) and top route 02
+(commit e68de6b). The SRAM has a typical view only, so
 every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -203,12 +226,12 @@ every figure that times or feeds it is an estimate.
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
 | Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
-| Top setup and hold, routed | at least 0 | +3.2 ps at SS and +1.9 ps at FF after two timing ECOs (estimate) | top ECO 04 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: ir, goals; DRC, LVS and routing pass | top ECO 04 sign-off |
+| Top setup and hold, routed | at least 0 | +6.2 ps at SS and +3.5 ps at FF after three timing ECOs (estimate) | top ECO 05 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open: goals (bin order); DRC, LVS, routing and drop pass | top ECO 05 sign-off |
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
-| Top static drop | at most 1.6% | 2.96% on VDD, 2.07% on VSS, within 11 um of the spine's east edge (open, estimate); 1.51% and 1.53% with M5 straps to that edge, nets not yet routed | top ECO 04 sign-off, grid ECO trial |
-| Top slew | at most 320 ps, clocks 60 ps | no pin over (worst 279.3 ps), no clock pin over | top ECO 04 sign-off |
-| SLVT share | at most 35% | bank 1.3%, top 4.6% | check_targets.py, top ECO 04 |
+| Top static drop | at most 1.6% | 1.51% on VDD, 1.53% on VSS (estimate), from 2.96% and 2.07% in top ECO 04 | top ECO 05 sign-off |
+| Top slew | at most 320 ps, clocks 60 ps | no pin over (worst 279.9 ps), clock slew 48.5 ps, port skew 46.9 ps | top ECO 05 sign-off |
+| SLVT share | at most 35% | bank 1.3%, top 4.6% | check_targets.py, top ECO 05 |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | as required | check_targets.py |
 | Scan chains | at most 1,200 flops | bank 4 of 1,058 to 1,059; top 19 of 1,009 to 1,010 and one of 142 | scan stitch logs |
@@ -219,11 +242,11 @@ and `make views-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 04 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
+| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 05 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
-| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 04 and bank route 05 (top SLVT 4.6%, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
-| Flat timing across both levels | `make flat-timing` | fails on runs top ECO 04 and bank route 05: hold -6.5 ps at FF in both modes on paths from the banks into the crossbar's lane buffers, which the top's sign-off passes on the bank's timing view; func setup +6.2 ps and hold +9.3 ps at SS |
+| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 05 and bank route 05 (top SLVT 4.6% of 101,765 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
+| Flat timing across both levels | `make flat-timing` | fails on runs top ECO 05 and bank route 05: hold -4.9 ps at FF in func mode on paths from the top's through_in ports into bank_4's through registers (shift +0.6 ps); setup +7.9 ps and hold +11.5 ps at SS; the bank-to-crossbar paths of top ECO 04 (-6.5 ps) pass |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top route 03 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
 | Top GDS holds eight banks with their layout | in `make views` | tested on stand-in GDS files only |
@@ -262,21 +285,11 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- the top's static drop, 2.96% on VDD and 2.07% on VSS against its
-  share of 1.6% (run top ECO 04): every point over 1.6% lies within
-  11 um of the spine's east edge, where the spine's M5 straps stop, so
-  those rows are fed along their rails alone. With a pair at the pitch
-  and one 1.2 um inside that edge (SPINE_M5_EAST_EDGE), built on the
-  routed top by the grid ECO, sign-off's drop check read 1.51% and
-  1.53%; the 2,569 routed nets that the new straps met kept one M3
-  violation against a new supply pad through two rounds of routing,
-  also once that pad's stack was removed from the database (the router
-  seems to keep its first reading of the supply shapes in a session),
-  so the straps wait for the next route from the floorplan;
-- flat timing's hold at FF, -6.5 ps on paths from the banks into the
-  crossbar's lane buffers, which the top's sign-off passes at +1.9 ps on
-  the bank's timing view: the top's hold repair keeps no margin for the
-  view's difference from flat timing;
+- flat timing's hold at FF, -4.9 ps in func mode on paths from the
+  top's `through_in` ports into `bank_4`'s through registers (run top
+  ECO 05): the bank's timing view gave its input hold constraints
+  without the bank's derates; the fast view now includes them, and the
+  top's timing ECO against it has not yet been signed off;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
