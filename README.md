@@ -58,8 +58,12 @@ registers (shift mode +0.6 ps). The view's hold constraints at the
 bank's inputs are the bank's min analysis without its derates, which
 the top does not apply to a constraint, so the top read these paths
 about 12 ps better than flat timing; the fast view now takes them with
-the bank's derates (91.1 ps in place of 78.6 ps for `through_in[110]`),
-and a timing ECO against that view is the next step.
+the bank's derates (91.1 ps in place of 78.6 ps for `through_in[110]`).
+A timing ECO against that view (run top ECO 06, runs/compactor_eco_06.rst)
+added 168 hold buffers; its sign-off, stopped after its slack check,
+missed hold by 0.06 ps on four endpoints behind those buffers, and one
+more timing ECO on its extraction is in progress (run top ECO 07). The
+figures above remain those of run top ECO 05.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
