@@ -70,3 +70,51 @@ Setup was +5.4 ps at SS, the worst slew 280.3 ps and the drop 1.51% and
 1.53%. Four endpoints missed hold by 0.06 ps at most, on nets of this
 ECO's hold buffers, which it had estimated from placement. A fifth
 timing ECO on this extraction follows (run top ECO 07).
+
+3. Another timing ECO, no change
+================================
+
+A fifth timing ECO on this database's extraction (run top ECO 07, the
+same script and settings) found nothing to repair:
+
+.. code-block:: text
+
+   worst slack max 4.77
+   worst slack min 4.67
+   ECO: 0 cells swapped, setup 4.8 ps, hold 4.7 ps
+   ECO: timing met, no net is routed again
+
+The flow's session reads hold +4.7 ps at FF where sign-off reads
+-0.06 ps on ``through_in[274]`` to ``bank_4/through_in[2]``. Both
+count the port's input delay from the clock arrival at a reference
+register that sign-off's SDC helper (``at_mean_arrival``) picks: the
+register whose arrival lies nearest the mean in every loaded corner.
+The flow loads the slow and the fast corner in one session, sign-off
+one corner a session, so the two can take different registers, and
+at FF the input delay then differs; sign-off's FF session took
+``crossbar_spine/lane[8].buffer/entry_data[287]`` (334.9 ps). That is
+the likely cause of the 4.7 ps; the flow's reference register was not
+read out. Its own sign-off, started on the unchanged database, was
+stopped after the same slack result. The next step is a hold repair of
+the input ports in a session with the fast corner alone, or a hold
+margin on them of at least the difference.
+
+4. Flat timing
+==============
+
+``make flat-timing`` on this database (sign-off's extraction of the
+stopped run) with run bank route 05:
+
+.. code-block:: text
+
+   func SS setup 7.9 ps tns 0.0 ps hold 11.5 ps
+   func FF setup 181.2 ps tns 0.0 ps hold -0.2 ps
+   shift SS setup 6428.8 ps tns 0.0 ps hold 11.5 ps
+   shift FF setup 6655.4 ps tns 0.0 ps hold 2.0 ps
+
+Five paths miss hold at FF in func mode, by 0.2 ps at most, all from
+``through_in`` ports into ``bank_4``'s through registers
+(``through_in[392]`` and ``through_in[274]`` -0.2 ps), against -4.9 ps
+in run top ECO 05; shift mode's worst went from +0.6 to +2.0 ps. Flat
+timing and the top's sign-off on the bank's view now agree within
+0.2 ps on these paths.

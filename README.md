@@ -60,10 +60,16 @@ the top does not apply to a constraint, so the top read these paths
 about 12 ps better than flat timing; the fast view now takes them with
 the bank's derates (91.1 ps in place of 78.6 ps for `through_in[110]`).
 A timing ECO against that view (run top ECO 06, runs/compactor_eco_06.rst)
-added 168 hold buffers; its sign-off, stopped after its slack check,
-missed hold by 0.06 ps on four endpoints behind those buffers, and one
-more timing ECO on its extraction is in progress (run top ECO 07). The
-figures above remain those of run top ECO 05.
+added 168 hold buffers. On its database the top's sign-off, stopped
+after its slack check, and flat timing now agree: hold misses by
+0.06 ps at sign-off on four endpoints and by 0.2 ps in flat timing on
+five, all from `through_in` ports into `bank_4`; the rest of that
+sign-off up to LVS and routing passed. A further timing ECO read these
+paths at +4.7 ps and changed nothing: the flow loads both corners in
+one session, where sign-off's SDC helper may take another reference
+register for the ports' budgets than in sign-off's fast-corner session.
+The figures above, and the views, remain those of run top ECO 05, the
+last database signed off in full.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
@@ -291,9 +297,12 @@ Open, besides the rows of signoff/pending:
 
 - flat timing's hold at FF, -4.9 ps in func mode on paths from the
   top's `through_in` ports into `bank_4`'s through registers (run top
-  ECO 05): the bank's timing view gave its input hold constraints
-  without the bank's derates; the fast view now includes them, and the
-  top's timing ECO against it has not yet been signed off;
+  ECO 05), since the bank's timing view gave its input hold constraints
+  without the bank's derates; with them (run top ECO 06) flat timing
+  reads -0.2 ps and the top's sign-off -0.06 ps on the same paths,
+  which the flow's two-corner session reads at +4.7 ps, so its repair
+  leaves them (a hold repair of the input ports with the fast corner
+  alone is the next step);
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
