@@ -26,12 +26,16 @@ runs/runs.rst.
 
 ## Status
 
-The design is not signed off: one item stays open at the top, the
-bin-order chunk period (3,376 cycles against 2,800), listed with its
-bound and cause below. Everything else that sign-off judges passes at
-both levels.
+The design is not signed off: in sign-off one item stays open at the
+top, the bin-order chunk period (3,376 cycles against 2,800), listed
+with its bound and cause below, and everything else that sign-off
+judges passes at both levels. Flat timing, the project's own check
+across both levels, misses hold at FF by 4.9 ps on the database signed
+off (0.2 ps on the next one), and the receive queues' use of 14 of
+their 16 entries stays a listed review finding.
 
-The top's final database is run top ECO 05 (runs/compactor_eco_05.rst):
+The top's last database signed off in full is run top ECO 05
+(runs/compactor_eco_05.rst):
 the routed top of run top route 03, a first timing ECO and the M8 and
 M9 grid ECO of run top ECO 04, the spine's M5 straps to its east edge
 added by the grid ECO, whose 2,569 freed nets routed in two sessions
