@@ -155,13 +155,19 @@ $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 # left by the first one's estimates (new nets, new clock buffers) and by
 # the rerouted nets are repaired on real parasitics, and a third on the
 # second's extraction mends what the second's own new nets left (run top
-# ECO 05: two hold endpoints at -0.9 ps and two slew pins). Its result is
-# the top's final database.
+# ECO 05: two hold endpoints at -0.9 ps and two slew pins). A fourth
+# repairs hold only, with the fast corner alone and the SDC in its func
+# mode, as sign-off times it: the SDC's port budgets count from the
+# register whose clock arrival lies nearest the mean over the corners
+# loaded, and in flow mode the lite registers count as clk registers, so
+# the flow's sessions can take another register than sign-off (runs top
+# ECO 07 to 09). Its result is the top's final database.
 # The routing of the nets that the grid ECO frees runs in up to
 # ROUTE_SESSIONS sessions (flow/scripts/route_open.tcl).
 ROUTE_SESSIONS ?= 3
 COMPACTOR_ECO1 := $(COMPACTOR_WORK)/results/asap7/compactor/eco1
 COMPACTOR_ECO2 := $(COMPACTOR_WORK)/results/asap7/compactor/eco2
+COMPACTOR_ECO3 := $(COMPACTOR_WORK)/results/asap7/compactor/eco3
 COMPACTOR_ECO  := $(COMPACTOR_WORK)/results/asap7/compactor/eco
 
 compactor-eco: $(COMPACTOR_WORK)/final.gds
@@ -192,7 +198,11 @@ $(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco2 do-6_report
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco3 \
 	  ECO_DATABASE=$(COMPACTOR_ECO2)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO2)/6_final.spef \
-	  ECO_RESULTS=$(COMPACTOR_ECO) ECO_FREE_NETS=
+	  ECO_RESULTS=$(COMPACTOR_ECO3) ECO_FREE_NETS=
+	$(COMPACTOR_ORFS) FLOW_VARIANT=eco3 do-6_report
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco4 \
+	  ECO_DATABASE=$(COMPACTOR_ECO3)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO3)/6_final.spef \
+	  ECO_RESULTS=$(COMPACTOR_ECO) ECO_FREE_NETS= CORNERS=fast ECO_DESIGN_REPAIR=0 ECO_SDC_MODE=func
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-6_report
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-gds
 	cp $(COMPACTOR_ECO)/6_final.odb $(COMPACTOR_WORK)/final.odb

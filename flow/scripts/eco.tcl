@@ -6,8 +6,6 @@ source $::env(BANK_SCRIPTS)/stage.tcl
 read_libraries
 read_db $::env(ECO_DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -25,9 +23,33 @@ foreach net [[block] getNets] {
 }
 
 # The kit has one set of extraction rules, so the routed database's own
-# extraction serves both corners.
-read_spef -corner slow $::env(ECO_PARASITICS)
-read_spef -corner fast $::env(ECO_PARASITICS)
+# extraction serves every corner loaded. It is read before the SDC: the
+# SDC's port budgets count from the register whose clock arrival lies
+# nearest the mean over the corners loaded, measured while the SDC is
+# read. Read before the parasitics, the arrivals had no wire, the ECO
+# took another register than sign-off, and read hold at FF from the
+# through_in ports into bank_4 at +11.7 ps where sign-off read -0.06 ps
+# (runs top ECO 06 to 08).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_PARASITICS)
+}
+
+# ECO_SDC_MODE gives the session the SDC's sign-off mode in place of its
+# flow mode, with one corner loaded as sign-off times it. The flow mode
+# keeps the lite registers on clk, so the mean clock arrival and the
+# register that it picks can differ from sign-off's, and with both
+# corners loaded the register is picked over both. The sign-off modes
+# create lite_clk as a generated clock, which needs one corner a session.
+if {[info exists ::env(ECO_SDC_MODE)]} {
+  if {[llength $::env(CORNERS)] != 1} {
+    error "eco.tcl: ECO_SDC_MODE needs one corner, CORNERS is $::env(CORNERS)"
+  }
+  set ::env(SIGNOFF_MODE) $::env(ECO_SDC_MODE)
+  puts "ECO: SDC in mode $::env(ECO_SDC_MODE), corner $::env(CORNERS)"
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Nets that repair makes or changes have no extracted parasitics, and with
 # no estimate source the estimator gives them no wire at all: a buffer
 # inserted on a routed net of the bank read 0.00 fF of wire, and 0.06 fF
@@ -133,6 +155,21 @@ set block [block]
 set ports [unbuffered_inputs $block]
 set results $::env(ECO_RESULTS)
 file mkdir $results
+# The flow's later stages read the SDC that the ECO writes. A session in
+# a sign-off mode passes on its input's flow-mode SDC instead, since the
+# flow's two-corner sessions need the flow mode.
+proc write_constraints {results} {
+  if {[info exists ::env(ECO_SDC_MODE)]} {
+    set source [file join [file dirname $::env(ECO_DATABASE)] 6_final.sdc]
+    if {![file exists $source]} {
+      error "eco.tcl: $source is missing"
+    }
+    file copy -force $source $results/6_1_fill.sdc
+  } else {
+    write_sdc -no_timestamp $results/6_1_fill.sdc
+  }
+  file copy -force $results/6_1_fill.sdc $results/6_final.sdc
+}
 # Where the design turns repair off (ECO_REPAIR = 0), the swaps are the
 # whole ECO and the misses that remain are left to be listed.
 set repair 1
@@ -147,8 +184,7 @@ if {!$repair || ($setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports])} {
   }
   global_connect
   write_db $results/6_1_fill.odb
-  write_sdc -no_timestamp $results/6_1_fill.sdc
-  file copy -force $results/6_1_fill.sdc $results/6_final.sdc
+  write_constraints $results
   exit
 }
 
@@ -544,5 +580,4 @@ global_connect
 check_supplies
 
 write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
-file copy -force $results/6_1_fill.sdc $results/6_final.sdc
+write_constraints $results
