@@ -114,7 +114,7 @@ as listed below. Each SRAM is taken as 3 mW, accessed in every cycle.
    bank     0.4%    the top's M7 straps over its M6  0.376% (run bank route 05,
                     straps                           estimate)
    top      1.6%    the bump sites on its M9 straps  1.51% VDD, 1.53% VSS (run top
-                                                     ECO 05, estimate)
+                                                     ECO 09, estimate)
    ======== ======= ================================ ==================================
 
 8. Bank partition
@@ -270,7 +270,7 @@ must come from. The SPEF and the sign-off constraints exist only after
 The views are listed below.
 
 ``make views`` last wrote every view below from the final databases of
-runs bank route 05 and top ECO 05 and from their sign-off runs (bank:
+runs bank route 05 and top ECO 09 and from their sign-off runs (bank:
 SIGNOFF PASS; top: not signed off, bin order open). No release run has
 been made, so these views are not a release.
 
@@ -279,33 +279,34 @@ been made, so these views are not a release.
    =========================== ===================================== =========================== ============================= ==================================================
    View                        File in build/views/                  Target                      Run and commit                Rests on
    =========================== ===================================== =========================== ============================= ==================================================
-   Top GDS, banks merged       compactor/compactor.gds               ``compactor-final``,        top ECO 05,                   the flow's 6_final.gds, which merges the bank's
-                                                                     ``views``                   commit 5841ee1                GDS (``ADDITIONAL_GDS``) and fails on any other
+   Top GDS, banks merged       compactor/compactor.gds               ``compactor-final``,        top ECO 09,                   the flow's 6_final.gds, which merges the bank's
+                                                                     ``views``                   commit 0b90841                GDS (``ADDITIONAL_GDS``) and fails on any other
                                                                                                                                cell without layout; ``views`` checks eight banks
                                                                                                                                with layout and four SRAM cells in each, which are
                                                                                                                                empty, since the kit's SRAM has no layout
    Bank GDS                    bank/bank.gds                         ``bank-final``, ``views``   bank route 05,                the flow's 6_final.gds, SRAM cells empty
                                                                                                  commit 66e9944
-   Top netlist                 compactor/compactor.v                 ``compactor-final``,        top ECO 05,                   the flow's 6_final.v, placed and routed, with the
-                                                                     ``views``                   commit 5841ee1                top's 20 scan chains and the banks as cells
+   Top netlist                 compactor/compactor.v                 ``compactor-final``,        top ECO 09,                   the flow's 6_final.v, placed and routed, with the
+                                                                     ``views``                   commit 0b90841                top's 20 scan chains and the banks as cells
    Bank netlist                bank/bank.v                           ``bank-final``, ``views``   bank route 05,                the flow's 6_final.v, with the bank's 4 chains
                                                                                                  commit 66e9944
    Bank abstract               bank/bank.lef                         ``compactor-views``,        bank route 05,                write_abstract_lef of the routed bank, the one
                                                                      ``views``                   commit 66e9944                the top was built with
    Bank timing views           bank/bank_slow.lib, bank_typical.lib, ``compactor-views``,        bank route 05,                write_timing_model of the routed bank at SS, TT
                                bank_fast.lib                         ``views``                   commits 66e9944               and FF, with the flow's extraction; the fast
-                                                                                                 and 31df57b                   view's clock-to-output arcs from the min
-                                                                                                                               analysis (see below); the SRAM has a typical
-                                                                                                                               view only, so these are estimates
-   Top abstract                compactor/compactor.lef               ``views``                   top ECO 05,                   write_abstract_lef of the top's 6_final.odb
-                                                                                                 commit 5841ee1
+                                                                                                 and 0ef32ae                   view's clock-to-output arcs and input hold
+                                                                                                                               constraints from the min analysis (see
+                                                                                                                               below); the SRAM has a typical view only, so
+                                                                                                                               these are estimates
+   Top abstract                compactor/compactor.lef               ``views``                   top ECO 09,                   write_abstract_lef of the top's 6_final.odb
+                                                                                                 commit 0b90841
    Parasitics                  bank/bank_SS.spef, _TT, _FF;          ``signoff``, ``views``      bank route 05 and             each level's sign-off extraction. ASAP7 has one
-                               compactor/compactor_SS.spef, _TT, _FF                             top ECO 05                    set of rules, so the three corners share it.
+                               compactor/compactor_SS.spef, _TT, _FF                             top ECO 09                    set of rules, so the three corners share it.
    Constraints, sign-off       bank/bank_func.sdc, bank_shift.sdc;   ``signoff``, ``views``      bank route 05 and             the constraints as sign-off held them in its SS
-                               compactor/compactor_func.sdc,                                     top ECO 05                    session of each mode, written back by write_sdc
+                               compactor/compactor_func.sdc,                                     top ECO 09                    session of each mode, written back by write_sdc
                                compactor_shift.sdc
    Constraints, flow           bank/bank_flow.sdc,                   ``bank-final``,             bank route 05 and             the flow's 6_final.sdc, in its own mode
-                               compactor/compactor_flow.sdc          ``compactor-final``,        top ECO 05
+                               compactor/compactor_flow.sdc          ``compactor-final``,        top ECO 09
                                                                      ``views``
    Through-bus pin table       doc/through_bus_pins.rst              ``through-bus-pins``        top route 03 and              both levels' 6_final.odb. The table now in doc/ is
                                                                                                  bank route 05                 from runs top route 03 and bank route 05.
@@ -339,6 +340,6 @@ banks about 12 ps better than flat timing (run top ECO 05:
 ``through_in[110]`` falling, 78.6 ps in the view, 91.1 ps with the
 bank's 5% on its clock and data path). ``bank_views.tcl`` now sets the
 fast view's hold constraints to the min analysis with the bank's
-derates and without clock uncertainty, for each input and edge; the
-views written for run top ECO 05 predate this. The setup constraints
+derates and without clock uncertainty, for each input and edge (from
+commit 0ef32ae; the views of run top ECO 09 have them). The setup constraints
 are as ``write_timing_model`` writes them in all three views.

@@ -65,4 +65,6 @@ and sign-off's DRC deck found none in the bank's GDS.
    top ECO 05       sign-off (3rd ECO)    +6.2      0          +3.5     0        0     n/a           compactor_eco_05.rst
    top ECO 06       sign-off, stopped     +5.4      0          -0.1     0        0     n/a           compactor_eco_06.rst
    top ECO 07       timing ECO, no change +4.8 est  n/a        +4.7 est n/a      n/a   n/a           compactor_eco_06.rst
+   top ECO 08       sign-off, stopped     n/a       n/a        -0.1     0        0     n/a           compactor_eco_08.rst
+   top ECO 09       GDS, full sign-off    +5.9      0          +4.9     0        0     16,145 (std)  compactor_eco_08.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

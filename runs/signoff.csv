@@ -32,15 +32,15 @@ compactor,bench_single_bin_chunk_cycles,2628
 compactor,bench_single_pair_cycles,88
 compactor,bench_threshold_chunk_cycles,2760
 compactor,bench_uniform_chunk_cycles,2731
-compactor,cell_area_um2,16118.2
+compactor,cell_area_um2,16145.5
 compactor,core_area_um2,111087
 compactor,die_area_um2,112577
 compactor,excepted_endpoints,0
 compactor,exceptions,2
-compactor,hold_slack_ns,0.003491
+compactor,hold_slack_ns,0.00494
 compactor,period_ns,1
-compactor,power_mw,258.369
-compactor,setup_slack_ns,0.006171
+compactor,power_mw,258.447
+compactor,setup_slack_ns,0.005902
 compactor,synth_cells,80754
 compactor,timed_endpoints,89178
-compactor,wire_length_um,1.07905e+06
+compactor,wire_length_um,1.07987e+06

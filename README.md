@@ -10,7 +10,7 @@ SRAMs each) around a crossbar spine.
 
 ![Top level after routing: eight banks in two columns beside the routed spine](runs/compactor_route.png)
 
-The picture is the final GDS of run top ECO 05, drawn by
+The picture is the final GDS of run top ECO 09, drawn by
 scripts/route_picture.py on M2 to M7 only (`make
 runs/compactor_route.png`), since the M8 and M9 mesh, every 5.4 um,
 would cover the whole die: the eight banks in two columns with their
@@ -26,202 +26,84 @@ runs/runs.rst.
 
 ## Status
 
-The design is not signed off: in sign-off one item stays open at the
-top, the bin-order chunk period (3,376 cycles against 2,800), listed
-with its bound and cause below, and everything else that sign-off
-judges passes at both levels. Flat timing, the project's own check
-across both levels, misses hold at FF by 4.9 ps on the database signed
-off (0.2 ps on the next one), and the receive queues' use of 14 of
-their 16 entries stays a listed review finding.
+The design is not signed off. At both levels everything that sign-off
+judges passes except one goal of the top: the chunk period in bin order
+(3,376 cycles against 2,800), listed with its bound and cause below
+after three attempts. The bank reads **SIGNOFF PASS** and the top
+**SIGNOFF OPEN** on that goal alone; flat timing across both levels,
+the scan shift simulation and the layout targets pass on the final
+databases. The receive queues' use of 14 of their 16 entries stays a
+listed review finding. No release has been made: `make signoff` from a
+clean checkout, which rebuilds both levels (the top's detailed route
+alone took 4 h 35 min), has not been run.
 
-The top's last database signed off in full is run top ECO 05
-(runs/compactor_eco_05.rst):
-the routed top of run top route 03, a first timing ECO and the M8 and
-M9 grid ECO of run top ECO 04, the spine's M5 straps to its east edge
-added by the grid ECO, whose 2,569 freed nets routed in two sessions
-with no violation, and a second and third timing ECO on the
-extractions. Its full sign-off, `signoff run signoff/compactor.toml
---record` on the flow of commit 5841ee1 (41 minutes), reads
-**SIGNOFF OPEN compactor (not signed off): 28 passed; open: goals**:
-setup +6.2 ps at SS, hold +3.5 ps at FF, worst slew 279.9 ps, clock
-slew 48.5 ps, port skew 46.9 ps, static drop 1.51% on VDD and 1.53% on
-VSS against 1.6% (an estimate, the SRAM having a typical view only),
-and DRC, LVS, routing, equivalence, rtl, gatesim, bench, coverage and
-mutants pass. The drop, open at 2.96% in run top ECO 04, fell once the
-spine's last 11 um got M5 straps. The bank's fast timing view now
-gives its clock-to-output arcs from the min analysis, since
-`write_timing_model` wrote its max analysis there, 21 ps over the
-bank's own min (doc/integration.rst, section 9); the top's hold repair
-then saw the paths from the banks as flat timing does.
-Flat timing (`make flat-timing`, own script) on the final databases
-of runs top ECO 05 and bank route 05 passes setup in both modes and
-hold at SS, and the paths from the banks into the crossbar that missed
-by 6.5 ps now pass; it misses hold at FF by up to 4.9 ps in func mode
-on paths from the top's `through_in` ports into `bank_4`'s through
-registers (shift mode +0.6 ps). The view's hold constraints at the
-bank's inputs are the bank's min analysis without its derates, which
-the top does not apply to a constraint, so the top read these paths
-about 12 ps better than flat timing; the fast view now takes them with
-the bank's derates (91.1 ps in place of 78.6 ps for `through_in[110]`).
-A timing ECO against that view (run top ECO 06, runs/compactor_eco_06.rst)
-added 168 hold buffers. On its database the top's sign-off, stopped
-after its slack check, and flat timing now agree: hold misses by
-0.06 ps at sign-off on four endpoints and by 0.2 ps in flat timing on
-five, all from `through_in` ports into `bank_4`; the rest of that
-sign-off up to LVS and routing passed. A further timing ECO read these
-paths at +4.7 ps and changed nothing: the flow loads both corners in
-one session, where sign-off's SDC helper may take another reference
-register for the ports' budgets than in sign-off's fast-corner session.
-The figures above, and the views, remain those of run top ECO 05, the
-last database signed off in full.
+The top's final database is run top ECO 09 (runs/compactor_eco_08.rst,
+flow of commit 0b90841): the routed top of run top route 03, the M8 and
+M9 grid ECO with the spine's M5 straps to its east edge (2,569 freed
+nets routed again with no violation), and timing ECOs on the
+extractions, the last one a hold repair with the fast corner alone and
+the SDC in its func mode. Its full sign-off, `signoff run
+signoff/compactor.toml --record` (36 minutes), reads **SIGNOFF OPEN
+compactor (not signed off): 28 passed; open: goals**: setup +5.9 ps at
+SS, hold +4.9 ps at FF, worst slew 280.3 ps, clock slew 48.5 ps, port
+skew 46.9 ps, static drop 1.51% on VDD and 1.53% on VSS against 1.6%,
+power 258.4 mW at TT on the sustained workload, and DRC, LVS, routing,
+equivalence, rtl, gatesim, bench, coverage and mutants pass. Drop and
+power rest on the SRAM's typical view and are estimates.
+
+The last hold misses (-0.06 ps at FF from `through_in` ports into
+`bank_4`) came from the port budgets: the SDC counts them from the
+register whose clock arrival lies nearest the mean over the corners
+loaded (sign-off's `at_mean_arrival`), measured while the SDC is read.
+The timing ECO read its SDC before the extraction, in the flow mode
+that keeps the lite registers on clk, and with both corners loaded, so
+it took another register than sign-off (11.8 ps later) and read these
+paths at +11.7 ps. The ECO now reads the extraction first, and its last
+round loads the fast corner alone with the SDC in func mode, as
+sign-off times it.
 
 The bank (run bank route 05, flow of commit cc14203 with the timing ECO
 of commit 66e9944) went through `signoff run signoff/bank.toml --record`
 in full, in both modes: **SIGNOFF PASS bank: 28 passed**. Setup is
 +8.3 ps at SS after extraction, hold +10.8 ps at FF, no pin exceeds the
 slew limit (worst 289.5 ps), and the static drop is 0.376% against the
-bank's 0.4% share. Against run 04, the M5 straps stand every 2.7 um over
-the whole core, and repair keeps 20% of the slew limit in hand. The
-timing ECO swapped 15 cells to faster flavors on the routed database and
-routed nothing again; it now makes its own swaps, since the tool's swaps
-stopped the session or left nets open, and it takes the tree's
-non-default rules off, which had kept its incremental route from
-converging (runs/bank_route_05.rst).
+bank's 0.4% share (runs/bank_route_05.rst).
 
-The top was last routed and signed off in run top route 02, whose
-figures stand in signoff/pending (SIGNOFF FAIL). Since then, at its
-cause in each case: synthesis sweeps constants across the units (80,570
-cells in run top place 04, within the corrected limit of 166,000), the
-tie-fanout repair leaves no tie with more than one load, the grid
-reaches the edge-band rows and feeds both bank columns at the same
-points, the lite registers have a scan chain of their own, every scan
-input a port buffer, and the chains follow the clock branches, the
-clock gates are cloned for groups of at most 32 registers, the fill link
-and the both-resets clear are registered, and a burst commits only while
-the AXI4 address channel is empty. Sign-off's `rtl` check passes on the
-placed top of run top place 04, so the differences on axi_awlen and the
-nibble packer are gone. With both corners loaded, the flow gave
-`lite_clk` the fast corner's latency at SS, so the flow mode of the SDC
-now keeps the lite registers on `clk` (runs/compactor_cts_04.rst). The
-top rebuilt from commit c8e4fe9 (run top place 05, 80,762 cells) placed
-at +0.07 ps, and on its tree (tree 12) setup repair ended at -9.0 ps on
-lane-buffer gate enables, with placement parasitics. Hold repair then
-started on 7,908 endpoints, mostly shift paths between gated branches
-and the ungated register tree, which the tree builder balances at SS
-but which lie about 150 ps apart at FF; three trees with shorter leaves
-or balanced levels did not change that. The edge bands now take cells
-only near the spine (partial blockages beyond 20 um, capped at 20%), and
-the same synthesis placed so (run top place 06) routed globally with no
-overflow and 10% less wire, against 11 overflowing cells on run top
-place 05's placement alone. The scan chains are ordered again by clock
-leaf once the tree is built, which on tree 12 halved the failing
-scan-input hold endpoints at FF (runs/compactor_place_06.rst). On that
-placement, tree 17 read -161.7 ps of setup before repair (tree 12:
--229.1 ps) and after repair -49.1 ps on 18 endpoints with hold met
-(+9.4 ps, 11,244 hold buffers, 100,471 cells, placement parasitics).
-The worst was `scan_out[3]`, the output of `bank_0`'s last chain, which
-has about 160 ps left for the 400 um to the south edge between the
-bank's and the top's func-mode budgets; the 16 chains of the north
-banks now end on a flop of the top near the scan ports instead
-(design review, P1), and `scan_out[3]` then meets setup by 458.2 ps at
-global route.
+Flat timing (`make flat-timing`, own script, OpenSTA on both levels'
+sign-off netlists and extractions) on runs top ECO 09 and bank route 05
+passes in both modes: setup +7.9 ps at SS and hold +4.8 ps at FF in
+func mode, hold +5.0 ps at FF in shift mode. The bank's fast timing
+view takes its clock-to-output arcs and its input hold constraints from
+the bank's own min analysis with its derates (doc/integration.rst,
+section 9), since `write_timing_model` wrote them from the max analysis
+and without derates; the paths between the top and the banks then read
+the same at the top as in flat timing, within 0.2 ps.
 
-Run top route 03 took tree 17 through global and detailed routing
-(runs/compactor_route_03.rst). The spine's vertical layers overflowed
-in 11,216 global-route cells at the platform's layer adjustments; with
-less capacity held back on M5 and M7, which carry no cell pins, the
-global route ended with no overflow in four extra iterations, and the
-detailed route with no violation after 28 iterations (4 h 35 min on 14
-threads, 1,069,044 um of wire, no antenna violation). The scan shift
-simulation passes on the globally routed netlist with the new chain
-ends. On the extraction, setup was -84.9 ps and hold -15.1 ps at FF;
-499 threshold-voltage swaps on the extraction took setup to -14.2 ps.
-The ECO's repair met setup on its estimate, but 93 of its buffers
-found no legal site with the routed cells locked, so the top's ECO is
-the 689 swaps alone for now (setup -7.3 ps). `signoff run
-signoff/compactor.toml --record` on that database, in full (2,093 s):
-SIGNOFF FAIL, 22 passed; failed slack, clocks (slew on nine clock pins),
-and rtl and structure only on pending rows that no longer fail (removed
-since); open electrical, ir and goals (bin order). The scan shift
-simulation passes on the final netlist.
-
-Run top ECO 04 worked on the same routed database
-(runs/compactor_eco_04.rst). The ECO's repair had counted no wire on
-the nets that it made, since no estimate source was set once the
-extraction was read (a buffer's new net read 0.00 fF of wire): that
-was the cause of run top ECO 03's -51.3 ps against +4.3 ps estimated.
-With the placement source for changed nets, the first ECO (689 swaps,
-13 clock buffers for far registers, 513 design-repair buffers, 94
-setup and 250 hold buffers, 2,307 nets routed again in one round)
-came to -5.8 ps of setup and -19.3 ps of hold on its extraction, and a
-second ECO on that extraction (24 swaps, 26 buffers, 123 hold buffers,
-300 nets routed again) closed both. Every point of the top over 1.6% of
-drop lies within 11 um of the spine's east edge, where the spine's M5
-straps stop; with a pair at the pitch and one 1.2 um inside that edge,
-built by the grid ECO, sign-off's drop check read 1.51% and 1.53%, but
-the 2,569 routed nets that the new straps met did not finish routing in
-the session.
-
-Run top ECO 05 routed them (runs/compactor_eco_05.rst). The router
-keeps the supply shapes that it read first for the rest of a session,
-so the routing stage now writes its database once it has removed a
-supply via stack that a violation names, and the next session routes
-the nets left open: the first session ended with the one M3 violation
-of run top ECO 04, the second routed with none. A second timing ECO on
-the extraction (43 swaps, 45 design-repair and 313 hold buffers) and a
-third on its extraction (50 hold and 16 design-repair buffers) closed
-setup, hold and slew at sign-off.
-
-Run top ECO 03 worked on that routed database
-(runs/compactor_eco_03.rst). The ECO's repair cells now all find a
-site: the legalizer's search was the limit, not the room (2,329 cells,
-none moved more than 8.9 um). Repair met setup (+4.3 ps) and hold
-(+5.0 ps) on its estimate with 496 design-repair buffers, 271 hold
-buffers at a 5 ps margin and 13 buffers for registers far from their
-clock leaf, but its route did not finish: it kept 1,027 violations
-against wires that it had not been given in the first trial, and in the
-second the router stopped twice on scan inputs of the AXI4 master's
-store (DRT-1231), at about 22 minutes an attempt, and was stopped for
-time. The top's final database is therefore the swaps of run top route
-03 with a grid ECO: M8 and M9 carry no signal, so their straps were
-built again every 5.4 um for each net in place of 21.6 um, with M1 to
-M7 unchanged shape for shape. The drop fell from 4.05% to 2.94% on VDD
-and from 3.54% to 2.04% on VSS, now worst at clock leaf buffers in the
-spine; an own estimate puts about 1.6 points of it in M7 and below.
-The denser M8 over the M7 routes cost 2.6 ps of setup (-7.3 to
--9.9 ps). The shift-mode miss of flat timing (-273.4 ps) came from the
-flat script, which held scan_en at the port so that OpenSTA passed no
-clock through the clock gates; with the constant on the scan registers'
-enables, flat timing shows the sign-off's own misses.
-
-The drain path was reworked, since the coder and the AXI4 master's
-store handoff stalled the drain: the master now keeps one store of 16
-two-beat blocks for both kinds, and the size list starts at the burst of
-the chunk's first bin. The chunk period fell from 2,849 to 2,771 cycles
-on the reference scene and meets 2,800 there, on uniform bins and in
-mesh order; bin order (3,376 cycles) stays open, with its bound from
-the cycle model.
+How the top got there, run by run, is in the records listed in
+runs/runs.rst: the constant sweep across the units and the tie-fanout
+repair (runs top place 04 and 05), the chains ordered by clock leaf and
+the edge-band blockages (top place 06), a tree with gates cloned for
+groups of at most 32 registers (top tree 17), global and detailed
+routing with less capacity held back on M5 and M7 (top route 03, no
+overflow and no violation), the ECO's estimates for new nets (top ECO
+04), the grid ECO and the routing of the nets that it frees in
+sessions (top ECO 05), and the bank's derated view (top ECO 06). The
+drain path was reworked so that the chunk period meets 2,800 cycles on
+the reference scene, on uniform bins and in mesh order.
 
 The targets against the measured results are listed below. The bank's
 figures, bench, mutants and coverage included, come from the sign-off of
-run bank route 05 (commit 66e9944). The top's bench and mutant figures
-come from `signoff run --only` on commit e374483 and its coverage from
-commit 1b96048; its layout figures come from runs top place 04 and top
-tree 10 at placement parasitics (commits cc14203 and 2921633), runs top
-place 06 and tree 17 (flow of commit fb6566e on the synthesis of commit
-c8e4fe9), top route 03 (routing flow of commit 1c8fb7c on tree 17, the
-swaps-only ECO of commit 75030f1), top ECO 03 (the same swaps with the
-grid ECO of commit 156d16b, and its sign-off), top ECO 04 (the timing
-ECO of commit 03dcc11 run twice with the grid ECO, as the ECO rule of
-commit 9d33dd7 makes it, and its sign-off), top ECO 05 (the grid ECO
-with the M5 straps, its routing in two sessions and two timing ECOs,
-flow of commits 31df57b and 5841ee1, and its sign-off) and top route 02
-(commit e68de6b). The SRAM has a typical view only, so
-every figure that times or feeds it is an estimate.
+run bank route 05 (commit 66e9944). The top's figures, bench, mutants
+and coverage included, come from the full sign-off of run top ECO 09
+(flow of commit 0b90841, RTL unchanged since commit e374483), except
+where a row names an earlier run: top place 04 (commit cc14203), top
+tree 10 (commit 2921633) and top route 03 (routing flow of commit
+1c8fb7c). The SRAM has a typical view only, so every figure that times
+or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Testbench runs | all pass | top 12 of 12, bank 5 of 5 | bench, e374483 |
+| Testbench runs | all pass | top 12 of 12, bank 5 of 5 | top ECO 09 and bank route 05 sign-off |
 | Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.85% | coverage |
 | Mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 100%; top 100% and 95% | mutants |
 | Chunk period, reference scene | at most 2,800 cycles | 2,771 | bench `workload` |
@@ -236,16 +118,17 @@ every figure that times or feeds it is an estimate.
 | Bank static drop | at most 0.4% | 0.376% (estimate) | bank route 05 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank route 05 |
 | Bank power, sustained workload | none set | 29.3 mW (estimate) | bank route 05 |
+| Top power, sustained workload, TT | none set | 258.4 mW with the eight banks, 234.7 mW of it in the banks (estimate) | top ECO 09 sign-off |
 | Bank utilization | 54% at freeze | 53.8% of the frozen core placed; 60.1% routed (run 03) | bank route 03, 04 |
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
-| Top cells | at most 1.5 times 166,000 | 80,570 at synthesis | top place 04 |
+| Top cells | at most 1.5 times 166,000 | 80,754 at synthesis, 72,534 mapped without buffers and ties | top ECO 09 sign-off |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
-| Top setup and hold, routed | at least 0 | +6.2 ps at SS and +3.5 ps at FF after three timing ECOs (estimate) | top ECO 05 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open: goals (bin order); DRC, LVS, routing and drop pass | top ECO 05 sign-off |
+| Top setup and hold, routed | at least 0 | +5.9 ps at SS and +4.9 ps at FF after four timing ECOs (estimate) | top ECO 09 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open: goals (bin order); DRC, LVS, routing and drop pass | top ECO 09 sign-off |
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
-| Top static drop | at most 1.6% | 1.51% on VDD, 1.53% on VSS (estimate), from 2.96% and 2.07% in top ECO 04 | top ECO 05 sign-off |
-| Top slew | at most 320 ps, clocks 60 ps | no pin over (worst 279.9 ps), clock slew 48.5 ps, port skew 46.9 ps | top ECO 05 sign-off |
-| SLVT share | at most 35% | bank 1.3%, top 4.6% | check_targets.py, top ECO 05 |
+| Top static drop | at most 1.6% | 1.51% on VDD, 1.53% on VSS (estimate) | top ECO 09 sign-off |
+| Top slew | at most 320 ps, clocks 60 ps | no pin over (worst 280.3 ps), clock slew 48.5 ps, port skew 46.9 ps | top ECO 09 sign-off |
+| SLVT share | at most 35% | bank 1.3%, top 4.5% of 102,138 cells | check_targets.py, top ECO 09 |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | as required | check_targets.py |
 | Scan chains | at most 1,200 flops | bank 4 of 1,058 to 1,059; top 19 of 1,009 to 1,010 and one of 142 | scan stitch logs |
@@ -256,14 +139,14 @@ and `make views-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 05 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
+| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 09 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
-| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 05 and bank route 05 (top SLVT 4.6% of 101,765 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
-| Flat timing across both levels | `make flat-timing` | fails on runs top ECO 05 and bank route 05: hold -4.9 ps at FF in func mode on paths from the top's through_in ports into bank_4's through registers (shift +0.6 ps); setup +7.9 ps and hold +11.5 ps at SS; the bank-to-crossbar paths of top ECO 04 (-6.5 ps) pass |
+| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 09 and bank route 05 (top SLVT 4.5% of 102,138 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
+| Flat timing across both levels | `make flat-timing` | passes on runs top ECO 09 and bank route 05: func setup +7.9 ps at SS, hold +4.8 ps at FF; shift hold +5.0 ps at FF, +11.5 ps at SS |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top route 03 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
-| Top GDS holds eight banks with their layout | in `make views` | tested on stand-in GDS files only |
+| Top GDS holds eight banks with their layout | in `make views` | passes on the GDS of run top ECO 09 (eight banks of 391,986 shapes, four SRAM cells each, which have no layout in the kit) |
 | Bank feed points equal in both columns | `make feed-points` | passes on the new top grid; stopped on the first grid, whose straps were not symmetric |
 
 The test scenes are drawn from the testbench's own generator, seeded by
@@ -299,14 +182,15 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- flat timing's hold at FF, -4.9 ps in func mode on paths from the
-  top's `through_in` ports into `bank_4`'s through registers (run top
-  ECO 05), since the bank's timing view gave its input hold constraints
-  without the bank's derates; with them (run top ECO 06) flat timing
-  reads -0.2 ps and the top's sign-off -0.06 ps on the same paths,
-  which the flow's two-corner session reads at +4.7 ps, so its repair
-  leaves them (a hold repair of the input ports with the fast corner
-  alone is the next step);
+- no release: `make signoff` has not been run from a clean checkout,
+  and the top's ECO rule (flow/compactor.mk, four timing ECOs around
+  the grid ECO) has not run from end to end; the final database was
+  built stage by stage with the same scripts and settings, in the order
+  that runs/compactor_eco_04.rst to runs/compactor_eco_08.rst record,
+  with the fast view changed between the third and fourth ECO;
+- the flow's stages are make rules on file dates, so a fresh checkout
+  rebuilds every stage even where a kept build folder holds results
+  from the same inputs;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
