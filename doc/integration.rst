@@ -308,8 +308,8 @@ been made, so these views are not a release.
    Constraints, flow           bank/bank_flow.sdc,                   ``bank-final``,             bank route 05 and             the flow's 6_final.sdc, in its own mode
                                compactor/compactor_flow.sdc          ``compactor-final``,        top ECO 09
                                                                      ``views``
-   Through-bus pin table       doc/through_bus_pins.rst              ``through-bus-pins``        top route 03 and              both levels' 6_final.odb. The table now in doc/ is
-                                                                                                 bank route 05                 from runs top route 03 and bank route 05.
+   Through-bus pin table       doc/through_bus_pins.rst              ``through-bus-pins``        top ECO 09 and                both levels' 6_final.odb. The table now in doc/ is
+                                                                                                 bank route 05                 from runs top ECO 09 and bank route 05.
    =========================== ===================================== =========================== ============================= ==================================================
 
 The sources of the constraints are constraints/bank.sdc (both modes, by

@@ -110,6 +110,7 @@ or feeds it is an estimate.
 | Chunk period, uniform bins | at most 2,800 cycles | 2,731 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,744 | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,376 (open) | bench `binorder` |
+| Bench on the netlists, resets from random starts | all pass | the 12 top runs, the three reset runs among them, pass on the synthesized and the final netlist of run top ECO 09, each from three random starts and from all ones | top ECO 09 sign-off (gatesim) |
 | Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency` |
 | Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 4efe199 |
 | Bank setup slack, SS, extracted | at least 0 | +8.3 ps | bank route 05 |
@@ -144,7 +145,7 @@ and `make views-tests`).
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passes on the final databases of runs top ECO 09 and bank route 05 (top SLVT 4.5% of 102,138 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
 | Flat timing across both levels | `make flat-timing` | passes on runs top ECO 09 and bank route 05: func setup +7.9 ps at SS, hold +4.8 ps at FF; shift hold +5.0 ps at FF, +11.5 ps at SS |
-| Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top route 03 and bank route 05 (1,088 ports, 4,352 bank pins) |
+| Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top ECO 09 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
 | Top GDS holds eight banks with their layout | in `make views` | passes on the GDS of run top ECO 09 (eight banks of 391,986 shapes, four SRAM cells each, which have no layout in the kit) |
 | Bank feed points equal in both columns | `make feed-points` | passes on the new top grid; stopped on the first grid, whose straps were not symmetric |
