@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 
-.PHONY: test view-script-test model-test bench-top bench-bank bank-early floorplan-tests top-early \
+.PHONY: test stamps-test view-script-test model-test bench-top bench-bank bank-early floorplan-tests top-early \
         four-state script-tests flat-timing feed-points signoff scan-shift \
         scan-shift-bank scan-shift-top check-targets views drain-latency
 
@@ -17,8 +17,12 @@ include flow/views.mk
 # Tests run in continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test bench-top bench-bank bank-check bank-early floorplan-tests top-early \
+test: stamps-test model-test bench-top bench-bank bank-check bank-early floorplan-tests top-early \
       four-state view-script-test
+
+# The content stamps of flow/stamps.mk, on good and damaged rules
+stamps-test:
+	bash tests/stamps_test.sh
 
 # The fast view's min-arc rewrite, on good and damaged inputs
 view-script-test:
@@ -50,10 +54,10 @@ top-early: $(BANK_RESULTS)/3_4_detail_place.odb
 # ----------------------------------------------------------------------------
 
 # The picture is generated from the placed database and committed with its run.
-runs/%.png: build/%.boxes scripts/layout_picture.py
+runs/%.png: build/%.boxes $(call src,scripts/layout_picture.py)
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$< -rd image=$@
 
-build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb scripts/dump_placement.py
+build/bank_place.boxes: $(BANK_RESULTS)/3_4_detail_place.odb $(call src,scripts/dump_placement.py)
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/placed.odb $@
 
 # The routed bank's picture is the flow's own final image, scaled down.
@@ -63,14 +67,14 @@ runs/bank_route.png: $(BANK_WORK)/final.gds
 # The top's picture is drawn from its final GDS without the M8 and M9
 # mesh, which would cover the whole die. The GDS is not a prerequisite,
 # so that drawing the picture never starts the flow.
-runs/compactor_route.png: scripts/route_picture.py
+runs/compactor_route.png: $(call src,scripts/route_picture.py)
 	test -f $(COMPACTOR_WORK)/final.gds || { echo "$(COMPACTOR_WORK)/final.gds is missing (make compactor-final)"; exit 1; }
 	klayout -zz -r scripts/route_picture.py -rd gds=$(COMPACTOR_WORK)/final.gds -rd image=$@
 
-build/bank_route.boxes: $(BANK_WORK)/final.gds scripts/dump_placement.py
+build/bank_route.boxes: $(BANK_WORK)/final.gds $(call src,scripts/dump_placement.py)
 	openroad -python -exit scripts/dump_placement.py $(BANK_WORK)/final.odb $@
 
-build/compactor_place.boxes: scripts/dump_placement.py
+build/compactor_place.boxes: $(call src,scripts/dump_placement.py)
 	openroad -python -exit scripts/dump_placement.py $(COMPACTOR_WORK)/placed.odb $@
 
 # ----------------------------------------------------------------------------

@@ -2,6 +2,8 @@
 # bank.mk : bank partition from RTL to GDS
 # ============================================================================
 
+include $(dir $(lastword $(MAKEFILE_LIST)))stamps.mk
+
 BANK_CONFIG  := $(CURDIR)/flow/bank/config.mk
 BANK_WORK    ?= $(CURDIR)/build/bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/bank/base
@@ -18,7 +20,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 BANK_STAGE = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(notdir $(basename $@))
 
-BANK_COMMON := flow/scripts/stage.tcl constraints/bank.sdc $(BANK_CONFIG)
+BANK_COMMON := $(call src,flow/scripts/stage.tcl constraints/bank.sdc $(BANK_CONFIG))
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco \
         bank-check bank-clean bank-run
@@ -29,7 +31,12 @@ BANK_COMMON := flow/scripts/stage.tcl constraints/bank.sdc $(BANK_CONFIG)
 
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 
-$(BANK_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/scripts/synth.tcl constraints/bank.sdc $(BANK_CONFIG)
+# The bank's own units, as flow/bank/config.mk reads them.
+BANK_UNITS := bank bank_control buffer_select sram_256x32 offset_table \
+              scatter_queue digit_histogram receive_queue through_stage
+BANK_SOURCES := rtl/compactor_pkg.sv $(patsubst %,rtl/%.sv,$(BANK_UNITS))
+
+$(BANK_RESULTS)/1_synth.odb: $(call src,$(BANK_SOURCES) flow/scripts/synth.tcl constraints/bank.sdc $(BANK_CONFIG))
 	$(BANK_ORFS) clean_synth
 	$(BANK_ORFS) synth
 	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
@@ -40,19 +47,19 @@ $(BANK_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/scripts/synth.tcl constra
 
 bank-floorplan: $(BANK_RESULTS)/2_5_pins.odb
 
-$(BANK_RESULTS)/2_1_floorplan.odb: $(BANK_RESULTS)/1_synth.odb flow/bank/floorplan.tcl $(BANK_COMMON)
+$(BANK_RESULTS)/2_1_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(call src,flow/bank/floorplan.tcl) $(BANK_COMMON)
 	$(call BANK_STAGE,flow/bank/floorplan.tcl)
 
-$(BANK_RESULTS)/2_2_scan.odb: $(BANK_RESULTS)/2_1_floorplan.odb flow/scripts/scan_replace.tcl
+$(BANK_RESULTS)/2_2_scan.odb: $(BANK_RESULTS)/2_1_floorplan.odb $(call src,flow/scripts/scan_replace.tcl)
 	$(call BANK_STAGE,flow/scripts/scan_replace.tcl)
 
-$(BANK_RESULTS)/2_3_macros.odb: $(BANK_RESULTS)/2_2_scan.odb flow/bank/macros.tcl
+$(BANK_RESULTS)/2_3_macros.odb: $(BANK_RESULTS)/2_2_scan.odb $(call src,flow/bank/macros.tcl)
 	$(call BANK_STAGE,flow/bank/macros.tcl)
 
-$(BANK_RESULTS)/2_4_pdn.odb: $(BANK_RESULTS)/2_3_macros.odb flow/bank/pdn.tcl
+$(BANK_RESULTS)/2_4_pdn.odb: $(BANK_RESULTS)/2_3_macros.odb $(call src,flow/bank/pdn.tcl)
 	$(call BANK_STAGE,flow/bank/pdn.tcl)
 
-$(BANK_RESULTS)/2_5_pins.odb: $(BANK_RESULTS)/2_4_pdn.odb flow/bank/pins.tcl
+$(BANK_RESULTS)/2_5_pins.odb: $(BANK_RESULTS)/2_4_pdn.odb $(call src,flow/bank/pins.tcl)
 	$(call BANK_STAGE,flow/bank/pins.tcl)
 
 # ----------------------------------------------------------------------------
@@ -61,16 +68,16 @@ $(BANK_RESULTS)/2_5_pins.odb: $(BANK_RESULTS)/2_4_pdn.odb flow/bank/pins.tcl
 
 bank-place: $(BANK_RESULTS)/3_4_detail_place.odb
 
-$(BANK_RESULTS)/3_1_global_place.odb: $(BANK_RESULTS)/2_5_pins.odb flow/scripts/global_place.tcl
+$(BANK_RESULTS)/3_1_global_place.odb: $(BANK_RESULTS)/2_5_pins.odb $(call src,flow/scripts/global_place.tcl)
 	$(call BANK_STAGE,flow/scripts/global_place.tcl)
 
-$(BANK_RESULTS)/3_2_scan_stitch.odb: $(BANK_RESULTS)/3_1_global_place.odb flow/scripts/scan_stitch.tcl
+$(BANK_RESULTS)/3_2_scan_stitch.odb: $(BANK_RESULTS)/3_1_global_place.odb $(call src,flow/scripts/scan_stitch.tcl)
 	$(call BANK_STAGE,flow/scripts/scan_stitch.tcl)
 
-$(BANK_RESULTS)/3_3_repair.odb: $(BANK_RESULTS)/3_2_scan_stitch.odb flow/scripts/repair.tcl
+$(BANK_RESULTS)/3_3_repair.odb: $(BANK_RESULTS)/3_2_scan_stitch.odb $(call src,flow/scripts/repair.tcl)
 	$(call BANK_STAGE,flow/scripts/repair.tcl)
 
-$(BANK_RESULTS)/3_4_detail_place.odb: $(BANK_RESULTS)/3_3_repair.odb flow/scripts/detail_place.tcl
+$(BANK_RESULTS)/3_4_detail_place.odb: $(BANK_RESULTS)/3_3_repair.odb $(call src,flow/scripts/detail_place.tcl)
 	$(call BANK_STAGE,flow/scripts/detail_place.tcl)
 
 # ----------------------------------------------------------------------------
@@ -78,8 +85,8 @@ $(BANK_RESULTS)/3_4_detail_place.odb: $(BANK_RESULTS)/3_3_repair.odb flow/script
 # ----------------------------------------------------------------------------
 
 # From here the flow's own stages run, with the project's hooks (config.mk).
-BANK_TREE_HOOKS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-BANK_ROUTE_HOOKS := flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl
+BANK_TREE_HOOKS := $(call src,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl)
+BANK_ROUTE_HOOKS := $(call src,flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl)
 
 bank-cts: $(BANK_RESULTS)/4_1_cts.odb
 bank-route: $(BANK_RESULTS)/5_2_route.odb
@@ -106,7 +113,7 @@ BANK_ECO := $(BANK_WORK)/results/asap7/bank/eco
 
 bank-eco: $(BANK_WORK)/final.gds
 
-$(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl
+$(BANK_WORK)/final.gds: $(BANK_RESULTS)/5_2_route.odb $(call src,flow/scripts/eco.tcl flow/scripts/eco_route.tcl)
 	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	$(BANK_ORFS) do-gds

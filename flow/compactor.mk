@@ -2,6 +2,8 @@
 # compactor.mk : top level from bank views to GDS
 # ============================================================================
 
+include $(dir $(lastword $(MAKEFILE_LIST)))stamps.mk
+
 COMPACTOR_CONFIG  := $(CURDIR)/flow/compactor/config.mk
 COMPACTOR_WORK    ?= $(CURDIR)/build/compactor
 COMPACTOR_VIEWS   := $(COMPACTOR_WORK)/views
@@ -32,7 +34,7 @@ COMPACTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 COMPACTOR_STAGE = $(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(notdir $(basename $@))
 
-COMPACTOR_COMMON := flow/scripts/stage.tcl constraints/compactor_func.sdc $(COMPACTOR_CONFIG)
+COMPACTOR_COMMON := $(call src,flow/scripts/stage.tcl constraints/compactor_func.sdc $(COMPACTOR_CONFIG))
 
 .PHONY: compactor-views compactor-synth compactor-floorplan compactor-place \
         compactor-cts compactor-route compactor-final compactor-eco compactor-early \
@@ -45,18 +47,18 @@ COMPACTOR_COMMON := flow/scripts/stage.tcl constraints/compactor_func.sdc $(COMP
 compactor-views: $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank_fast.lib \
                  $(COMPACTOR_VIEWS)/bank_typical.lib
 
-$(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank.lef &: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
+$(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank.lef &: $(BANK_DATABASE) $(call src,constraints/bank.sdc flow/compactor/bank_views.tcl)
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
 	  RUN_LOG_NAME_STEM=bank_views_slow VIEW_CORNER=slow \
 	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
 
-$(COMPACTOR_VIEWS)/bank_fast.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl \
-    scripts/view_min_arcs.py
+$(COMPACTOR_VIEWS)/bank_fast.lib: $(BANK_DATABASE) $(call src,constraints/bank.sdc flow/compactor/bank_views.tcl \
+    scripts/view_min_arcs.py)
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
 	  RUN_LOG_NAME_STEM=bank_views_fast VIEW_CORNER=fast VIEW_MIN_ARCS=$(CURDIR)/scripts/view_min_arcs.py \
 	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
 
-$(COMPACTOR_VIEWS)/bank_typical.lib: $(BANK_DATABASE) constraints/bank.sdc flow/compactor/bank_views.tcl
+$(COMPACTOR_VIEWS)/bank_typical.lib: $(BANK_DATABASE) $(call src,constraints/bank.sdc flow/compactor/bank_views.tcl)
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/bank_views.tcl \
 	  RUN_LOG_NAME_STEM=bank_views_typical VIEW_CORNER=typical \
 	  BANK_DATABASE=$(BANK_DATABASE) BANK_SDC=$(CURDIR)/constraints/bank.sdc
@@ -67,13 +69,12 @@ $(COMPACTOR_VIEWS)/bank_typical.lib: $(BANK_DATABASE) constraints/bank.sdc flow/
 
 compactor-synth: $(COMPACTOR_RESULTS)/1_synth.odb
 
-# The bank's own units reach the top only through its views.
-BANK_UNITS := bank bank_control buffer_select sram_256x32 offset_table \
-              scatter_queue digit_histogram receive_queue through_stage
+# The bank's own units (BANK_UNITS, flow/bank.mk) reach the top only
+# through its views.
 COMPACTOR_SOURCES := $(filter-out $(patsubst %,rtl/%.sv,$(BANK_UNITS)),$(wildcard rtl/*.sv))
 
-$(COMPACTOR_RESULTS)/1_synth.odb: $(COMPACTOR_SOURCES) flow/scripts/synth.tcl \
-    constraints/compactor_func.sdc $(COMPACTOR_CONFIG) \
+$(COMPACTOR_RESULTS)/1_synth.odb: $(call src,$(COMPACTOR_SOURCES) flow/scripts/synth.tcl \
+    constraints/compactor_func.sdc $(COMPACTOR_CONFIG)) \
     $(COMPACTOR_VIEWS)/bank_slow.lib $(COMPACTOR_VIEWS)/bank_fast.lib $(COMPACTOR_VIEWS)/bank.lef
 	$(COMPACTOR_ORFS) clean_synth
 	$(COMPACTOR_ORFS) synth
@@ -85,19 +86,19 @@ $(COMPACTOR_RESULTS)/1_synth.odb: $(COMPACTOR_SOURCES) flow/scripts/synth.tcl \
 
 compactor-floorplan: $(COMPACTOR_RESULTS)/2_5_pins.odb
 
-$(COMPACTOR_RESULTS)/2_1_floorplan.odb: $(COMPACTOR_RESULTS)/1_synth.odb flow/compactor/floorplan.tcl $(COMPACTOR_COMMON)
+$(COMPACTOR_RESULTS)/2_1_floorplan.odb: $(COMPACTOR_RESULTS)/1_synth.odb $(call src,flow/compactor/floorplan.tcl) $(COMPACTOR_COMMON)
 	$(call COMPACTOR_STAGE,flow/compactor/floorplan.tcl)
 
-$(COMPACTOR_RESULTS)/2_2_scan.odb: $(COMPACTOR_RESULTS)/2_1_floorplan.odb flow/compactor/scan_replace.tcl
+$(COMPACTOR_RESULTS)/2_2_scan.odb: $(COMPACTOR_RESULTS)/2_1_floorplan.odb $(call src,flow/compactor/scan_replace.tcl)
 	$(call COMPACTOR_STAGE,flow/compactor/scan_replace.tcl)
 
-$(COMPACTOR_RESULTS)/2_3_taps.odb: $(COMPACTOR_RESULTS)/2_2_scan.odb flow/compactor/taps.tcl
+$(COMPACTOR_RESULTS)/2_3_taps.odb: $(COMPACTOR_RESULTS)/2_2_scan.odb $(call src,flow/compactor/taps.tcl)
 	$(call COMPACTOR_STAGE,flow/compactor/taps.tcl)
 
-$(COMPACTOR_RESULTS)/2_4_pdn.odb: $(COMPACTOR_RESULTS)/2_3_taps.odb flow/compactor/pdn.tcl flow/compactor/pdn_grid.tcl
+$(COMPACTOR_RESULTS)/2_4_pdn.odb: $(COMPACTOR_RESULTS)/2_3_taps.odb $(call src,flow/compactor/pdn.tcl flow/compactor/pdn_grid.tcl)
 	$(call COMPACTOR_STAGE,flow/compactor/pdn.tcl)
 
-$(COMPACTOR_RESULTS)/2_5_pins.odb: $(COMPACTOR_RESULTS)/2_4_pdn.odb flow/compactor/pins.tcl
+$(COMPACTOR_RESULTS)/2_5_pins.odb: $(COMPACTOR_RESULTS)/2_4_pdn.odb $(call src,flow/compactor/pins.tcl)
 	$(call COMPACTOR_STAGE,flow/compactor/pins.tcl)
 
 # ----------------------------------------------------------------------------
@@ -106,24 +107,24 @@ $(COMPACTOR_RESULTS)/2_5_pins.odb: $(COMPACTOR_RESULTS)/2_4_pdn.odb flow/compact
 
 compactor-place: $(COMPACTOR_RESULTS)/3_4_detail_place.odb
 
-$(COMPACTOR_RESULTS)/3_1_global_place.odb: $(COMPACTOR_RESULTS)/2_5_pins.odb flow/scripts/global_place.tcl
+$(COMPACTOR_RESULTS)/3_1_global_place.odb: $(COMPACTOR_RESULTS)/2_5_pins.odb $(call src,flow/scripts/global_place.tcl)
 	$(call COMPACTOR_STAGE,flow/scripts/global_place.tcl)
 
-$(COMPACTOR_RESULTS)/3_2_scan_stitch.odb: $(COMPACTOR_RESULTS)/3_1_global_place.odb flow/compactor/scan_stitch.tcl
+$(COMPACTOR_RESULTS)/3_2_scan_stitch.odb: $(COMPACTOR_RESULTS)/3_1_global_place.odb $(call src,flow/compactor/scan_stitch.tcl)
 	$(call COMPACTOR_STAGE,flow/compactor/scan_stitch.tcl)
 
-$(COMPACTOR_RESULTS)/3_3_repair.odb: $(COMPACTOR_RESULTS)/3_2_scan_stitch.odb flow/scripts/repair.tcl
+$(COMPACTOR_RESULTS)/3_3_repair.odb: $(COMPACTOR_RESULTS)/3_2_scan_stitch.odb $(call src,flow/scripts/repair.tcl)
 	$(call COMPACTOR_STAGE,flow/scripts/repair.tcl)
 
-$(COMPACTOR_RESULTS)/3_4_detail_place.odb: $(COMPACTOR_RESULTS)/3_3_repair.odb flow/compactor/detail_place.tcl
+$(COMPACTOR_RESULTS)/3_4_detail_place.odb: $(COMPACTOR_RESULTS)/3_3_repair.odb $(call src,flow/compactor/detail_place.tcl)
 	$(call COMPACTOR_STAGE,flow/compactor/detail_place.tcl)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-COMPACTOR_TREE_HOOKS  := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-COMPACTOR_ROUTE_HOOKS := flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl
+COMPACTOR_TREE_HOOKS  := $(call src,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl)
+COMPACTOR_ROUTE_HOOKS := $(call src,flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl)
 
 compactor-cts: $(COMPACTOR_RESULTS)/4_1_cts.odb
 compactor-route: $(COMPACTOR_RESULTS)/5_2_route.odb
@@ -172,9 +173,9 @@ COMPACTOR_ECO  := $(COMPACTOR_WORK)/results/asap7/compactor/eco
 
 compactor-eco: $(COMPACTOR_WORK)/final.gds
 
-$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb flow/scripts/eco.tcl \
+$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb $(call src,flow/scripts/eco.tcl \
   flow/scripts/eco_route.tcl flow/scripts/route_open.tcl flow/compactor/pdn_grid.tcl \
-  flow/compactor/pdn_eco.tcl
+  flow/compactor/pdn_eco.tcl)
 	$(COMPACTOR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco1 \

@@ -189,9 +189,6 @@ Open, besides the rows of signoff/pending:
   built stage by stage with the same scripts and settings, in the order
   that runs/compactor_eco_04.rst to runs/compactor_eco_08.rst record,
   with the fast view changed between the third and fourth ECO;
-- the flow's stages are make rules on file dates, so a fresh checkout
-  rebuilds every stage even where a kept build folder holds results
-  from the same inputs;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
@@ -280,3 +277,10 @@ the final databases and the sign-off runs, and `make through-bus-pins`
 generates the through-bus pin table in doc/. `make runs/bank_route.png`,
 `make runs/bank_place.png` and `make runs/compactor_place.png` draw the
 pictures.
+
+A stage is redone when the content of a committed input changes, not
+its date (flow/stamps.mk): each script, constraint file and RTL file
+that a stage's rule names stands for a checksum stamp under
+build/stamps, rewritten only when the checksum changes, and the first
+stamp of a file takes the file's own date. A fresh checkout with a kept
+build folder then redoes only the stages whose named inputs differ.
