@@ -121,4 +121,18 @@ estimate, as is the power.
 The bank views that the top reads were written from the routed database
 before the ECO, whose 15 swapped cells make its paths slightly faster.
 The scan shift script and the layout target checks were not run on this
-database.
+database when it was signed off. They were run on it later, with the
+flow of commit 736e961:
+
+.. code-block:: text
+
+   $ make scan-shift-bank
+   PASS  scan shift of bank: 4 chains, 4233 flops (21.2 s)
+
+   $ openroad -python -exit scripts/check_targets.py bank build/bank/final.odb --routed
+   SLVT share of cells    at most 35%        1.1% of 33149 (SL 381, L 14654, R 18114)               PASS
+   partition utilization  54%, no tolerance  59.4% (4514 um2 cells, 1404 um2 SRAMs, 9964 um2 core)  REPORT
+   signal wire layers     M2 to M6           M2 M3 M4 M5 M6 (33465 nets wired)                      PASS
+   signal pin layers      M2 to M6           M4 M5 M6                                               PASS
+   supply strap layers    at most M6         M1 M2 M3 M5 M6                                         PASS
+   4 passed, 1 reported

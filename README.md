@@ -118,9 +118,9 @@ or feeds it is an estimate.
 | Bank slew | at most 320 ps | no pin over (worst 289.5 ps) | bank route 05 |
 | Bank static drop | at most 0.4% | 0.376% (estimate) | bank route 05 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank route 05 |
-| Bank power, sustained workload | none set | 29.3 mW (estimate) | bank route 05 |
-| Top power, sustained workload, TT | none set | 258.4 mW with the eight banks, 234.7 mW of it in the banks (estimate) | top ECO 09 sign-off |
-| Bank utilization | 54% at freeze | 53.8% of the frozen core placed; 60.1% routed (run 03) | bank route 03, 04 |
+| Bank power, sustained workload, TT | none set | 29.3 mW, 100% of 118,213 pins annotated from the workload run (estimate) | bank route 05 |
+| Top power, sustained workload, TT | none set | 258.4 mW with the eight banks at the 29.3 mW of the bank's own run, 100% of 368,984 pins annotated from the workload run, without glitch power (estimate) | top ECO 09 sign-off |
+| Bank utilization | 54% at freeze | 53.8% of the frozen core placed (run 04); 59.4% routed, SRAMs included (run 05) | check_targets.py, bank route 04 and 05 |
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
 | Top cells | at most 1.5 times 166,000 | 80,754 at synthesis, 72,534 mapped without buffers and ties | top ECO 09 sign-off |
 | Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
@@ -129,7 +129,7 @@ or feeds it is an estimate.
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
 | Top static drop | at most 1.6% | 1.51% on VDD, 1.53% on VSS (estimate) | top ECO 09 sign-off |
 | Top slew | at most 320 ps, clocks 60 ps | no pin over (worst 280.3 ps), clock slew 48.5 ps, port skew 46.9 ps | top ECO 09 sign-off |
-| SLVT share | at most 35% | bank 1.3%, top 4.5% of 102,138 cells | check_targets.py, top ECO 09 |
+| SLVT share | at most 35% | bank 1.1% of 33,149 cells, top 4.5% of 102,138 cells | check_targets.py, bank route 05 and top ECO 09 |
 | Channels between banks | at most 10 um | 1.62 um | check_targets.py |
 | Layers | bank M2 to M6, top M2 to M7 | as required | check_targets.py |
 | Scan chains | at most 1,200 flops | bank 4 of 1,058 to 1,059; top 19 of 1,009 to 1,010 and one of 142 | scan stitch logs |
@@ -140,10 +140,10 @@ and `make views-tests`).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 09 with the bank's of run bank route 05 (52 chains, 53,554 flops); the bank's own shift not run on route 05 |
+| Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 09 with the bank's of run bank route 05 (52 chains, 53,554 flops), and on the bank's final netlist of run bank route 05 alone (4 chains, 4,233 flops) |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
-| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 09 and bank route 05 (top SLVT 4.5% of 102,138 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
+| Layout targets | `make check-targets` | passes on the final databases of runs top ECO 09 and bank route 05 (bank SLVT 1.1%, routed utilization 59.4% reported; top SLVT 4.5% of 102,138 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
 | Flat timing across both levels | `make flat-timing` | passes on runs top ECO 09 and bank route 05: func setup +7.9 ps at SS, hold +4.8 ps at FF; shift hold +5.0 ps at FF, +11.5 ps at SS |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top ECO 09 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
