@@ -177,8 +177,10 @@ written from the bank's globally routed database gave 267.3 ps at SS
 to 08; sign-off of run bank route 03 reads a mean clock arrival of 279.9
 ps at SS. The view written from the routed bank of run bank route 05,
 before its timing ECO, gives 293.9 to 309.7 ps at SS, and the top built
-from commit c8e4fe9 reads it. The figure is an estimate until the view
-of the final bank replaces it.
+from commit c8e4fe9 reads it. The view written again from the bank's
+final database (after the ECO's 15 swaps off the clock tree), which
+runs top ECO 06 to 09 read, gives the same 293.9 to 309.7 ps. The SRAM
+has a typical view only, so the figure is an estimate.
 
 The top keeps the banks off its clock tree while the tree is built, and
 afterwards joins each bank at an early tap (``MACRO_TREE_EARLY = bank``,
