@@ -178,7 +178,7 @@ to 08; sign-off of run bank route 03 reads a mean clock arrival of 279.9
 ps at SS. The view written from the routed bank of run bank route 05,
 before its timing ECO, gives 293.9 to 309.7 ps at SS, and the top built
 from commit c8e4fe9 reads it. The view written again from the bank's
-final database (after the ECO's 15 swaps off the clock tree), which
+final database (after the ECO's 15 swaps), which
 runs top ECO 06 to 09 read, gives the same 293.9 to 309.7 ps. The SRAM
 has a typical view only, so the figure is an estimate.
 
