@@ -95,7 +95,7 @@ The targets against the measured results are listed below. The bank's
 figures, bench, mutants and coverage included, come from the sign-off of
 run bank route 05 (commit 66e9944). The top's figures, bench, mutants
 and coverage included, come from the full sign-off of run top ECO 09
-(flow of commit 0b90841, RTL unchanged since commit e374483), except
+(flow of commit 0b90841, RTL unchanged since commit 5d12de3), except
 where a row names an earlier run: top place 04 (commit cc14203), top
 tree 10 (commit 2921633) and top route 03 (routing flow of commit
 1c8fb7c). The SRAM has a typical view only, so every figure that times
@@ -186,9 +186,11 @@ Open, besides the rows of signoff/pending:
 - no release: `make signoff` has not been run from a clean checkout,
   and the top's ECO rule (flow/compactor.mk, four timing ECOs around
   the grid ECO) has not run from end to end; the final database was
-  built stage by stage with the same scripts and settings, in the order
-  that runs/compactor_eco_04.rst to runs/compactor_eco_08.rst record,
-  with the fast view changed between the third and fourth ECO;
+  built stage by stage with the scripts of the commits that
+  runs/compactor_eco_04.rst to runs/compactor_eco_08.rst name, in six
+  timing ECO sessions where the rule has four, since the bank's fast
+  view changed after the third and the cause of the last hold miss was
+  found after the fifth;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
