@@ -187,10 +187,10 @@ Open, besides the rows of signoff/pending:
   and the top's ECO rule (flow/compactor.mk, four timing ECOs around
   the grid ECO) has not run from end to end; the final database was
   built stage by stage with the scripts of the commits that
-  runs/compactor_eco_04.rst to runs/compactor_eco_08.rst name, in six
-  timing ECO sessions where the rule has four, since the bank's fast
-  view changed after the third and the cause of the last hold miss was
-  found after the fifth;
+  runs/compactor_eco_04.rst to runs/compactor_eco_08.rst name, in seven
+  timing ECO sessions (one changed nothing) where the rule has four,
+  since the bank's fast view changed after the third and the cause of
+  the last hold miss was found after the sixth;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
