@@ -112,7 +112,7 @@ or feeds it is an estimate.
 | Chunk period, bin order | at most 2,800 cycles | 3,376 (open) | bench `binorder` |
 | Bench on the netlists, resets from random starts | all pass | the 12 top runs, the three reset runs among them, pass on the synthesized and the final netlist of run top ECO 09, each from three random starts and from all ones | top ECO 09 sign-off (gatesim) |
 | Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency` |
-| Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 4efe199 |
+| Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 5d12de3 (the final RTL) |
 | Bank setup slack, SS, extracted | at least 0 | +8.3 ps | bank route 05 |
 | Bank hold slack, FF, extracted | at least 0 | +10.8 ps | bank route 05 |
 | Bank slew | at most 320 ps | no pin over (worst 289.5 ps) | bank route 05 |
@@ -142,7 +142,7 @@ and `make views-tests`).
 |---|---|---|
 | Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 09 with the bank's of run bank route 05 (52 chains, 53,554 flops), and on the bank's final netlist of run bank route 05 alone (4 chains, 4,233 flops) |
 | Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
-| Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the RTL of 4efe199, outside CI; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
+| Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the final RTL (last changed in commit 5d12de3), outside CI, in 16 minutes; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passes on the final databases of runs top ECO 09 and bank route 05 (bank SLVT 1.1%, routed utilization 59.4% reported; top SLVT 4.5% of 102,138 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
 | Flat timing across both levels | `make flat-timing` | passes on runs top ECO 09 and bank route 05: func setup +7.9 ps at SS, hold +4.8 ps at FF; shift hold +5.0 ps at FF, +11.5 ps at SS |
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top ECO 09 and bank route 05 (1,088 ports, 4,352 bank pins) |
