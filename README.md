@@ -148,7 +148,7 @@ and `make views-tests`).
 | Through-bus pins line up edge to edge, one register a bank, no gate or reset | `make through-bus-pins` | passes on the routed databases of runs top ECO 09 and bank route 05 (1,088 ports, 4,352 bank pins) |
 | Bank port budget table of the integration notes against the SDC and sign-off | `make budget-table` | passes |
 | Top GDS holds eight banks with their layout | in `make views` | passes on the GDS of run top ECO 09 (eight banks of 391,986 shapes, four SRAM cells each, which have no layout in the kit) |
-| Bank feed points equal in both columns | `make feed-points` | passes on the new top grid; stopped on the first grid, whose straps were not symmetric |
+| Bank feed points equal in both columns | `make feed-points` | passes on the final database of run top ECO 09 (VDD 361 and VSS 342 points, 60 bumps each), and writes the files in signoff/ unchanged; stopped on the first grid, whose straps were not symmetric |
 
 The test scenes are drawn from the testbench's own generator, seeded by
 the run (1 unless the run gives +seed), so every build draws the same
