@@ -96,9 +96,9 @@ figures, bench, mutants and coverage included, come from the sign-off of
 run bank route 05 (commit 66e9944). The top's figures, bench, mutants
 and coverage included, come from the full sign-off of run top ECO 09
 (flow of commit 0b90841, RTL unchanged since commit 5d12de3), except
-where a row names an earlier run: top place 04 (commit cc14203), top
-tree 10 (commit 2921633) and top route 03 (routing flow of commit
-1c8fb7c). The SRAM has a typical view only, so every figure that times
+where a row names an earlier run of the same lineage: top tree 17
+(flow of commit fb6566e on the synthesis of commit c8e4fe9) and top
+route 03 (routing flow of commit 1c8fb7c). The SRAM has a typical view only, so every figure that times
 or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -123,7 +123,7 @@ or feeds it is an estimate.
 | Bank utilization | 54% at freeze | 53.8% of the frozen core placed (run 04); 59.4% routed, SRAMs included (run 05) | check_targets.py, bank route 04 and 05 |
 | Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
 | Top cells | at most 1.5 times 166,000 | 80,754 at synthesis, 72,534 mapped without buffers and ties | top ECO 09 sign-off |
-| Top setup after the tree | at least 0 | -13.5 ps after repair, at placement (open, estimate) | top tree 10 |
+| Top setup after the tree | at least 0 | -49.1 ps on 18 endpoints after repair, at placement parasitics, on the tree that the final top carries (closed after routing by the timing ECOs) | top tree 17 |
 | Top setup and hold, routed | at least 0 | +5.9 ps at SS and +4.9 ps at FF after four timing ECOs (estimate) | top ECO 09 sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open: goals (bin order); DRC, LVS, routing and drop pass | top ECO 09 sign-off |
 | Top detailed route | no violation | none after 28 iterations, 1,069,044 um | top route 03 |
