@@ -84,9 +84,9 @@ gives a one-corner session the SDC's sign-off mode.
 
 The session now read sign-off's -0.06 ps. Against the right register
 the input ports' budgets came 11.8 ps earlier, so 176 endpoints lay
-under the 5 ps margin; every endpoint that the repair's progress table
-names is a ``through_in`` pin of ``bank_0`` or ``bank_4``, the banks
-next to the ports (the list of all 176 was not read out). No legalized
+under the 5 ps margin. Traced through the buffers in the final
+netlist, the 176 new buffers drive ``through_in`` pins of ``bank_4``
+(125) and ``bank_0`` (51), the banks next to the ports. No legalized
 buffer moved more than 5.4 um. The stage took 21 minutes, the report and GDS six.
 
 The top's ECO rule (flow/compactor.mk) now ends with this fourth ECO:
