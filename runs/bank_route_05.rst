@@ -136,3 +136,24 @@ flow of commit 736e961:
    signal pin layers      M2 to M6           M4 M5 M6                                               PASS
    supply strap layers    at most M6         M1 M2 M3 M5 M6                                         PASS
    4 passed, 1 reported
+
+6. Rebuilt from a clean checkout
+================================
+
+``make signoff BANK_CORES=14 COMPACTOR_CORES=14`` on a fresh clone of
+commit 8262a48 with an empty build folder rebuilt the bank from
+synthesis to GDS in 58 minutes (14 threads a stage) and ran its
+sign-off in 7.5 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 78 s
+   PASS  ir           2 of 2 items passed, 452 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal this run's to the last digit (setup 8.286 ps, hold
+10.804 ps, drop 0.3764%, 4,514.35 um2 of cells, 246,151 um of wire),
+with 14 threads where this run routed with 6. The same make then went
+on to the top, which was in placement when this section was written and
+cannot reach its route before the session ends.

@@ -67,7 +67,11 @@ of commit 66e9944) went through `signoff run signoff/bank.toml --record`
 in full, in both modes: **SIGNOFF PASS bank: 28 passed**. Setup is
 +8.3 ps at SS after extraction, hold +10.8 ps at FF, no pin exceeds the
 slew limit (worst 289.5 ps), and the static drop is 0.376% against the
-bank's 0.4% share (runs/bank_route_05.rst).
+bank's 0.4% share (runs/bank_route_05.rst). `make signoff` from a clean
+checkout of commit 8262a48 rebuilt the bank in 58 minutes on 14 threads
+and signed it off with the same figures to the last digit (**SIGNOFF
+PASS bank: 29 passed**); that run's top was still in placement when
+this was written and cannot finish within the session.
 
 Flat timing (`make flat-timing`, own script, OpenSTA on both levels'
 sign-off netlists and extractions) on runs top ECO 09 and bank route 05
