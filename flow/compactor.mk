@@ -173,11 +173,21 @@ COMPACTOR_ECO  := $(COMPACTOR_WORK)/results/asap7/compactor/eco
 
 compactor-eco: $(COMPACTOR_WORK)/final.gds
 
-$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb $(call src,flow/scripts/eco.tcl \
-  flow/scripts/eco_route.tcl flow/scripts/route_open.tcl flow/compactor/pdn_grid.tcl \
-  flow/compactor/pdn_eco.tcl)
+# Each round is a stage of its own, so that a run stopped in one round
+# starts again from that round. A stage's target is a marker written once
+# its report has ended, since the report writes its database before the
+# extraction that the next round reads.
+COMPACTOR_ECO_SCRIPTS := $(call src,flow/scripts/eco.tcl flow/scripts/eco_route.tcl)
+
+$(COMPACTOR_RESULTS)/report.done: $(COMPACTOR_RESULTS)/5_2_route.odb
+	rm -f $@
 	$(COMPACTOR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report
+	touch $@
+
+$(COMPACTOR_ECO1)/report.done: $(COMPACTOR_RESULTS)/report.done $(COMPACTOR_ECO_SCRIPTS) \
+  $(call src,flow/scripts/route_open.tcl flow/compactor/pdn_grid.tcl flow/compactor/pdn_eco.tcl)
+	rm -f $@
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco1 \
 	  ECO_DATABASE=$(COMPACTOR_RESULTS)/6_final.odb ECO_PARASITICS=$(COMPACTOR_RESULTS)/6_final.spef \
 	  ECO_RESULTS=$(COMPACTOR_ECO1)
@@ -193,18 +203,33 @@ $(COMPACTOR_WORK)/final.gds: $(COMPACTOR_RESULTS)/5_2_route.odb $(call src,flow/
 	if test -f $(COMPACTOR_ECO1)/route_again; then \
 	  echo "route_open: nets still open after $(ROUTE_SESSIONS) sessions"; exit 1; fi
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco1 do-6_report
+	touch $@
+
+$(COMPACTOR_ECO2)/report.done: $(COMPACTOR_ECO1)/report.done $(COMPACTOR_ECO_SCRIPTS)
+	rm -f $@
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco2 \
 	  ECO_DATABASE=$(COMPACTOR_ECO1)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO1)/6_final.spef \
 	  ECO_RESULTS=$(COMPACTOR_ECO2) ECO_FREE_NETS=
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco2 do-6_report
+	touch $@
+
+$(COMPACTOR_ECO3)/report.done: $(COMPACTOR_ECO2)/report.done $(COMPACTOR_ECO_SCRIPTS)
+	rm -f $@
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco3 \
 	  ECO_DATABASE=$(COMPACTOR_ECO2)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO2)/6_final.spef \
 	  ECO_RESULTS=$(COMPACTOR_ECO3) ECO_FREE_NETS=
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco3 do-6_report
+	touch $@
+
+$(COMPACTOR_ECO)/report.done: $(COMPACTOR_ECO3)/report.done $(COMPACTOR_ECO_SCRIPTS)
+	rm -f $@
 	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco4 \
 	  ECO_DATABASE=$(COMPACTOR_ECO3)/6_final.odb ECO_PARASITICS=$(COMPACTOR_ECO3)/6_final.spef \
 	  ECO_RESULTS=$(COMPACTOR_ECO) ECO_FREE_NETS= CORNERS=fast ECO_DESIGN_REPAIR=0 ECO_SDC_MODE=func
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-6_report
+	touch $@
+
+$(COMPACTOR_WORK)/final.gds: $(COMPACTOR_ECO)/report.done
 	$(COMPACTOR_ORFS) FLOW_VARIANT=eco do-gds
 	cp $(COMPACTOR_ECO)/6_final.odb $(COMPACTOR_WORK)/final.odb
 	cp $(COMPACTOR_ECO)/6_final.gds $(COMPACTOR_WORK)/final.gds
