@@ -67,4 +67,7 @@ and sign-off's DRC deck found none in the bank's GDS.
    top ECO 07       timing ECO, no change +4.8 est  n/a        +4.7 est n/a      n/a   n/a           compactor_eco_06.rst
    top ECO 08       sign-off, stopped     n/a       n/a        -0.1     0        0     n/a           compactor_eco_08.rst
    top ECO 09       GDS, full sign-off    +5.9      0          +4.9     0        0     16,145 (std)  compactor_eco_08.rst
+   release bank     GDS, SIGNOFF PASS     +8.3      0          +10.8    0        0     4,514         release_1_0.rst
+   release tree     tree, repaired        -45.3     -206       +9.0     n/a      n/a   n/a           release_1_0.rst
+   release route    global route          -111.0    -11,639    n/a      0        n/a   n/a           release_1_0.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -34,8 +34,10 @@ after three attempts. The bank reads **SIGNOFF PASS** and the top
 the scan shift simulation and the layout targets pass on the final
 databases. The receive queues' use of 14 of their 16 entries stays a
 listed review finding. No release has been made: `make signoff` from a
-clean checkout, which rebuilds both levels (the top's detailed route
-alone took 4 h 35 min), has not been run.
+clean checkout (runs/release_1_0.rst) rebuilt and signed off the bank
+and has taken the top through its clock tree and global route; it was
+in the top's detailed route when this was written, and goes on from
+its last finished stage.
 
 The top's final database is run top ECO 09 (runs/compactor_eco_08.rst,
 flow of commit 0b90841): the routed top of run top route 03, the M8 and
@@ -70,8 +72,11 @@ slew limit (worst 289.5 ps), and the static drop is 0.376% against the
 bank's 0.4% share (runs/bank_route_05.rst). `make signoff` from a clean
 checkout of commit 8262a48 rebuilt the bank in 58 minutes on 14 threads
 and signed it off with the same figures to the last digit (**SIGNOFF
-PASS bank: 29 passed**); that run's top was still in placement when
-this was written and cannot finish within the session.
+PASS bank: 29 passed**), and again when the run was continued. Its top
+reads -111.0 ps of setup at SS on its own global route, where run top
+route 03 read -44.8 ps: the tree ahead of repair is the same, but
+repair and routing left 189 ps of clock skew on the worst path between
+two lane buffers (runs/release_1_0.rst, section 3).
 
 Flat timing (`make flat-timing`, own script, OpenSTA on both levels'
 sign-off netlists and extractions) on runs top ECO 09 and bank route 05
@@ -187,14 +192,22 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- no release: `make signoff` has not been run from a clean checkout,
-  and the top's ECO rule (flow/compactor.mk, four timing ECOs around
-  the grid ECO) has not run from end to end; the final database was
-  built stage by stage with the scripts of the commits that
-  runs/compactor_eco_04.rst to runs/compactor_eco_08.rst name, in seven
-  timing ECO sessions (one changed nothing) where the rule has four,
-  since the bank's fast view changed after the third and the cause of
-  the last hold miss was found after the sixth;
+- no release: `make signoff` from a clean checkout has not ended
+  (runs/release_1_0.rst: bank signed off, top in detailed routing), and
+  the top's ECO rule (flow/compactor.mk, four timing ECOs around the
+  grid ECO, now one stage a round) has not run from end to end; the
+  final database was built stage by stage with the scripts of the
+  commits that runs/compactor_eco_04.rst to runs/compactor_eco_08.rst
+  name, in seven timing ECO sessions (one changed nothing) where the
+  rule has four, since the bank's fast view changed after the third and
+  the cause of the last hold miss was found after the sixth; whether
+  the rule closes the clean run's top, which reads 66 ps worse than the
+  final top's lineage at global route, is not known;
+- the top's configuration names two nets of run top route 03's
+  database (`ECO_FREE_NETS`, scan inputs whose pins the router refused
+  there); in a new route the names belong to other nets, which the
+  first ECO then routes again to no purpose (runs/release_1_0.rst,
+  section 4). The ECO's route frees refused pins' nets by itself;
 - the top's clock tree: gated branches and the ungated register tree
   are balanced at SS but differ by about 150 ps at FF, which leaves
   hold paths between them that repair fixes only with many buffers; the
