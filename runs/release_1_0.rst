@@ -148,6 +148,19 @@ loads. Tree 17's database also carries ten SLVT clock buffers
 (clkbuf_0_clk among them) where the release run's has none; what
 swapped them is not known, since tree 17's log is gone.
 
+Group by group (flow/scripts/report_clock_groups.tcl, the same
+databases, SS, late arrivals at the registers' clock pins on the stored
+global route), the two trees differ in the lane buffers' gated
+branches. Of the 256 gated groups of the sixteen lane buffers (16
+each), 24 arrive at over 700 ps in the release run, up to 721.9 ps (8
+of lane buffer 3, 8 of lane buffer 5, 6 of lane buffer 13 and 2 of
+lane buffer 11), and none over 680 ps in run top route 03 (of all 693 gated groups, 35 over
+680 ps against none). The register trees of the lane buffers arrive
+about 20 ps earlier in the release run (lane buffer 7: mean 608.1 ps
+against 633.0 ps). Group means span 437.5 to 731.0 ps in the release
+run and 449.9 to 680.5 ps in run top route 03, over 722 groups and
+19,702 registers in each.
+
 The slacks, endpoint counts and the two worst paths of this section
 are at SS with one corner loaded, from flow/scripts/report_paths.tcl on
 each database's 5_1_grt.odb (placement parasitics with REPORT_ESTIMATE
@@ -155,7 +168,8 @@ each database's 5_1_grt.odb (placement parasitics with REPORT_ESTIMATE
 compactor-run`` with one thread. The branch of lane buffer 11's gate in
 run top route 03 (a report from lane buffer 11's register to the same
 endpoint) and the clock buffers' flavors were read in one-off OpenROAD
-sessions on the same databases, which are not kept.
+sessions on the same databases, which are not kept. The group counts
+above are summed from report_clock_groups.tcl's output files.
 
 This is the listed weakness of the top's tree (README, Open): its gated
 branches and its ungated register tree are balanced only coarsely, so
