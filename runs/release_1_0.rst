@@ -77,21 +77,32 @@ is therefore reproduced by ``make`` from committed files.
 
 The top's final database (run top ECO 09) descends from tree 17 and
 run top route 03, which ran the flow stage by stage, the tree on 8
-threads. The tree's scripts have not changed since (commit fb6566e),
-nor the global route's since route 03 (commit 1c8fb7c), but the
-configuration has: since commit 31df57b the grid of the floorplan
-carries the spine's M5 straps to its east edge (``SPINE_M5_EAST_EDGE =
-1``), which the lineage's top gained only in its grid ECO after
-routing. The release run's placement, tree and routes therefore see
-these straps from the start (the global route finds 838,820 M5 tracks
-against 846,342). The release run's tree stage printed the arrivals of the eight
-bank clock pins after their early taps (485.3, 379.9, 265.9, 313.9,
-476.7, 374.8, 265.0 and 313.6 ps against a target of 296.8 ps) and a
-mean arrival at the registers of 605.7 ps. A later run of the tree
-stage in the lineage's build folder (2026-12-25, stopped before
-repair) printed the same; tree 17's own log was overwritten by that
-run, so whether tree 17 was the same before repair is not known. After
-repair the two differ:
+threads, on 2026-12-24. The tree's scripts have not changed since
+(commit fb6566e), nor the global route's since route 03 (commit
+1c8fb7c), but three inputs of the top's placement and tree have:
+
+- the grid of the floorplan, with M8 and M9 straps every 5.4 um (commit
+  156d16b) and the spine's M5 straps to its east edge
+  (``SPINE_M5_EAST_EDGE = 1``, commit 31df57b), which the lineage's top
+  gained only in its grid ECO after routing; the release run's global
+  route finds 838,820 M5 tracks against 846,342;
+- the bank's fast view, whose clock-to-output arcs and input hold
+  constraints now come from the bank's min analysis with its derates
+  (commits 31df57b and 0ef32ae), which the hold repair after the tree
+  reads;
+- the ECO settings of the configuration, which no stage before routing
+  reads.
+
+The release run's placement and tree before repair (``3_place.odb``
+and ``4_0_tree.odb``) are byte for byte those of a run of the same
+stages in the lineage's build folder on 2026-12-25 (same SHA-256), so
+the flow repeats itself up to the tree (that run's thread count is not
+recorded). That run stopped before repair, and its log replaced tree
+17's. The release run's tree stage printed
+the arrivals of the eight bank clock pins after their early taps
+(485.3, 379.9, 265.9, 313.9, 476.7, 374.8, 265.0 and 313.6 ps against
+a target of 296.8 ps) and a mean arrival at the registers of
+605.7 ps. After repair the release run and tree 17 differ:
 
 .. table:: Tree stage, placement parasitics (the stage's own lines)
 
@@ -160,6 +171,17 @@ about 20 ps earlier in the release run (lane buffer 7: mean 608.1 ps
 against 633.0 ps). Group means span 437.5 to 731.0 ps in the release
 run and 449.9 to 680.5 ps in run top route 03, over 722 groups and
 19,702 registers in each.
+
+On placement parasitics the same script reads the release run's tree
+alike before repair, after it and after global routing (``4_0_tree``,
+``4_1_cts`` and ``5_1_grt``, every group mean equal to 0.1 ps): 181 of
+the lane buffers' gated groups over 680 ps and 23 over 700 ps, the
+latest in lane buffers 0, 2, 4, 8 and 14, with lane buffer 7's
+register tree at a mean of 632.5 ps. On its global route the late
+groups are others (lane buffers 3, 5, 11 and 13) and fewer. The tree is
+built and balanced on placement estimates of its wires, which its
+global route then changes group by group by tens of ps, in this run
+towards larger skew on the paths between lane buffers.
 
 The slacks, endpoint counts and the two worst paths of this section
 are at SS with one corner loaded, from flow/scripts/report_paths.tcl on
