@@ -74,9 +74,11 @@ checkout of commit 8262a48 rebuilt the bank in 58 minutes on 14 threads
 and signed it off with the same figures to the last digit (**SIGNOFF
 PASS bank: 29 passed**), and again when the run was continued. Its top
 reads -111.0 ps of setup at SS on its own global route, where run top
-route 03 read -44.8 ps: the tree ahead of repair is the same, but
-repair and routing left 189 ps of clock skew on the worst path between
-two lane buffers (runs/release_1_0.rst, section 3).
+route 03 read -44.8 ps. Its grid and the bank's fast view have changed
+since tree 17, and its tree, balanced on placement estimates, carries
+189 ps of clock skew on its global route on the worst path between two
+lane buffers (runs/release_1_0.rst, section 3). Its placement and tree
+repeat an earlier run of the same flow byte for byte.
 
 Flat timing (`make flat-timing`, own script, OpenSTA on both levels'
 sign-off netlists and extractions) on runs top ECO 09 and bank route 05
