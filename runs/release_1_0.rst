@@ -63,6 +63,10 @@ No input of any stage differs between them.
                                                  top route 03)
    ================================ ============ ==================
 
+The detailed route started at 05:08. By 07:54 its first three
+iterations had left 55,645, 11,092 and 9,706 violations (run top route
+03: 50,837, 10,546 and 8,263), at about 31 GB.
+
 2. Bank
 =======
 
