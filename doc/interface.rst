@@ -242,10 +242,11 @@ chunk completes as usual. EXOKAY (1) is taken as OKAY.
 5.6 Completion
 --------------
 
-A chunk completes when the response of its last burst arrives. Then
-``CHUNK_COUNT`` increments, ``LAST_STREAM_BYTES`` and
-``LAST_PAIR_COUNT`` take the chunk's figures and ``IRQ_STATUS.CHUNK_DONE``
-is set, in one cycle. Chunks complete in the order of their fill.
+A chunk completes at the ``clk`` edge after the one that accepts the
+response of its last burst. At that edge ``CHUNK_COUNT`` increments,
+``LAST_STREAM_BYTES`` and ``LAST_PAIR_COUNT`` take the chunk's figures
+and ``IRQ_STATUS.CHUNK_DONE`` is set. Chunks complete in the order of
+their fill.
 
 6. Registers
 ============
