@@ -121,9 +121,13 @@ A beat with no kept pair is accepted and changes nothing, except that its
 with no pair held is ignored.
 
 ``fill_ready`` is low while ``CONTROL.ENABLE`` is clear, and between the
-close of a chunk and the end of its last sorting pass, when the buffer for
-the next chunk becomes free. The next chunk's fill then overlaps the
-previous chunk's drain.
+close of a chunk and the start of its drain, which is at the edge after
+the end of its last sorting pass or, if later, after the completion of
+the chunk before it (section 5.6). Only one chunk drains at a time, and
+the next chunk's fill starts with this chunk's drain and overlaps it.
+When a pair was carried past a close at 4,096 pairs into a chunk that is
+still open, ``fill_ready`` rises one edge after the drain starts,
+because the carried pair takes the first cycle.
 
 ``fill_ready`` is also low in the cycle after the acceptance of a beat
 that may close the chunk, which is a beat with ``fill_last`` high or a
