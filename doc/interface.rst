@@ -259,9 +259,9 @@ their fill.
 ----------
 
 The registers are read and written through the AXI4-Lite port. The slave
-accepts a write when both ``lite_awvalid`` and ``lite_wvalid`` are high,
-and answers it in a later cycle. It answers a read in a later cycle too.
-A read or write of an offset not in the table, and a write of a read-only
+takes a write's address and data on their own handshakes, in either order
+or at one edge, and accepts the write at the edge at which it has taken
+both. A read or write of an offset not in the table, and a write of a read-only
 register, gets SLVERR and changes nothing.
 
 Each register is owned by one clock domain. Core-owned registers are
