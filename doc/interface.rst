@@ -261,7 +261,11 @@ their fill.
 The registers are read and written through the AXI4-Lite port. The slave
 takes a write's address and data on their own handshakes, in either order
 or at one edge, and accepts the write at the edge at which it has taken
-both. A read or write of an offset not in the table, and a write of a read-only
+both. A read returns the value that the register holds in the ``clk``
+cycle that ends at the ``lite_clk`` edge that accepts it.
+``lite_rvalid`` rises in the first ``lite_clk`` cycle after a read is
+accepted, and ``lite_bvalid`` in the second after a write is accepted. A
+read or write of an offset not in the table, and a write of a read-only
 register, gets SLVERR and changes nothing.
 
 Each register is owned by one clock domain. Core-owned registers are
