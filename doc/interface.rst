@@ -319,9 +319,10 @@ It follows a change of either register within three ``lite_clk`` cycles.
 
 A chunk copies ``STREAM_BASE`` and ``SIZE_BASE`` at the edge after the
 one that accepts its first beat (section 3.1), and uses that copy until
-it completes, while the next chunk fills with its own copy. A write that
-completes at or before the accepting edge is taken by the chunk, and a
-later one by the next chunk. A lite reset alone changes the bases of
+it completes, while the next chunk fills with its own copy. A write
+accepted (section 6.1) at or before the edge that accepts the chunk's
+first beat is taken by the chunk, and a later one by the next chunk. A
+lite reset alone changes the bases of
 later chunks only.
 
 A write to ``CONTROL`` or ``IRQ_STATUS`` that meets a core event in the
