@@ -339,11 +339,12 @@ effect for the next beat.
 ``rst_n`` is sampled by a two-stage synchronizer on ``clk``, which delays
 both assertion and release by two edges. The core is in reset from the
 second edge that samples ``rst_n`` low until the second edge that samples
-it high, extended as in section 7.3 for the AXI4 master. In reset, every
-core register takes its reset value at each edge, and ``fill_ready`` is
-low, so no fill beat is accepted from that second edge on. The chunk
-being filled, sorted or drained is dropped, and its bursts not yet
-started are never issued.
+it high, extended as in section 7.3 for the AXI4 master. ``fill_ready``
+is low after that second edge, so a beat accepted at it is the last and
+is dropped with its chunk. ``STATUS.CORE_RESET`` is set from that edge,
+and the other core registers hold their reset values from the edge after
+it. The chunk being filled, sorted or drained is dropped, and its bursts
+not yet started are never issued.
 
 ``rst_n`` must be low for at least 4 ``clk`` cycles.
 
@@ -393,8 +394,8 @@ edge ``t`` and acted on by the core at the next ``clk`` edge, ``t + 1``.
 It takes effect, and is answered OKAY, exactly when the core is out of
 reset in the ``clk`` cycle that ends at ``t + 1``. Otherwise it has no
 effect and is answered SLVERR. Reads of core-owned registers are
-answered OKAY with the values that they hold, which are the reset values
-while the core is in reset.
+answered OKAY in reset too, with the values that they hold (sections 6.1
+and 7.1).
 
 7.5 Through bus
 ---------------
