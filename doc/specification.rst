@@ -304,12 +304,14 @@ reach the injection registers one cycle after that. ``fill_ready`` is
 the framing's ready register, formed one cycle ahead of the beat that it
 admits. It therefore drops for one cycle after any beat that may close
 the chunk (interface, section 3.2), and no accepted beat is ever held.
-The register stage adds one cycle to the testbench's ``latency`` run,
-from a lone pair's beat to its first AXI4 address (87 to 88 cycles), and
-at most one cycle to a chunk period. With ``signoff run --only bench``
-the periods were unchanged on the RTL of commit 0280318 and one cycle
-longer on every workload with the drain path of commit 95f8636 (2,770 to
-2,771 cycles on the reference scene).
+The register stage adds one cycle to the testbench's ``latency`` run and
+at most one cycle to a chunk period. The run counts the cycles from the
+edge that accepts a lone pair's beat to the edge that accepts the
+chunk's first AXI4 address (87 to 88 cycles). Its slave is always ready,
+and the address is accepted at the edge after ``axi_awvalid`` rises.
+With ``signoff run --only bench`` the periods were unchanged on the RTL
+of commit 0280318 and one cycle longer on every workload with the drain
+path of commit 95f8636 (2,770 to 2,771 cycles on the reference scene).
 
 5. Crossbar
 ===========
