@@ -365,15 +365,17 @@ cycles).
 7.3 AXI4 master and the core reset
 ----------------------------------
 
-A core reset alone lets the master finish first. From the edge at which
-the core enters reset, the master issues no new burst, but it keeps
-``axi_awvalid`` high until a pending address is accepted, sends the
-remaining beats of every accepted burst with all strobes clear, and
-collects every outstanding response. The core stays in reset, with
-``STATUS.CORE_RESET`` set, until the master holds nothing, and leaves it
-two edges after both this and the release of ``rst_n``. The wait is set
-by the slave alone: at most 64 W beats and 4 responses, each as slow as
-the slave makes it.
+A core reset alone lets the master finish first. A burst or beat that the
+master presents at the edge at which the core enters reset was formed
+before it and can carry data. From the next edge on, the master issues
+no new burst, but it keeps ``axi_awvalid`` high until a pending address
+is accepted, sends the remaining beats of every burst that it has issued
+with all strobes clear, and collects every outstanding response. The
+core stays in reset, with ``STATUS.CORE_RESET`` set, until the master
+holds nothing. It leaves reset at the later of the second edge that
+samples ``rst_n`` high and the second edge after the one that accepts
+the last outstanding response. The wait is set by the slave alone: at
+most 64 W beats and 4 responses, each as slow as the slave makes it.
 
 When both resets are low together, the master is cleared at once,
 whatever it holds, and ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``
