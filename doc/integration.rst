@@ -53,8 +53,9 @@ The rules for the chip are listed below.
                                     until its AXI4 master has finished the bursts in flight, so the
                                     interconnect must go on answering.
    Lite reset alone                 At least 4 ``lite_clk`` cycles. Sorting goes on.
-   Both together, after power-up    Abandons the AXI4 bursts in flight, so the AXI4 interconnect
-                                    must be reset with the block.
+   Both together, after power-up    Abandons the AXI4 bursts in flight. The AXI4 interconnect must
+                                    drop every burst in flight while both resets are low, and must
+                                    send no response for them after the resets are released.
    ================================ ===========================================================
 
 4. AXI4 write master

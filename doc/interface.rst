@@ -385,8 +385,11 @@ it can begin one cycle before the lite synchronizer's output falls, and
 it ends one ``clk`` cycle after that output rises. Both resets must be
 asserted together at power-up,
 for at least 8 ``clk`` cycles with ``clk`` and ``clk_lite_en`` running.
-Asserting both together at another time abandons the bursts in flight,
-so it must come with a reset of the interconnect.
+Asserting both together at another time abandons the bursts in flight.
+The interconnect must drop every burst in flight while both resets are
+low, and must send no response for them after the resets are released,
+because the master would count such a response against its empty count
+of outstanding bursts.
 
 7.4 Core-owned writes and the core reset
 ----------------------------------------
