@@ -322,8 +322,9 @@ one that accepts its first beat (section 3.1), and uses that copy until
 it completes, while the next chunk fills with its own copy. A write
 accepted (section 6.1) at or before the edge that accepts the chunk's
 first beat is taken by the chunk, and a later one by the next chunk. A
-lite reset alone changes the bases of
-later chunks only.
+chunk whose first beat is accepted at or after the first ``lite_clk``
+edge after the lite domain enters reset (section 7.2) takes the reset
+bases, or those of a later write by the rule above.
 
 A write to ``CONTROL`` or ``IRQ_STATUS`` that meets a core event in the
 same cycle (a chunk start against ENABLE, an event against its clear) is
@@ -353,11 +354,13 @@ not yet started are never issued.
 
 ``rst_lite_n`` is sampled by a two-stage synchronizer on ``lite_clk``. The
 lite domain is in reset from the second ``lite_clk`` edge that samples it
-low until the second edge that samples it high. In reset, the lite-owned
-registers take their reset values, ``lite_awready``, ``lite_wready`` and
-``lite_arready`` are low, ``lite_bvalid``, ``lite_rvalid`` and ``lite_irq``
-are low, and a transfer that was accepted but not answered gets no
-answer. The core goes on, and chunks in flight keep their bases.
+low until the second edge that samples it high. In reset,
+``lite_awready``, ``lite_wready`` and ``lite_arready`` are low,
+``lite_bvalid``, ``lite_rvalid`` and ``lite_irq`` are low, and a transfer
+that was accepted but not answered gets no answer. The lite-owned
+registers hold their reset values from the first ``lite_clk`` edge after
+the one at which the domain enters reset. The core goes on, and every
+chunk keeps the bases that it has copied (section 6.3).
 
 ``rst_lite_n`` must be low for at least 4 ``lite_clk`` cycles (8 ``clk``
 cycles).
