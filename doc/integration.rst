@@ -52,7 +52,10 @@ The rules for the chip are listed below.
    Core reset alone                 At least 4 ``clk`` cycles. The block holds the core in reset
                                     until its AXI4 master has finished the bursts in flight, so the
                                     interconnect must go on answering.
-   Lite reset alone                 At least 4 ``lite_clk`` cycles. Sorting goes on.
+   Lite reset alone                 At least 4 ``lite_clk`` cycles. Sorting goes on. Software
+                                    clears ``CONTROL.ENABLE`` before it and writes the bases and
+                                    ``IRQ_ENABLE`` again after it, because they reset to 0
+                                    (interface, section 7.2).
    Both together, after power-up    Abandons the AXI4 bursts in flight. The AXI4 interconnect must
                                     drop every burst in flight while both resets are low, and must
                                     send no response for them after the resets are released.

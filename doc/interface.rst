@@ -359,8 +359,14 @@ low until the second edge that samples it high. In reset,
 ``lite_bvalid``, ``lite_rvalid`` and ``lite_irq`` are low, and a transfer
 that was accepted but not answered gets no answer. The lite-owned
 registers hold their reset values from the first ``lite_clk`` edge after
-the one at which the domain enters reset. The core goes on, and every
-chunk keeps the bases that it has copied (section 6.3).
+the one at which the domain enters reset. The core goes on,
+``CONTROL.ENABLE`` keeps its value because it is core-owned, and every
+chunk keeps the bases that it has copied (section 6.3). Chunks that
+start after the reset take bases of 0, so they write their streams and
+size lists from address 0, one over the other, and ``IRQ_ENABLE`` is 0,
+so no event reaches ``lite_irq``. Software therefore clears
+``CONTROL.ENABLE`` before a lite reset alone, and writes the bases and
+``IRQ_ENABLE`` again after it.
 
 ``rst_lite_n`` must be low for at least 4 ``lite_clk`` cycles (8 ``clk``
 cycles).
