@@ -10,9 +10,21 @@ Osuna-PBC compactor: interface
 ========
 
 The compactor has one core clock, one divided register clock and four
-interfaces. Every output is driven from a register or from a register
-through buffers, except ``lite_irq``, which is a register output too. The
-ports are listed below.
+interfaces. Every output is driven from a register, directly or through
+buffers, except the outputs below, each of which is a register output
+through an AND gate with a reset:
+
+* ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``, gated by the
+  inverse of the both-resets clear register (section 7.3),
+* ``lite_awready``, ``lite_wready``, ``lite_bvalid``, ``lite_arready``,
+  ``lite_rvalid`` and ``lite_irq``, gated by the lite domain's reset
+  (section 7.2).
+
+Both inputs of such a gate can change at the edge at which its reset
+asserts, so an output whose register rises at that edge, ``lite_irq``
+included, can pulse briefly there. Every output must be sampled at the
+edges of the clock that the port table gives it. The ports are listed
+below.
 
 .. table:: Top-level ports
 
