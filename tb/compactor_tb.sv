@@ -1654,6 +1654,216 @@ module compactor_tb;
     $display("FIGURE threshold_chunk_cycles %0d", largest);
   endtask
 
+  // ==========================================================================
+  // Chunk-period scenes
+  // ==========================================================================
+
+  // Each scene is one or more streams of full chunks, every stream queued
+  // from idle and run until idle, with two kept pairs a beat and no last,
+  // beats offered in every cycle, a slave that takes every address and beat
+  // at once and answers each burst at once, and new bases written after each
+  // CHUNK_STARTED. A period runs from the edge that
+  // accepts a chunk's first beat to the edge that accepts the next chunk's;
+  // the first chunk of a stream fills with no drain beside it, so its period
+  // is left out. Every period is printed, and the worst is the figure.
+  localparam int WALK_DRAWS       = 4;
+  localparam int WALK_CHUNKS      = 8;
+  localparam int DENSE_CHUNKS     = 8;
+  localparam int RUN_GROUP_CHUNKS = 4;
+  localparam int MIXED_RUN_CHUNKS = 8;
+  localparam int RUN_FIRST_BIN    = 37;
+  localparam int RUN_LENGTHS[4]   = '{4, 8, 16, 64};
+
+  // Edges of the scenes at which the bench offered no beat with one queued
+  bit     period_watch;
+  longint held_edges[$];
+
+  initial
+    period_watch = 0;
+
+  always @(posedge clk)
+    if (period_watch && !fill_valid && fill_queue.size() > 0)
+      held_edges.push_back(edge_index);
+
+  // Queues a stream and runs it; returns the index of its first chunk
+  task automatic run_stream(input pair_t pairs[$], input int count, input string label, output int first);
+    first = chunks.size();
+    held_edges.delete();
+    queue_pairs(pairs, 0);
+    run_until_idle();
+    check(chunks.size() == first + count,
+          $sformatf("%s: %0d chunks formed, expected %0d", label, chunks.size() - first, count));
+  endtask
+
+  // Prints the stream's periods and returns the worst and the shortest. An
+  // edge inside a measured period at which the bench offered no beat with one
+  // queued fails the run, since fill_valid must be high in every cycle.
+  function automatic void stream_periods(int first, int count, string label, output longint worst,
+                                         output longint shortest);
+    longint from_edge;
+    longint to_edge;
+    int     held;
+
+    worst    = 0;
+    shortest = NEVER;
+    if (count < 3 || first + count > chunks.size()) begin
+      fail($sformatf("%s: too few chunks for a steady-state period", label));
+      return;
+    end
+    for (int i = first + 2; i < first + count; i++) begin
+      longint period;
+      period = chunks[i].first_edge - chunks[i - 1].first_edge;
+      $display("%s: chunk %0d to %0d: %0d cycles", label, i - 1, i, period);
+      if (period > worst)
+        worst = period;
+      if (period < shortest)
+        shortest = period;
+    end
+
+    from_edge = chunks[first + 1].first_edge;
+    to_edge   = chunks[first + count - 1].first_edge;
+    held      = 0;
+    foreach (held_edges[i])
+      if (held_edges[i] > from_edge && held_edges[i] <= to_edge)
+        held++;
+    check(held == 0, $sformatf("%s: no fill beat offered at %0d edges between edges %0d and %0d",
+                               label, held, from_edge, to_edge));
+  endfunction
+
+  // Mesh walk: four draws of eight chunks, each from a random tile
+  task automatic walk_periods();
+    int     next_id;
+    longint worst;
+    longint draw_worst_low;
+    longint shortest;
+
+    next_id        = scene_range(0, (1 << ID_BITS) - 1);
+    worst          = 0;
+    draw_worst_low = NEVER;
+    shortest       = NEVER;
+    for (int draw = 0; draw < WALK_DRAWS; draw++) begin
+      pair_t  pairs[$];
+      int     x;
+      int     y;
+      int     primitives;
+      int     first;
+      longint draw_worst;
+      longint draw_shortest;
+      string  label;
+
+      pairs.delete();
+      label      = $sformatf("walk draw %0d", draw);
+      x          = scene_range(0, GRID_TILES - 1);
+      y          = scene_range(0, GRID_TILES - 1);
+      primitives = 0;
+      walk_scene(pairs, WALK_CHUNKS * CHUNK_PAIRS, next_id, x, y, primitives);
+      run_stream(pairs, WALK_CHUNKS, label, first);
+      stream_periods(first, WALK_CHUNKS, label, draw_worst, draw_shortest);
+      $display("%s: %0d primitives, periods %0d to %0d cycles", label, primitives, draw_shortest, draw_worst);
+      if (draw_worst > worst)
+        worst = draw_worst;
+      if (draw_worst < draw_worst_low)
+        draw_worst_low = draw_worst;
+      if (draw_shortest < shortest)
+        shortest = draw_shortest;
+    end
+    $display("walk: periods %0d to %0d cycles, worst of a draw %0d to %0d", shortest, worst, draw_worst_low, worst);
+    $display("FIGURE walk_chunk_cycles %0d", worst);
+  endtask
+
+  // Dense scenes: one stream of eight chunks, each in 64 consecutive bins
+  task automatic dense_periods();
+    pair_t  pairs[$];
+    int     next_id;
+    int     first;
+    longint worst;
+    longint shortest;
+
+    next_id = scene_range(0, (1 << ID_BITS) - 1);
+    dense_scene(pairs, DENSE_CHUNKS, next_id);
+    run_stream(pairs, DENSE_CHUNKS, "dense", first);
+    stream_periods(first, DENSE_CHUNKS, "dense", worst, shortest);
+    $display("dense: periods %0d to %0d cycles", shortest, worst);
+    $display("FIGURE dense_chunk_cycles %0d", worst);
+  endtask
+
+  // Bin order with runs: a stream of four chunks for each run length from
+  // bin 37, the bins going on from stream to stream, then one stream of
+  // eight chunks of drawn run lengths from a drawn bin. No first bin is a
+  // multiple of 64, and every chunk holds whole runs of a multiple of 64
+  // bins, so no chunk starts on one.
+  task automatic bin_run_periods();
+    int     next_id;
+    int     next_bin;
+    int     first;
+    longint worst;
+    longint worst_of;
+    longint shortest;
+
+    next_id  = scene_range(0, (1 << ID_BITS) - 1);
+    next_bin = RUN_FIRST_BIN;
+    worst    = 0;
+    foreach (RUN_LENGTHS[r]) begin
+      pair_t pairs[$];
+      string label;
+      pairs.delete();
+      label = $sformatf("bin_runs k=%0d from bin %0d", RUN_LENGTHS[r], next_bin);
+      for (int chunk = 0; chunk < RUN_GROUP_CHUNKS; chunk++)
+        bin_run_scene(pairs, CHUNK_PAIRS, RUN_LENGTHS[r], next_id, next_bin);
+      run_stream(pairs, RUN_GROUP_CHUNKS, label, first);
+      stream_periods(first, RUN_GROUP_CHUNKS, label, worst_of, shortest);
+      $display("%s: periods %0d to %0d cycles", label, shortest, worst_of);
+      $display("FIGURE bin_runs_k%0d_chunk_cycles %0d", RUN_LENGTHS[r], worst_of);
+      if (worst_of > worst)
+        worst = worst_of;
+    end
+
+    begin
+      pair_t pairs[$];
+      string label;
+      string lengths;
+      next_bin = GRID_TILES * scene_range(0, BIN_COUNT / GRID_TILES - 1) + scene_range(1, GRID_TILES - 1);
+      label    = $sformatf("bin_runs mixed from bin %0d", next_bin);
+      lengths  = "";
+      for (int chunk = 0; chunk < MIXED_RUN_CHUNKS; chunk++) begin
+        int run;
+        run = RUN_LENGTHS[scene_range(0, $size(RUN_LENGTHS) - 1)];
+        lengths = {lengths, $sformatf(" %0d", run)};
+        bin_run_scene(pairs, CHUNK_PAIRS, run, next_id, next_bin);
+      end
+      $display("%s: pairs a bin by chunk%s", label, lengths);
+      run_stream(pairs, MIXED_RUN_CHUNKS, label, first);
+      stream_periods(first, MIXED_RUN_CHUNKS, label, worst_of, shortest);
+      $display("%s: periods %0d to %0d cycles", label, shortest, worst_of);
+      $display("FIGURE bin_runs_mixed_chunk_cycles %0d", worst_of);
+      if (worst_of > worst)
+        worst = worst_of;
+    end
+    $display("FIGURE bin_runs_chunk_cycles %0d", worst);
+  endtask
+
+  // A run of its own configures first; after a throughput run the design is
+  // idle and configured, with bases ready for the next chunk. The draws start
+  // again from the run's seed, so that a scene is the same alone or after a
+  // throughput run.
+  task automatic test_periods(string scene, int seed);
+    seed_scene(seed);
+    if (chunks.size() == 0)
+      configure(4'hF);
+    check(address_ready_percent == 100 && data_ready_percent == 100 && response_delay_max == 0 &&
+          !address_hold && !data_hold && !response_hold && fill_gap_percent == 0 && !fill_pause && auto_bases,
+          "chunk-period scene without a full-speed fill and slave");
+    watchdog_edges = edge_index + 300_000;
+    period_watch   = 1;
+    case (scene)
+      "walk":     walk_periods();
+      "dense":    dense_periods();
+      "bin_runs": bin_run_periods();
+      default:    fail($sformatf("unknown chunk-period scene %s", scene));
+    endcase
+    period_watch = 0;
+  endtask
+
   task automatic test_shapes();
     int    odd_counts[4] = '{3, 2 * BANK_PAIRS + 255, 4 * BANK_PAIRS + 129, 6 * BANK_PAIRS + 77};
     pair_t pairs[$];
@@ -2855,6 +3065,7 @@ module compactor_tb;
   initial begin
     string test_name;
     string directed;
+    string then_scene;
     int    seed;
 
     rst_n          = 0;
@@ -2888,6 +3099,9 @@ module compactor_tb;
       "uniform",
       "mesh",
       "binorder":    test_throughput(test_name);
+      "walk",
+      "dense",
+      "bin_runs":    test_periods(test_name, seed);
       "shapes":      test_shapes();
       "axi":         test_axi();
       "core_reset":  test_core_reset();
@@ -2902,6 +3116,9 @@ module compactor_tb;
       test_directed_chunks(directed);
     if (test_name == "mesh")
       test_threshold_scene();
+    // A throughput run may go on with a chunk-period scene
+    if ($value$plusargs("then=%s", then_scene))
+      test_periods(then_scene, seed);
     final_checks();
     finish_run();
   end

@@ -108,12 +108,81 @@ package scene_generator;
   // Bins in increasing order, eight pairs each
   function automatic void bin_order_scene(ref pair_t pairs[$], input int count, inout int next_id,
                                           inout int next_bin);
-    repeat (count / 8) begin
-      repeat (8) begin
+    bin_run_scene(pairs, count, 8, next_id, next_bin);
+  endfunction
+
+  // Bins in increasing order, run pairs each, one ID a pair. The bins go on
+  // from next_bin, so that they continue across chunks.
+  function automatic void bin_run_scene(ref pair_t pairs[$], input int count, input int run,
+                                        inout int next_id, inout int next_bin);
+    repeat (count / run) begin
+      repeat (run) begin
         pairs.push_back(make_pair(next_bin, next_id));
         next_id = (next_id + 1) % (1 << ID_BITS);
       end
       next_bin = (next_bin + 1) % BIN_COUNT;
+    end
+  endfunction
+
+  // Every pair of a chunk in one of DENSE_BINS consecutive bins, uniformly,
+  // from a base drawn for each chunk; one ID a pair
+  localparam int DENSE_BINS = 64;
+
+  function automatic void dense_scene(ref pair_t pairs[$], input int chunk_count, inout int next_id);
+    repeat (chunk_count) begin
+      int base;
+      base = scene_range(0, BIN_COUNT - DENSE_BINS);
+      repeat (CHUNK_PAIRS) begin
+        pairs.push_back(make_pair(base + scene_range(0, DENSE_BINS - 1), next_id));
+        next_id = (next_id + 1) % (1 << ID_BITS);
+      end
+    end
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    return (value < low) ? low : (value > high) ? high : value;
+  endfunction
+
+  // Mesh walk: a primitive of 1 to 12 tiles, 1 to 4 tiles wide, whose tiles
+  // are the first of its rectangle in raster order. The rectangle is centred
+  // on the walk's tile (the left or upper middle tile for an even size) and
+  // kept inside the grid. After each primitive the walk steps by -2 to +2
+  // tiles each way, and after every WALK_JUMP_PRIMITIVES-th it jumps to a
+  // random tile instead. One ID a primitive.
+  localparam int WALK_JUMP_PRIMITIVES = 200;
+
+  function automatic void walk_scene(ref pair_t pairs[$], input int count, inout int next_id,
+                                     inout int x, inout int y, inout int primitives);
+    while (pairs.size() < count) begin
+      int tiles;
+      int width;
+      int height;
+      int left;
+      int top;
+      int taken;
+
+      tiles  = scene_range(1, 12);
+      width  = scene_range(1, (tiles < 4) ? tiles : 4);
+      height = (tiles + width - 1) / width;
+      left   = clamp(x - (width - 1) / 2, 0, GRID_TILES - width);
+      top    = clamp(y - (height - 1) / 2, 0, GRID_TILES - height);
+      taken  = 0;
+      for (int row = top; row < top + height; row++)
+        for (int column = left; column < left + width; column++)
+          if (taken < tiles && pairs.size() < count) begin
+            pairs.push_back(make_pair(row * GRID_TILES + column, next_id));
+            taken++;
+          end
+      next_id = (next_id + 1) % (1 << ID_BITS);
+
+      primitives++;
+      if (primitives % WALK_JUMP_PRIMITIVES == 0) begin
+        x = scene_range(0, GRID_TILES - 1);
+        y = scene_range(0, GRID_TILES - 1);
+      end else begin
+        x = clamp(x + scene_range(-2, 2), 0, GRID_TILES - 1);
+        y = clamp(y + scene_range(-2, 2), 0, GRID_TILES - 1);
+      end
     end
   endfunction
 
