@@ -64,9 +64,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=uniform",
-      "+test=mesh",
-      "+test=binorder",
+      "+test=uniform +then=dense",
+      "+test=mesh +then=walk",
+      "+test=binorder +then=bin_runs",
       "+test=shapes",
       "+test=axi +seed=3",
       "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
