@@ -48,6 +48,20 @@ max    = 2800
 figure = "bench_binorder_chunk_cycles"
 max    = 2800
 
+# Chunk-period scenes of the throughput runs: mesh walk, dense scenes and bin
+# order with runs of 4 to 64 pairs a bin, each the worst steady period
+[[goal]]
+figure = "bench_walk_chunk_cycles"
+max    = 2800
+
+[[goal]]
+figure = "bench_dense_chunk_cycles"
+max    = 2800
+
+[[goal]]
+figure = "bench_bin_runs_chunk_cycles"
+max    = 2800
+
 # Ports that the function leaves constant or unread
 [[allow]]
 what   = "constant_output"
