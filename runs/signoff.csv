@@ -20,8 +20,15 @@ bank,setup_slack_ns,0.008286
 bank,synth_cells,29841
 bank,timed_endpoints,18516
 bank,wire_length_um,246151
+compactor,bench_bin_runs_chunk_cycles,3658
+compactor,bench_bin_runs_k16_chunk_cycles,3595
+compactor,bench_bin_runs_k4_chunk_cycles,3171
+compactor,bench_bin_runs_k64_chunk_cycles,3004
+compactor,bench_bin_runs_k8_chunk_cycles,3455
+compactor,bench_bin_runs_mixed_chunk_cycles,3658
 compactor,bench_binorder_chunk_cycles,3376
 compactor,bench_chunk_cycles,2771
+compactor,bench_dense_chunk_cycles,2921
 compactor,bench_mesh_chunk_cycles,2744
 compactor,bench_scatter_bank0_cycles,8
 compactor,bench_scatter_bank3_cycles,8
@@ -32,6 +39,7 @@ compactor,bench_single_bin_chunk_cycles,2628
 compactor,bench_single_pair_cycles,88
 compactor,bench_threshold_chunk_cycles,2760
 compactor,bench_uniform_chunk_cycles,2731
+compactor,bench_walk_chunk_cycles,3056
 compactor,cell_area_um2,16145.5
 compactor,core_area_um2,111087
 compactor,die_area_um2,112577
