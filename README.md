@@ -121,6 +121,9 @@ or feeds it is an estimate.
 | Chunk period, uniform bins | at most 2,800 cycles | 2,731 | bench `uniform` |
 | Chunk period, mesh order | at most 2,800 cycles | 2,744 | bench `mesh` |
 | Chunk period, bin order | at most 2,800 cycles | 3,376 (open) | bench `binorder` |
+| Chunk period, mesh walk | at most 2,800 cycles | 3,056 (open), four draws of eight chunks, worst of a draw 2,929 to 3,056 | bench `mesh,then=walk`, RTL of 5d12de3 |
+| Chunk period, dense scenes | at most 2,800 cycles | 2,921 (open), eight chunks each in 64 consecutive bins | bench `uniform,then=dense`, RTL of 5d12de3 |
+| Chunk period, bin order with runs | at most 2,800 cycles | 3,658 (open); 3,171, 3,455, 3,595 and 3,004 at 4, 8, 16 and 64 pairs a bin, 3,120 to 3,658 with drawn run lengths | bench `binorder,then=bin_runs`, RTL of 5d12de3 |
 | Bench on the netlists, resets from random starts | all pass | the 12 top runs, the three reset runs among them, pass on the synthesized and the final netlist of run top ECO 09, each from three random starts and from all ones | top ECO 09 sign-off (gatesim) |
 | Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency` |
 | Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 5d12de3 (the final RTL) |
@@ -163,7 +166,10 @@ and `make views-tests`).
 
 The test scenes are drawn from the testbench's own generator, seeded by
 the run (1 unless the run gives +seed), so every build draws the same
-scenes. They used to come from the simulator's generator, which every
+scenes. The chunk-period scenes walk, dense and bin_runs follow the
+uniform, mesh and binorder runs (`+then=NAME`), which keeps the bench at
+the twelve runs that sign-off allows; each also runs alone
+(`+test=NAME`), and draws the same pairs either way. They used to come from the simulator's generator, which every
 process of the bench shares, and the reference scene then read 2,849 to
 2,877 cycles on the same RTL.
 
