@@ -70,9 +70,14 @@ PY
 ) || error "$(cat "$work/files.log")"
 package=$(grep '/compactor_pkg.sv$' <<<"$sources") || error "no package in the file list"
 
-# The kit's SRAM model without its timing block, which iverilog does not parse
-sed '/^\s*specify\b/,/^\s*endspecify\b/d' "$sram_model" >"$work/fakeram7_256x32.v"
+# The kit's SRAM model without its timing block, which iverilog does not
+# parse. The model ORs each write into the old word, so a word that powers
+# up unknown would stay unknown, and the write is made to replace the word.
+sed -e '/^\s*specify\b/,/^\s*endspecify\b/d' \
+    -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+    "$sram_model" >"$work/fakeram7_256x32.v"
 grep -q '^module fakeram7_256x32' "$work/fakeram7_256x32.v" || error "SRAM model not found in $sram_model"
+grep -q 'mem\[addr_in\] <= wd_in;' "$work/fakeram7_256x32.v" || error "SRAM model write not found in $sram_model"
 
 # ----------------------------------------------------------------------------
 # Netlist
