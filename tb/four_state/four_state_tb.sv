@@ -167,25 +167,28 @@ module four_state_tb;
   // ==========================================================================
 
   // Two-stage synchronizers as the interface describes them, with stage [1]
-  // the synchronized reset
-  logic [1:0] core_sync;
-  logic [1:0] lite_sync;
+  // the synchronized reset. A reset counts as held only once stage [2]
+  // holds it too, so that a design whose reset takes one more register
+  // after the synchronizer is judged from the edge at which that register
+  // acts. The release is taken from stage [1] alone.
+  logic [2:0] core_sync;
+  logic [2:0] lite_sync;
   logic       core_in_reset;
   logic       lite_in_reset;
 
   initial begin
-    core_sync = 2'bxx;
-    lite_sync = 2'bxx;
+    core_sync = 3'bxxx;
+    lite_sync = 3'bxxx;
   end
 
   always @(posedge clk) begin
-    core_sync <= {core_sync[0], rst_n};
+    core_sync <= {core_sync[1:0], rst_n};
     if (clk_lite_en)
-      lite_sync <= {lite_sync[0], rst_lite_n};
+      lite_sync <= {lite_sync[1:0], rst_lite_n};
   end
 
-  assign core_in_reset = (core_sync[1] === 1'b0);
-  assign lite_in_reset = (lite_sync[1] === 1'b0);
+  assign core_in_reset = (core_sync[1] === 1'b0) && (core_sync[2] === 1'b0);
+  assign lite_in_reset = (lite_sync[1] === 1'b0) && (lite_sync[2] === 1'b0);
 
   // ==========================================================================
   // Error record
