@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# four_state.sh : power-up reset check in four-state simulation
+# four_state.sh : reset checks in four-state simulation
 # ============================================================================
 
 # Exit status 1 is a failed check and 2 a run that could not be judged
@@ -34,7 +34,7 @@ error() {
 # Tools and files
 # ----------------------------------------------------------------------------
 
-for tool in yosys iverilog vvp python3 timeout; do
+for tool in yosys iverilog vvp python3 timeout awk; do
   command -v "$tool" >/dev/null || error "missing tool $tool"
 done
 
@@ -117,27 +117,44 @@ timeout 300 iverilog -g2012 -o "$work/sim.vvp" -s four_state_tb \
   "$bench/kit_cells.v" >"$work/iverilog.log" 2>&1 \
   || error "iverilog failed, see $work/iverilog.log"
 
-# Both phases of clk_lite_en against the reset edges
+# Both phases of clk_lite_en against the reset edges. Each phase has its
+# own seed for the values that the second stages take on an unknown. Where
+# each sees one unknown, seed 2 gives the core's 0 and the lite's 1, and
+# seed 3 the reverse.
+seeds=(2 3)
 results=()
 failures=0
 for phase in 0 1; do
   log=$work/sim_$phase.log
   status=0
-  timeout 120 vvp -n "$work/sim.vvp" +idle_cycles="$idle" +lite_phase=$phase >"$log" 2>&1 || status=$?
+  # vvp reports a failed assertion of the design as an ERROR line and a
+  # Time line. Only the first hundred are kept, because an unknown that
+  # spreads through the core can fail millions of them.
+  timeout 120 vvp -n "$work/sim.vvp" +idle_cycles="$idle" +lite_phase=$phase \
+    +resolve_seed="${seeds[$phase]}" 2>&1 \
+    | awk -v limit=100 '
+        /^ERROR:/ { failed++; dropped = (failed > limit); if (!dropped) print; next }
+        dropped && /^ +Time: / { dropped = 0; next }
+        { dropped = 0; print }
+        END { printf "four-state: %d assertions failed\n", failed }' >"$log" || status=$?
 
-  # iverilog reports a failed assertion of the design as an ERROR line
-  assertions=$(grep -c '^ERROR:' "$log")
+  assertions=$(sed -n 's/^four-state: \([0-9]*\) assertions failed$/\1/p' "$log")
   summary=$(sed -n 's/^four-state: \(lite phase .*\)$/\1/p' "$log" | tail -1)
-  grep '^four-state: ' "$log" | grep -v -E '^four-state: (lite phase|PASS|FAIL)' | head -20
+  entries=$(grep -c -E '^four-state: case (core|lite) reset, ' "$log")
+  grep '^four-state: ' "$log" | grep -v -E '^four-state: (lite phase|case|PASS|FAIL|[0-9]+ assertions failed)' | head -20
+  [[ -n $assertions ]] || error "lite phase $phase left no assertion count, see $log"
 
   if [[ $status -eq 0 && $assertions -eq 0 ]] && grep -q '^four-state: PASS$' "$log"; then
+    # Both reset entries must have run for a pass
+    [[ $entries -eq 2 ]] || error "lite phase $phase passed with $entries of 2 reset entries run, see $log"
     results+=("$summary")
   elif [[ $assertions -ne 0 ]] || grep -q '^four-state: FAIL' "$log"; then
     errors=$(sed -n 's/^four-state: FAIL, \([0-9]*\) errors$/\1/p' "$log")
     results+=("$summary, ${errors:-0} errors and $assertions assertions")
     failures=$((failures + 1))
   else
-    error "lite phase $phase ended with status $status and no verdict, see $log"
+    reason=$(sed -n 's/^four-state: ERROR, //p' "$log" | tail -1)
+    error "lite phase $phase ended with status $status and ${reason:-no verdict}, see $log"
   fi
 done
 
