@@ -152,7 +152,7 @@ and `make views-tests`).
 | Check | Command | Result |
 |---|---|---|
 | Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 09 with the bank's of run bank route 05 (52 chains, 53,554 flops), and on the bank's final netlist of run bank route 05 alone (4 chains, 4,233 flops) |
-| Four-state reset, no control output unknown | `make four-state` | passes (in CI) |
+| Four-state reset at power-up and at reset entries in traffic with a first stage that resolves late, no control output unknown and no handshake in reset | `make four-state` | fails on the present RTL, where the core synchronizer's first stage reaches fill_ready and the AXI4 master's clear directly (fill_ready and axi_wstrb unknown at a core reset entry); the power-up run passes (in CI) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the final RTL (last changed in commit 5d12de3), outside CI, in 16 minutes; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passes on the final databases of runs top ECO 09 and bank route 05 (bank SLVT 1.1%, routed utilization 59.4% reported; top SLVT 4.5% of 102,138 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
 | Flat timing across both levels | `make flat-timing` | passes on runs top ECO 09 and bank route 05: func setup +7.9 ps at SS, hold +4.8 ps at FF; shift hold +5.0 ps at FF, +11.5 ps at SS |
