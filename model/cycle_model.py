@@ -58,15 +58,16 @@ DEADLOCK_EDGES     = 100_000
 @dataclass(frozen=True)
 class Config:
     radix_bits:          int  = 6
-    odd_descending:      bool = True
+    odd_descending:      bool = False
     lane_depth:          int  = 8
     scatter_depth:       int  = 16
     receive_depth:       int  = 16
     allocator_rounds:    int  = 1
     queue_ports:         bool = True
     lane_planes:         bool = True
-    first_pass_rotation: int  = 0
+    first_pass_rotation: int  = -1
     half_streams:        bool = False
+    last_pass_spread:    bool = True
 
     @property
     def digit_count(self):
@@ -230,6 +231,14 @@ class Entry:
     pair:  int
 
 
+def placed_bank(position, pass_index, config):
+    """Bank of a position: the last pass spreads each run over the banks, eight positions a bank."""
+    bank = position >> WORD_BITS
+    if config.last_pass_spread and pass_index == config.pass_count - 1:
+        bank = (bank + (position >> 6) + (position >> 3)) % BANK_COUNT
+    return bank
+
+
 def run_pass(buffers, counts, histograms, pass_index, config):
     """Scatter one pass; return the written buffers, the next histograms and the figures."""
     result = PassResult()
@@ -350,7 +359,8 @@ def run_pass(buffers, counts, histograms, pass_index, config):
                 value = digit(pair, pass_index, config.radix_bits)
                 position = offsets[bank][table][value]
                 offsets[bank][table][value] += steps[bank][table]
-                scatter_queue[bank].append(Entry(position >> WORD_BITS, position % BANK_PAIRS, pair))
+                target = placed_bank(position, pass_index, config)
+                scatter_queue[bank].append(Entry(target, position % BANK_PAIRS, pair))
             result.max_scatter = max(result.max_scatter, len(scatter_queue[bank]))
         read_register = sram_out
 
@@ -544,7 +554,9 @@ def sort_chunk(pairs, config=Config()):
         buffers, histograms, result = run_pass(buffers, counts, histograms, pass_index, config)
         results.append(result)
 
-    sorted_pairs = [buffers[bank][word] for bank in range(BANK_COUNT) for word in range(counts[bank])]
+    last = config.pass_count - 1
+    sorted_pairs = [buffers[placed_bank(position, last, config)][position % BANK_PAIRS]
+                    for position in range(len(pairs))]
     schedule = ChunkSchedule(len(pairs), results, sorted_pairs)
     schedule_chunk(schedule, config)
     return schedule

@@ -64,10 +64,10 @@ module compactor
   // ==========================================================================
 
   logic lite_clk;
-  logic core_seen_n;
+  logic core_sync_n;
   logic core_hold;
   logic core_next_n;
-  logic lite_seen_n;
+  logic lite_sync_n;
   logic lite_rst_n;
   logic core_reset;
   logic core_rst_n;
@@ -83,45 +83,50 @@ module compactor
   );
 
   reset_synchronizer core_reset_sync (
-    .clock        (clk),
-    .reset_in_n   (rst_n),
-    .hold         (core_hold),
-    .reset_seen_n (core_seen_n),
-    .reset_out_n  (core_rst_n)
+    .clock       (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (core_sync_n)
   );
 
   reset_synchronizer lite_reset_sync (
-    .clock        (lite_clk),
-    .reset_in_n   (rst_lite_n),
-    .hold         (1'b0),
-    .reset_seen_n (lite_seen_n),
-    .reset_out_n  (lite_rst_n)
+    .clock       (lite_clk),
+    .reset_in_n  (rst_lite_n),
+    .reset_out_n (lite_sync_n)
   );
 
   // The core stays in reset while the AXI4 master finishes its bursts, and
   // leaves it two edges after the master is idle, as after a pin release.
-  // The hold acts ahead of the synchronizer's second stage, so the core
-  // reset is a flop output.
+  // Each reset is a third flop after its synchronizer, so that the loads
+  // that must act a cycle ahead of it (the fill port's ready, the copy for
+  // the master and both_reset) take the synchronizer's settled output.
   always_ff @(posedge clk) begin
     hold_first <= core_reset & master_busy;
   end
 
   assign core_hold   = (core_reset & master_busy) | hold_first;
-  assign core_next_n = core_seen_n & ~core_hold;
+  assign core_next_n = core_sync_n & ~core_hold;
 
-  // A copy of the synchronizer's output for the master and the status,
-  // away from the fanout of core_rst_n, because the master's stall logic
-  // carries it on to clock-gate enables there and in the coder
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_next_n;
+  end
+
+  always_ff @(posedge lite_clk) begin
+    lite_rst_n <= lite_sync_n;
+  end
+
+  // A copy of the core reset for the master and the status, away from the
+  // fanout of core_rst_n, because the master's stall logic carries it on to
+  // clock-gate enables there and in the coder
   always_ff @(posedge clk) begin
     core_reset <= ~core_next_n;
   end
 
-  // Both resets together clear the master. The register takes both
-  // synchronizers' next values, so it asserts no later than they do. The
-  // next lite_clk edge is not known here, so a low in either lite stage
-  // counts, which can assert it one cycle early and release it one late.
+  // Both resets together clear the master. The register takes both resets'
+  // next values, so it asserts no later than they do. The next lite_clk edge
+  // is not known here, so a low in either lite stage counts, which can
+  // assert it one cycle early and release it one late.
   always_ff @(posedge clk) begin
-    both_reset <= ~core_seen_n & ~(lite_seen_n & lite_rst_n);
+    both_reset <= ~core_sync_n & ~(lite_sync_n & lite_rst_n);
   end
 
   // ==========================================================================
@@ -655,15 +660,15 @@ module compactor
   // Assertions
   // ==========================================================================
 
-  // The core synchronizer's output without the master's hold
-  logic core_sync_n;
+  // The core reset without the master's hold
+  logic core_free_n;
 
   always_ff @(posedge clk) begin
-    core_sync_n <= core_seen_n;
+    core_free_n <= core_sync_n;
   end
 
   always_ff @(posedge clk) begin
-    if (!core_sync_n && !lite_rst_n) begin
+    if (!core_free_n && !lite_rst_n) begin
       assert (both_reset && !axi_awvalid && !axi_wvalid && !axi_bready);
     end
     if (core_reset) begin

@@ -48,6 +48,11 @@ module drain_unit
 
   assign issue = reading && (credits != '0);
 
+  // The last pass places position p in bank p[11:9] + p[8:6] + p[5:3]
+  logic [BANK_BITS-1:0]  read_bank;
+
+  assign read_bank = read_beat[10:8] + read_beat[7:5] + read_beat[4:2];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
@@ -88,7 +93,7 @@ module drain_unit
       drain_valid <= '0;
       reads_done  <= 1'b0;
     end else begin
-      drain_valid <= issue ? (BANK_COUNT)'(1) << read_beat[BEAT_BITS-1 -: BANK_BITS] : '0;
+      drain_valid <= issue ? (BANK_COUNT)'(1) << read_bank : '0;
       reads_done  <= issue && (read_beat == final_beat);
     end
   end

@@ -8,6 +8,7 @@ module scatter_queue
   input  logic                         clk,
   input  logic                         rst_n,
 
+  input  logic                         interleave,
   input  logic [1:0]                   read_pairs,
   output logic                         room,
   input  logic [1:0]                   push_valid,
@@ -117,8 +118,18 @@ module scatter_queue
   // Request lane registers
   // ==========================================================================
 
-  assign lane_word[0] = entry[head];
-  assign lane_word[1] = available[0] ? entry[head + 1'b1] : entry[head];
+  // The last pass places position p in bank p[11:9] + p[8:6] + p[5:3], so
+  // that a run of equal digits moves to the next bank every eight positions
+  // and no destination bank takes a whole run
+  function automatic logic [REQUEST_BITS-1:0] placed(input logic [REQUEST_BITS-1:0] word);
+    placed = word;
+    if (interleave) begin
+      placed[WORD_BITS +: BANK_BITS] = word[WORD_BITS +: BANK_BITS] + word[6 +: BANK_BITS] + word[3 +: BANK_BITS];
+    end
+  endfunction
+
+  assign lane_word[0] = placed(entry[head]);
+  assign lane_word[1] = placed(available[0] ? entry[head + 1'b1] : entry[head]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

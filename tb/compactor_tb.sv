@@ -194,10 +194,11 @@ module compactor_tb;
   // Reset view of the design
   // ==========================================================================
 
-  // Two-stage synchronizers as the interface describes them. At a rising edge,
-  // stage [1] holds the pin as sampled two edges of its clock before.
-  logic [1:0] core_sync;
-  logic [1:0] lite_sync;
+  // Each reset as the interface describes it, a synchronizer and a reset
+  // register. At a rising edge, stage [2] holds the pin as sampled three
+  // edges of its clock before.
+  logic [2:0] core_sync;
+  logic [2:0] lite_sync;
   logic       core_reset_before;
   logic       lite_reset_before;
   logic       flush_hold;
@@ -208,18 +209,18 @@ module compactor_tb;
   logic       lite_reset_hard;
 
   initial begin
-    core_sync         = 2'b00;
-    lite_sync         = 2'b00;
+    core_sync         = 3'b000;
+    lite_sync         = 3'b000;
     core_reset_before = 1;
     lite_reset_before = 1;
     flush_hold        = 0;
   end
 
   always @(posedge clk) begin
-    core_sync         <= {core_sync[0], rst_n};
+    core_sync         <= {core_sync[1:0], rst_n};
     core_reset_before <= core_reset_now;
     if (lite_edge) begin
-      lite_sync         <= {lite_sync[0], rst_lite_n};
+      lite_sync         <= {lite_sync[1:0], rst_lite_n};
       lite_reset_before <= lite_reset_now;
     end
   end
@@ -231,8 +232,8 @@ module compactor_tb;
 
   assign reset_acted        = edge_index >= RESET_ACTED_EDGES;
   assign interconnect_reset = !rst_n && !rst_lite_n;
-  assign core_reset_now     = !core_sync[1] || flush_hold;
-  assign lite_reset_now     = !lite_sync[1];
+  assign core_reset_now     = !core_sync[2] || flush_hold;
+  assign lite_reset_now     = !lite_sync[2];
 
   // The design's own assertions read registers that are random until the
   // power-up reset has acted, so they are held off until then.
@@ -1140,7 +1141,7 @@ module compactor_tb;
 
     // The master is cleared at once when both resets are in effect, so it
     // offers no handshake from the first cycle with both synchronizers low
-    if (reset_acted && !core_sync[1] && !lite_sync[1]) begin
+    if (reset_acted && !core_sync[2] && !lite_sync[2]) begin
       both_reset_cycles++;
       if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0)
         fail($sformatf("AXI4 master offers a handshake at edge %0d with both resets in effect: AWVALID %b, WVALID %b, BREADY %b",
@@ -2263,7 +2264,7 @@ module compactor_tb;
     do
       @(negedge clk);
     while (!lite_reset_now);
-    check(core_sync[1] === 1'b1, "core synchronizer in reset before rst_n was asserted");
+    check(core_sync[2] === 1'b1, "core synchronizer in reset before rst_n was asserted");
     check(data_bursts_done > response_handshakes,
           "no AXI4 burst waits for its response when the core reset is asserted");
     $display("rst_n asserted at edge %0d inside the lite reset from edge %0d: AWVALID %b, WVALID %b, %0d responses outstanding",
@@ -2290,12 +2291,12 @@ module compactor_tb;
         bit core_before;
         bit lite_before;
 
-        core_before = core_sync[1];
-        lite_before = lite_sync[1];
-        while ((window_cycles == 0 || !core_sync[1] || !lite_sync[1]) &&
+        core_before = core_sync[2];
+        lite_before = lite_sync[2];
+        while ((window_cycles == 0 || !core_sync[2] || !lite_sync[2]) &&
                edge_index < core_first_edge + BOTH_RESET_LIMIT) begin
           @(negedge clk);
-          if (!core_sync[1] && !lite_sync[1]) begin
+          if (!core_sync[2] && !lite_sync[2]) begin
             if (window_cycles == 0)
               entered_in_order = core_before && !lite_before;
             window_cycles++;
@@ -2303,8 +2304,8 @@ module compactor_tb;
                   $sformatf("core reset inside the lite reset: AWVALID %b, WVALID %b, BREADY %b at edge %0d",
                             axi_awvalid, axi_wvalid, axi_bready, edge_index));
           end
-          core_before = core_sync[1];
-          lite_before = lite_sync[1];
+          core_before = core_sync[2];
+          lite_before = lite_sync[2];
         end
       end
     join
@@ -2695,11 +2696,11 @@ module compactor_tb;
   // Two swap chunks move one pair each way between the corner banks of a
   // diagonal (0 and 7) and across the spine at the bottom of the left column
   // and the top of the right (3 and 4). Each moving pair is the first that
-  // its bank reads, since even banks read upwards from word 0 and odd banks
-  // downwards from word 511, and every other pair stays in its own bank.
+  // its bank reads in the first pass, the word at its split, and every other
+  // pair stays in its own bank.
   task automatic test_scatter_latency();
-    int     lows[2]  = '{0, 3 * BANK_PAIRS + BANK_PAIRS - 1};
-    int     highs[2] = '{CHUNK_PAIRS - 1, 4 * BANK_PAIRS};
+    int     lows[2]  = '{0, 3 * BANK_PAIRS + first_split(3)};
+    int     highs[2] = '{7 * BANK_PAIRS + first_split(7), 4 * BANK_PAIRS + first_split(4)};
     int     next_id;
     longint largest;
 

@@ -5,6 +5,7 @@
 import sys
 import unittest
 from collections import defaultdict
+from dataclasses import replace
 from pathlib import Path
 
 # Repository root, for runs from any folder
@@ -12,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import cycle_model
 from model.cycle_model import (
-    Config, bank_plan, offset_tables, read_plan, rotated_plan, rotation_split,
+    Config, bank_plan, offset_tables, placed_bank, read_plan, rotated_plan, rotation_split,
     sort_chunk as schedule_chunk,
 )
 from model.reference import (
@@ -21,6 +22,11 @@ from model.reference import (
     pair_bin, pair_id, sort_chunk, value_nibbles,
 )
 from model.workloads import WORKLOADS, bin_order, reference_scene, to_beats
+
+
+# Banks that read from one end of their buffer, odd banks downwards, with
+# every pass placing a position in bank p[11:9]
+ONE_END = Config(odd_descending=True, first_pass_rotation=0, last_pass_spread=False)
 
 
 def expected_runs(pairs):
@@ -223,7 +229,7 @@ class CycleModelTests(unittest.TestCase):
         self.assertEqual(read_plan(4, True), [[3, 2], [1, 0]])
 
     def test_offset_tables(self):
-        config = Config(radix_bits=1)
+        config = Config(radix_bits=1, odd_descending=True)
         histograms = [[2, 1], [3, 0], [0, 4], [1, 1]] + [[0, 0]] * 4
         tables = offset_tables(histograms, config)
         self.assertEqual(tables[0], [0, 6])
@@ -236,9 +242,26 @@ class CycleModelTests(unittest.TestCase):
         schedule = self.check_schedule(pairs, Config())
         for result in schedule.passes:
             self.assertEqual(result.first_write - result.first_read, 8)
-            self.assertEqual(result.cycles, 264)
+
+        # The first pass has the idle cycle of the wrap
+        self.assertEqual([result.cycles for result in schedule.passes], [265, 264])
         self.assertEqual(schedule.drain_wait, 0)
-        self.assertEqual(schedule.period, 2047 + 3 + 2 * (4 + 21 + 263) + 4 + 1)
+        self.assertEqual(schedule.period, 2047 + 3 + (4 + 21 + 264) + (4 + 21 + 263) + 4 + 1)
+
+    def test_last_pass_spread(self):
+        config = Config()
+        last = config.pass_count - 1
+        banks = [placed_bank(position, last, config) for position in range(CHUNK_PAIRS)]
+        self.assertEqual([banks.count(bank) for bank in range(8)], [512] * 8)
+        self.assertEqual(banks[:24:8], [0, 1, 2])
+        self.assertEqual(placed_bank(1000, 0, config), 1)
+
+        # In bin order every bank sends its run of a digit to one bank unless
+        # the last pass spreads it
+        spread = self.check_schedule(bin_order(), config).passes[1].cycles
+        whole = self.check_schedule(bin_order(), replace(config, last_pass_spread=False)).passes[1].cycles
+        self.assertLessEqual(spread, 270)
+        self.assertGreater(whole, 300)
 
     def test_workloads_sorted(self):
         configs = [
@@ -297,7 +320,7 @@ class CycleModelTests(unittest.TestCase):
 
     def test_rotated_first_pass_bin_order(self):
         pairs = bin_order()
-        baseline = self.check_schedule(pairs, Config()).passes[0]
+        baseline = self.check_schedule(pairs, ONE_END).passes[0]
         schedule = self.check_schedule(pairs, Config(first_pass_rotation=-1))
         self.assertLess(baseline.mean_busy_banks, 3)
         self.assertGreaterEqual(schedule.passes[0].mean_busy_banks, 7.5)
@@ -306,8 +329,8 @@ class CycleModelTests(unittest.TestCase):
 
     def test_half_streams_bin_order(self):
         pairs = bin_order()
-        baseline = self.check_schedule(pairs, Config()).passes[0]
-        result = self.check_schedule(pairs, Config(half_streams=True)).passes[0]
+        baseline = self.check_schedule(pairs, ONE_END).passes[0]
+        result = self.check_schedule(pairs, replace(ONE_END, half_streams=True)).passes[0]
         self.assertGreaterEqual(result.mean_busy_banks, 4)
         self.assertLess(result.cycles, baseline.cycles)
 
