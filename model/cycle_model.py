@@ -58,14 +58,14 @@ DEADLOCK_EDGES     = 100_000
 @dataclass(frozen=True)
 class Config:
     radix_bits:          int  = 6
-    odd_descending:      bool = False
+    odd_descending:      bool = True
     lane_depth:          int  = 8
     scatter_depth:       int  = 16
     receive_depth:       int  = 16
     allocator_rounds:    int  = 1
     queue_ports:         bool = True
     lane_planes:         bool = True
-    first_pass_rotation: int  = -1
+    first_pass_rotation: int  = 0
     half_streams:        bool = False
     last_pass_spread:    bool = True
 

@@ -8,8 +8,8 @@ module bank
   input  logic                             clk,
   input  logic                             rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
-  // The bank uses control_argument[2:0] only. Scan ports are stitched by
-  // the flow.
+  // The bank uses bank_index[0] and control_argument[2:0] only. Scan ports
+  // are stitched by the flow.
   input  logic [BANK_BITS-1:0]             bank_index,
   input  logic                             scan_en,
   input  logic [BANK_SCAN_CHAINS-1:0]      scan_in,
@@ -39,7 +39,7 @@ module bank
   output logic [THROUGH_HALF_BITS-1:0]     through_out
 );
 
-  logic [BANK_BITS-1:0]              split_step;
+  logic                              descending;
 
   logic [DELIVER_LANES-1:0]                    delivery_valid;
   logic [DELIVER_LANES-1:0][DELIVER_BITS-1:0]  delivery_word;
@@ -59,12 +59,6 @@ module bank
   logic [1:0]                        read_pairs;
   logic [1:0]                        pass_index;
   logic [1:0]                        lookup_valid;
-  logic                              split_capture;
-  logic                              load_first;
-  logic                              load_rotated;
-  logic                              wrap_copy;
-  logic [DIGIT_COUNT-1:0][COUNT_BITS-1:0] digit_count;
-
   logic [1:0][REQUEST_BITS-1:0]      lookup_word;
   logic                              scatter_pending;
 
@@ -82,11 +76,10 @@ module bank
 
   assign scan_out = '0;
 
-  // The tie of bank_index comes from the top's spine, so it is registered
-  // like every other partition input. Bank b splits its first pass at word
-  // 64 * (-b mod 8).
+  // The tie of bank_index comes from the top's spine, so its bit is
+  // registered like every other partition input.
   always_ff @(posedge clk) begin
-    split_step <= -bank_index;
+    descending <= bank_index[0];
   end
 
   // ==========================================================================
@@ -116,7 +109,7 @@ module bank
   bank_control control (
     .clk                (clk),
     .rst_n              (rst_n),
-    .split_step         (split_step),
+    .descending         (descending),
     .control_valid      (control_valid),
     .control_opcode     (control_opcode),
     .control_argument   (control_argument[2:0]),
@@ -135,10 +128,6 @@ module bank
     .read_pairs         (read_pairs),
     .pass_index         (pass_index),
     .lookup_valid       (lookup_valid),
-    .split_capture      (split_capture),
-    .load_first         (load_first),
-    .load_rotated       (load_rotated),
-    .wrap_copy          (wrap_copy),
     .write_valid        (write_valid),
     .write_buffer       (write_buffer),
     .scatter_pending    (scatter_pending),
@@ -184,12 +173,7 @@ module bank
     .rst_n        (rst_n),
     .load_valid   (delivery_valid[1:0] & {2{loading}}),
     .load_word    (delivery_word[1:0]),
-    .load_first   (load_first),
-    .load_rotated (load_rotated),
-    .split_capture (split_capture),
-    .digit_count  (digit_count),
-    .wrap_copy    (wrap_copy),
-
+    .descending   (descending),
     .pass_index   (pass_index),
     .lookup_valid (lookup_valid),
     .lookup_pair  (read_data),
@@ -220,8 +204,7 @@ module bank
     .write_valid  (write_valid),
     .write_bin    (write_bin),
     .beat         (readout_beat),
-    .readout_word (readout_word),
-    .digit_count  (digit_count)
+    .readout_word (readout_word)
   );
 
   // ==========================================================================

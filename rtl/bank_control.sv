@@ -7,7 +7,7 @@ module bank_control
 (
   input  logic                             clk,
   input  logic                             rst_n,
-  input  logic [BANK_BITS-1:0]             split_step,
+  input  logic                             descending,
 
   input  logic                             control_valid,
   input  logic [2:0]                       control_opcode,
@@ -30,10 +30,6 @@ module bank_control
   output logic [1:0]                       read_pairs,
   output logic [1:0]                       pass_index,
   output logic [1:0]                       lookup_valid,
-  output logic                             split_capture,
-  output logic                             load_first,
-  output logic                             load_rotated,
-  output logic                             wrap_copy,
 
   input  logic [1:0]                       write_valid,
   output logic                             write_buffer,
@@ -68,17 +64,6 @@ module bank_control
   logic [COUNT_BITS-2:0]            odd_limit;
   logic [READS_BITS-1:0]            reads_left;
   logic [1:0]                       fetch_valid;
-  logic [COUNT_BITS-1:0]            split_start;
-  logic [COUNT_BITS-1:0]            split_word;
-  logic [COUNT_BITS-1:0]            write_total;
-  logic                             split_cross;
-  logic                             split_seen;
-  logic                             filled;
-  logic                             rotation;
-  logic                             wrap_pending;
-  logic                             wrap_read;
-  logic                             wrap_fetch;
-  logic                             skip_even;
 
   logic                             readout_running;
   logic [BEAT_INDEX_BITS-1:0]       beat_counter;
@@ -142,7 +127,7 @@ module bank_control
     end else if (histogram_clear) begin
       write_count <= COUNT_BITS'(write_valid[0]) + COUNT_BITS'(write_valid[1]);
     end else if (|write_valid) begin
-      write_count <= write_total;
+      write_count <= write_count + COUNT_BITS'(write_valid[0]) + COUNT_BITS'(write_valid[1]);
     end
   end
 
@@ -155,132 +140,47 @@ module bank_control
   end
 
   // ==========================================================================
-  // First-pass split
-  // ==========================================================================
-
-  // In the first pass every bank reads upwards from its split word to its
-  // last word and then, after one idle cycle, from word 0 up to the split,
-  // so that banks holding runs of equal digits in step send them to
-  // different banks. Bank 0 and a bank whose count does not pass its split
-  // read from word 0. A single-pair beat can make the fill's count step over
-  // the split, which then moves to the odd word after it.
-  assign split_start = {1'b0, split_step, 6'b0};
-  assign write_total = write_count + COUNT_BITS'(write_valid[0]) + COUNT_BITS'(write_valid[1]);
-  assign split_cross = filled && split_step != '0 && write_count < split_start && write_total >= split_start;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      filled <= 1'b0;
-    end else if (is_fill) begin
-      filled <= 1'b1;
-    end else if (is_pass) begin
-      filled <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (is_fill) begin
-      split_word <= split_start;
-    end else if (split_cross) begin
-      split_word <= write_total;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rotation <= split_step != '0 && write_count > split_word;
-  end
-
-  // The histogram counts a write one cycle after it, so it holds the counts
-  // of the words below the split two cycles after the crossing
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      split_seen    <= 1'b0;
-      split_capture <= 1'b0;
-    end else begin
-      split_seen    <= split_cross;
-      split_capture <= split_seen;
-    end
-  end
-
-  assign load_first   = filled;
-  assign load_rotated = filled && rotation;
-
-  // ==========================================================================
   // Pass reads
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (is_pass) begin
-      pass_buffer     <= command_argument[0];
-      pass_index      <= command_argument[2:1];
+      odd_limit   <= write_count[COUNT_BITS-1:1];
+      pass_buffer <= command_argument[0];
+      pass_index  <= command_argument[2:1];
     end
   end
 
-  // The odd limit is the address whose odd word lies past the segment
+  // Descending banks start at the pair holding the last word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reads_left   <= '0;
-      wrap_pending <= 1'b0;
-      skip_even    <= 1'b0;
+      reads_left <= '0;
     end else if (is_pass) begin
-      if (filled && rotation) begin
-        reads_left   <= ((write_count - 1'b1) >> 1) - (split_word >> 1) + 1'b1;
-        wrap_pending <= 1'b1;
-        skip_even    <= split_word[0];
-      end else begin
-        reads_left   <= (write_count + 1'b1) >> 1;
-        wrap_pending <= 1'b0;
-        skip_even    <= 1'b0;
-      end
-    end else if (wrap_read) begin
-      reads_left   <= (split_word + 1'b1) >> 1;
-      wrap_pending <= 1'b0;
+      reads_left <= (write_count + 1'b1) >> 1;
     end else if (pass_read) begin
       reads_left <= reads_left - 1'b1;
-      skip_even  <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (is_pass) begin
-      odd_limit <= write_count[COUNT_BITS-1:1];
-    end else if (wrap_read) begin
-      odd_limit <= split_word[COUNT_BITS-1:1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (is_pass) begin
-      if (filled && rotation) begin
-        pass_address <= SRAM_ADDRESS_BITS'(split_word >> 1);
-      end else begin
-        pass_address <= '0;
-      end
-    end else if (wrap_read) begin
-      pass_address <= '0;
+      pass_address <= descending ? SRAM_ADDRESS_BITS'((write_count - 1'b1) >> 1) : '0;
     end else if (pass_read) begin
-      pass_address <= pass_address + 1'b1;
+      pass_address <= descending ? pass_address - 1'b1 : pass_address + 1'b1;
     end
   end
 
-  assign wrap_read  = wrap_pending && reads_left == '0;
   assign pass_read  = reads_left != '0 && room;
   assign pass_odd   = (COUNT_BITS - 1)'(pass_address) != odd_limit;
-  assign read_pairs = pass_read ? 2'(pass_odd) + 2'(!skip_even) : 2'd0;
+  assign read_pairs = pass_read ? 2'd1 + 2'(pass_odd) : 2'd0;
 
-  // The idle cycle of the wrap reaches the lookup stage two cycles later,
-  // where the table takes the offsets of the words below the split
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid  <= '0;
       lookup_valid <= '0;
-      wrap_fetch   <= 1'b0;
-      wrap_copy    <= 1'b0;
     end else begin
-      fetch_valid  <= {pass_read && pass_odd, pass_read && !skip_even};
+      fetch_valid  <= {pass_read && pass_odd, pass_read};
       lookup_valid <= fetch_valid;
-      wrap_fetch   <= wrap_read;
-      wrap_copy    <= wrap_fetch;
     end
   end
 
@@ -339,9 +239,6 @@ module bank_control
       control_busy <= (control_valid && control_opcode == OPCODE_PASS)
                    || is_pass
                    || reads_left != '0
-                   || wrap_pending
-                   || wrap_fetch
-                   || wrap_copy
                    || |fetch_valid
                    || |lookup_valid
                    || scatter_pending
@@ -395,7 +292,6 @@ module bank_control
     if (rst_n) begin
       assert (!(pass_read && drain_read));
       assert (write_count <= COUNT_BITS'(BANK_PAIRS));
-      assert (!(wrap_copy && |lookup_valid));
     end
   end
 

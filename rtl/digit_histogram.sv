@@ -13,8 +13,7 @@ module digit_histogram
   input  logic [1:0][BIN_BITS-1:0]     write_bin,
 
   input  logic [BEAT_INDEX_BITS-1:0]   beat,
-  output logic [1:0][REQUEST_BITS-1:0] readout_word,
-  output logic [DIGIT_COUNT-1:0][COUNT_BITS-1:0] digit_count
+  output logic [1:0][REQUEST_BITS-1:0] readout_word
 );
 
   localparam int EXTENDED_BITS = 8 * RADIX_BITS;
@@ -72,10 +71,6 @@ module digit_histogram
   // ==========================================================================
   // Readout beat
   // ==========================================================================
-
-  for (genvar e = 0; e < DIGIT_COUNT; e++) begin : g_export
-    assign digit_count[e] = count[e];
-  end
 
   for (genvar s = 0; s < READOUT_SLOTS; s++) begin : g_pad
     if (s < DIGIT_COUNT) begin : g_used

@@ -10,13 +10,8 @@ module offset_table
 
   input  logic [1:0]                   load_valid,
   input  logic [1:0][DELIVER_BITS-1:0] load_word,
-  input  logic                         load_first,
-  input  logic                         load_rotated,
 
-  input  logic                         split_capture,
-  input  logic [DIGIT_COUNT-1:0][COUNT_BITS-1:0] digit_count,
-  input  logic                         wrap_copy,
-
+  input  logic                         descending,
   input  logic [1:0]                   pass_index,
   input  logic [1:0]                   lookup_valid,
   input  logic [1:0][PAIR_BITS-1:0]    lookup_pair,
@@ -31,8 +26,6 @@ module offset_table
   localparam int COPY_COUNT    = GROUP_COUNT + 2;
 
   logic [POSITION_BITS-1:0]              offset [DIGIT_COUNT];
-  logic [POSITION_BITS-1:0]              split [DIGIT_COUNT];
-  logic [1:0][DIGITS_PER_LANE-1:0][POSITION_BITS-1:0] load_offset;
   logic [PASS_COUNT-1:0]                 pass_decoded;
   logic [COPY_COUNT-1:0][PASS_COUNT-1:0] select_copy;
   logic [1:0][BIN_BITS-1:0]              lookup_bin;
@@ -43,6 +36,8 @@ module offset_table
   logic [1:0][POSITION_BITS-1:0]         position;
   logic [1:0][POSITION_BITS-1:0]         advanced;
   logic                                  same;
+  logic [POSITION_BITS-1:0]              step;
+  logic [POSITION_BITS-1:0]              double_step;
 
   // Digit of a bin under a one-hot pass select. Digits above the bin read
   // as zero, and so does every digit when no select bit is set.
@@ -117,52 +112,19 @@ module offset_table
     assign base[w]  = group_base[digit[w][RADIX_BITS-1:ENTRY_BITS]][w];
   end
 
-  assign same = &lookup_valid && digit[0] == digit[1];
+  assign same        = &lookup_valid && digit[0] == digit[1];
+  assign step        = descending ? '1 : POSITION_BITS'(1);
+  assign double_step = descending ? -POSITION_BITS'(2) : POSITION_BITS'(2);
 
-  // Equal digits read the same entry, so the odd word takes the position
-  // after the even word's
-  assign position[0] = base[0];
-  assign position[1] = same ? base[1] + 1'b1 : base[1];
-  assign advanced[0] = base[0] + (same ? POSITION_BITS'(2) : POSITION_BITS'(1));
-  assign advanced[1] = base[1] + (same ? POSITION_BITS'(2) : POSITION_BITS'(1));
+  // Equal digits read the same entry, so the word handled second is one step
+  // past the first. Descending banks handle the odd word first.
+  assign position[0] = (descending && same) ? base[0] + step : base[0];
+  assign position[1] = (!descending && same) ? base[1] + step : base[1];
+  assign advanced[0] = base[0] + (same ? double_step : step);
+  assign advanced[1] = base[1] + (same ? double_step : step);
 
   for (genvar w = 0; w < 2; w++) begin : g_request
     assign request_word[w] = {lookup_pair[w], position[w]};
-  end
-
-  // ==========================================================================
-  // Load values
-  // ==========================================================================
-
-  // In the first pass the words from the split on start past the digit's
-  // count below the split, and the split register keeps the first position
-  // for the words below it
-  for (genvar l = 0; l < 2; l++) begin : g_load
-    logic [BEAT_INDEX_BITS-1:0] beat;
-
-    assign beat = load_word[l][BEAT_LSB +: BEAT_INDEX_BITS];
-
-    for (genvar i = 0; i < DIGITS_PER_LANE; i++) begin : g_slot
-      logic [POSITION_BITS-1:0] loaded;
-      logic [POSITION_BITS-1:0] below;
-      logic [COUNT_BITS-1:0]    padded [1 << BEAT_INDEX_BITS];
-
-      assign loaded = load_word[l][i * POSITION_BITS +: POSITION_BITS];
-
-      for (genvar j = 0; j < (1 << BEAT_INDEX_BITS); j++) begin : g_beat
-        localparam int ENTRY = j * DIGITS_PER_BEAT + l * DIGITS_PER_LANE + i;
-
-        if (ENTRY < DIGIT_COUNT) begin : g_used
-          assign padded[j] = COUNT_BITS'(split[ENTRY]);
-        end else begin : g_empty
-          assign padded[j] = '0;
-        end
-      end
-
-      assign below = POSITION_BITS'(padded[beat]);
-
-      assign load_offset[l][i] = load_rotated ? loaded + below : loaded;
-    end
   end
 
   // ==========================================================================
@@ -180,21 +142,11 @@ module offset_table
 
     always_ff @(posedge clk) begin
       if (load_hit) begin
-        offset[e] <= load_offset[LANE][SLOT];
-      end else if (wrap_copy) begin
-        offset[e] <= split[e];
+        offset[e] <= load_word[LANE][SLOT * POSITION_BITS +: POSITION_BITS];
       end else if (hit[0][e]) begin
         offset[e] <= advanced[0];
       end else if (hit[1][e]) begin
         offset[e] <= advanced[1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load_hit && load_first) begin
-        split[e] <= load_word[LANE][SLOT * POSITION_BITS +: POSITION_BITS];
-      end else if (split_capture) begin
-        split[e] <= POSITION_BITS'(digit_count[e]);
       end
     end
   end
@@ -203,8 +155,6 @@ module offset_table
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(|load_valid && |lookup_valid));
-      assert (!(wrap_copy && (|load_valid || |lookup_valid)));
-      assert (!(load_first && split_capture && |load_valid));
     end
 
     // pass_index takes a PASS's index in the first cycle in which the pass

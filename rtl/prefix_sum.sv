@@ -110,7 +110,6 @@ module prefix_sum
   logic                                                       valid_1;
   logic [BEAT_INDEX_BITS-1:0]                                 beat_1;
   logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-1:0][SUM_BITS-1:0]    pair_sum;
-  logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-1:0][COUNT_BITS-1:0]  even_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,8 +124,7 @@ module prefix_sum
       beat_1 <= beat;
       for (int k = 0; k < DIGITS_PER_BEAT; k++) begin
         for (int h = 0; h < PAIR_SUMS; h++) begin
-          pair_sum[k][h]   <= SUM_BITS'(add2(OFFSET_BITS'(count[2*h][k]), OFFSET_BITS'(count[2*h+1][k])));
-          even_count[k][h] <= count[2*h][k];
+          pair_sum[k][h] <= SUM_BITS'(add2(OFFSET_BITS'(count[2*h][k]), OFFSET_BITS'(count[2*h+1][k])));
         end
       end
     end
@@ -150,7 +148,6 @@ module prefix_sum
   logic [BEAT_INDEX_BITS-1:0]                                 beat_2;
   logic                                                       restart_2;
   logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-2:0][OFFSET_BITS-1:0] prefix_2;
-  logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-1:0][OFFSET_BITS-1:0] odd_prefix_2;
   logic [DUO_COUNT-1:0][OFFSET_BITS-1:0]                      single_total;
   logic [DUO_COUNT-1:0][OFFSET_BITS-1:0]                      duo_total;
 
@@ -166,17 +163,13 @@ module prefix_sum
     if (valid_1) begin
       beat_2    <= beat_1;
       restart_2 <= (beat_1 == '0);
-      // Every bank needs the counts of the banks before it: whole bank pairs
-      // for an even bank, and those and the even bank of its own pair for
-      // an odd bank
+      // Even banks need the counts of the banks before them and odd banks
+      // the counts up to their own, so only the prefixes over whole bank
+      // pairs are kept: after pair 0 (banks 0 and 1), pair 1 and pair 2
       for (int k = 0; k < DIGITS_PER_BEAT; k++) begin
-        prefix_2[k][0]     <= wide[k][0];
-        prefix_2[k][1]     <= add2(wide[k][0], wide[k][1]);
-        prefix_2[k][2]     <= add3(wide[k][0], wide[k][1], wide[k][2]);
-        odd_prefix_2[k][0] <= OFFSET_BITS'(even_count[k][0]);
-        odd_prefix_2[k][1] <= add2(wide[k][0], OFFSET_BITS'(even_count[k][1]));
-        odd_prefix_2[k][2] <= add3(wide[k][0], wide[k][1], OFFSET_BITS'(even_count[k][2]));
-        odd_prefix_2[k][3] <= add4(wide[k][0], wide[k][1], wide[k][2], OFFSET_BITS'(even_count[k][3]));
+        prefix_2[k][0] <= wide[k][0];
+        prefix_2[k][1] <= add2(wide[k][0], wide[k][1]);
+        prefix_2[k][2] <= add3(wide[k][0], wide[k][1], wide[k][2]);
       end
       for (int m = 0; m < DUO_COUNT; m++) begin
         single_total[m] <= add4(wide[2*m][0], wide[2*m][1], wide[2*m][2], wide[2*m][3]);
@@ -193,10 +186,9 @@ module prefix_sum
   offset_t                                                    beat_base;
   logic                                                       valid_3;
   logic [BEAT_INDEX_BITS-1:0]                                 beat_3;
-  logic [DIGITS_PER_BEAT-1:0][OFFSET_BITS-1:0]                first;
+  logic [DIGITS_PER_BEAT:0][OFFSET_BITS-1:0]                  first;
   logic [DIGITS_PER_BEAT:0][OFFSET_BITS-1:0]                  first_next;
   logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-2:0][OFFSET_BITS-1:0] prefix_3;
-  logic [DIGITS_PER_BEAT-1:0][PAIR_SUMS-1:0][OFFSET_BITS-1:0] odd_prefix_3;
 
   // Beat 0 restarts the running base, so no command is needed to clear it.
   // The restart flag is decoded a stage early to keep the base loop short.
@@ -227,9 +219,8 @@ module prefix_sum
     if (valid_2) begin
       base     <= first_next[DIGITS_PER_BEAT];
       beat_3   <= beat_2;
-      prefix_3     <= prefix_2;
-      odd_prefix_3 <= odd_prefix_2;
-      first    <= first_next[DIGITS_PER_BEAT-1:0];
+      prefix_3 <= prefix_2;
+      first    <= first_next;
     end
   end
 
@@ -237,7 +228,9 @@ module prefix_sum
   // Stage 4: offsets and load words
   // ==========================================================================
 
-  // Every bank takes the first position of a digit in its range
+  // Odd banks take the last position of a digit in their range, which is
+  // the first position of the next bank pair less one. Bank 7 uses the
+  // first position of the next digit.
   logic [BANK_COUNT-1:0][DIGITS_PER_BEAT-1:0][OFFSET_BITS-1:0] offset;
   logic [BANK_COUNT-1:0][DIGITS_PER_BEAT-1:0][OFFSET_BITS-1:0] offset_4;
   logic                                                        valid_4;
@@ -248,10 +241,9 @@ module prefix_sum
       offset[0][k] = first[k];
       for (int h = 0; h < PAIR_SUMS - 1; h++) begin
         offset[2*h+2][k] = add2(first[k], prefix_3[k][h]);
+        offset[2*h+1][k] = add2(offset[2*h+2][k], '1);
       end
-      for (int h = 0; h < PAIR_SUMS; h++) begin
-        offset[2*h+1][k] = add2(first[k], odd_prefix_3[k][h]);
-      end
+      offset[BANK_COUNT-1][k] = add2(first[k+1], '1);
     end
   end
 

@@ -21,6 +21,7 @@ module axi_slave_model (
   input  logic        data_hold,
   input  logic        response_hold,
   input  int          response_delay_max,
+  input  int          response_latency,
   input  int          slverr_percent,
   input  int          decerr_percent,
   input  int          exokay_percent,
@@ -40,6 +41,11 @@ module axi_slave_model (
   int  delay_left;
   bit  response_taken;
 
+  // With a response latency, each burst is answered that many edges after
+  // its last W beat, in order, however many are outstanding
+  int  edge_count;
+  int  response_due[$];
+
   initial begin
     axi_awready     = 0;
     axi_wready      = 0;
@@ -51,20 +57,25 @@ module axi_slave_model (
     error_count     = 0;
     delay_left      = -1;
     response_taken  = 0;
+    edge_count      = 0;
   end
 
   // Handshakes
   always @(posedge clk) begin
+    edge_count++;
     if (clear) begin
       address_count   = 0;
       data_done_count = 0;
       response_count  = 0;
       response_taken  = 0;
+      response_due.delete();
     end else begin
       if (axi_awvalid && axi_awready)
         address_count++;
-      if (axi_wvalid && axi_wready && axi_wlast)
+      if (axi_wvalid && axi_wready && axi_wlast) begin
         data_done_count++;
+        response_due.push_back(edge_count + response_latency);
+      end
       if (axi_bvalid && axi_bready) begin
         response_count++;
         response_taken = 1;
@@ -93,10 +104,14 @@ module axi_slave_model (
         axi_bvalid     = 0;
         response_taken = 0;
         delay_left     = -1;
+        if (response_due.size() > 0)
+          void'(response_due.pop_front());
       end
       if (!axi_bvalid && !response_hold &&
           (address_count < data_done_count ? address_count : data_done_count) > response_count) begin
-        if (delay_left < 0)
+        if (response_latency > 0)
+          delay_left = (response_due[0] > edge_count) ? response_due[0] - edge_count : 0;
+        else if (delay_left < 0)
           delay_left = $urandom_range(response_delay_max);
         if (delay_left == 0) begin
           roll = $urandom_range(99);

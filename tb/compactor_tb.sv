@@ -258,6 +258,7 @@ module compactor_tb;
   logic data_hold;
   logic response_hold;
   int   response_delay_max;
+  int   response_latency;
   int   slverr_percent;
   int   decerr_percent;
   int   exokay_percent;
@@ -270,6 +271,8 @@ module compactor_tb;
     data_hold             = 0;
     response_hold         = 0;
     response_delay_max    = 0;
+    if (!$value$plusargs("response_latency=%d", response_latency))
+      response_latency    = 0;
     slverr_percent        = 0;
     decerr_percent        = 0;
     exokay_percent        = 0;
@@ -292,6 +295,7 @@ module compactor_tb;
     .data_hold             (data_hold),
     .response_hold         (response_hold),
     .response_delay_max    (response_delay_max),
+    .response_latency      (response_latency),
     .slverr_percent        (slverr_percent),
     .decerr_percent        (decerr_percent),
     .exokay_percent        (exokay_percent),
@@ -2696,11 +2700,11 @@ module compactor_tb;
   // Two swap chunks move one pair each way between the corner banks of a
   // diagonal (0 and 7) and across the spine at the bottom of the left column
   // and the top of the right (3 and 4). Each moving pair is the first that
-  // its bank reads in the first pass, the word at its split, and every other
-  // pair stays in its own bank.
+  // its bank reads, since even banks read upwards from word 0 and odd banks
+  // downwards from word 511, and every other pair stays in its own bank.
   task automatic test_scatter_latency();
-    int     lows[2]  = '{0, 3 * BANK_PAIRS + first_split(3)};
-    int     highs[2] = '{7 * BANK_PAIRS + first_split(7), 4 * BANK_PAIRS + first_split(4)};
+    int     lows[2]  = '{0, 3 * BANK_PAIRS + BANK_PAIRS - 1};
+    int     highs[2] = '{CHUNK_PAIRS - 1, 4 * BANK_PAIRS};
     int     next_id;
     longint largest;
 

@@ -218,18 +218,10 @@ package scene_generator;
     end
   endfunction
 
-  // Word of a full bank read at a rank of the first pass, and the rank of a
-  // word, because bank b starts at word 64 * (-b mod 8) and wraps
-  function automatic int first_split(int bank);
-    return (BANK_PAIRS / BANK_COUNT) * ((BANK_COUNT - bank) % BANK_COUNT);
-  endfunction
-
+  // Word of a bank read at a rank of a pass, and the rank of a word, because
+  // odd banks read downwards
   function automatic int read_word(int bank, int rank);
-    return (rank + first_split(bank)) % BANK_PAIRS;
-  endfunction
-
-  function automatic int read_rank(int bank, int word);
-    return (word + BANK_PAIRS - first_split(bank)) % BANK_PAIRS;
+    return (bank % 2 == 0) ? rank : BANK_PAIRS - 1 - rank;
   endfunction
 
   // Crowded first pass of a full chunk. The first pairs that every bank reads
@@ -303,7 +295,7 @@ package scene_generator;
       int bank;
       int rank;
       bank = order[destination] / BANK_PAIRS;
-      rank = read_rank(bank, order[destination] % BANK_PAIRS);
+      rank = read_word(bank, order[destination] % BANK_PAIRS);
       if (rank == crowd || rank == crowd + 1)
         good &= destination / BANK_PAIRS == lone_bank[bank] && destination % BANK_PAIRS < 2 * BANK_COUNT;
       else if (rank > crowd + 1)

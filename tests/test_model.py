@@ -24,9 +24,8 @@ from model.reference import (
 from model.workloads import WORKLOADS, bin_order, reference_scene, to_beats
 
 
-# Banks that read from one end of their buffer, odd banks downwards, with
-# every pass placing a position in bank p[11:9]
-ONE_END = Config(odd_descending=True, first_pass_rotation=0, last_pass_spread=False)
+# Every pass placing a position in bank p[11:9]
+ONE_END = Config(last_pass_spread=False)
 
 
 def expected_runs(pairs):
@@ -229,7 +228,7 @@ class CycleModelTests(unittest.TestCase):
         self.assertEqual(read_plan(4, True), [[3, 2], [1, 0]])
 
     def test_offset_tables(self):
-        config = Config(radix_bits=1, odd_descending=True)
+        config = Config(radix_bits=1)
         histograms = [[2, 1], [3, 0], [0, 4], [1, 1]] + [[0, 0]] * 4
         tables = offset_tables(histograms, config)
         self.assertEqual(tables[0], [0, 6])
@@ -242,11 +241,9 @@ class CycleModelTests(unittest.TestCase):
         schedule = self.check_schedule(pairs, Config())
         for result in schedule.passes:
             self.assertEqual(result.first_write - result.first_read, 8)
-
-        # The first pass has the idle cycle of the wrap
-        self.assertEqual([result.cycles for result in schedule.passes], [265, 264])
+            self.assertEqual(result.cycles, 264)
         self.assertEqual(schedule.drain_wait, 0)
-        self.assertEqual(schedule.period, 2047 + 3 + (4 + 21 + 264) + (4 + 21 + 263) + 4 + 1)
+        self.assertEqual(schedule.period, 2047 + 3 + 2 * (4 + 21 + 263) + 4 + 1)
 
     def test_last_pass_spread(self):
         config = Config()

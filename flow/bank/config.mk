@@ -56,12 +56,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 
 # Core at RTL freeze: 54% of it held the cells of the first placement.
-# The first pass's split register and its load and copy logic (about
-# 6,000 cells) fill 63% of it at floorplan, so the guard against a core
-# that cannot route stands at 65%, and global routing judges the rest.
 export BANK_CORE_WIDTH      = 99.738
 export BANK_CORE_HEIGHT     = 99.900
-export BANK_UTILIZATION_MAX = 65
+export BANK_UTILIZATION_MAX = 60
 export CORE_MARGIN          = 1.08
 export SRAM_CHANNEL         = 6.0
 export CHANNEL_DENSITY      = 40
