@@ -25,7 +25,8 @@ testbench's run list (``+test=NAME``).
                  fill or pass writes a buffer that the first chunk's drain    chunk that it holds has issued its last read, kept by the    bench ``axi`` (W stalled 200 cycles)
                  still reads. Also when W stalls the drain over ~48 cycles.   chunk sequencer. The first pass waits for its buffer.
    R2   high     Bin-order and mesh-order input aim every bank at one         Reference workload stated. Odd banks read downwards (case    bench ``workload``, ``uniform``, ``mesh``,
-                 destination bank, so a pass takes 400 to 490 cycles.         C1). Every workload's period is printed and held to 2,800.   ``binorder``; cycle model figures
+                 destination bank, so a pass takes 400 to 490 cycles.         C1), and the last pass spreads runs (case K1). Every         ``binorder``; cycle model figures
+                                                                              workload's period is printed and held to 2,800.
    R3   high     A core reset alone in mid-burst leaves the interconnect      The master finishes accepted bursts with strobes clear and   bench ``core_reset`` with the AXI4
                  with owed beats, or drops AWVALID before AWREADY.            collects every response, and the core stays in reset until   protocol monitor
                                                                               then.
@@ -55,9 +56,9 @@ testbench's run list (``+test=NAME``).
                  before the master has drained.                               alone is held until the master is clean.
    C3   high     The assumed valid bit of the through bus may be a tag bit in The bus is opaque: all 272 bits of each half are registered  bench ``through``
                  the owner's format, so stale data passes as valid.           every cycle, with no gate controlled by its contents.
-   C4   medium   An asynchronously asserted synchronizer output reaches live  Each reset drives the D input of a plain two-flop            bench ``reset_sweep``; ``crossings``
-                 logic at any point in the cycle: the AXI4 master or          synchronizer, and only its output is used.
-                 ``fill_ready`` can fail mid-transfer.
+   C4   medium   An asynchronously asserted synchronizer output reaches live  Each reset drives the D input of a plain two-flop            bench ``reset_sweep``; ``crossings``;
+                 logic at any point in the cycle: the AXI4 master or          synchronizer whose first stage drives only its second, and   four-state reset entry (case K2)
+                 ``fill_ready`` can fail mid-transfer.                        only its output is used (case K2).
    C5   high     The next chunk's first beat, during the drain, copies new    Each chunk in flight keeps its own copy (sort side and       bench ``settings``
                  bases over those of the chunk still draining.                drain side) until its last response.
    C6   medium   The output code was undefined, so a fetcher could decode the The code, nibble order, first value, pad nibble, duplicate   reference model tests; bench ``settings``
@@ -111,8 +112,8 @@ section 1.
    ==== ======== ============================================================ ============================================================ ==========================================
    X1   high     The reference scene takes 2,849 cycles a chunk on the RTL    None in the crossbar. The cycles were lost to the drain's    bench ``workload``, ``mesh``,
                  with the crossbar built, mesh order 2,830 and bin order      stalls, which the drain path now removes (specification,     ``binorder``
-                 3,409, against 2,800. The change rests on the model's 2,740  section 2.6): 2,759, 2,780 and 3,375 cycles. Bin order stays
-                 to 2,761, but the model has no drain stalls and runs 98      open (section 11).
+                 3,409, against 2,800. The change rests on the model's 2,740  section 2.6). Bin order stays open (case K1).
+                 to 2,761, but the model has no drain stalls and runs 98
                  cycles under the testbench, more than its 39-cycle margin at
                  the worst seed.
    X2   medium   The specification gave the one-round bank-port figures       The specification, section 5.3, states the departure, the    model figures, section 3 (cycle model,
@@ -208,3 +209,28 @@ The project's scan shift simulation passes on the netlist of run top
 route 03's global route with the bank views' netlist (52 chains, 53,554
 flops; the new chain ends at 1,059 and 1,060 flops, the shortened own
 chains at 1,027 and 1,028). The routed top's sign-off has not run yet.
+
+6. Coherent input and reset synchronizers
+=========================================
+
+The read order of the passes and the reset synchronizers were reviewed
+again against workloads of spatially coherent input and a first stage
+that is still resolving at the next edge. The findings are listed below.
+
+.. table:: Findings on coherent input and the reset synchronizers
+
+   ==== ======== ============================================================ ============================================================ ==========================================
+   Id   Severity Failing case                                                 Fix                                                          Cover
+   ==== ======== ============================================================ ============================================================ ==========================================
+   K1   high     Banks read from one end of their buffers, so on coherent     The last pass spreads each run over the banks                bench ``binorder`` with ``bin_runs``,
+                 input they send in step to one or two destination banks:     (specification, section 2.4): dense scenes 2,728. A          ``uniform`` with ``dense``, ``mesh``
+                 up to 3,658 cycles a chunk in bin runs of 4 to 64 pairs a    rotated first pass met bin order (2,629) but did not fit     with ``walk``
+                 bin from bin 37 (3,455 with 8), 2,921 on dense scenes and    the bank: 5,021 scan flops against four chains of 1,200
+                 2,825 to 3,056 on a mesh walk, against 2,800.                and 63.3% of the core (specification, section 11.2). Bin
+                                                                              runs (3,642) and the mesh walk (3,021) stay open.
+   K2   medium   The first stage of each reset synchronizer fed four          The first stage drives only the second. The core and lite    ``make four-state`` (reset entry with a
+                 registers through their own logic. A first stage still       resets are third registers, and the fill port's ready, the   resolving first stage)
+                 resolving at the next edge can leave ``fill_ready`` high or  master's copy and ``both_reset`` take the second stage's
+                 the master's clear low for one cycle after the core enters   output (specification, section 6). Every reset edge of the
+                 reset.                                                       interface, section 7, is one edge later.
+   ==== ======== ============================================================ ============================================================ ==========================================

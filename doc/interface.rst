@@ -349,11 +349,11 @@ effect for the next beat.
 7.1 Core reset
 --------------
 
-``rst_n`` is sampled by a two-stage synchronizer on ``clk``, which delays
-both assertion and release by two edges. The core is in reset from the
-second edge that samples ``rst_n`` low until the second edge that samples
-it high, extended as in section 7.3 for the AXI4 master. ``fill_ready``
-is low after that second edge, so a beat accepted at it is the last and
+``rst_n`` is sampled by a two-stage synchronizer on ``clk`` followed by
+the core reset register, which delay both assertion and release by three
+edges. The core is in reset from the third edge that samples ``rst_n`` low
+until the third edge that samples it high, extended as in section 7.3 for
+the AXI4 master. ``fill_ready`` is low after that third edge, so a beat accepted at it is the last and
 is dropped with its chunk. ``STATUS.CORE_RESET`` is set from that edge,
 and the other core registers hold their reset values from the edge after
 it. The chunk being filled, sorted or drained is dropped, and its bursts
@@ -364,9 +364,10 @@ not yet started are never issued.
 7.2 Lite reset
 --------------
 
-``rst_lite_n`` is sampled by a two-stage synchronizer on ``lite_clk``. The
-lite domain is in reset from the second ``lite_clk`` edge that samples it
-low until the second edge that samples it high. In reset,
+``rst_lite_n`` is sampled by a two-stage synchronizer on ``lite_clk``
+followed by the lite reset register. The lite domain is in reset from the
+third ``lite_clk`` edge that samples it low until the third edge that
+samples it high. In reset,
 ``lite_awready``, ``lite_wready`` and ``lite_arready`` are low,
 ``lite_bvalid``, ``lite_rvalid`` and ``lite_irq`` are low, and a transfer
 that was accepted but not answered gets no answer. The lite-owned
@@ -393,17 +394,17 @@ no new burst, but it keeps ``axi_awvalid`` high until a pending address
 is accepted, sends the remaining beats of every burst that it has issued
 with all strobes clear, and collects every outstanding response. The
 core stays in reset, with ``STATUS.CORE_RESET`` set, until the master
-holds nothing. It leaves reset at the later of the second edge that
+holds nothing. It leaves reset at the later of the third edge that
 samples ``rst_n`` high and the second edge after the one that accepts
 the last outstanding response. The wait is set by the slave alone: at
 most 64 W beats and 4 responses, each as slow as the slave makes it.
 
 When both resets are low together, the master is cleared at once,
 whatever it holds, and ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``
-are low in every cycle in which both synchronizers are in reset. The
-clear is a register fed from the first stages of both synchronizers, so
-it can begin one cycle before the lite synchronizer's output falls, and
-it ends one ``clk`` cycle after that output rises. Both resets must be
+are low in every cycle in which both domains are in reset. The clear is
+a register fed from the next values of both resets, so it can begin one
+cycle before the lite reset falls, and it ends one ``clk`` cycle after
+the lite reset rises. Both resets must be
 asserted together at power-up,
 for at least 8 ``clk`` cycles with ``clk`` and ``clk_lite_en`` running.
 Asserting both together at another time abandons the bursts in flight.
@@ -431,11 +432,37 @@ Neither reset affects the through bus (section 4).
 8. Throughput and latency
 =========================
 
-A full chunk of 4,096 pairs takes at most 2,800 ``clk`` cycles from its
-first beat to the next chunk's first beat, when beats are offered in
-every cycle and the AXI4 slave takes a beat in every cycle. The figure is
-measured on the reference scene (random primitives of 1 to 12 tiles on
-the 64 by 64 tile grid, increasing IDs).
+A full chunk of 4,096 pairs takes at most 2,800 ``clk`` cycles from the
+edge that accepts its first beat to the edge that accepts the next
+chunk's first beat, when beats are offered in every cycle and the AXI4
+slave takes a beat in every cycle and answers each burst within 60 cycles
+of its last beat. This holds on the reference scene (random primitives of
+1 to 12 tiles on the 64 by 64 tile grid, increasing IDs), on uniform
+bins, in mesh order (primitives of one to four tiles on a raster walk)
+and on dense scenes, in which every pair falls in one of 64 consecutive
+bins. With responses 70 cycles after each burst's last beat, dense scenes
+take up to 2,860 cycles, because the next chunk's drain waits for the
+previous chunk's last response (section 5.6).
+
+It does not hold for spatially coherent input whose bins run in order or
+drift across the grid in short runs. Bin order with 4 to 64 pairs a bin
+takes up to 3,642 cycles a chunk (3,240 with 8 pairs a bin), and a mesh
+walk up to 3,021. In the mesh walk a primitive has ``t`` tiles, ``t``
+uniform in 1 to 12, a width uniform in 1 to ``min(t, 4)`` and a height of
+``ceil(t / width)``, and its tiles are the first ``t`` of that rectangle
+in raster order, centred on a tile (x, y) and kept inside the grid. After
+each primitive x and y each move by a uniform step of -2 to +2, and after
+every 200th primitive they jump to a random tile. The cause is given in
+the specification, section 11.
+
+For any input, each sorting pass ends within 4,112 cycles of its first
+read, because a lane of the crossbar that holds entries sends one within
+16 cycles (design review, section 4.2) and a bank's 512 pairs leave on
+its two lanes. A chunk's last pass therefore ends within about 8,300
+cycles of its first pass's first read. That read comes about 30 cycles
+after the chunk's close, or once the previous chunk's drain has issued
+its last read if that is later (section 3.2). This bound is derived, not
+measured.
 
 9. Port budgets
 ===============

@@ -27,8 +27,9 @@ chunk.
 2.1 Positions and buffers
 -------------------------
 
-A chunk position ``p`` (0 to 4,095) lives in bank ``p[11:9]`` at word
-``p[8:0]``. Each bank holds two 512-pair buffers: A in SRAMs 0 and 1 and B
+A chunk position ``p`` (0 to 4,095) lives at word ``p[8:0]`` of bank
+``p[11:9]``, except in the buffer that the last pass writes, where it lives
+in bank ``(p[11:9] + p[8:6] + p[5:3]) mod 8`` (section 2.4). Each bank holds two 512-pair buffers: A in SRAMs 0 and 1 and B
 in SRAMs 2 and 3, with even words in the first SRAM of a buffer and odd
 words in the second, at SRAM address ``word[8:1]``. A bank therefore reads
 or writes two pairs a cycle, one in each SRAM of a buffer.
@@ -47,7 +48,8 @@ A chunk goes through these steps.
    the position that its digit's running offset gives. The receiving
    banks write them into the other buffer and count the histogram of
    digit ``k + 1``.
-3. Drain: the pairs are read in position order, two a cycle, and coded.
+3. Drain: the pairs are read in position order, two a cycle, from the
+   banks that the last pass placed them in, and coded.
 
 Digit ``k`` is ``bin[k * RADIX_BITS +: RADIX_BITS]``, with bits above bit
 11 read as zero.
@@ -62,8 +64,8 @@ after the drain of the chunk that it holds has issued its last read, and
 the chunk sequencer keeps this state for both buffers. The first pass of
 a chunk waits until its write buffer is free.
 
-2.4 Stability
--------------
+2.4 Read order and placement
+----------------------------
 
 The offsets give each digit's positions to the banks in bank order, and
 each bank assigns its own positions in word order, so every pass is
@@ -74,6 +76,17 @@ last position of the digit in that bank. The result is the same, but
 banks that hold runs of equal digits then start at opposite ends of the
 destination range, which halves the demand on any one destination bank
 when the input is already in bin or mesh order.
+
+The last pass writes position ``p`` to bank ``(p[11:9] + p[8:6] + p[5:3])
+mod 8``, at word ``p[8:0]``. A run of equal digits from one source bank
+therefore moves to the next destination bank every eight positions, and
+no destination bank takes a whole run while the other banks idle. Only
+the drain reads that buffer, so the placement needs no change to the
+prefix step. The scatter queue applies it to the destination bank of a
+request as the request lane register is loaded, and the drain unit
+issues each read to the bank that holds its position. The first pass
+keeps ``p[11:9]``, because the next pass takes each bank's offsets as one
+range of positions.
 
 2.5 Offset table
 ----------------
@@ -362,9 +375,9 @@ cycle model's run with ``--seed 1`` that generates that document.
    ==================================== ============ ====== ========== ============= ======= ===== =======
    Model configuration                  Crossbar     Rounds LANE_DEPTH RECEIVE_DEPTH Minimum Mean  Maximum
    ==================================== ============ ====== ========== ============= ======= ===== =======
-   ``bank ports``                       requirements 1      8          8             2,908   2,937 2,951
-   ``bank ports, LANE_DEPTH 16, 2 rds`` requirements 2      16         8             2,742   2,751 2,771
-   ``baseline``                         built        1      8          16            2,740   2,752 2,761
+   ``bank ports``                       requirements 1      8          8             2,911   2,926 2,946
+   ``bank ports, LANE_DEPTH 16, 2 rds`` requirements 2      16         8             2,735   2,744 2,750
+   ``baseline``                         built        1      8          16            2,745   2,750 2,755
    ==================================== ============ ====== ========== ============= ======= ===== =======
 
 The requirements' crossbar meets the period in the model only with a
@@ -376,10 +389,8 @@ the scatter write past the 8-cycle bound of section 4. The two-round
 allocator was not synthesized, so its timing is an inference, not a
 measurement.
 
-The model does not carry the drain's stalls. On the RTL the testbench
-measures 2,849 cycles on the reference scene with the crossbar built
-(section 10), 98 cycles above the model and 49 above the limit, so the
-departure has not yet met the period that it was made for.
+The model does not carry the drain's stalls. The testbench's periods on
+the crossbar built are listed in section 10.
 
 6. Clocks and resets
 ====================
@@ -389,29 +400,32 @@ clock gate whose enable is ``clk_lite_en``, a generated clock of 2.0 ns
 with the edges 1, 2 and 5 of ``clk``, so it is synchronous, and paths
 between the two clocks are timed as single-cycle paths of ``clk``. Each
 reset pin feeds the D input of a two-flop synchronizer in its own
-domain, so that both assertion and release are synchronous, and every
-other register has a synchronous reset, because the ASAP7 scan flop has
-none.
+domain, whose first stage drives only its second stage, so that both
+assertion and release are synchronous. Every other register has a
+synchronous reset, because the ASAP7 scan flop has none.
 
-The resets are described in the interface document, section 7. The
-core reset that the units see is the synchronizer's output, held while
-the AXI4 master finishes its bursts. The hold is applied ahead of the
-synchronizer's second stage, so the core reset is a flop output and
-keeps the timing of the interface document, section 7.1. A second flop with the same input
-feeds the AXI4 master and the status, because the master's stall logic
-carries the reset on to clock-gate enables in the master and the delta
-coder. The lite reset clears only the registers of the lite domain.
+The resets are described in the interface document, section 7. Each
+domain's reset is a third register after its synchronizer, so it is a
+flop output however far it fans out. The loads that must act one cycle
+ahead of it take the synchronizer's output through their own logic. The
+core reset's input is the synchronizer's output held while the AXI4
+master finishes its bursts. The fill port's ready register and a copy of
+the core reset take the same input, so the port closes at the edge at
+which the core enters reset. The copy feeds the AXI4 master and the
+status, because the master's stall logic carries the reset on to
+clock-gate enables in the master and the delta coder. The lite reset
+clears only the registers of the lite domain.
 
 When both resets are asserted, the AXI4 master is cleared by a ``clk``
-register whose input is formed from the next values of both
-synchronizers: the core's first stage, and either lite stage, since the
-next ``lite_clk`` edge is not known in the ``clk`` domain. It therefore
-asserts no later than both synchronizer outputs are low, and an
-assertion checks that, and that the AXI4 handshakes are low then.
-Neither synchronizer output reaches a ``clk``-domain clock-gate enable or
-an output port of the ``clk`` domain through logic. The lite
-synchronizer's output still gates the lite port's handshakes and some
-enables of the lite registers, inside the lite domain.
+register whose input is formed from the next values of both resets: the
+core synchronizer's output, and either the lite synchronizer's output or
+the lite reset, since the next ``lite_clk`` edge is not known in the
+``clk`` domain. It therefore asserts no later than both resets are low,
+and an assertion checks that, and that the AXI4 handshakes are low then.
+Neither reset reaches a ``clk``-domain clock-gate enable or an output port
+of the ``clk`` domain through logic. The lite reset still gates the lite
+port's handshakes and some enables of the lite registers, inside the lite
+domain.
 
 7. Modes and scan
 =================
@@ -539,7 +553,7 @@ estimates.
    ============ ======= ================== ===========================
    RADIX_BITS   Passes  Bank cells         Chunk period, model
    ============ ======= ================== ===========================
-   6            2       30,195             2,740 to 2,761
+   6            2       30,195             2,745 to 2,755
    5            3       about 21,000       above 3,000
    4            3       about 16,000       3,042 to 3,096
    ============ ======= ================== ===========================
@@ -582,21 +596,31 @@ spine of 55.32 um and edge bands of 7.56 um, the top's die is 261.576 by
 ==============
 
 The chunk period was measured by the testbench on every workload, with
-beats offered every cycle and an AXI4 slave that is always ready
-(``signoff run --only lock,design,bench,mutants,coverage`` on the RTL
-of commit 1a36423). The figures are listed below against the cycle
-model's.
+beats offered every cycle and an AXI4 slave that is always ready and
+answers every burst at once (the bench runs of ``signoff run --only
+lock,design,bench`` on the RTL of section 2.4). Each figure is the worst
+period of the run. The figures are listed below against the cycle
+model's with seed 1, where the model has the workload.
 
 .. table:: Chunk period (cycles)
 
-   ================ ========== ============ ===============
-   Workload         Testbench  Cycle model  Limit
-   ================ ========== ============ ===============
-   reference scene  2,759      2,751        2,800
-   uniform bins     2,728      2,723        2,800
-   mesh order       2,780      2,794        2,800
-   bin order        3,375      3,306        2,800
-   ================ ========== ============ ===============
+   =================================== ========== ============ ===============
+   Workload                            Testbench  Cycle model  Limit
+   =================================== ========== ============ ===============
+   reference scene                     2,758      2,748        2,800
+   uniform bins                        2,727      2,732        2,800
+   mesh order                          2,749      2,793        2,800
+   bin order, 8 pairs a bin            3,240      3,230        2,800
+   bin runs, 4 to 64 pairs a bin       3,642                   2,800
+   dense, 64 consecutive bins          2,728                   2,800
+   mesh walk                           3,021                   2,800
+   =================================== ========== ============ ===============
+
+The bin runs take 4, 8, 16 and 64 pairs a bin and a mixed stream of those
+lengths, from bin 37 on. The mesh walk is the workload of the interface
+document, section 8, over four draws of eight chunks. Bin order, the bin
+runs and the mesh walk miss the limit, and the cause is given in section
+11.
 
 The first chunk has no drain beside it, and later chunks now take as
 long within the spread of their passes, because the drain keeps close
@@ -610,123 +634,72 @@ size list wrote at one beat a cycle before any run of the chunk.
 A lane credit leaves the crossbar one cycle after its entry, because the
 credit register sits at the spine's edge, far from the allocator (top
 placement run 01). That costs about 19 cycles a chunk.
-In bin order the first pass takes about 860 cycles, because the banks
-that read in one direction keep at most two destination banks busy.
 
-11. Rotated first pass
-======================
+11. Coherent input
+==================
 
-11.1 Read order
+11.1 Destination demand
+-----------------------
+
+A destination bank writes at most two pairs a cycle, one into each SRAM
+of its write buffer, so a pass keeps pace with the reads only while the
+sixteen pairs read in a cycle go to eight different banks. The offsets
+give each run of equal digits consecutive positions, so a bank that reads
+such a run sends all of it to one or two destination banks, and on
+coherent input the banks send in step to the same one or two.
+
+The last pass writes only for the drain, so its placement (section 2.4)
+spreads every run over the banks whatever the input. That meets the
+period on dense scenes, whose second digit takes one or two values, and
+takes about 75 cycles off the second pass in bin order. The first pass
+must keep positions in bank order for the second pass, so its demand is
+set by the read order alone.
+
+11.2 First pass
 ---------------
 
-The cycle model has a read order for the first pass that keeps every
-destination bank busy in bin order (model figures, section 5). It is not
-in the RTL. In the first pass every bank reads upwards, starting at the
-split word ``64 * (-b mod 8)`` of bank ``b`` (SRAM address
-``32 * (-b mod 8)``), up to its last word, then after one idle cycle from
-word 0 up to the split. Bank 0, and any bank whose write count does not
-exceed its split, reads as an ascending bank does today. The second pass
-reads as in section 2.4.
+In bin order every bank holds the same digit sequence. A bank reading
+upwards sends 64 pairs to destination bank 0, then 64 to bank 1, and so
+on, and a bank reading downwards starts at bank 7. A bank holds at most
+34 pairs that are read but not granted, so while the banks stay in step
+the banks reading in one direction keep at most two destination banks
+busy, and the first pass takes about 860 cycles. Bin runs of other
+lengths and first bins line the banks up in the same way.
 
-For stability the words from the split on take running offsets that
-start at the digit's first position in the bank plus the count of that
-digit below the split, and the words below the split start at the
-digit's first position. The fill writes every bank in word order, so
-the counts below the split are the digit histogram as it stands when the
-fill's writes reach the split word, and one capture of the histogram
-gives them. The later passes write in scatter order, which is why only
-the first pass is rotated.
+A rotated first pass, in which bank ``b`` reads from its split word
+``64 * (-b mod 8)`` to its last word and then from word 0 to the split,
+keeps all eight destination banks busy in bin order (model figures,
+section 5). Its words from the split on need the counts of their digit
+below the split, which a split register of ``DIGIT_COUNT`` entries
+captures from the histogram during the fill and which also keeps the
+first positions for the words below it. It was built and taken through
+the bank's flow, where it did not fit the bank. The figures are listed
+below against the one-end reads.
 
-The model's figures with seed 1 are listed below against the baseline.
+.. table:: Bank with the rotated first pass, flow of commit 7a7f803
 
-.. table:: Rotated first pass, cycle model
+   ============================== ================ ===================
+   Figure                         One-end reads    Rotated first pass
+   ============================== ================ ===================
+   Cells at synthesis             29,841           37,064
+   Offset table cells             7,410            13,592
+   Cells and SRAMs in the core    54% at freeze    63.3%
+   Scan flops                     4,233            5,021
+   ============================== ================ ===================
 
-   ================ ================ ================ ================ ================
-   Workload         Period, baseline Period, rotated  Busy, baseline   Busy, rotated
-   ================ ================ ================ ================ ================
-   reference scene  2,751            2,745            7.0              7.1
-   uniform bins     2,723            2,727            7.8              7.7
-   mesh order       2,794            2,757            6.1              6.7
-   bin order        3,306            2,708            2.4              8.0
-   ================ ================ ================ ================ ================
+The bank has four scan chains of at most 1,200 flops, 4,800 in all, so
+its 5,021 flops could not be stitched, and its global placement ended at
+a weighted congestion of 1.04. On the bench it gave 2,629 cycles in bin
+order and 2,733 in bin runs. A fifth chain would change the bank's ports
+and the block's scan ports.
 
-Periods are in cycles, and busy is the mean number of destination banks
-written in a cycle during the first pass.
-
-In bin order the first pass takes 265 cycles, one more than a pass
-without contention because of the idle cycle. Over seeds 1 to 8 the
-reference scene reads 2,745 to 2,760 cycles (2,740 to 2,761 in the
-baseline) and mesh order 2,740 to 2,802 (2,736 to 2,794). A split at
-``64 * b`` serves bin order as well but lines up the banks of mesh order
-and gives 2,837 cycles there. The testbench has read 103 cycles above
-the model in bin order (section 10), so a built bank would be expected
-near 2,810 cycles, which is still marginal.
-
-11.2 Bank cost
---------------
-
-The bank would need the items listed below. The cells are logic cells
-with clock gates before scan replacement, estimated from the offset
-table (7,410 cells for 768 bits with two lookups) and the digit
-histogram (7,294 cells for 640 counter bits with two increments).
-
-.. table:: Added bank logic for the rotated first pass (estimate)
-
-   ============================ ============================================================== ========
-   Item                         Contents                                                       Cells
-   ============================ ============================================================== ========
-   Split register               64 entries of 12 bits. Takes the histogram's counts (9 bits)   1,360
-                                at the split during the fill, then the digit's first position
-                                at the first LOAD, with a select on the low 9 bits.
-   Load arithmetic              For each of the six slots of a load beat: the split register's 1,150
-                                count (11-way select), the first position from the loaded last
-                                position for odd banks (the histogram's count through its
-                                readout select), one subtraction and one addition.
-   Copy at the wrap             A select ahead of the load input of each of the 768 offset     770
-                                bits, so that the offsets below the split replace the table in
-                                the idle cycle.
-   Read address and control     Start at the split, wrap, stop below the split, first pass     130
-                                ascending, capture and rotation flags, the segment flag along
-                                the two read stages.
-   Total                                                                                       3,410
-   ============================ ============================================================== ========
-
-The copy is made in the idle cycle, when no lookup updates the table,
-so it joins the load's priority and stays off the lookup path (the
-bank's setup path today). The SRAM ports are unchanged: in every cycle
-of a pass both SRAMs of the read buffer are read once at the same
-address or not at all, the two SRAMs of the other buffer are written
-once each from their receive queues, and no drain or fill runs during a
-pass. The model checks the read side in every cycle.
-
-The 783 added flops become scan flops of 0.36 um2 and the other cells
-average 0.094 um2 in the placed bank, so the addition is about 530 um2.
-With the cell and SRAM area of 5,425 um2 the fixed outline of 101.928
-by 102.060 um would be at about 60% utilization, against 54% at
-freeze, and the bank would have about 33,600 cells against about
-30,200. Holding 54% would take a die of about 107 by 107 um, which the
-top's fixed outline does not allow. The rotated first pass therefore
-does not fit the bank's limits.
-
-Two streams a bank over the halves of its buffer (half streams in the
-model figures) would cost more and gain less. They need a second
-running-offset table with its own lookup, a half histogram counted on
-every write with two increments, and a read address for each SRAM,
-about 12,000 to 14,000 cells, and bin order still keeps only 4.5
-destination banks busy, for a first pass of 474 cycles and a period of
-2,925.
-
-11.3 Bound with the present bank
---------------------------------
-
-With 2,103 cycles of fixed schedule and a second pass of 340 cycles,
-2,800 cycles leave 357 for the first pass of a bin-order chunk, so at
-least six destination banks must be busy on average. Banks that read
-from one end of their buffer send runs of 64 pairs to one destination
-bank, against at most 34 pairs read but not granted in a bank, so each
-direction keeps at most two destination banks busy. While the banks
-stay in step, as the allocator keeps them, that bounds the first pass
-at 520 cycles and the period at about 2,960 (model figures, section 4),
-and the model gives 863 and 3,306. Any other read order needs, for stability, the counts of
-every digit below its split and a second set of 64 starting offsets,
-which is the split register above.
+On the mesh walk a bank sends for tens of cycles to the one destination
+bank that the walk's column selects, and the eight banks stand at eight
+unrelated points of the walk. Taken as eight random choices among eight
+banks, they keep about 5.3 destination banks busy (8 * (1 - (7/8)^8)),
+which gives a first pass near 390 cycles against 264 without contention.
+This is an estimate, not a model figure, and the rotated first pass gave
+the walk 3,005 cycles on the bench. Keeping more destination banks busy
+needs more than one read stream a bank, each with its own running-offset
+table of about 7,400 cells (section 9.1), which the fixed bank outline of
+section 9.2 does not hold.

@@ -744,7 +744,8 @@ def figures_document(seed, rows, spread, mesh_spread, sweep):
     lines += heading("2. Pass figures", "=")
     lines += paragraph(
         f"Every workload is one chunk of {CHUNK_PAIRS:,} pairs with seed {seed}. The "
-        "baseline is the specification's design: odd banks reading downwards, "
+        "baseline is the specification's design: odd banks reading downwards, a "
+        "last pass that spreads its positions over the banks, "
         "``LANE_DEPTH`` 8, ``SCATTER_DEPTH`` 16, ``RECEIVE_DEPTH`` 16 and one "
         "allocator round whose destinations are the sixteen receive queues, two "
         "ports each, port j serving lane j of every bank. One plane lets either port "

@@ -70,4 +70,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    release bank     GDS, SIGNOFF PASS     +8.3      0          +10.8    0        0     4,514         release_1_0.rst
    release tree     tree, repaired        -45.3     -206       +9.0     n/a      n/a   n/a           release_1_0.rst
    release route    global route          -111.0    -11,639    n/a      0        n/a   n/a           release_1_0.rst
+   bank place 03    scan stitch, stopped  n/a       n/a        n/a      n/a      n/a   6,308         rtl_coherent_01.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

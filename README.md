@@ -26,18 +26,32 @@ runs/runs.rst.
 
 ## Status
 
-The design is not signed off. At both levels everything that sign-off
-judges passes except one goal of the top: the chunk period in bin order
-(3,376 cycles against 2,800), listed with its bound and cause below
-after three attempts. The bank reads **SIGNOFF PASS** and the top
-**SIGNOFF OPEN** on that goal alone; flat timing across both levels,
-the scan shift simulation and the layout targets pass on the final
-databases. The receive queues' use of 14 of their 16 entries stays a
-listed review finding. No release has been made: `make signoff` from a
-clean checkout (runs/release_1_0.rst) rebuilt and signed off the bank
-and has taken the top through its clock tree and global route; it was
-in the top's detailed route when this was written, and goes on from
-its last finished stage.
+The design is not signed off. The RTL changed in commit 8f6292f: the
+last sorting pass spreads each run of equal digits over the banks
+(specification, section 2.4), and each reset synchronizer's first stage
+now drives only its second, with the core and lite resets as third
+registers (specification, section 6; interface, section 7). On this RTL
+the testbench's 12 runs, coverage and mutants pass, and the chunk period
+is met on the reference scene, uniform bins, mesh order and dense scenes
+but missed in bin order (3,240 cycles), in bin runs of 4 to 64 pairs a
+bin (3,642) and on a mesh walk (3,021), against 2,800. These three stay
+listed in signoff/pending with their cause (specification, section 11).
+A rotated first pass met bin order at 2,629 cycles but did not fit the
+bank: its split register brought the bank to 5,021 scan flops against
+four chains of 1,200 and to 63.3% of the frozen core, and the bank's flow
+stopped at scan stitching (commit 7a7f803, runs/rtl_coherent_01.rst).
+
+No layout of the RTL of commit 8f6292f has been made. The layout figures
+below, and the sign-off verdicts they give, are of the previous RTL
+(commit 5d12de3): there the bank read **SIGNOFF PASS** and the top
+**SIGNOFF OPEN** on the bin-order goal alone, with flat timing, the scan
+shift simulation and the layout targets passing. The bank's change is
+one adder at the request lane register, and the top's one adder in the
+drain unit and the reset registers, so both levels need a new layout
+and sign-off. The release run of runs/release_1_0.rst was of the
+previous RTL, was stopped in the top's first timing ECO, and will not be
+finished. The receive queues' use of 14 of their 16 entries stays a
+listed review finding.
 
 The top's final database is run top ECO 09 (runs/compactor_eco_08.rst,
 flow of commit 0b90841): the routed top of run top route 03, the M8 and
@@ -102,31 +116,33 @@ sessions (top ECO 05), and the bank's derated view (top ECO 06). The
 drain path was reworked so that the chunk period meets 2,800 cycles on
 the reference scene, on uniform bins and in mesh order.
 
-The targets against the measured results are listed below. The bank's
-figures, bench, mutants and coverage included, come from the sign-off of
-run bank route 05 (commit 66e9944). The top's figures, bench, mutants
-and coverage included, come from the full sign-off of run top ECO 09
-(flow of commit 0b90841, RTL unchanged since commit 5d12de3), except
-where a row names an earlier run of the same lineage: top tree 17
+The targets against the measured results are listed below. The bench,
+coverage, mutant and chunk-period figures come from the RTL of commit
+8f6292f (`make test`, and the bench with a fixed response latency where a
+row says so). The layout figures are of the RTL of commit 5d12de3: the
+bank's from the sign-off of run bank route 05 (commit 66e9944), the
+top's from the full sign-off of run top ECO 09 (flow of commit 0b90841),
+except where a row names an earlier run of the same lineage: top tree 17
 (flow of commit fb6566e on the synthesis of commit c8e4fe9) and top
-route 03 (routing flow of commit 1c8fb7c). The SRAM has a typical view only, so every figure that times
-or feeds it is an estimate.
+route 03 (routing flow of commit 1c8fb7c). The SRAM has a typical view
+only, so every figure that times or feeds it is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Testbench runs | all pass | top 12 of 12, bank 5 of 5 | top ECO 09 and bank route 05 sign-off |
-| Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.85% | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 100%; top 100% and 95% | mutants |
-| Chunk period, reference scene | at most 2,800 cycles | 2,771 | bench `workload` |
-| Chunk period, uniform bins | at most 2,800 cycles | 2,731 | bench `uniform` |
-| Chunk period, mesh order | at most 2,800 cycles | 2,744 | bench `mesh` |
-| Chunk period, bin order | at most 2,800 cycles | 3,376 (open) | bench `binorder` |
-| Chunk period, mesh walk | at most 2,800 cycles | 3,056 (open), four draws of eight chunks, worst of a draw 2,929 to 3,056 | bench `mesh,then=walk`, RTL of 5d12de3 |
-| Chunk period, dense scenes | at most 2,800 cycles | 2,921 (open), eight chunks each in 64 consecutive bins | bench `uniform,then=dense`, RTL of 5d12de3 |
-| Chunk period, bin order with runs | at most 2,800 cycles | 3,658 (open); 3,171, 3,455, 3,595 and 3,004 at 4, 8, 16 and 64 pairs a bin, 3,120 to 3,658 with drawn run lengths | bench `binorder,then=bin_runs`, RTL of 5d12de3 |
+| Testbench runs | all pass | top 12 of 12, bank 5 of 5 | `make test` on commit 8f6292f (RTL) |
+| Coverage, lines and branches | 90% | bank 100% and 100%, top 100% and 99.85% | `make test` on commit 8f6292f |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 95% | `make test` on commit 8f6292f; the bank's own draw (96.7% and 100%) is of bank route 05 |
+| Chunk period, reference scene | at most 2,800 cycles | 2,758 | bench `workload`, RTL of 8f6292f |
+| Chunk period, uniform bins | at most 2,800 cycles | 2,727 | bench `uniform`, RTL of 8f6292f |
+| Chunk period, mesh order | at most 2,800 cycles | 2,749 | bench `mesh`, RTL of 8f6292f |
+| Chunk period, dense scenes | at most 2,800 cycles | 2,728, eight chunks each in 64 consecutive bins (2,921 on the RTL of 5d12de3) | bench `uniform,then=dense`, RTL of 8f6292f |
+| Chunk period, bin order | at most 2,800 cycles | 3,240 (open) | bench `binorder`, RTL of 8f6292f |
+| Chunk period, bin order with runs | at most 2,800 cycles | 3,642 (open), 4, 8, 16 and 64 pairs a bin and drawn run lengths from bin 37 | bench `binorder,then=bin_runs`, RTL of 8f6292f |
+| Chunk period, mesh walk | at most 2,800 cycles | 3,021 (open), four draws of eight chunks | bench `mesh,then=walk`, RTL of 8f6292f |
+| Chunk period against write-response latency | at most 2,800 cycles | met with every burst answered within 60 cycles of its last beat; dense scenes 2,860 at 70 | bench with `+response_latency=N`, RTL of 8f6292f, outside sign-off |
 | Bench on the netlists, resets from random starts | all pass | the 12 top runs, the three reset runs among them, pass on the synthesized and the final netlist of run top ECO 09, each from three random starts and from all ones | top ECO 09 sign-off (gatesim) |
-| Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency` |
-| Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 5d12de3 (the final RTL) |
+| Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency`, RTL of 8f6292f |
+| Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 5d12de3, not repeated on 8f6292f |
 | Bank setup slack, SS, extracted | at least 0 | +8.3 ps | bank route 05 |
 | Bank hold slack, FF, extracted | at least 0 | +10.8 ps | bank route 05 |
 | Bank slew | at most 320 ps | no pin over (worst 289.5 ps) | bank route 05 |
@@ -155,7 +171,7 @@ and `make views-tests`).
 | Check | Command | Result |
 |---|---|---|
 | Scan shift through every chain | `make scan-shift` | passes on the top's final netlist of run top ECO 09 with the bank's of run bank route 05 (52 chains, 53,554 flops), and on the bank's final netlist of run bank route 05 alone (4 chains, 4,233 flops) |
-| Four-state reset at power-up and at reset entries in traffic with a first stage that resolves late, no control output unknown and no handshake in reset | `make four-state` | fails on the present RTL, where the core synchronizer's first stage reaches fill_ready and the AXI4 master's clear directly (fill_ready and axi_wstrb unknown at a core reset entry); the power-up run passes (in CI) |
+| Four-state reset at power-up and at reset entries in traffic with a first stage that resolves late, no control output unknown and no handshake in reset | `make four-state` | passes on the RTL of commit 8f6292f in both lite phases (`make test`, 45 s); on the RTL of 5d12de3, whose core synchronizer's first stage reached fill_ready and the AXI4 master's clear through logic, it failed (fill_ready and axi_wstrb unknown at a core reset entry) |
 | Drain read latency of the corner banks, at most 6 cycles | `make drain-latency` | passes on the final RTL (last changed in commit 5d12de3), outside CI, in 16 minutes; shown failing once on a return seen two cycles late (7 cycles), in a run not kept as a test |
 | Layout targets | `make check-targets` | passes on the final databases of runs top ECO 09 and bank route 05 (bank SLVT 1.1%, routed utilization 59.4% reported; top SLVT 4.5% of 102,138 cells, channels 1.62 um, mesh of 156 M8 and 96 M9 straps) |
 | Flat timing across both levels | `make flat-timing` | passes on runs top ECO 09 and bank route 05: func setup +7.9 ps at SS, hold +4.8 ps at FF; shift hold +5.0 ps at FF, +11.5 ps at SS |
@@ -200,8 +216,10 @@ core must then leave reset without the abandoned responses.
 
 Open, besides the rows of signoff/pending:
 
-- no release: `make signoff` from a clean checkout has not ended
-  (runs/release_1_0.rst: bank signed off, top in detailed routing), and
+- no release: `make signoff` from a clean checkout of the previous RTL
+  (runs/release_1_0.rst) signed off the bank and took the top through
+  detailed routing to its first timing ECO, where it was stopped, and
+  the RTL has changed since; and
   the top's ECO rule (flow/compactor.mk, four timing ECOs around the
   grid ECO, now one stage a round) has not run from end to end; the
   final database was built stage by stage with the scripts of the
@@ -221,18 +239,20 @@ Open, besides the rows of signoff/pending:
   hold paths between them that repair fixes only with many buffers; the
   trunk from the clock pin still carries three wire buffers and eight
   delay buffers ahead of the register tree;
-- one mutant that survives the top's bench (commit 1b96048, and again
-  on commit e374483): a receive queue's store condition
-  (rtl/receive_queue.sv:74), which only
-  rewrites a free or departing entry and so changes no output. The
-  both-resets gate on axi_bready (rtl/compactor.sv:432) is now caught
-  by the lite reset run, where the core reset asserted inside the lite
-  reset finds axi_bready high in the first cycle with both
-  synchronizers in reset. The two-grant compare of one receive
-  queue's eligibility, which changes only timing, is now caught: the
-  mesh run holds the reference scene of seed 33 to 2,767 cycles (2,760
-  as specified with the registered fill port, 2,759 before it, and 2,775
-  with that mutant before it);
+- two mutants that survive the top's bench on commit 8f6292f: a
+  receive queue's store condition (rtl/receive_queue.sv:74), which only
+  rewrites a free or departing entry and so changes no output, and the
+  two-grant compare of receive queue 10's eligibility
+  (rtl/crossbar_allocator.sv:110, bit 0 of its count inverted). The
+  second changes only when the queue opens and fires the allocator's own
+  count assertion, which the mutant draw, made on the synthesized logic,
+  does not carry. On the RTL of 5d12de3 the mesh run's reference scene of
+  seed 33 held it to 2,767 cycles (2,759 as specified, 2,775 with the
+  mutant); on commit 8f6292f that scene reads 2,752 as specified, and the
+  limit has not been set again. The both-resets gate on axi_bready
+  (rtl/compactor.sv) is caught by the lite reset run, where the core
+  reset asserted inside the lite reset finds axi_bready high in the
+  first cycle with both domains in reset;
 - one mutant that survives the bank's own draw (commit e374483): the
   scatter queue's pending flag without request lane 0
   (rtl/scatter_queue.sv:143). The bank's busy then falls one cycle
@@ -256,16 +276,18 @@ Open, besides the rows of signoff/pending:
 - the receive queues use at most 14 of their 16 entries (design review,
   X3), shown by tests/test_crossbar_review.py, which fails and stays in
   as a listed miss;
-- the bin-order chunk period: with banks that read from one end of
-  their buffer, runs of 64 pairs to one destination bank against at most
-  34 pairs in flight in a bank keep at most four destination banks busy,
-  so while the banks stay in step the model bounds the first pass at
-  520 cycles (it gives 863) and the period at about 2,960, while 2,800
-  needs at least six banks busy on average. A rotated first pass keeps
-  all eight busy and gives 2,708 cycles in the model (specification,
-  section 11), but its split register and offset copy add about 3,400
-  cells and 530 um2, about 60% utilization in the fixed bank outline
-  against 54%, so it is not built;
+- the chunk period in bin order (3,240 cycles), in bin runs (3,642) and on
+  the mesh walk (3,021): in the first pass the banks send runs of equal
+  digits in step to the same one or two destination banks, and the first
+  pass must keep positions in bank order for the second. A rotated first
+  pass met bin order but its split register did not fit the bank's four
+  scan chains or its frozen core, and the mesh walk would need a second
+  read stream and offset table in every bank (specification, section 11);
+- a new layout of both levels on the RTL of commit 8f6292f, with their
+  sign-off and flat timing;
+- the drain latency run (`make drain-latency`) has not been repeated on
+  the drain unit of commit 8f6292f, whose command register now takes the
+  spread bank of each position;
 - one branch of the chunk sequencer (the coded-size arm of the written
   byte count) that no sequence can reach, since a chunk's drain starts
   only after the previous chunk's last response.
