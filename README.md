@@ -53,7 +53,7 @@ previous RTL, was stopped in the top's first timing ECO, and will not be
 finished. The receive queues' use of 14 of their 16 entries stays a
 listed review finding.
 
-The top's final database is run top ECO 09 (runs/compactor_eco_08.rst,
+The top's last database, of the previous RTL, is run top ECO 09 (runs/compactor_eco_08.rst,
 flow of commit 0b90841): the routed top of run top route 03, the M8 and
 M9 grid ECO with the spine's M5 straps to its east edge (2,569 freed
 nets routed again with no violation), and timing ECOs on the
