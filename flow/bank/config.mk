@@ -108,6 +108,11 @@ export HOLD_SLACK_MARGIN      = 15
 export ECO_SWAP_MARGIN        = 5
 export ECO_SETUP_MARGIN       = 80
 export ECO_SLEW_MARGIN        = 30
+
+# Design repair runs on the extraction even when setup is met, since the
+# routed bank of commit 8f6292f had six pins of one histogram net up to
+# 2.4 ps over the slew limit with setup met after the swaps.
+export ECO_DESIGN_REPAIR      = 1
 export ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -176,7 +176,8 @@ set repair 1
 if {[info exists ::env(ECO_REPAIR)]} {
   set repair $::env(ECO_REPAIR)
 }
-if {!$repair || ($setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports])} {
+set design_forced [expr {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR)}]
+if {!$repair || ($setup_slack >= 0 && $hold_slack >= 0 && ![llength $ports] && !$design_forced)} {
   if {$repair} {
     puts "ECO: timing met, no net is routed again"
   } else {
