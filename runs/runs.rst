@@ -71,4 +71,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    release tree     tree, repaired        -45.3     -206       +9.0     n/a      n/a   n/a           release_1_0.rst
    release route    global route          -111.0    -11,639    n/a      0        n/a   n/a           release_1_0.rst
    bank place 03    scan stitch, stopped  n/a       n/a        n/a      n/a      n/a   6,308         rtl_coherent_01.rst
+   bank route 06    GDS, full sign-off    +9.6      0          +12.6    0        0     4,579         bank_route_06.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

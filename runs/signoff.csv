@@ -1,6 +1,6 @@
 name,figure,value
-bank,bench_binorder_chunk_cycles,3376
-bank,bench_chunk_cycles,2771
+bank,bench_binorder_chunk_cycles,3240
+bank,bench_chunk_cycles,2758
 bank,bench_scatter_bank0_cycles,8
 bank,bench_scatter_bank3_cycles,8
 bank,bench_scatter_bank4_cycles,8
@@ -8,18 +8,18 @@ bank,bench_scatter_bank7_cycles,8
 bank,bench_scatter_cycles,8
 bank,bench_single_bin_chunk_cycles,2628
 bank,bench_single_pair_cycles,88
-bank,cell_area_um2,4514.35
+bank,cell_area_um2,4586.17
 bank,core_area_um2,9963.83
 bank,die_area_um2,10402.8
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.010804
+bank,hold_slack_ns,0.012644
 bank,period_ns,1
-bank,power_mw,29.3433
-bank,setup_slack_ns,0.008286
-bank,synth_cells,29841
+bank,power_mw,29.5136
+bank,setup_slack_ns,0.01058
+bank,synth_cells,30554
 bank,timed_endpoints,18516
-bank,wire_length_um,246151
+bank,wire_length_um,246248
 compactor,bench_bin_runs_chunk_cycles,3658
 compactor,bench_bin_runs_k16_chunk_cycles,3595
 compactor,bench_bin_runs_k4_chunk_cycles,3171

@@ -41,14 +41,21 @@ bank: its split register brought the bank to 5,021 scan flops against
 four chains of 1,200 and to 63.3% of the frozen core, and the bank's flow
 stopped at scan stitching (commit 7a7f803, runs/rtl_coherent_01.rst).
 
-No layout of the RTL of commit 8f6292f has been made. The layout figures
-below, and the sign-off verdicts they give, are of the previous RTL
-(commit 5d12de3): there the bank read **SIGNOFF PASS** and the top
-**SIGNOFF OPEN** on the bin-order goal alone, with flat timing, the scan
-shift simulation and the layout targets passing. The bank's change is
-one adder at the request lane register, and the top's one adder in the
-drain unit and the reset registers, so both levels need a new layout
-and sign-off. The release run of runs/release_1_0.rst was of the
+The bank has been laid out on this RTL (run bank route 06,
+runs/bank_route_06.rst, flow of commit 47aa6b0): `signoff run
+signoff/bank.toml --record` reads **SIGNOFF PASS bank: 28 passed**, with
+setup +10.6 ps at SS, hold +12.6 ps at FF, worst slew 223.9 ps and a
+static drop of 0.376% (estimate). Its first sign-off had failed on six
+pins up to 2.4 ps over the slew limit, which the timing ECO now repairs.
+
+No layout of the top on the RTL of commit 8f6292f has been made, so
+flat timing, the scan shift simulation and the top's sign-off have not
+run on it. The top's layout figures below, and the bank's where a row
+names run bank route 05, are of the previous RTL (commit 5d12de3): there
+the bank read **SIGNOFF PASS** and the top **SIGNOFF OPEN** on the
+bin-order goal alone, with flat timing, the scan shift simulation and
+the layout targets passing. The top's change is one adder in the drain
+unit and the reset registers, but it needs a new layout on the new bank. The release run of runs/release_1_0.rst was of the
 previous RTL, was stopped in the top's first timing ECO, and will not be
 finished. The receive queues' use of 14 of their 16 entries stays a
 listed review finding.
@@ -119,9 +126,10 @@ the reference scene, on uniform bins and in mesh order.
 The targets against the measured results are listed below. The bench,
 coverage, mutant and chunk-period figures come from the RTL of commit
 8f6292f (`make test`, and the bench with a fixed response latency where a
-row says so). The layout figures are of the RTL of commit 5d12de3: the
-bank's from the sign-off of run bank route 05 (commit 66e9944), the
-top's from the full sign-off of run top ECO 09 (flow of commit 0b90841),
+row says so). The bank's layout figures are of run bank route 06 on the RTL of
+commit 8f6292f where a row names it, and otherwise, like the top's, of
+the RTL of commit 5d12de3: the bank's from the sign-off of run bank
+route 05 (commit 66e9944), the top's from the full sign-off of run top ECO 09 (flow of commit 0b90841),
 except where a row names an earlier run of the same lineage: top tree 17
 (flow of commit fb6566e on the synthesis of commit c8e4fe9) and top
 route 03 (routing flow of commit 1c8fb7c). The SRAM has a typical view
@@ -143,15 +151,15 @@ only, so every figure that times or feeds it is an estimate.
 | Bench on the netlists, resets from random starts | all pass | the 12 top runs, the three reset runs among them, pass on the synthesized and the final netlist of run top ECO 09, each from three random starts and from all ones | top ECO 09 sign-off (gatesim) |
 | Scatter latency, corner banks | at most 8 cycles | 8 for banks 0, 3, 4 and 7 | bench `latency`, RTL of 8f6292f |
 | Drain latency, corner banks | at most 6 cycles | 5 for banks 0, 3, 4 and 7 | `make drain-latency`, RTL of 5d12de3, not repeated on 8f6292f |
-| Bank setup slack, SS, extracted | at least 0 | +8.3 ps | bank route 05 |
-| Bank hold slack, FF, extracted | at least 0 | +10.8 ps | bank route 05 |
-| Bank slew | at most 320 ps | no pin over (worst 289.5 ps) | bank route 05 |
-| Bank static drop | at most 0.4% | 0.376% (estimate) | bank route 05 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank route 05 |
-| Bank power, sustained workload, TT | none set | 29.3 mW, 100% of 118,213 pins annotated from the workload run (estimate) | bank route 05 |
+| Bank setup slack, SS, extracted | at least 0 | +10.6 ps | bank route 06 |
+| Bank hold slack, FF, extracted | at least 0 | +12.6 ps | bank route 06 |
+| Bank slew | at most 320 ps | no pin over (worst 223.9 ps) | bank route 06 |
+| Bank static drop | at most 0.4% | 0.376% (estimate) | bank route 06 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank route 06 |
+| Bank power, sustained workload, TT | none set | 29.5 mW (estimate) | bank route 06 |
 | Top power, sustained workload, TT | none set | 258.4 mW with the eight banks at the 29.3 mW of the bank's own run, 100% of 368,984 pins annotated from the workload run, without glitch power (estimate) | top ECO 09 sign-off |
 | Bank utilization | 54% at freeze | 53.8% of the frozen core placed (run 04); 59.4% routed, SRAMs included (run 05) | check_targets.py, bank route 04 and 05 |
-| Bank cells | about 21,000 | 29,841 at synthesis | bank route 05 |
+| Bank cells | about 21,000 | 30,554 at synthesis, 33,731 placed | bank route 06 |
 | Top cells | at most 1.5 times 166,000 | 80,754 at synthesis, 72,534 mapped without buffers and ties | top ECO 09 sign-off |
 | Top setup after the tree | at least 0 | -49.1 ps on 18 endpoints after repair, at placement parasitics, on the tree that the final top carries (closed after routing by the timing ECOs) | top tree 17 |
 | Top setup and hold, routed | at least 0 | +5.9 ps at SS and +4.9 ps at FF after four timing ECOs (estimate) | top ECO 09 sign-off |
@@ -283,8 +291,9 @@ Open, besides the rows of signoff/pending:
   pass met bin order but its split register did not fit the bank's four
   scan chains or its frozen core, and the mesh walk would need a second
   read stream and offset table in every bank (specification, section 11);
-- a new layout of both levels on the RTL of commit 8f6292f, with their
-  sign-off and flat timing;
+- a new layout of the top on the RTL of commit 8f6292f and run bank
+  route 06, with its sign-off, flat timing and the scan shift
+  simulation;
 - the drain latency run (`make drain-latency`) has not been repeated on
   the drain unit of commit 8f6292f, whose command register now takes the
   spread bank of each position;
