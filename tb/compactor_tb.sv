@@ -1625,23 +1625,27 @@ module compactor_tb;
     print_periods(scene == "workload" ? "chunk_cycles" : {scene, "_chunk_cycles"});
   endtask
 
-  // Among 60 drawn reference scenes and 30 mesh scenes, the reference scene
-  // of seed 33 was the one whose chunk period moved most with the eligibility
-  // thresholds of the receive queues (specification, section 5), measured
-  // before the drain path was reworked. A threshold change alters no output
-  // and only this period shows it. On the reworked drain path the scene reads
-  // 2,759 cycles as specified and 2,775 with bit 0 of queue 2's count inverted
-  // in the two-grant compare, so the limit is set midway between them.
-  localparam int THRESHOLD_SCENE_SEED  = 33;
-  localparam int THRESHOLD_SCENE_LIMIT = 2767;
+  // A change of the eligibility thresholds of the receive queues
+  // (specification, section 5) alters no output, and only a chunk period
+  // shows it. Of the reference scenes of seeds 1 to 720, each drawn after
+  // the mesh run, the scene of seed 363 is the one whose period moves most
+  // when bit 0 of receive queue 10's count is inverted in the two-grant
+  // compare of the synthesized logic: 2,769 cycles as specified and 2,798
+  // with that change. The limit lies midway between them.
+  localparam int THRESHOLD_SCENE_SEED  = 363;
+  localparam int THRESHOLD_SCENE_LIMIT = 2783;
 
   task automatic test_threshold_scene();
     pair_t  pairs[$];
     int     next_id;
+    int     scene_seed;
     int     first;
     longint largest;
 
-    seed_scene(THRESHOLD_SCENE_SEED);
+    // +threshold_seed draws another scene, for the search that chose the seed
+    if (!$value$plusargs("threshold_seed=%d", scene_seed))
+      scene_seed = THRESHOLD_SCENE_SEED;
+    seed_scene(scene_seed);
     next_id = scene_range(0, (1 << ID_BITS) - 1);
     reference_scene(pairs, 5 * CHUNK_PAIRS, next_id);
     first = chunks.size();
