@@ -124,7 +124,7 @@ $(COMPACTOR_RESULTS)/3_4_detail_place.odb: $(COMPACTOR_RESULTS)/3_3_repair.odb $
 # ----------------------------------------------------------------------------
 
 COMPACTOR_TREE_HOOKS  := $(call src,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl)
-COMPACTOR_ROUTE_HOOKS := $(call src,flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl)
+COMPACTOR_ROUTE_HOOKS := $(call src,flow/scripts/grt_pre.tcl flow/scripts/sdc_after_tree.tcl flow/compactor/grt_pre.tcl)
 
 compactor-cts: $(COMPACTOR_RESULTS)/4_1_cts.odb
 compactor-route: $(COMPACTOR_RESULTS)/5_2_route.odb
@@ -137,8 +137,9 @@ $(COMPACTOR_RESULTS)/3_place.odb: $(COMPACTOR_RESULTS)/3_4_detail_place.odb
 $(COMPACTOR_RESULTS)/4_1_cts.odb: $(COMPACTOR_RESULTS)/3_place.odb $(COMPACTOR_TREE_HOOKS)
 	$(COMPACTOR_ORFS) do-4_1_cts do-4_cts
 
+# The top's own hook sources the shared one and routes resistance-aware.
 $(COMPACTOR_RESULTS)/5_1_grt.odb: $(COMPACTOR_RESULTS)/4_1_cts.odb $(COMPACTOR_ROUTE_HOOKS)
-	$(COMPACTOR_ORFS) do-5_1_grt
+	$(COMPACTOR_ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/compactor/grt_pre.tcl
 
 $(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
 	$(COMPACTOR_ORFS) do-5_2_route
