@@ -72,4 +72,8 @@ and sign-off's DRC deck found none in the bank's GDS.
    release route    global route          -111.0    -11,639    n/a      0        n/a   n/a           release_1_0.rst
    bank place 03    scan stitch, stopped  n/a       n/a        n/a      n/a      n/a   6,308         rtl_coherent_01.rst
    bank route 06    GDS, full sign-off    +9.6      0          +12.6    0        0     4,579         bank_route_06.rst
+   top place 08     detailed placement    +0.1      0          -4.1     n/a      n/a   n/a           compactor_route_04.rst
+   top tree 18      tree, repaired        -10.0     -42        +8.3     n/a      n/a   n/a           compactor_route_04.rst
+   top route 04     global route, stock   -337.5    -52,671    n/a      0        n/a   n/a           compactor_route_04.rst
+   top route 04     global route, trial   -19.0     -343       -4.3     0        n/a   n/a           compactor_route_04.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -218,11 +218,9 @@ export GDS_ALLOW_EMPTY = fakeram7_256x32
 # since a full pass over the spine takes most of an hour.
 export TNS_END_PERCENT = 20
 
-# Tree 17 met hold after the tree's repair (+9.4 ps at placement
-# parasitics) and missed setup only on scan outputs of the north banks,
-# whose fix is a change of chain order that repair cannot make. Repair on
-# global-route parasitics is therefore left out, and the routed database's
-# ECO stage repairs on extracted parasitics.
+# Repair on global-route parasitics is turned on by the top's own
+# global-route hook (flow/compactor/grt_pre.tcl), which gives the reason.
+# No other stage of the top reads this variable.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Global-route capacity by layer. The stock 0.25 on every layer left tree

@@ -15,3 +15,11 @@ source $::env(BANK_SCRIPTS)/grt_pre.tcl
 # global_route.tcl reads this variable after this hook and then routes with
 # -resistance_aware, which moves the timing-critical nets to the upper layers.
 set ::env(ENABLE_RESISTANCE_AWARE) 1
+
+# Repair on the global route's parasitics. With the layers assigned by
+# resistance, the misses left are paths that repair can mend: on the tree
+# of run top route 04 the route read -19.0 ps at SS, and the flow's repair
+# on its parasitics took that to +7.1 ps in 29 minutes, with 37 buffers for
+# setup, 107 cells resized and 615 hold buffers. The flow's global_route.tcl
+# reads this variable after this hook.
+set ::env(SKIP_INCREMENTAL_REPAIR) 0

@@ -1,0 +1,174 @@
+.. ===========================================================================
+.. compactor_route_04.rst : the top on the RTL of commit 8f6292f, to global route
+.. ===========================================================================
+
+=====================================================================
+Compactor top level: route 04 (RTL of commit 8f6292f, bank route 06)
+=====================================================================
+
+Run top route 04 lays out the top on the RTL of commit 8f6292f, with the
+views of the bank of run bank route 06. It runs the committed flow from
+the bank views to the global route, stage by stage through make, in a
+build folder of its own under /var/cache (linked as build/), 14 threads a
+stage. Its placement and tree are runs top place 08 and top tree 18 of
+the run table. This record covers the stages up to global routing; the
+detailed route, the timing ECOs and the sign-off have not run.
+
+1. The run
+==========
+
+.. table:: Invocations
+
+   ===================== ============ =============================================
+   Started (UTC)         Commit       What it did
+   ===================== ============ =============================================
+   2026-12-26 22:27      62785ee      the bank's slow view and abstract; cut by the
+                                      end of the working session while it wrote
+                                      the fast view
+   2026-12-26 23:04      62785ee      the fast and typical views, then synthesis to
+                                      the global route; stopped in the detailed
+                                      route (section 4)
+   2026-12-27 03:05      8601043      the global route again with the top's own
+                                      hook (section 5); the stages before it were
+                                      not redone, since none of their inputs changed
+   ===================== ============ =============================================
+
+The fast view of the first invocation had been written without its hold
+table (``bank_fast_hold.txt`` empty, its min-arc step cut), so it was
+removed by hand and written again before synthesis.
+
+.. table:: Stages of the second invocation (UTC)
+
+   ================================ ============ ==================
+   Stage                            Ended        Took
+   ================================ ============ ==================
+   bank views, fast and typical     23:06        2 min
+   synthesis                        23:09        2 min 51 s
+   floorplan, scan, taps, grid      23:13        4 min
+   global placement                 23:26        12.5 min
+   scan stitch                      23:27        1.5 min
+   repair, detailed placement       23:34        7 min
+   clock tree and repair            02:01        2 h 26 min
+   global route                     02:16        15 min
+   ================================ ============ ==================
+
+2. Synthesis to detailed placement
+==================================
+
+Synthesis gives 80,743 cells (80,754 on the RTL of commit 5d12de3). The
+floorplan is that of the earlier runs: a die of 261.576 by 430.380 um,
+the spine 55.320 um wide, channels of 1.620 um, and the instances take
+85.7% of the core with the banks counted. The scan replacement swaps
+19,692 flops and puts 272 clock gates on scan_en; the stitch makes 19
+core chains of 1,028 to 1,029 flops and one lite chain of 143. After
+detailed placement the flow reads +0.07 ps of setup at SS and -4.06 ps
+of hold, on placement parasitics with ideal clocks.
+
+3. Clock tree
+=============
+
+The tree stage (flow/scripts/cts_pre.tcl and cts_post.tcl, unchanged
+since tree 17) cloned the 271 clock gates into 420 copies for groups of
+at most 32 registers, and read a mean arrival of 602.8 ps at the 19,696
+registers of clk, with a target of 347.1 ps for the eight bank clock
+pins. Its repair, on placement parasitics, took 8,415 s:
+
+.. table:: Tree stage after repair (the stage's own lines)
+
+   =================================== ============== ============== ==============
+   After repair                        tree 17        release run    this run
+   =================================== ============== ============== ==============
+   buffers for setup                   508            732            538
+   cells resized                       2,183          1,527          2,138
+   endpoints with hold misses found    7,224          7,835          6,480
+   hold buffers                        11,244         12,020         10,929
+   worst setup slack (SS)              -49.08 ps      -45.31 ps      -10.01 ps
+   worst hold slack                    +9.40 ps       +9.01 ps       +8.25 ps
+   setup TNS                           -480.49 ps     -206.14 ps     -42.01 ps
+   =================================== ============== ============== ==============
+
+4. Global route at the stock layer assignment
+=============================================
+
+The flow's global route (pin access 298 s, routing 493 s, no repair on
+its parasitics) ended with no overflow and 1,309,585 um of wire. Timed on
+its own route, the top read far worse than after the tree:
+
+.. code-block:: text
+
+   [INFO FLW-0009] Clock clk slack -337.515
+
+flow/scripts/report_paths.tcl on that database (SS alone, one thread)
+read -337.52 ps with a TNS of -52,671.27 ps, every one of the 300 worst
+endpoints missing, in the allocator, the lane buffers' valid flags and
+the prefix sums. Two wires make most of the worst path, from lane
+buffer 11's queue register to the allocator's ``recent_grants[28]``:
+
+.. code-block:: text
+
+   lane[11].buffer/entry_queue[18]/QN  (SDFHx1)   34.0 fF  440.4 ps slew  216.8 ps
+   allocator/place18823/Y              (BUFx24)   45.9 fF
+   allocator/_11882_/Y                 (XOR2x2)    0.7 fF              285.7 ps
+   slack                                                              -337.5 ps
+
+The BUFx24 ``place18823`` lies at y = 233.6 um and drives four gates at
+y = 347 to 348 um, a net of 116.2 um half-perimeter. Its global route
+is 249 guides, 112 of them on M2 and 90 on M3, 33 on M4, 8 on M5 and 1
+on M6 (a one-off OpenROAD session on the same database). In the platform's
+RC table, which the top's stages read, M2 and M3 have 46 and 36 ohm/um
+against 20 and 19 on M4 and M5 and 12 to 13 on M6 and M7, so the allocator's and lane
+buffers' spine wires, assigned to layers for room alone, grew far slower
+than the placement estimate, which uses one mean value. Detailed routing
+had started at 02:16 and was stopped at 02:20: a route of this database
+would have carried the miss into the ECOs.
+
+5. Resistance-aware global route
+================================
+
+The router can assign the nets on the critical paths to layers by
+their resistance (``global_route -resistance_aware``, which the flow's
+global_route.tcl adds when ``ENABLE_RESISTANCE_AWARE`` is 1). Two
+trials ran on copies of the same tree database, as flow variants of
+their own at 7 threads each, with the stage's script unchanged:
+
+.. table:: Trials on the tree of this run
+
+   ========================= ============== ============== ================= =========== ==========
+   Trial                     Setup (SS)     TNS            Hold (FF)         Overflow    Wire (um)
+   ========================= ============== ============== ================= =========== ==========
+   stock (the flow's stage)  -337.52 ps     -52,671.27 ps  n/a               0           1,309,585
+   exp_a: resistance-aware   -19.00 ps      -342.51 ps     -4.33 ps          0           1,298,396
+   ========================= ============== ============== ================= =========== ==========
+
+exp_a took 27 min (pin access 641 s and routing 815 s at 7 threads). Its
+53 setup misses lie in the lane buffers' valid flags (lane buffers 2, 5,
+7, 9 and 13, to -19.0 ps), the AXI4 master's write data (to -14.8 ps), the
+prefix sums and the allocator's last grants; its 22 hold misses at FF
+reach -4.33 ps (TNS -38.39 ps). Both figures come from
+flow/scripts/report_paths.tcl and a copy of it with min paths, one
+corner and one thread each.
+
+A second trial, exp_ab, added the flow's repair on global-route
+parasitics (``SKIP_INCREMENTAL_REPAIR`` = 0) to the resistance-aware
+route. Its repair_design inserted 91 buffers and resized 19 cells in
+156 s, and its setup repair had brought the worst slack to -0.09 ps
+after 140 passes in about 25 minutes, with its hold repair still to
+come. It was not taken into the flow: the lineage's route leaves repair
+to the timing ECOs on extracted parasitics, and a repair that long
+would add to every run of the stage.
+
+The top's global route now runs with its own hook,
+flow/compactor/grt_pre.tcl, which sources the shared
+flow/scripts/grt_pre.tcl (layer adjustments, SDC after the tree, scan
+tails) and sets ``ENABLE_RESISTANCE_AWARE`` to 1. The top's rule passes
+it as ``PRE_GLOBAL_ROUTE_TCL`` (flow/compactor.mk, commit 8601043); the
+shared hook and every stage of the bank are unchanged. The flow's own
+stage on 14 threads was started at 03:05.
+
+6. What is left
+===============
+
+The detailed route of the new global route (about 4.5 hours in run top
+route 03), the flow's fill and report, the four timing ECO rounds around
+the grid ECO, the GDS, the top's sign-off, flat timing, the scan shift
+simulation, the layout targets and the views.
