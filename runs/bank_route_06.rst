@@ -99,8 +99,24 @@ power is 29.5 mW at TT (estimate), with 33,731 cells placed and
 4,586 um2 of cells. The record now holds these figures
 (runs/signoff.csv).
 
-5. Not done
+5. Repeat from the committed files
+==================================
+
+On 2026-12-27 the build folder was lost with its machine, and the bank
+was built again from an empty folder on a new machine, with
+``make bank-final BANK_CORES=14`` from a checkout of commit 5a1a5e1,
+whose bank RTL, constraints and flow are those of this run. It took
+73 minutes (04:10 to 05:23 UTC). The stage figures repeat those of
+section 2: +9.65 ps of setup and +14.94 ps of hold after the tree, and
++8.49 ps after the global route. ``signoff run signoff/bank.toml -j 4``
+(signoff 1.6d, 26 min, without ``--record``) read **SIGNOFF PASS bank:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**,
+with the figures of runs/signoff.csv: 30,554 cells, setup +10.58 ps,
+hold +12.64 ps, 246,250 um of wire and 29.5 mW (estimate).
+
+6. Not done
 ===========
 
-The top has not been built on this bank, so the bank's views, flat
-timing and the scan shift simulation on this RTL have not run.
+The top's layout on this bank has reached its global route only (run
+top route 04), so flat timing and the scan shift simulation on this RTL
+have not run.

@@ -58,8 +58,9 @@ parasitics, ideal clocks). In run 06 the band bins beyond the reach
 hold 0 to 5 um2 of cells each (port buffers) against 40 to 90 um2
 before. The layer usage of run 06's global route fell on every
 horizontal layer (M2 43.6% to 35.4%, M4 31.6% to 21.8%, M6 12.5% to
-7.7%). Run 06 is kept, since it routed with the least wire;
-runs/compactor_place.png is its placement.
+7.7%). Run 06 is kept, since it routed with the least wire. Its
+floorplan is that of the later runs; runs/compactor_place.png now shows
+the placement of run top place 08 (runs/compactor_route_04.rst).
 
 3. Scan chains on the built tree
 ================================

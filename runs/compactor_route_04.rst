@@ -29,8 +29,18 @@ detailed route, the timing ECOs and the sign-off have not run.
                                       the global route; stopped in the detailed
                                       route (section 4)
    2026-12-27 03:05      8601043      the global route again with the top's own
-                                      hook (section 5); the stages before it were
-                                      not redone, since none of their inputs changed
+                                      hook, resistance-aware (section 5); the
+                                      stages before it were not redone, since none
+                                      of their inputs changed; stopped at the
+                                      start of the detailed route
+   2026-12-27 03:28      5a1a5e1      the global route again, with repair on its
+                                      parasitics (section 5); cut at about 04:10
+                                      in its setup repair, when the machine was
+                                      shut down and its build folder lost
+   2026-12-27 04:10      5a1a5e1      everything again on a new machine, in an
+                                      empty build folder: the bank's flow
+                                      (make bank-final), its views, and the top
+                                      to the global route (section 6)
    ===================== ============ =============================================
 
 The fast view of the first invocation had been written without its hold
@@ -138,6 +148,7 @@ their own at 7 threads each, with the stage's script unchanged:
    ========================= ============== ============== ================= =========== ==========
    stock (the flow's stage)  -337.52 ps     -52,671.27 ps  n/a               0           1,309,585
    exp_a: resistance-aware   -19.00 ps      -342.51 ps     -4.33 ps          0           1,298,396
+   exp_ab: and repair        +7.13 ps       0              -4.33 ps          0           1,298,396
    ========================= ============== ============== ================= =========== ==========
 
 exp_a took 27 min (pin access 641 s and routing 815 s at 7 threads). Its
@@ -151,21 +162,92 @@ corner and one thread each.
 A second trial, exp_ab, added the flow's repair on global-route
 parasitics (``SKIP_INCREMENTAL_REPAIR`` = 0) to the resistance-aware
 route. Its repair_design inserted 91 buffers and resized 19 cells in
-156 s, and its setup repair had brought the worst slack to -0.09 ps
-after 140 passes in about 25 minutes, with its hold repair still to
-come. It was not taken into the flow: the lineage's route leaves repair
-to the timing ECOs on extracted parasitics, and a repair that long
-would add to every run of the stage.
+156 s; its repair_timing then inserted 37 buffers for setup, resized 107
+cells (89 of them to another threshold voltage) and inserted 615 hold
+buffers for 617 hold endpoints in 1,764 s. The stage took 62 minutes at
+7 threads and read:
 
-The top's global route now runs with its own hook,
+.. code-block:: text
+
+   [INFO FLW-0009] Clock clk slack 7.134
+
+Its 18 hold misses at FF, one corner loaded, are the lite read outputs
+(``lite_rdata``, ``lite_rresp``, ``lite_rvalid`` and ``lite_bvalid``,
+to -4.33 ps), whose
+port budgets the flow's SDC counts with the lite registers on clk; the
+last timing ECO round repairs hold in the SDC's func mode, as sign-off
+times it (flow/compactor.mk). The wire length is that of the route
+before the incremental routes of the repair.
+
+The flow's own stage on 14 threads with the resistance-aware route alone
+(started at 03:05) read -19.000 ps with the same wire length as exp_a,
+1,298,396 um. On tree 17 the repair on global-route parasitics had been
+left out, since its only misses were scan outputs that the chain order
+mends; on this tree the misses are paths that repair can mend, so the
+top's global route now repairs on its own parasitics as well.
+
+The top's global route runs with its own hook,
 flow/compactor/grt_pre.tcl, which sources the shared
 flow/scripts/grt_pre.tcl (layer adjustments, SDC after the tree, scan
-tails) and sets ``ENABLE_RESISTANCE_AWARE`` to 1. The top's rule passes
-it as ``PRE_GLOBAL_ROUTE_TCL`` (flow/compactor.mk, commit 8601043); the
-shared hook and every stage of the bank are unchanged. The flow's own
-stage on 14 threads was started at 03:05.
+tails) and then sets ``ENABLE_RESISTANCE_AWARE`` to 1 and
+``SKIP_INCREMENTAL_REPAIR`` to 0, which the flow's global_route.tcl reads
+after the hook. The top's rule passes it as ``PRE_GLOBAL_ROUTE_TCL``
+(flow/compactor.mk, commits 8601043 and 5a1a5e1); the shared hook and
+every stage of the bank are unchanged. Commit 5a1a5e1 also changed a
+comment of the top's configuration, which is an input of every stage of
+the top; since no setting changed, its content stamp in the build folder
+was rewritten by hand with the new checksum and the old date, so that the
+stages before the global route were not redone. The flow's stage with the
+repair was started at 03:28 and cut in its setup repair (-4.5 ps at
+03:56, from its log) when the machine was shut down; its result was not
+read, and its build folder was lost with the machine.
 
-6. What is left
+6. Rebuild from the committed files
+===================================
+
+On the new machine the build folder was empty, so the fourth invocation
+runs the committed flow of commit 5a1a5e1 from the start, 14 threads a
+stage: ``make bank-final BANK_CORES=14``, then ``make compactor-views``
+and the top's global-route database with ``COMPACTOR_CORES=14``. No
+stamp is written by hand in this build.
+
+The bank's flow repeated run bank route 06 (its record, section 5) and
+ended at 05:23. The top's stages then gave the figures of the earlier
+invocations: 80,743 cells after synthesis, +0.07 ps and -4.06 ps after
+detailed placement, and after the tree's repair 538 setup buffers,
+2,138 cells resized, 6,480 hold endpoints and 10,929 hold buffers, with
+-10.01 ps of setup and +8.25 ps of hold. The tree stage ended at 07:55.
+
+The global route with the top's hook (resistance-aware, repair on its
+own parasitics) took 40.5 minutes at 14 threads: routing 707 s, design
+repair 109 s (91 buffers, 19 cells resized), timing repair 1,149 s
+(37 setup buffers, 107 cells resized, 89 of them to another threshold
+voltage, 615 hold buffers for 617 endpoints). Its final congestion
+report has no overflow on any layer, at 1,298,396 um of wire before the
+incremental routes, and the stage read:
+
+.. code-block:: text
+
+   [INFO FLW-0009] Clock clk slack 7.134
+
+flow/scripts/report_paths.tcl on its database, SS alone and one thread,
+read +7.13 ps with a TNS of 0 and no failing endpoint; a copy of it with
+min paths, FF alone, read -4.33 ps with a TNS of -31.46 ps on 18
+endpoints, all lite outputs (15 bits of ``lite_rdata``, ``lite_rresp``,
+``lite_rvalid`` and ``lite_bvalid``), whose port budgets the last timing
+ECO round repairs in func mode. These are the figures of trial exp_ab.
+
+scripts/scan_shift.py ran on a netlist of the tree's database (the
+physical-only cells left out) with the bank's final netlist, as ``make
+scan-shift-top`` runs it on the final netlists: **PASS**, 52 chains and
+53,556 scan flops, 1,456 shift cycles, in 150 s. The netlist came from
+a one-off OpenROAD session; this check stands for the tree's hold
+buffers in the chains only, and the final netlist's check has not run.
+
+runs/compactor_place.png is the placement of this run (top place 08),
+drawn by ``make runs/compactor_place.png``.
+
+7. What is left
 ===============
 
 The detailed route of the new global route (about 4.5 hours in run top

@@ -76,4 +76,7 @@ and sign-off's DRC deck found none in the bank's GDS.
    top tree 18      tree, repaired        -10.0     -42        +8.3     n/a      n/a   n/a           compactor_route_04.rst
    top route 04     global route, stock   -337.5    -52,671    n/a      0        n/a   n/a           compactor_route_04.rst
    top route 04     global route, trial   -19.0     -343       -4.3     0        n/a   n/a           compactor_route_04.rst
+   top route 04     GR trial, repaired    +7.1      0          -4.3     0        n/a   n/a           compactor_route_04.rst
+   bank route 06    repeat, SIGNOFF PASS  +10.6     0          +12.6    0        0     4,586         bank_route_06.rst
+   top route 04     global route, repair  +7.1      0          -4.3     0        n/a   n/a           compactor_route_04.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -15,7 +15,7 @@ scripts/route_picture.py on M2 to M7 only (`make
 runs/compactor_route.png`), since the M8 and M9 mesh, every 5.4 um,
 would cover the whole die: the eight banks in two columns with their
 SRAMs at the outer edges, and the spine between the columns, whose M7
-routing and straps fill it. The routed bank of run bank route 05 is in
+routing and straps fill it. The routed bank of run bank route 06 is in
 runs/bank_route.png.
 
 The documents are in doc/: the specification (design, floorplan,
@@ -47,11 +47,26 @@ signoff/bank.toml --record` reads **SIGNOFF PASS bank: 28 passed**, with
 setup +10.6 ps at SS, hold +12.6 ps at FF, worst slew 223.9 ps and a
 static drop of 0.376% (estimate). Its first sign-off had failed on six
 pins up to 2.4 ps over the slew limit, which the timing ECO now repairs.
+Built again from an empty build folder at commit 5a1a5e1, the bank gave
+the same figures and `signoff run signoff/bank.toml` read **SIGNOFF PASS
+bank: 29 passed** (signoff 1.6d; runs/bank_route_06.rst, section 5).
 
-No layout of the top on the RTL of commit 8f6292f has been made, so
-flat timing, the scan shift simulation and the top's sign-off have not
-run on it. The top's layout figures below, and the bank's where a row
-names run bank route 05, are of the previous RTL (commit 5d12de3): there
+The top has been laid out on this RTL up to its global route (run top
+route 04, runs/compactor_route_04.rst), built from an empty build folder
+at commit 5a1a5e1 with 14 threads a stage. After the tree's repair it
+read -10.0 ps of setup at SS and +8.3 ps of hold on placement
+parasitics. At the stock layer assignment the global route had read
+-337.5 ps at SS, since long spine nets of the allocator and the lane
+buffers ran on M2 and M3; the top's global route now assigns layers by
+resistance and repairs on its own parasitics (commits 8601043 and
+5a1a5e1), and reads +7.1 ps of setup at SS with a TNS of 0 and no
+overflow. Its 18 hold misses at FF, to -4.3 ps, are lite outputs, whose
+port budgets the last timing ECO round repairs in func mode. A scan
+shift simulation of the tree's netlist passes on all 52 chains.
+Detailed routing, the timing ECOs, the top's sign-off, flat timing and
+the scan shift simulation of the final netlists have not run on this
+RTL. The top's layout figures below, and the bank's where a row names
+run bank route 05, are of the previous RTL (commit 5d12de3): there
 the bank read **SIGNOFF PASS** and the top **SIGNOFF OPEN** on the
 bin-order goal alone, with flat timing, the scan shift simulation and
 the layout targets passing. The top's change is one adder in the drain
@@ -294,8 +309,9 @@ Open, besides the rows of signoff/pending:
   pass met bin order but its split register did not fit the bank's four
   scan chains or its frozen core, and the mesh walk would need a second
   read stream and offset table in every bank (specification, section 11);
-- a new layout of the top on the RTL of commit 8f6292f and run bank
-  route 06, with its sign-off, flat timing and the scan shift
+- the top's layout on the RTL of commit 8f6292f and run bank route 06
+  past its global route (run top route 04): detailed routing, the timing
+  ECOs, the GDS, the top's sign-off, flat timing and the scan shift
   simulation;
 - one branch of the chunk sequencer (the coded-size arm of the written
   byte count) that no sequence can reach, since a chunk's drain starts
