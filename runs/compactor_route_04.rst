@@ -11,8 +11,9 @@ views of the bank of run bank route 06. It runs the committed flow from
 the bank views to the global route, stage by stage through make, in a
 build folder of its own under /var/cache (linked as build/), 14 threads a
 stage. Its placement and tree are runs top place 08 and top tree 18 of
-the run table. This record covers the stages up to global routing; the
-detailed route, the timing ECOs and the sign-off have not run.
+the run table. This record covers the stages up to global routing and a
+detailed route that was stopped in its tenth iteration; the timing ECOs
+and the sign-off have not run.
 
 1. The run
 ==========
@@ -41,6 +42,8 @@ detailed route, the timing ECOs and the sign-off have not run.
                                       empty build folder: the bank's flow
                                       (make bank-final), its views, and the top
                                       to the global route (section 6)
+   2026-12-27 10:16      a5bc019      the detailed route on the kept build folder
+                                      (section 7)
    ===================== ============ =============================================
 
 The fast view of the first invocation had been written without its hold
@@ -247,10 +250,61 @@ buffers in the chains only, and the final netlist's check has not run.
 runs/compactor_place.png is the placement of this run (top place 08),
 drawn by ``make runs/compactor_place.png``.
 
-7. What is left
+7. Detailed route
+=================
+
+The fifth invocation, at 10:16 on 2026-12-27 (commit a5bc019, whose flow
+files are those of 5a1a5e1), found the build folder of section 6 kept.
+``make compactor-final COMPACTOR_CORES=14`` redid no stage before the
+detailed route, since no input had changed its content, and started the
+flow's detailed route on the global-route database of section 6
+(14 threads, up to 64 iterations). Pin access took 4 min 32 s.
+
+.. table:: Detailed routing of the top, 14 threads
+
+   ============ ============ ================ =================
+   Iteration    Violations   Elapsed (h:mm)   Peak memory (GB)
+   ============ ============ ================ =================
+   0            55,089       0:54             37.2
+   1            13,053       1:28             38.7
+   2            10,795       1:20             38.7
+   3            1,372        0:50             38.7
+   4            572          0:18             38.7
+   5            322          0:15             38.7
+   6            229          0:11             38.7
+   7            176          0:11             38.7
+   8            150          0:10             38.7
+   9            132          0:10             38.7
+   ============ ============ ================ =================
+
+The route was in its tenth iteration, 6 h in, when it was stopped at
+the end of the working session; the flow writes the routed
+database only once the router ends, so this detailed route left no
+database, and the next one starts again from the global route. At about
+10 minutes an iteration and 12 to 23% fewer violations each, it was not
+near its end.
+
+Against run top route 03 (50,837, 10,546, 8,263 and 733 violations
+after the first four iterations, which took 0:42, 1:05, 0:53 and 0:37),
+each of the first four iterations took 12 to 27 minutes longer and left
+more violations. This global route has 1,298,396 um of wire against
+1,269,411 um there, and its layer assignment follows resistance, which
+sends the long spine nets up to M5 and M7 (section 5); which of the two
+slowed the router was not looked at. After iteration 6 the
+229 violations were spread over every layer from M2 to M7: 79 metal
+spacing, 52 end-of-line keep-out, 49 shorts, 31 cut spacing on V3 to V6,
+and the rest end-of-line and rechecks; the routed wire was 1,084,094 um
+with 1,366,697 vias.
+
+8. What is left
 ===============
 
-The detailed route of the new global route (about 4.5 hours in run top
-route 03), the flow's fill and report, the four timing ECO rounds around
-the grid ECO, the GDS, the top's sign-off, flat timing, the scan shift
-simulation, the layout targets and the views.
+The detailed route of the new global route takes over 6 hours at 14
+threads, longer than a working session can hold after the rest. It is to
+run as stages that each write their database, the router stopping after
+a given iteration (``-droute_end_iter``) and the next stage going on from
+that database; whether the router then keeps the wires it finds, as it
+does in the timing ECOs, has not been tried at the top. Then the flow's
+fill and report, the four timing ECO rounds around the grid ECO, the
+GDS, the top's sign-off, flat timing, the scan shift simulation, the
+layout targets and the views.
