@@ -141,8 +141,29 @@ $(COMPACTOR_RESULTS)/4_1_cts.odb: $(COMPACTOR_RESULTS)/3_place.odb $(COMPACTOR_T
 $(COMPACTOR_RESULTS)/5_1_grt.odb: $(COMPACTOR_RESULTS)/4_1_cts.odb $(COMPACTOR_ROUTE_HOOKS)
 	$(COMPACTOR_ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/compactor/grt_pre.tcl
 
-$(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
-	$(COMPACTOR_ORFS) do-5_2_route
+# The top's detailed route runs in two stages that each write their
+# database, since in one it took over six hours at 14 threads and wrote
+# nothing until it ended (run top route 04: 132 violations left after ten
+# iterations). The first stage is the flow's own detailed route, stopped
+# after COMPACTOR_DRT_FIRST iterations, without its antenna repair; its
+# database keeps every wire and its report the violations left. The second
+# (flow/compactor/route_finish.tcl) takes off the wires of the signal nets
+# that the report names, routes them again with every other wire kept,
+# repairs antennas as the flow does, and writes the routed database.
+COMPACTOR_DRT_FIRST ?= 5
+COMPACTOR_REPORTS := $(COMPACTOR_WORK)/reports/asap7/compactor/base
+
+$(COMPACTOR_RESULTS)/5_2_route_a.odb: $(COMPACTOR_RESULTS)/5_1_grt.odb
+	rm -f $@ $(COMPACTOR_REPORTS)/5_route_drc_a.rpt
+	$(COMPACTOR_ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(COMPACTOR_DRT_FIRST) \
+	  SKIP_ANTENNA_REPAIR_POST_DRT=1
+	cp $(COMPACTOR_REPORTS)/5_route_drc.rpt $(COMPACTOR_REPORTS)/5_route_drc_a.rpt
+	mv $(COMPACTOR_RESULTS)/5_2_route.odb $@
+
+$(COMPACTOR_RESULTS)/5_2_route.odb: $(COMPACTOR_RESULTS)/5_2_route_a.odb \
+  $(call src,flow/compactor/route_finish.tcl flow/scripts/eco_route.tcl)
+	$(COMPACTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/compactor/route_finish.tcl RUN_LOG_NAME_STEM=5_2_route_b \
+	  ROUTE_INPUT=$(COMPACTOR_RESULTS)/5_2_route_a.odb ROUTE_FIRST_REPORT=$(COMPACTOR_REPORTS)/5_route_drc_a.rpt
 
 # The routed database is finished by the flow and extracted, then the
 # timing ECO swaps threshold voltages on the extraction, repairs, and
