@@ -145,11 +145,13 @@ $(COMPACTOR_RESULTS)/5_1_grt.odb: $(COMPACTOR_RESULTS)/4_1_cts.odb $(COMPACTOR_R
 # database, since in one it took over six hours at 14 threads and wrote
 # nothing until it ended (run top route 04: 132 violations left after ten
 # iterations). The first stage is the flow's own detailed route, stopped
-# after COMPACTOR_DRT_FIRST iterations, without its antenna repair; its
-# database keeps every wire and its report the violations left. The second
-# (flow/compactor/route_finish.tcl) takes off the wires of the signal nets
-# that the report names, routes them again with every other wire kept,
-# repairs antennas as the flow does, and writes the routed database.
+# after its iteration COMPACTOR_DRT_FIRST (counted from 0, so 5 runs six
+# iterations: 322 violations left in run top route 04, section 8),
+# without its antenna repair; its database keeps every wire and its
+# report the violations left. The second (flow/compactor/route_finish.tcl)
+# takes off the wires of the signal nets that the report names, routes
+# them again with every other wire kept, repairs antennas as the flow
+# does, and writes the routed database.
 COMPACTOR_DRT_FIRST ?= 5
 COMPACTOR_REPORTS := $(COMPACTOR_WORK)/reports/asap7/compactor/base
 

@@ -11,9 +11,9 @@ views of the bank of run bank route 06. It runs the committed flow from
 the bank views to the global route, stage by stage through make, in a
 build folder of its own under /var/cache (linked as build/), 14 threads a
 stage. Its placement and tree are runs top place 08 and top tree 18 of
-the run table. This record covers the stages up to global routing and a
-detailed route that was stopped in its tenth iteration; the timing ECOs
-and the sign-off have not run.
+the run table. This record covers the stages up to global routing, a
+detailed route that was stopped in its tenth iteration, and the detailed
+route in two stages that replaced it (section 8).
 
 1. The run
 ==========
@@ -44,6 +44,14 @@ and the sign-off have not run.
                                       to the global route (section 6)
    2026-12-27 10:16      a5bc019      the detailed route on the kept build folder
                                       (section 7)
+   2026-12-27 17:10      c8d6950      the first stage of the detailed route in two
+                                      stages, with the flow files of c8d6950
+                                      before they were committed; killed for
+                                      memory at 17:45 (section 8)
+   2026-12-27 17:37      c8d6950      ``make compactor-final``: the first stage
+                                      again, to its end (section 8)
+   2026-12-27 21:20      c8d6950      ``make compactor-final`` again: the second
+                                      stage and what follows it (section 8)
    ===================== ============ =============================================
 
 The fast view of the first invocation had been written without its hold
@@ -296,15 +304,75 @@ spacing, 52 end-of-line keep-out, 49 shorts, 31 cut spacing on V3 to V6,
 and the rest end-of-line and rechecks; the routed wire was 1,084,094 um
 with 1,366,697 vias.
 
-8. What is left
+8. Detailed route in two stages
+===============================
+
+Since commit c8d6950 the top's detailed route runs in two stages that
+each write their database (flow/compactor.mk). The first is the flow's
+own detailed route with ``-droute_end_iter`` set to
+``COMPACTOR_DRT_FIRST`` (5) and without its antenna repair; it writes
+``5_2_route_a.odb`` and keeps the router's last report. The router reads
+the value as the last iteration to run, counted from 0, so the stage
+runs six iterations. The second stage (flow/compactor/route_finish.tcl)
+takes off the wires of every signal net that the report names, routes
+those nets again with every other wire kept, in the rounds of the ECO's
+route, repairs antennas as the flow does, and writes ``5_2_route.odb``.
+
+Before the top, the second stage was tried on the bank's routed
+database of run bank route 06, with the router's report of that route's
+fifth iteration (five violations): with one bbox line of the report
+mangled, it stopped with "lists 5 violations, of which 4 parse"; with
+the report as written, it took off the wires of the three signal nets
+named and started the router, which ran at one thread over the whole
+bank. That trial was stopped 15 minutes into the router's first
+iteration, to keep memory for the top's route, so its result was not
+seen. Antenna repair on the bank's database, read alone, found no diode
+cell (GRT-0246: the kit's LEF has no antenna cell class) and no
+violation.
+
+The first invocation of the first stage (17:10) was killed by the
+kernel for memory at 17:45, when a chained ``make compactor-final``
+started the same stage a second time; the chain had read an exit status
+that its own log line had overwritten. The second invocation (17:37,
+``make compactor-final``, 14 threads) ran the first stage to its end.
+Its flow log had been renamed by the killed one, and was linked back by
+hand so that the router's output stayed in it; at the end the flow's
+rename of that log failed on the link ("are the same file") and stopped
+make after the database was written. The recipe's two last commands
+(copy of the report, rename of the database to ``5_2_route_a.odb``) were
+then run by hand, and ``make compactor-final`` was started again at
+21:20; it took the first stage as done.
+
+.. table:: First stage of the top's detailed route, 14 threads (17:37 invocation)
+
+   ============ ============ ================ ===================
+   Iteration    Violations   Elapsed (h:mm)   Section 7
+   ============ ============ ================ ===================
+   0            55,089       0:36             55,089 in 0:54
+   1            13,053       0:58             13,053 in 1:28
+   2            10,795       0:53             10,795 in 1:20
+   3            1,372        0:37             1,372 in 0:50
+   4            572          0:16             572 in 0:18
+   5            322          0:13             322 in 0:15
+   ============ ============ ================ ===================
+
+Pin access took 5 min 14 s, and the whole stage 3 h 40 min, with a peak
+of 39.8 GB. The violation counts repeat those of section 7 iteration by
+iteration, as a route at the same thread count should; each iteration
+took less time than there, for a reason not looked at. The 322
+violations left were 90 metal spacing, 88 end-of-line keep-out, 78
+shorts, 35 cut spacing, 19 end-of-line spacing, 10 rechecks and 2 cut
+shorts, on every layer from M2 (41) to M7 (10), most on M3 (80) and M4
+(63).
+
+The second stage read the report's 322 violations, all of which name at
+least one signal net, and took off the wires of the 179 signal nets that
+they name.
+
+9. What is left
 ===============
 
-The detailed route of the new global route takes over 6 hours at 14
-threads, longer than a working session can hold after the rest. It is to
-run as stages that each write their database, the router stopping after
-a given iteration (``-droute_end_iter``) and the next stage going on from
-that database; whether the router then keeps the wires it finds, as it
-does in the timing ECOs, has not been tried at the top. Then the flow's
-fill and report, the four timing ECO rounds around the grid ECO, the
-GDS, the top's sign-off, flat timing, the scan shift simulation, the
-layout targets and the views.
+The second stage of the detailed route, then the flow's fill and report,
+the four timing ECO rounds around the grid ECO, the GDS, the top's
+sign-off, flat timing, the scan shift simulation, the layout targets and
+the views.

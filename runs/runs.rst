@@ -80,4 +80,5 @@ and sign-off's DRC deck found none in the bank's GDS.
    bank route 06    repeat, SIGNOFF PASS  +10.6     0          +12.6    0        0     4,586         bank_route_06.rst
    top route 04     global route, repair  +7.1      0          -4.3     0        n/a   n/a           compactor_route_04.rst
    top route 04     detailed route, stop  n/a       n/a        n/a      n/a      132   n/a           compactor_route_04.rst
+   top route 04     DRT first stage       n/a       n/a        n/a      n/a      322   n/a           compactor_route_04.rst
    ================ ===================== ========= ========== ======== ======== ===== ============= =====================

@@ -63,11 +63,17 @@ resistance and repairs on its own parasitics (commits 8601043 and
 overflow. Its 18 hold misses at FF, to -4.3 ps, are lite outputs, whose
 port budgets the last timing ECO round repairs in func mode. A scan
 shift simulation of the tree's netlist passes on all 52 chains.
-Its detailed route (14 threads) was stopped in its tenth iteration
-after 6 hours, with 132 violations left and about 10 minutes an
-iteration, and left no database (runs/compactor_route_04.rst,
-section 7). The timing ECOs, the top's sign-off, flat timing and the
-scan shift simulation of the final netlists have not run on this RTL. The top's layout figures below, and the bank's where a row names
+Its detailed route in one stage (14 threads) was stopped in its tenth
+iteration after 6 hours, with 132 violations left, and left no database
+(runs/compactor_route_04.rst, section 7). Since commit c8d6950 the top's
+detailed route runs in two stages that each write their database: the
+first, the flow's route stopped after six iterations, repeated the
+one-stage route's violation counts and left 322 violations in 3 h 40 min
+(14 threads); the second, which routes again the 179 signal nets that
+those violations name with every other wire kept, had not ended when
+this status was written (runs/compactor_route_04.rst, section 8). The
+timing ECOs, the top's sign-off, flat timing and the scan shift
+simulation of the final netlists have not run on this RTL. The top's layout figures below, and the bank's where a row names
 run bank route 05, are of the previous RTL (commit 5d12de3): there
 the bank read **SIGNOFF PASS** and the top **SIGNOFF OPEN** on the
 bin-order goal alone, with flat timing, the scan shift simulation and
