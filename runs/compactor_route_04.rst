@@ -367,7 +367,23 @@ shorts, on every layer from M2 (41) to M7 (10), most on M3 (80) and M4
 
 The second stage read the report's 322 violations, all of which name at
 least one signal net, and took off the wires of the 179 signal nets that
-they name.
+they name (21:20). Nine minutes into the router's first iteration, the
+router stopped with DRT-1231 on the scan enable of
+``master/store[30][113]``, a pin of a net that had kept its wire; the
+stage took off that net's wire (``net27306``) too and started the router
+again, as the ECO's route does. The router's first iteration then went
+over the whole die, not only over the freed nets: it took 38 min 41 s
+(8 h 24 min of processor time, against 7 h 33 min for the first stage's
+first iteration), peaked at 37.4 GB, and left 9,439 violations, against
+322 before the nets were freed. In the ECO's routes of run top ECO 05 the
+first iteration had likewise left 4,174 to 20,514 violations, and the
+round had ended at 0 to 3 within 20 to 27 minutes. Here the second
+iteration was 60% through after 20 minutes, at 8,017 violations, when
+this record was written (22:45); the second stage's result, and whether
+it is shorter than the one-stage route's remaining iterations, are open.
+If it is not, the first stage can run to the router's own end instead,
+which the one-stage route's rate (about 10 minutes an iteration after
+the sixth) puts at well over an hour more.
 
 9. What is left
 ===============

@@ -70,8 +70,10 @@ detailed route runs in two stages that each write their database: the
 first, the flow's route stopped after six iterations, repeated the
 one-stage route's violation counts and left 322 violations in 3 h 40 min
 (14 threads); the second, which routes again the 179 signal nets that
-those violations name with every other wire kept, had not ended when
-this status was written (runs/compactor_route_04.rst, section 8). The
+those violations name with every other wire kept, went over the whole
+die in its first iteration (39 minutes, 9,439 violations) and had not
+ended when this status was written (runs/compactor_route_04.rst,
+section 8). The
 timing ECOs, the top's sign-off, flat timing and the scan shift
 simulation of the final netlists have not run on this RTL. The top's layout figures below, and the bank's where a row names
 run bank route 05, are of the previous RTL (commit 5d12de3): there
